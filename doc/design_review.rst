@@ -1,0 +1,108 @@
+RXFE design review
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it with the plan's numbers and the kit's SRAM and cell views, and
+reported only faults that they could show. Every fix below is in the plan and
+in *RXFE specification*. The last column names the bench run (``+test=NAME``
+of the top-level testbench) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 32 lines on one boundary in tracking. The last first blocks are
+       prefetched about 3,840 cycles after they are full, but the ring
+       overwrites the prefix 24 to 25 periods after the block is full, so
+       lines 30 and 31 load wrong samples into the delay line on every symbol
+       and no overrun is counted.
+     - serious
+     - A prefix copy moves the delay-line samples from the ring into
+       ``u_state`` as soon as the prefix is complete and the fourth block is
+       written back, within 24 periods. The first block then reads only its
+       own samples.
+     - ``workload`` (32 aligned lines in tracking, every tone against the
+       model) and ``slip`` (prefixes of 7 and 9, odd symbol starts)
+   * - R2
+     - The divider takes about 0.8 ns and the bypass mux 0.4 ns at ss. Hung at
+       the end of a 3.0 ns ``clk_core`` tree, ``clk_h`` sinks land near 5.8 ns,
+       1.8 ns over the insertion cap and 2.3 ns outside the crossing window.
+     - serious
+     - The divider flops hang on a short branch next to the ``clk_core`` pin,
+       outside the balanced tree and the skew figure. Phase enables come from
+       a counter in the balanced tree. Targets are about 3.2 ns for
+       ``clk_core`` and 3.4 ns for the divided trees.
+     - crossing-arrival, insertion and skew reports at ss and ff after the
+       first clock tree
+   * - R3
+     - (a) A synchronizer on ``hresetn`` holds the slave in reset at the edge
+       where the first transfer's address phase is sampled. (b) A core write
+       waits when ``rst_n`` falls for 10 us, ``hreadyout`` stays low for 500
+       cycles, and the old request is carried out after the release with OKAY.
+     - serious
+     - The slave is reset by ``hresetn`` directly. ``rst_n`` enters ``hclk``
+       through a synchronizer that asserts at once and ends a waiting request
+       with ERROR.
+     - ``reset_core`` and ``reset_ahb`` (each reset alone in mid-traffic, an
+       access in the first cycle after each reset ends)
+   * - R4
+     - All 32 lines are held at once and each is taken only at its own ring
+       deadline. Line ``k`` then starts ``124k`` cycles after its deadline, so
+       30 lines overrun and their next blocks overrun too.
+     - serious
+     - A held block is taken once its slack falls to 128 cycles times the
+       number of full, unstarted blocks due no later than it. This never
+       triggers with ``tone_ready`` high.
+     - ``backpressure`` (``tone_ready`` low for several symbol periods with 32
+       aligned lines: no overrun, drops counted, delivered tones match,
+       traffic recovers)
+   * - R5
+     - Line A's block X is taken at its deadline just as A's next block Y is
+       full, and Y is picked next. Y's prefetch reads ``u_state`` before X is
+       written back, so Y's first 15 outputs use the old delay line and X's
+       loop update is lost.
+     - serious
+     - When the next block is the running line's, its delay line and sync
+       state come from the live registers.
+     - ``backpressure`` and ``back_to_back`` (one line whose blocks run back to
+       back)
+   * - R6
+     - In shift the second flop of a reset synchronizer carries pattern bits,
+       and each 0 clears its whole domain, chain flops included.
+     - serious
+     - In ``scan_mode`` a mux after each synchronizer takes the reset from the
+       pin, and the tester holds the pins inactive.
+     - shift simulation through every chain on the scan netlist
+   * - R7
+     - Bit reversal keeps parity, so for 10 of the 32 post-pass pairs
+       ``Z[k]`` and ``Z[64-k]`` sit in one bank (``Z[2]`` at address 16 and
+       ``Z[62]`` at 31) and the post-pass takes 42 cycles or more.
+     - moderate
+     - The post-pass reads one word from each bank every cycle and holds words
+       until their partners arrive.
+     - FFT unit test against the model, and ``fft_symbol_cycles`` from
+       ``workload``
+   * - R8
+     - Four 416.54 um SRAMs with five 100 um channels take 2,166 um of a 2,160
+       to 2,168 um core, leaving no room for the south band.
+     - moderate
+     - The channels above the top SRAM and below the bottom one are about 60
+       um, since each carries one edge's pins. The AHB logic sits at the south
+       end of channel A.
+     - floorplan check on the placed design, and the layout picture
+
+The reviewers also recomputed and found sound the rate table, the two-cycle
+ring write, the training ring deadline (worst wait 28.4 of 32 periods), the
+symbol-region hold time with ``tone_ready`` high, the prefetch and write-back
+port load at 4 and 5 lanes, the butterfly banks in every stage, memory
+capacity for taps and state at 3 to 5 lanes, the accumulator headroom, the
+address and index widths, the pins per edge (20 north, 19 west, 48 east, 90
+south), the port budgets, the one-cycle 40-bit accumulate, and static IR drop
+in an edge-fed model grid (0.3 to 0.8%).

@@ -1,0 +1,462 @@
+RXFE specification
+==================
+
+RXFE is the upstream receive front end of a multi-line ADSL2+ central-office
+chip. It takes the decimated upstream samples of 32 lines from the AFE
+interface block, filters them with a per-line time-domain equalizer (TEQ),
+finds each line's symbol boundary, and hands 64 frequency-domain tones per
+line symbol to the FEQ neighbor. The chip carries two RXFE blocks for its 64
+ports. The block is one flat level, top module ``rxfe``, in sky130hd at
+79.488 MHz with ten SRAMs.
+
+This document is the design's specification. What is seen at the ports,
+registers and memory windows is given in *RXFE interface*. The plan's review
+findings and the tests that cover them are in *RXFE design review*.
+
+Rates
+-----
+
+Every line is sampled at 552 kHz (G.992.5 Annex A and M upstream), which is
+144 ``clk_core`` cycles, 72 ``clk_h`` cycles or 36 ``clk_q`` cycles. The AFE
+bus carries one slot per ``clk_q`` cycle. Slots 0 to 31 carry lines 0 to 31
+and slots 32 to 35 are idle. A line symbol is 128 samples plus an 8-sample
+cyclic prefix, 136 samples in all, or 19,584 core cycles.
+
+===================================  =============================  ======
+resource                             load                           budget
+===================================  =============================  ======
+TEQ in training (every sample)       32 blocks x 128 per 4,608      89%
+TEQ in tracking (no prefix samples)  32 x 4 x 128 per 19,584        84%
+FFT, about 256 cycles a symbol       32 x 256 per 19,584            42%
+tone bus, one tone per clk_h cycle   2,048 tones per 9,792 cycles   21%
+===================================  =============================  ======
+
+The TEQ has ``LANES`` multiply-accumulate lanes (4 in this design, 3 to 5
+accepted) and ``4*LANES`` taps, so one sample always takes four core cycles
+and a 32-sample block takes 128. A block must be filtered within 32 sample
+periods of becoming full, or the ring overwrites it.
+
+Clocks and resets
+-----------------
+
+=========  ===========================================  ==========  ===========
+clock      source                                       frequency   period (ns)
+=========  ===========================================  ==========  ===========
+clk_core   port, north edge                             79.488 MHz  12.5805
+clk_h      divide-by-2 flop, then scan bypass mux       39.744 MHz  25.161
+clk_q      divide-by-4 flop, then scan bypass mux       19.872 MHz  50.322
+hclk       port, south edge, asynchronous to the rest   50 MHz      20.0
+afe_clk    ``clk_q`` forwarded on an output port        19.872 MHz  50.322
+tone_clk   ``clk_h`` forwarded on an output port        39.744 MHz  25.161
+=========  ===========================================  ==========  ===========
+
+The dividers are two flops on ``clk_core``. ``divide_h`` toggles on every
+edge and ``divide_q`` toggles on the edges at which ``divide_h`` is low, so
+every ``clk_q`` rising edge is also a ``clk_h`` rising edge and a ``clk_core``
+rising edge. A two-bit phase counter on ``clk_core`` tracks the dividers: it
+reads 0 during exactly the core cycle that begins at a ``clk_q`` rising edge,
+and ``clk_h`` rises where it becomes 0 or 2. Logic that hands data between the
+core and a divided clock uses this phase as its enable.
+
+The divider flops hang on a short branch next to the ``clk_core`` pin (about
+0.4 ns) and are kept out of the balanced ``clk_core`` tree and its skew
+figure. Hung at the end of a balanced tree they would put the divided sinks
+near 5.8 ns and break both the 4.0 ns insertion cap and the 0.5 ns crossing
+window. The ``clk_core`` tree aims at about 3.2 ns and the divided trees, which
+start near 1.6 ns, at about 3.4 ns.
+
+``rst_n`` resets the ``clk_core``, ``clk_h`` and ``clk_q`` domains and
+``hresetn`` resets the AHB interface. Both assert asynchronously.
+``rst_n`` is released through a two-flop synchronizer in each of its domains.
+In ``scan_mode`` a mux after each synchronizer takes the reset straight from
+the pin, so shifted bits never reach a reset. The dividers are cleared by the
+core reset, so ``afe_clk`` and ``tone_clk`` stop low while ``rst_n`` is low.
+
+========================  ===========================================================
+reset                     effect
+========================  ===========================================================
+``rst_n`` low             every core, ``clk_h`` and ``clk_q`` register returns to its
+                          reset value. Lines are disabled, blocks and queues are
+                          emptied, counters clear and the forwarded clocks stop.
+                          Samples are ignored and ``tone_valid`` is low. The AHB slave
+                          answers core registers and windows with ERROR. SRAM
+                          contents are kept.
+``hresetn`` low           only the AHB slave is reset. Processing goes on and every
+                          configuration register keeps its value.
+========================  ===========================================================
+
+Modes
+-----
+
+``func`` runs the clocks above. ``shift`` runs ``clk_core`` at 50 ns (20 MHz)
+with ``scan_mode`` and ``scan_en`` high. The bypass muxes then put the
+``clk_h``, ``clk_q`` and ``hclk`` registers on the ``clk_core`` pin. Every
+register is a scan flop on one of 8 chains of about equal length, and a chain
+that moves from one clock tree to another does so through a lockup latch. Clock
+gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
+
+Number formats
+--------------
+
+Samples, taps and TEQ outputs are 16-bit two's complement. A complex word
+holds the real part in bits 31:16 and the imaginary part in bits 15:0, as the
+tone bus does. ``sat16(v)`` clamps to -32768..32767, and ``>>>`` is an
+arithmetic right shift of the exact integer.
+
+TEQ
+~~~
+
+For line ``L`` with taps ``h[0..T-1]`` (``T = 4*LANES = 16``) and output shift
+``s`` (0 to 31), the output for input sample ``n`` is::
+
+    acc  = sum over i = 0..T-1 of h[i] * x[n-i]          (40-bit, exact)
+    y[n] = sat16((acc + (s > 0 ? 2**(s-1) : 0)) >>> s)
+
+``h[0]`` multiplies the newest sample. Samples before the first sample of a
+freshly enabled line are zero. Because the delay line is carried from block to
+block and, in tracking, rebuilt from the ring at each symbol start, ``y[n]`` is
+exactly this FIR of the line's continuous input, whatever the blocks are.
+
+Sync correlation (training)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sync unit sees each TEQ output ``y[n]`` with ``d[n]``, the output written
+128 samples earlier (``d[n] = 0`` for ``n < 128``). It keeps, per line::
+
+    p      = (y[n] * d[n]) >>> 6                       (26-bit)
+    C      = C - (C >>> 3) + p                          (32-bit, starts at 0)
+    if n >= 128 and C > P:  P = C;  pp = pos            (P starts at -2**31)
+    pos    = pos + 1                                    (pos = n mod 136)
+    if pos == 136:                                      (end of a window)
+        if P > SYNC_THRESHOLD and pp == qq:  matches = min(matches + 1, 15)
+        else:                                matches = 0
+        qq = pp;  P = -2**31;  pos = 0
+        if matches >= LOCK_SYMBOLS:  locked, phase = (qq + 9) mod 136
+
+``C`` is a leaky sum of the lag-128 products over about the prefix length. It
+peaks at the last sample of a symbol, 127 samples after the symbol's first
+sample, so the symbol starts at ``pp + 9`` modulo 136. ``qq`` and ``pp``
+start at 255, so the first window never matches. ``SYNC_THRESHOLD`` and
+``LOCK_SYMBOLS`` are registers (LOCK_SYMBOLS of 0 acts as 1). Once locked, the
+line's correlation state is frozen.
+
+Training blocks are ring aligned: block ``k`` holds samples ``32k`` to
+``32k+31``. The line leaves training at the end ``E`` (the index of the next
+sample) of the block in which it locked. Its first tracking symbol starts at
+the smallest ``S >= E + 40`` with ``S mod 136 == phase``. Full training
+blocks that have not started are then dropped.
+
+Pilot-tone loop (tracking)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tracking symbol ``j`` occupies samples ``S[j]`` to ``S[j]+127`` and is
+followed by a prefix of ``P[j]`` samples, so ``S[j+1] = S[j] + 128 + P[j]``.
+Its four blocks are ``S[j]+32b`` to ``S[j]+32b+31`` for ``b`` = 0 to 3. The
+prefix samples enter only the delay line.
+
+The FFT writes each symbol's pilot tone ``X[PILOT_TONE]`` into the line's
+pilot word. When block 0 of symbol ``j >= 1`` starts, the loop reads the pilot
+of symbol ``j-1`` and sets ``P[j]``::
+
+    e     = (pilot.re >= 0) ? pilot.im : -pilot.im
+    integ = integ + e                                   (32-bit, starts at 0)
+    if   integ >  SLIP_THRESHOLD:  P[j] = 7;  integ = 0
+    elif integ < -SLIP_THRESHOLD:  P[j] = 9;  integ = 0
+    else:                          P[j] = 8
+
+``P[0] = 8``. A window that starts late turns every tone forward in phase, so a
+positive integrator shortens the next prefix and moves the window earlier.
+
+FFT
+~~~
+
+The 128-point real FFT of one symbol is computed as a 64-point complex FFT of
+``z[m] = y[2m] + j*y[2m+1]`` followed by a split post-pass. The complex FFT is
+radix-2 decimation in frequency, in place, with natural-order input and
+bit-reversed output. The twiddle ``W(N, e) = exp(-2*pi*j*e/N)`` is stored as
+``wr = sat16(round(32768*cos))`` and ``wi = sat16(round(-32768*sin))``, where
+``round`` takes halves away from zero.
+
+Stage ``s`` (1 to 6) has span ``h = 64 >> s``. Each butterfly takes ``A`` at
+address ``a`` (bit ``log2(h)`` of ``a`` clear) and ``B`` at ``a + h``, with
+twiddle exponent ``e = (a mod h) << (s-1)`` of ``W(64, e)``::
+
+    A'.re = (A.re + B.re + 1) >>> 1              (and .im alike)
+    D     = A - B                                (17-bit parts)
+    V.re  = D.re*wr - D.im*wi;  V.im = D.re*wi + D.im*wr
+    B'.re = sat16((V.re + 2**15) >>> 16)         (and .im alike)
+
+Each stage halves, so ``Z[k]``, found at address ``bitreverse6(k)`` after stage
+6, is the 64-point FFT of ``z`` divided by 64. The post-pass forms two tones
+from each pair ``Z[k]``, ``Z[64-k]`` with ``W(128, k)`` and halves once more,
+so that every tone is the 128-point transform divided by 128::
+
+    F = Z[k] + conj(Z[64-k]);  G = Z[k] - conj(Z[64-k])        (17-bit parts)
+    T.re = G.re*wr - G.im*wi;  T.im = G.re*wi + G.im*wr        (W(128, k))
+    X[k].re    = sat16((F.re*2**15 + T.im + 2**16) >>> 17)
+    X[k].im    = sat16((F.im*2**15 - T.re + 2**16) >>> 17)
+    X[64-k].re = sat16((F.re*2**15 - T.im + 2**16) >>> 17)
+    X[64-k].im = sat16((-F.im*2**15 - T.re + 2**16) >>> 17)
+
+for ``k`` = 1 to 32 (``k = 32`` gives one tone). Tone 0 carries DC in its real
+half and Nyquist in its imaginary half::
+
+    X[0].re = (Z[0].re + Z[0].im + 1) >>> 1
+    X[0].im = (Z[0].re - Z[0].im + 1) >>> 1
+
+Tone ``k`` leaves with ``tone_index = k``.
+
+Memories
+--------
+
+==================  ======================================  ======================  ==========================
+instance            contents                                port 0 (read/write)     port 1 (read)
+==================  ======================================  ======================  ==========================
+u_ring0, u_ring1    input ring, lines 0-15 and 16-31        intake writes           TEQ reads, prefix copy
+u_taps              taps and output shift, 16 words a line  AHB window              context prefetch
+u_state             delay line, sync state, pilot           write-back, prefix      context prefetch
+                                                            copy, pilot, AHB read
+u_sym0 .. u_sym3    symbol regions                          TEQ output, post-pass   read-before-write, FFT
+                                                            tones                   stage 1, tone drain
+u_bank0, u_bank1    FFT working sets                        butterfly writes        butterfly reads
+==================  ======================================  ======================  ==========================
+
+The 512x32 SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and the banks are
+``sky130_sram_1kbyte_1rw1r_32x256_8``. Every SRAM takes its address on a
+rising edge and gives read data about 0.5 ns after the following falling edge,
+so read data has only the second half of the cycle. It goes straight into a
+register, through at most a 2:1 mux. The SRAMs have typical views only, so
+their timing figures are estimates.
+
+Input ring
+~~~~~~~~~~
+
+Each line owns 32 ring words (64 samples). Line ``L`` uses ``u_ring0`` for
+``L < 16`` and ``u_ring1`` otherwise, at address ``{L[3:0], w[4:0]}``. The
+line's sample number ``c`` (counted from 0 since the line was enabled) sits at
+ring position ``c mod 64``, in word ``(c mod 64) >> 1``, bits 15:0 for an even
+position and 31:16 for an odd one. Intake writes one half-word with the byte
+mask.
+
+Taps and state
+~~~~~~~~~~~~~~
+
+Line ``L`` owns addresses ``16L`` to ``16L+15`` of ``u_taps`` and of
+``u_state``.
+
+==========  ====================================================================
+taps word   contents
+==========  ====================================================================
+0 .. T/2-1  ``h[2w]`` in bits 15:0, ``h[2w+1]`` in bits 31:16
+15          output shift ``s`` in bits 4:0
+==========  ====================================================================
+
+===========  ===================================================================
+state word   contents
+===========  ===================================================================
+0 .. T/2-1   delay line: ``x[n0-T+2w]`` in bits 15:0 and ``x[n0-T+2w+1]`` in
+             bits 31:16, where ``n0`` is the first sample of the line's next block
+10           training: ``C``. Tracking: ``integ``
+11           training: ``P``
+12           ``pos`` 7:0, ``pp`` 15:8, ``qq`` 23:16, ``matches`` 27:24, locked 28
+13           ``filled`` 7:0 (training outputs seen, up to 128), ``phase`` 15:8,
+             ``P[j]`` code 17:16 (0: 8, 1: 7, 2: 9), first tracking symbol 18
+15           pilot: ``X[PILOT_TONE]`` of the line's last transformed symbol
+===========  ===================================================================
+
+Words 8 and 9 hold the delay line at 5 lanes and word 14 is spare. The
+scheduler writes words 0 to 13 back after every block, the prefix copy writes
+the delay line, and only the FFT writes word 15.
+
+Symbol regions
+~~~~~~~~~~~~~~
+
+Each line owns 64 words. Words 0 to 31 of line ``L`` lie in the even SRAM of a
+pair and words 32 to 63 in the odd one, at address ``{L[3:0], w[4:0]}``: lines 0
+to 15 use ``u_sym0`` and ``u_sym1``, lines 16 to 31 ``u_sym2`` and ``u_sym3``.
+So the FFT reads ``z[m]`` and ``z[m+32]`` in one cycle.
+
+In training a region is a 128-sample ring: output ``y[n]`` goes to position
+``n mod 128``, word ``(n mod 128) >> 1``, with the even sample in bits 15:0.
+The writer reads the old word before writing it, which gives ``d[n]``. In
+tracking a region holds one symbol, sample ``i`` at word ``i >> 1``, so word
+``m`` is ``z[m]`` with its real part in bits 15:0. The post-pass writes tone
+``k`` into word ``k`` in the tone format. The region is held from the symbol's
+last sample until its tones are drained, and the scheduler skips the line
+meanwhile.
+
+FFT banks
+~~~~~~~~~
+
+A point at FFT address ``a`` lies in bank ``parity(a)``, at bank address
+``{slot, a[5:1]}``. Both operands of a butterfly differ in one address bit, so
+they always sit in different banks. Each bank has two 32-word slots, so the
+next symbol's stage 1 can overlap this symbol's post-pass.
+
+Units
+-----
+
+==========================  ===============  ===================================================
+unit                        clock            job
+==========================  ===============  ===================================================
+``rxfe_clkgen``             clk_core         dividers, bypass muxes, phase, reset synchronizers
+``rxfe_intake``             clk_q, clk_core  captures slots, counts them, writes the ring
+``rxfe_sched``              clk_core         block queue, context prefetch and write-back,
+                                             prefix copy, state port arbitration
+``rxfe_teq``                clk_core         MAC lanes, 40-bit accumulator, rounding
+``rxfe_symwr``              clk_core         symbol region writes, read-before-write,
+                                             symbol SRAM port arbitration
+``rxfe_symsync``            clk_h            correlation and pilot-tone loop
+``rxfe_fft``                clk_core         symbol queue, radix-2 stages, post-pass, pilot
+``rxfe_tone``               clk_core, clk_h  region drain, 8-entry FIFO, tone bus
+``rxfe_ahb``                hclk, clk_core   AHB-Lite slave, registers, windows, handshake
+==========================  ===============  ===================================================
+
+Intake
+~~~~~~
+
+``afe_frame`` marks slot 0 and the slot count runs from there. A slot is
+captured on ``clk_q``. When it is valid, below slot 32 and its line is enabled,
+a core register takes the sample one core cycle after the ``clk_q`` edge
+(phase 0 enable) and the next core edge writes it into the ring, two core
+cycles after capture. The scheduler counts the written samples of each line.
+Until the first ``afe_frame`` after reset no slot is taken, and the count stops
+at 35 if ``afe_frame`` goes missing.
+
+Scheduler and context
+~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler counts each line's samples against the next block end. In
+training a block is full every 32 samples. In tracking the count runs through
+the four blocks of a symbol and then the prefix, whose end starts the prefix
+copy. It keeps up to two full blocks per line, each with its ring start and its
+age in sample periods.
+
+Every 128 cycles the TEQ starts the block picked during the previous one. The
+scheduler picks the oldest full block whose line's region is free (lowest line
+first among equals) and prefetches its taps, shift, delay line and sync state
+into shadow registers over ports 1 of ``u_taps`` and ``u_state``. When the next
+block belongs to the running line, the delay line and sync state come from the
+live registers instead, because the prefetch would be stale (finding R5).
+After a block's last sample the delay line and sync state are written back.
+
+The prefix copy runs as soon as a tracking line's prefix is complete and its
+fourth block has been written back. It reads ring words holding ``x[S-T]`` to
+``x[S-1]`` over ring port 1 in cycles that the TEQ leaves free, realigns them
+for an odd ``S``, and writes the delay-line words of ``u_state``. It must finish
+within 24 sample periods of the last prefix sample (finding R1); in practice it
+takes under 40 cycles once started.
+
+A held block (its region is still draining) is taken anyway once its slack to
+the ring deadline falls to 128 cycles times the number of full, unstarted blocks
+whose deadline is no later than its own, and once the FFT has finished the held
+symbol (finding R4). Slack is counted in whole sample periods::
+
+    (32 - age) * 144 <= 128 * count + 144
+
+The held symbol's remaining tones are then dropped and counted. With
+``tone_ready`` high the rule never triggers.
+
+A block still unstarted when its age reaches 32 periods is an overrun: it is
+dropped and counted. In tracking the symbol it belonged to is still transformed,
+with that block's region words left as they were.
+
+``u_state`` port 0 serves, in this order: write-back, prefix copy, the FFT's
+pilot write, and AHB reads.
+
+TEQ engine
+~~~~~~~~~~
+
+Each cycle every lane multiplies one tap by one sample, the lane products are
+summed, and the lane sum is added into the 40-bit accumulator in one core cycle.
+The multipliers and lane adder are pipelined, and the next block's first sample
+follows the previous block's last without a gap. The TEQ reads one ring word per
+two samples over ring port 1.
+
+Symbol writer
+~~~~~~~~~~~~~
+
+The writer packs two outputs per word, so it takes symbol port 0 once every eight
+cycles. In training it reads each word on port 1 before writing it and passes
+``d[n]`` with ``y[n]`` to the sync unit. In tracking it signals the FFT when a
+symbol's last word is written. Symbol port 1 serves read-before-write, then FFT
+stage 1, then the tone drain. Port 0 serves TEQ output, then post-pass tones.
+
+Sync unit
+~~~~~~~~~
+
+The sync unit runs on ``clk_h`` and sees one ``(y, d)`` pair per two ``clk_h``
+cycles. It loads a line's sync state at the block's first sample, continues
+without a load when the next block is the same line's, and hands a snapshot of
+the state at the block's last sample back for write-back.
+
+FFT engine
+~~~~~~~~~~
+
+Finished symbols queue in completion order. Stage 1 reads ``z[m]`` and
+``z[m+32]`` from the symbol pair and writes both banks, 32 cycles. Stages 2 to
+6 run one butterfly per cycle from the banks, 160 cycles plus a short drain
+between stages. The post-pass reads one word from each bank every cycle and
+holds words until their partners arrive, because bit reversal keeps parity and
+``Z[k]`` and ``Z[64-k]`` share a bank whenever ``k`` has an odd number of
+trailing zeros (finding R7). It forms two tones per cycle on average, writes
+them into the symbol region and the pilot into ``u_state``, and then passes the
+region to the tone drain. The next symbol's stage 1 overlaps the post-pass. One
+symbol takes about 256 cycles and the specification's bound is 286.
+
+Tone output
+~~~~~~~~~~~
+
+A reader on ``clk_core`` drains transformed regions in completion order, words 0
+to 63, into an 8-entry FIFO, and frees each region after its last word. The
+``clk_h`` side drives the tone bus. A region cut by the scheduler stops where it
+is. Tones of it already in the FIFO are still sent, so the bus shows a cut
+symbol as a run of tones from index 0 without ``tone_last``.
+
+Configuration
+~~~~~~~~~~~~~
+
+The AHB slave runs on ``hclk`` and is reset by ``hresetn`` directly, so a
+transfer in the first cycle after the release is served (finding R3). Registers
+that the datapath reads live on ``clk_core`` and are reached over a request and
+acknowledge handshake with two-flop synchronizers, with ``hreadyout`` low
+meanwhile. ``rst_n`` enters ``hclk`` through a synchronizer that asserts at
+once. While it is asserted a waiting request ends with ERROR and is dropped,
+and new accesses to the core get ERROR.
+
+Floorplan
+---------
+
+The SRAMs take 2.66 mm2. With about 0.5 mm2 of cells and taps at 48%
+utilization the core is about 6.6 mm2, so the die is about 3,080 x 2,200 um at
+1.4:1. Data flows west to east through columns of stacked SRAMs with logic
+channels between them.
+
+==============  =====================  =================================================
+region          x (um)                 contents
+==============  =====================  =================================================
+west strip      0 to 160               intake ``clk_q`` flops, ring writer, ``afe_*`` pins
+column 1        160 to 843             ``u_ring0``, ``u_ring1`` north, ``u_taps``,
+                                       ``u_state`` south
+channel A       843 to 1,243           scheduler, context, TEQ, symbol writer, sync unit,
+                                       clock generator at the north end
+column 2        1,243 to 1,926         ``u_sym0`` to ``u_sym3``
+channel B       1,926 to 2,326         FFT engine, tone drain
+column 3        2,326 to 2,806         ``u_bank0``, ``u_bank1`` at mid height
+east strip      2,806 to 3,040         tone output ``clk_h`` flops, ``tone_*`` pins
+south band      south of channel A     AHB slave and registers, ``h*`` pins
+==============  =====================  =================================================
+
+Stacked SRAMs are about 100 um apart, because each port has pins on both
+horizontal edges. The channels above the top SRAM and below the bottom one carry
+one edge's pins only and are about 60 um (finding R8). Orientations are R0 or
+MY, chosen so that each port's pins face the logic that uses it. The exact
+outline follows from the synthesized area and is fixed at RTL freeze.
+
+Power
+-----
+
+The grid has met4 vertical and met5 horizontal straps with a core ring on both,
+fed from block pins on the ring on all four sides. The SRAMs' met4 supply pins
+are crossed by met5 straps. IR analysis counts each SRAM at 8 mW, and the limit
+is 3% per rail at ss.

@@ -1,0 +1,29 @@
+include = "signoff/rxfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxfe_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
