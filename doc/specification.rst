@@ -133,9 +133,12 @@ The sync unit sees each TEQ output ``y[n]`` with ``d[n]``, the output written
         qq = pp;  P = -2**31;  pos = 0
         if matches >= LOCK_SYMBOLS:  locked, phase = (qq + 9) mod 136
 
-``C`` is a leaky sum of the lag-128 products over about the prefix length. It
+``C`` is a leaky sum of the lag-128 products over about the prefix length. On
+the repeated training symbol that the far end sends, with its cyclic prefix, it
 peaks at the last sample of a symbol, 127 samples after the symbol's first
-sample, so the symbol starts at ``pp + 9`` modulo 136. ``qq`` and ``pp``
+sample, so the symbol starts at ``pp + 9`` modulo 136. On random data the peak
+wanders, which is why lock needs the same position in ``LOCK_SYMBOLS``
+windows in a row. ``qq`` and ``pp``
 start at 255, so the first window never matches. ``SYNC_THRESHOLD`` and
 ``LOCK_SYMBOLS`` are registers (LOCK_SYMBOLS of 0 acts as 1). Once locked, the
 line's correlation state is frozen.
@@ -158,14 +161,24 @@ The FFT writes each symbol's pilot tone ``X[PILOT_TONE]`` into the line's
 pilot word. When block 0 of symbol ``j >= 1`` starts, the loop reads the pilot
 of symbol ``j-1`` and sets ``P[j]``::
 
-    e     = (pilot.re >= 0) ? pilot.im : -pilot.im
-    integ = integ + e                                   (32-bit, starts at 0)
-    if   integ >  SLIP_THRESHOLD:  P[j] = 7;  integ = 0
-    elif integ < -SLIP_THRESHOLD:  P[j] = 9;  integ = 0
-    else:                          P[j] = 8
+    if hold:                       P[j] = 8;  hold = 0
+    else:
+        e     = (pilot.re >= 0) ? pilot.im : -pilot.im
+        integ = integ + e                               (32-bit, starts at 0)
+        if   integ >  SLIP_THRESHOLD:  P[j] = 7;  integ = 0;  hold = 1
+        elif integ < -SLIP_THRESHOLD:  P[j] = 9;  integ = 0;  hold = 1
+        else:                          P[j] = 8
 
-``P[0] = 8``. A window that starts late turns every tone forward in phase, so a
-positive integrator shortens the next prefix and moves the window earlier.
+``P[0] = 8`` and ``hold`` starts at 0. A window that starts late turns every
+tone forward in phase, so a positive integrator shortens the next prefix and
+moves the window earlier. ``P[j]`` first moves symbol ``j+1``, but the pilot of
+symbol ``j`` was still measured before the slip, so the update that would use
+it is skipped. Without the skip the loop slips twice for one sample of error and
+then swings between 7 and 9.
+
+The loop expects the far end to send the pilot on the real axis, as the
+upstream training leaves it, and it pulls in about two samples of error at tone
+16, where one sample turns the pilot by 45 degrees.
 
 FFT
 ~~~
@@ -260,7 +273,8 @@ state word   contents
 11           training: ``P``
 12           ``pos`` 7:0, ``pp`` 15:8, ``qq`` 23:16, ``matches`` 27:24, locked 28
 13           ``filled`` 7:0 (training outputs seen, up to 128), ``phase`` 15:8,
-             ``P[j]`` code 17:16 (0: 8, 1: 7, 2: 9), first tracking symbol 18
+             ``P[j]`` code 17:16 (0: 8, 1: 7, 2: 9), first tracking symbol 18,
+             ``hold`` 19
 15           pilot: ``X[PILOT_TONE]`` of the line's last transformed symbol
 ===========  ===================================================================
 
