@@ -97,16 +97,16 @@ offset   name            access  reset   contents
 0x00C    SYNC_THRESHOLD  RW      0       correlation threshold, signed 32-bit
 0x010    SLIP_THRESHOLD  RW      0x800   loop threshold, 16 bits, unsigned
 0x014    LOCKED          RO      0       bit ``L`` is 1 while line ``L`` is in tracking
-0x018    OVERRUNS        RC      0       overrun blocks, 16 bits, saturating
-0x01C    SYMBOLS_CUT     RC      0       cut symbols, 16 bits, saturating
-0x020    TONES_DROPPED   RC      0       dropped tones, 16 bits, saturating
+0x018    OVERRUNS        WC      0       overrun blocks, 16 bits, saturating
+0x01C    SYMBOLS_CUT     WC      0       cut symbols, 16 bits, saturating
+0x020    TONES_DROPPED   WC      0       dropped tones, 16 bits, saturating
 0x024    SYMBOLS_DONE    RO      0       transformed symbols, 16 bits, wrapping
 0x028    IRQ_STATUS      W1C     0       bit 0 a line locked, 1 overrun, 2 symbol cut
 0x02C    IRQ_ENABLE      RW      0       same bits; ``irq`` = OR of status AND enable
 =======  ==============  ======  ======  =====================================================
 
-RC registers clear on any write. Bits not listed read 0 and ignore writes. A
-write to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
+WC registers clear on any write, and reading them has no side effect. Bits not
+listed read 0 and ignore writes. A write to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
 count, ring position, blocks and sync state restart, its delay line is zero,
 and it begins in training. Clearing a bit stops the line at once: its
 unstarted blocks are dropped, its lock bit clears, and a symbol already queued

@@ -220,10 +220,10 @@ module rxfe_ahb_regs (
     end
   end
 
-  // Read-clear counters also clear on any write. An event in the clearing cycle counts afresh.
-  assign clear_overruns = (register_read || register_write) && (command_index == 4'd6);
-  assign clear_cut = (register_read || register_write) && (command_index == 4'd7);
-  assign clear_dropped = (register_read || register_write) && (command_index == 4'd8);
+  // Counters clear on any write, so a read has no side effect. An event in the clearing cycle counts afresh.
+  assign clear_overruns = register_write && (command_index == 4'd6);
+  assign clear_cut = register_write && (command_index == 4'd7);
+  assign clear_dropped = register_write && (command_index == 4'd8);
 
   assign overruns_base = clear_overruns ? 16'd0 : overruns;
   assign symbols_cut_base = clear_cut ? 16'd0 : symbols_cut;

@@ -1,0 +1,1314 @@
+// Self-checking top-level testbench of RXFE, one scenario per +test run
+module rxfe_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register map
+  localparam logic [12:0] ADDRESS_ID             = 13'h000;
+  localparam logic [12:0] ADDRESS_LINE_ENABLE    = 13'h004;
+  localparam logic [12:0] ADDRESS_SYNC_CONFIG    = 13'h008;
+  localparam logic [12:0] ADDRESS_SYNC_THRESHOLD = 13'h00C;
+  localparam logic [12:0] ADDRESS_SLIP_THRESHOLD = 13'h010;
+  localparam logic [12:0] ADDRESS_LOCKED         = 13'h014;
+  localparam logic [12:0] ADDRESS_OVERRUNS       = 13'h018;
+  localparam logic [12:0] ADDRESS_SYMBOLS_CUT    = 13'h01C;
+  localparam logic [12:0] ADDRESS_TONES_DROPPED  = 13'h020;
+  localparam logic [12:0] ADDRESS_SYMBOLS_DONE   = 13'h024;
+  localparam logic [12:0] ADDRESS_IRQ_STATUS     = 13'h028;
+  localparam logic [12:0] ADDRESS_IRQ_ENABLE     = 13'h02C;
+  localparam logic [12:0] TAPS_WINDOW            = 13'h0800;
+  localparam logic [12:0] STATE_WINDOW           = 13'h1000;
+  localparam logic [31:0] ID_VALUE               = 32'h5258_4645;
+
+  // Rates in clk_core cycles
+  localparam int SAMPLE_CYCLES = 144;
+  localparam int SYMBOL_CYCLES = 136 * SAMPLE_CYCLES;
+
+  // Case sizes the bench can hold
+  localparam int MAX_FRAMES  = 8192;
+  localparam int MAX_SYMBOLS = 64;
+  localparam int MAX_CONFIG  = 2048;
+  localparam int MAX_FIRSTS  = 4096;
+
+  localparam int AHB_TIMEOUT = 400;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+  logic        afe_clk;
+  logic        afe_frame = 1'b0;
+  logic        afe_valid = 1'b0;
+  logic [15:0] afe_data = 16'd0;
+  logic        tone_clk;
+  logic        tone_valid;
+  logic [31:0] tone_data;
+  logic [5:0]  tone_index;
+  logic [4:0]  tone_line;
+  logic        tone_first;
+  logic        tone_last;
+  logic        tone_ready = 1'b1;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b1;
+  logic        hsel = 1'b0;
+  logic [12:0] haddr = 13'd0;
+  logic [1:0]  htrans = 2'd0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = 32'd0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+
+  // RXFE is the only slave, so the bus hready is its own hreadyout unless a test holds it low
+  logic hready_hold = 1'b0;
+  assign hready = hreadyout && !hready_hold;
+
+  rxfe dut (.*);
+
+  // Run state
+  string test_name;
+  string case_root;
+  string case_name;
+  bit    failed = 1'b0;
+  // With +keep_going a tone mismatch is listed and the run goes on, for debugging; it still fails at the end
+  bit    keep_going = 1'b0;
+  int    mismatches = 0;
+  real   period_ns = 12.5805;
+  real   deadline_ns = 1.0e6;
+
+  // A failing process stops where it is and one process reports. This keeps every call site
+  // small, because Verilator inlines each task wherever it is called.
+  string fail_reason;
+  event  never;
+
+  task automatic fail(input string reason);
+    if (!failed) fail_reason = reason;
+    failed = 1'b1;
+    @(never);
+  endtask
+
+  initial begin
+    wait (failed);
+    $display("BENCH FAIL %s (test %s, case %s, at %0.1f ns)", fail_reason, test_name, case_name, $realtime);
+    $error("%s", fail_reason);
+    $finish;
+  end
+
+  task automatic pass();
+    #1.0;
+    if (mismatches != 0) fail($sformatf("%0d symbols mismatched", mismatches));
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Loop bounds kept in variables, so that Verilator does not unroll the loops around inlined tasks
+  int line_count = 32;
+  int register_count = 12;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // hclk has no integer relation to clk_core and starts off its edges
+  initial begin
+    #3.3;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  int unsigned core_cycle = 0;
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // Watchdog
+  task automatic arm_watchdog(input real span_ns);
+    deadline_ns = $realtime + span_ns;
+  endtask
+
+  initial begin
+    forever begin
+      #10000.0;
+      if ($realtime > deadline_ns) fail("watchdog: the run did not finish in time");
+    end
+  end
+
+  // Case files. Samples and tones carry one spare bit, set ahead of loading in the last entry
+  // that the case needs, so that a missing or short file shows.
+  logic [31:0] params [0:7];
+  logic [47:0] config_words [0:MAX_CONFIG-1];
+  logic [17:0] samples [0:MAX_FRAMES*32-1];
+  logic [31:0] counts [0:31];
+  logic [32:0] tones [0:32*MAX_SYMBOLS*64-1];
+  int          case_frames;
+  int          case_max_symbols;
+  int          case_config_count;
+  int          case_total;
+  logic [31:0] case_lines;
+
+  function automatic string case_file(input string name);
+    return {case_root, "/", case_name, "/", name};
+  endfunction
+
+  task automatic load_case(input string name);
+    int sum;
+    int last_sample;
+    int last_tone;
+    case_name = name;
+    for (int i = 0; i < 8; i++) params[i] = '0;
+    $readmemh(case_file("params.hex"), params);
+    case_frames = int'(params[0]);
+    case_max_symbols = int'(params[1]);
+    case_config_count = int'(params[2]);
+    case_total = int'(params[3]);
+    case_lines = params[4];
+    if (case_frames <= 0 || case_frames > MAX_FRAMES) fail($sformatf("%s missing, or gives %0d frames where the bench holds 1 to %0d", case_file("params.hex"), case_frames, MAX_FRAMES));
+    if (case_max_symbols <= 0 || case_max_symbols > MAX_SYMBOLS) fail($sformatf("case has MAXSYM %0d, the bench holds 1 to %0d", case_max_symbols, MAX_SYMBOLS));
+    if (case_config_count <= 0 || case_config_count > MAX_CONFIG) fail($sformatf("case has %0d config writes, the bench holds 1 to %0d", case_config_count, MAX_CONFIG));
+
+    last_sample = case_frames * 32 - 1;
+    last_tone = 32 * case_max_symbols * 64 - 1;
+    for (int i = 0; i < line_count; i++) counts[i] = '1;
+    config_words[case_config_count - 1] = '1;
+    samples[last_sample] = 18'h2_0000;
+    tones[last_tone] = 33'h1_0000_0000;
+    $readmemh(case_file("config.hex"), config_words);
+    $readmemh(case_file("samples.hex"), samples);
+    $readmemh(case_file("counts.hex"), counts);
+    $readmemh(case_file("tones.hex"), tones);
+    if (config_words[case_config_count - 1] == '1) fail({case_file("config.hex"), " missing or short"});
+    if (samples[last_sample][17]) fail({case_file("samples.hex"), " missing or short"});
+    if (counts[31] == '1) fail({case_file("counts.hex"), " missing or short"});
+    if (tones[last_tone][32]) fail({case_file("tones.hex"), " missing or short"});
+
+    sum = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] > 32'(case_max_symbols)) fail($sformatf("line %0d expects %0d symbols, above MAXSYM", line, counts[line]));
+      if (counts[line] != 0 && !case_lines[line]) fail($sformatf("line %0d expects symbols but is not enabled", line));
+      sum += int'(counts[line]);
+    end
+    if (sum != case_total) fail($sformatf("counts add up to %0d, params say %0d", sum, case_total));
+    $display("case %s: %0d frames, %0d config writes, %0d symbols, lines %h", case_name, case_frames, case_config_count, case_total, case_lines);
+  endtask
+
+  function automatic logic [31:0] expected_tone(input int line, input int symbol, input int index);
+    return tones[((line * case_max_symbols) + symbol) * 64 + index][31:0];
+  endfunction
+
+  function automatic real case_span_ns();
+    return real'(case_frames) * SAMPLE_CYCLES * period_ns;
+  endfunction
+
+  // Registers: writable bits and reset values
+  function automatic logic [31:0] register_mask(input logic [12:0] address);
+    case (address)
+      ADDRESS_LINE_ENABLE:    return 32'hFFFF_FFFF;
+      ADDRESS_SYNC_CONFIG:    return 32'h0000_3F0F;
+      ADDRESS_SYNC_THRESHOLD: return 32'hFFFF_FFFF;
+      ADDRESS_SLIP_THRESHOLD: return 32'h0000_FFFF;
+      ADDRESS_IRQ_ENABLE:     return 32'h0000_0007;
+      default:                return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(input logic [12:0] address);
+    case (address)
+      ADDRESS_ID:             return ID_VALUE;
+      ADDRESS_SYNC_CONFIG:    return 32'h0000_1004;
+      ADDRESS_SLIP_THRESHOLD: return 32'h0000_0800;
+      default:                return 32'h0;
+    endcase
+  endfunction
+
+  logic [31:0] register_shadow [0:11];
+  logic [31:0] taps_shadow [0:511];
+  bit          taps_written [0:511];
+
+  task automatic reset_shadow();
+    for (int i = 0; i < register_count; i++) register_shadow[i] = register_reset(13'(i * 4));
+    foreach (taps_written[i]) taps_written[i] = 1'b0;
+  endtask
+
+  // AFE sample bus: driven a little after each afe_clk edge, 36 slots a frame
+  localparam real AFE_SKEW = 3.0;
+  bit afe_start_request = 1'b0;
+  bit afe_active = 1'b0;
+  bit afe_finished = 1'b0;
+  int afe_next_frame = 0;
+  int afe_current_frame = -1;
+  int afe_slot = 0;
+
+  initial begin
+    logic [17:0] entry;
+    forever begin
+      @(posedge afe_clk);
+      #(AFE_SKEW);
+      if (afe_slot == 0) begin
+        if (afe_start_request) begin
+          afe_start_request = 1'b0;
+          afe_active = 1'b1;
+          afe_finished = 1'b0;
+          afe_next_frame = 0;
+        end
+        if (afe_active && afe_next_frame >= case_frames) begin
+          afe_active = 1'b0;
+          afe_finished = 1'b1;
+        end
+        afe_current_frame = afe_active ? afe_next_frame : -1;
+        if (afe_active) afe_next_frame++;
+      end
+      afe_frame = (afe_slot == 0);
+      if (afe_slot < 32 && afe_current_frame >= 0 && afe_active) begin
+        entry = samples[afe_current_frame * 32 + afe_slot];
+        afe_valid = entry[16];
+        afe_data = entry[16] ? entry[15:0] : 16'($urandom);
+      end else if (afe_slot < 32) begin
+        afe_valid = 1'b0;
+        afe_data = 16'($urandom);
+      end else begin
+        // slots 32 to 35 are never taken, whatever afe_valid says
+        afe_valid = 1'($urandom);
+        afe_data = 16'($urandom);
+      end
+      afe_slot = (afe_slot == 35) ? 0 : afe_slot + 1;
+    end
+  end
+
+  task automatic start_stimulus();
+    afe_finished = 1'b0;
+    afe_start_request = 1'b1;
+    while (afe_start_request) @(posedge clk_core);
+  endtask
+
+  task automatic stop_stimulus();
+    afe_start_request = 1'b0;
+    afe_active = 1'b0;
+  endtask
+
+  task automatic wait_stimulus();
+    while (!afe_finished) @(posedge clk_core);
+  endtask
+
+  // tone_ready: driven a little after each tone_clk edge
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+
+  initial begin
+    forever begin
+      @(posedge tone_clk);
+      #2.0;
+      case (ready_mode)
+        READY_HIGH: tone_ready = 1'b1;
+        READY_LOW:  tone_ready = 1'b0;
+        default:    tone_ready = ($urandom_range(0, 99) >= 20);
+      endcase
+    end
+  end
+
+  // Outputs while rst_n is low
+  int reset_cycles = 0;
+  int afe_edges = 0;
+  int tone_edges = 0;
+  always @(posedge afe_clk) afe_edges++;
+  always @(posedge tone_clk) tone_edges++;
+
+  // Checked from the second reset on, and a few cycles into it, because flops on a stopped clock
+  // whose reset saw no edge keep their start value in a netlist simulation
+  bit reset_checks = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_cycles++;
+      if (reset_checks && reset_cycles > 4) begin
+        a_reset_tone_valid: assert (!tone_valid) else fail("tone_valid high while rst_n is low");
+        a_reset_irq: assert (!irq) else fail("irq high while rst_n is low");
+        a_reset_clocks: assert (!afe_clk && !tone_clk) else fail("afe_clk or tone_clk not stopped low while rst_n is low");
+      end
+    end else begin
+      reset_cycles = 0;
+    end
+  end
+
+  // Tone expectations
+  bit          cuts_allowed = 1'b0;
+  int          symbol_next [0:31];
+  int          symbol_complete [0:31];
+  int          symbol_last_complete [0:31];
+  int          complete_symbols = 0;
+  int          cut_runs = 0;
+  int          skipped_symbols = 0;
+  int          partial_tones = 0;
+  int          tones_received = 0;
+  bit          run_open = 1'b0;
+  int          run_line = 0;
+  int          run_count = 0;
+  logic [31:0] run_data [0:63];
+  int unsigned first_cycles [0:MAX_FIRSTS-1];
+  int          first_count = 0;
+
+  task automatic reset_expectations();
+    foreach (symbol_next[i]) symbol_next[i] = 0;
+    foreach (symbol_complete[i]) symbol_complete[i] = 0;
+    foreach (symbol_last_complete[i]) symbol_last_complete[i] = -1;
+    complete_symbols = 0;
+    cut_runs = 0;
+    skipped_symbols = 0;
+    partial_tones = 0;
+    tones_received = 0;
+    run_open = 1'b0;
+    first_count = 0;
+  endtask
+
+  function automatic bit run_matches(input int line, input int symbol);
+    for (int i = 0; i < run_count; i++) begin
+      if (run_data[i] !== expected_tone(line, symbol, i)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic report_mismatch(input int line, input int symbol);
+    int wrong;
+    string first_wrong;
+    wrong = 0;
+    for (int i = run_count - 1; i >= 0; i--) begin
+      if (run_data[i] !== expected_tone(line, symbol, i)) begin
+        wrong++;
+        first_wrong = $sformatf("line %0d symbol %0d tone %0d: got %h, expected %h", line, symbol, i, run_data[i], expected_tone(line, symbol, i));
+      end
+    end
+    if (wrong == 0) first_wrong = $sformatf("line %0d symbol %0d: no expected symbol matches", line, symbol);
+    if (!keep_going) fail(first_wrong);
+    mismatches++;
+    $display("MISMATCH %s (%0d of %0d tones wrong)", first_wrong, wrong, run_count);
+  endtask
+
+  // A run that ends without tone_last is a cut symbol. Where cuts are allowed, symbols that
+  // never showed up are skipped by matching the run against the line's later symbols.
+  task automatic close_run(input bit complete);
+    int line;
+    int found;
+    int limit;
+    line = run_line;
+    found = -1;
+    if (symbol_next[line] >= int'(counts[line])) begin
+      fail($sformatf("line %0d: unexpected symbol after all %0d expected ones", line, counts[line]));
+    end
+    if (!complete && !cuts_allowed) begin
+      fail($sformatf("line %0d symbol %0d cut after %0d tones", line, symbol_next[line], run_count));
+    end
+    limit = cuts_allowed ? int'(counts[line]) : symbol_next[line] + 1;
+    for (int symbol = symbol_next[line]; symbol < limit && found < 0; symbol++) begin
+      if (run_matches(line, symbol)) found = symbol;
+    end
+    if (found < 0) begin
+      report_mismatch(line, symbol_next[line]);
+      found = symbol_next[line];
+    end
+    skipped_symbols += found - symbol_next[line];
+    if (complete) begin
+      complete_symbols++;
+      symbol_complete[line]++;
+      symbol_last_complete[line] = found;
+    end else begin
+      cut_runs++;
+      partial_tones += run_count;
+    end
+    symbol_next[line] = found + 1;
+    run_open = 1'b0;
+  endtask
+
+  // A symbol broken off by rst_n: what arrived must still match
+  task automatic abandon_run();
+    if (run_open) begin
+      if (!run_matches(run_line, symbol_next[run_line])) report_mismatch(run_line, symbol_next[run_line]);
+      run_open = 1'b0;
+    end
+  endtask
+
+  task automatic accept_tone(input int line, input int index, input logic [31:0] data, input bit first, input bit last);
+    tones_received++;
+    if (first) begin
+      if (run_open) close_run(1'b0);
+      if (counts[line] == 0) fail($sformatf("tone of line %0d, which expects no symbols", line));
+      if (symbol_next[line] >= int'(counts[line])) begin
+        fail($sformatf("line %0d: unexpected symbol after all %0d expected ones", line, counts[line]));
+      end
+      run_open = 1'b1;
+      run_line = line;
+      run_count = 0;
+      if (first_count < MAX_FIRSTS) begin
+        first_cycles[first_count] = core_cycle;
+        first_count++;
+      end
+    end else begin
+      if (!run_open) fail($sformatf("tone %0d of line %0d without a tone_first ahead of it", index, line));
+      if (line != run_line) fail($sformatf("tone_line changed from %0d to %0d inside a symbol", run_line, line));
+    end
+    if (index != run_count) fail($sformatf("line %0d: tone index %0d where %0d was due", line, index, run_count));
+    run_data[run_count] = data;
+    run_count++;
+    if (!cuts_allowed && !keep_going && data !== expected_tone(line, symbol_next[line], index)) report_mismatch(line, symbol_next[line]);
+    if (last) close_run(1'b1);
+  endtask
+
+  // Tone bus monitor. Outputs are sampled at the falling edge of tone_clk, where they stand for
+  // the next rising edge; this keeps clear of races with the forwarded clock.
+  bit          held = 1'b0;
+  logic [31:0] held_data;
+  logic [5:0]  held_index;
+  logic [4:0]  held_line;
+  logic        held_first;
+  logic        held_last;
+
+  always @(negedge rst_n) held = 1'b0;
+
+  always @(negedge tone_clk) begin
+    if (!rst_n) begin
+      held = 1'b0;
+    end else begin
+      if (held) begin
+        a_hold_valid: assert (tone_valid) else fail("tone_valid dropped while tone_ready was low");
+        a_hold_outputs: assert (tone_data == held_data && tone_index == held_index && tone_line == held_line
+                                && tone_first == held_first && tone_last == held_last)
+          else fail("tone outputs changed while tone_valid was high and tone_ready low");
+      end
+      if (tone_valid) begin
+        a_first_flag: assert (tone_first == (tone_index == 6'd0)) else fail($sformatf("tone_first %0d with tone_index %0d", tone_first, tone_index));
+        a_last_flag: assert (tone_last == (tone_index == 6'd63)) else fail($sformatf("tone_last %0d with tone_index %0d", tone_last, tone_index));
+      end
+      if (tone_valid && tone_ready) accept_tone(int'(tone_line), int'(tone_index), tone_data, tone_first, tone_last);
+      held = tone_valid && !tone_ready;
+      held_data = tone_data;
+      held_index = tone_index;
+      held_line = tone_line;
+      held_first = tone_first;
+      held_last = tone_last;
+    end
+  end
+
+  // Waits for every expected symbol; where cuts are allowed, for the bus to go quiet instead
+  task automatic wait_tones();
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = tones_received;
+    while (quiet < 120) begin
+      repeat (SAMPLE_CYCLES) @(posedge clk_core);
+      if (tones_received != seen) begin
+        seen = tones_received;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (complete_symbols == case_total && quiet >= 20) break;
+    end
+    if (run_open) close_run(1'b0);
+    if (!cuts_allowed && complete_symbols != case_total) begin
+      for (int line = 0; line < line_count; line++) begin
+        if (symbol_next[line] != int'(counts[line])) begin
+          fail($sformatf("line %0d: %0d of %0d symbols received", line, symbol_next[line], counts[line]));
+        end
+      end
+    end
+  endtask
+
+  // AHB-Lite master: drives a nanosecond after the hclk edge and samples at the falling edge.
+  // One process runs every sequence, so that the engine exists once in the compiled bench.
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  trans;
+    logic        write;
+    logic [12:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  typedef enum int {EXPECT_OKAY, EXPECT_NO_WAIT, EXPECT_ERROR, EXPECT_DECODE_ERROR, EXPECT_ANY} expect_t;
+
+  ahb_request_t ahb_queue [0:15];
+  expect_t      ahb_expect [0:15];
+  string        ahb_what [0:15];
+  bit           ahb_compare [0:15];
+  logic [31:0]  ahb_expected [0:15];
+  logic [31:0]  ahb_mask [0:15];
+  logic         ahb_error [0:15];
+  logic [31:0]  ahb_rdata [0:15];
+  int           ahb_cycles [0:15];
+  int           ahb_count = 0;
+  bit           ahb_go = 1'b0;
+  bit           ahb_done = 1'b0;
+  int           ahb_started = 0;
+  bit           ahb_trace = 1'b0;
+  bit           ahb_aborted = 1'b0;
+
+  function automatic ahb_request_t transfer(input bit write, input logic [12:0] address, input logic [31:0] wdata, input logic [2:0] size = 3'd2);
+    return '{select: 1'b1, trans: 2'b10, write: write, address: address, size: size, wdata: wdata};
+  endfunction
+
+  task automatic ahb_entry(input int index, input ahb_request_t request, input expect_t expectation, input string what,
+                           input bit compare = 1'b0, input logic [31:0] expected = 32'h0, input logic [31:0] mask = 32'hFFFF_FFFF);
+    ahb_queue[index] = request;
+    ahb_expect[index] = expectation;
+    ahb_what[index] = what;
+    ahb_compare[index] = compare;
+    ahb_expected[index] = expected;
+    ahb_mask[index] = mask;
+  endtask
+
+  // Runs ahb_queue[0 .. count-1] back to back, each address phase beside the previous data phase.
+  // It starts and ends one nanosecond after a rising hclk edge.
+  task automatic ahb_sequence(input int count);
+    ahb_count = count;
+    ahb_done = 1'b0;
+    ahb_go = 1'b1;
+    wait (ahb_done);
+  endtask
+
+  task automatic ahb_present(input ahb_request_t request);
+    hsel = request.select;
+    htrans = request.trans;
+    hwrite = request.write;
+    haddr = request.address;
+    hsize = request.size;
+  endtask
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'($urandom);
+    haddr = 13'($urandom);
+    hsize = 3'($urandom);
+  endtask
+
+  task automatic ahb_sync();
+    @(posedge hclk);
+    #1.0;
+  endtask
+
+  real last_hclk_rise = 0.0;
+  always @(posedge hclk) last_hclk_rise = $realtime;
+
+  task automatic ahb_run();
+    int presented;
+    int in_data;
+    int next;
+    bit ready;
+    bit response;
+    bit error_pending;
+    logic [31:0] read_data;
+    ahb_aborted = 1'b0;
+    error_pending = 1'b0;
+    in_data = -1;
+    if ($realtime - last_hclk_rise < 0.5 || $realtime - last_hclk_rise > 1.5) ahb_sync();
+    ahb_present(ahb_queue[0]);
+    presented = 0;
+    next = 1;
+    while (presented >= 0 || in_data >= 0) begin
+      @(negedge hclk);
+      if (!hresetn) begin
+        ahb_idle();
+        ahb_aborted = 1'b1;
+        return;
+      end
+      ready = hreadyout;
+      response = hresp;
+      read_data = hrdata;
+      if (in_data >= 0) begin
+        ahb_cycles[in_data]++;
+        if (ahb_cycles[in_data] > AHB_TIMEOUT) fail($sformatf("%s: transfer never completed", ahb_what[in_data]));
+        if (response && !ready) begin
+          if (error_pending) fail($sformatf("%s: ERROR with hreadyout low for a second cycle", ahb_what[in_data]));
+          error_pending = 1'b1;
+        end else if (ready) begin
+          if (response && !error_pending) fail($sformatf("%s: ERROR without its first cycle", ahb_what[in_data]));
+          if (!response && error_pending) fail($sformatf("%s: ERROR without its second cycle", ahb_what[in_data]));
+          ahb_error[in_data] = response;
+          ahb_rdata[in_data] = read_data;
+          if (ahb_trace) begin
+            $display("%0.1f ns AHB %s: %s, %h after %0d cycles", $realtime, ahb_what[in_data], response ? "ERROR" : "OKAY", read_data, ahb_cycles[in_data]);
+          end
+          if (ahb_queue[in_data].select && ahb_queue[in_data].trans[1] && (ahb_queue[in_data].write || response) && read_data != 0) begin
+            fail($sformatf("%s: %s returned hrdata %h, expected 0", ahb_what[in_data], response ? "ERROR" : "write", read_data));
+          end
+        end else if (error_pending) begin
+          fail($sformatf("%s: hresp fell ahead of hreadyout", ahb_what[in_data]));
+        end
+      end else if (!ready || response) begin
+        fail($sformatf("hreadyout %0d, hresp %0d with no transfer in its data phase", ready, response));
+      end
+      @(posedge hclk);
+      #1.0;
+      if (!hresetn) begin
+        ahb_idle();
+        ahb_aborted = 1'b1;
+        return;
+      end
+      if (ready) begin
+        error_pending = 1'b0;
+        in_data = presented;
+        if (in_data >= 0) begin
+          ahb_cycles[in_data] = 0;
+          ahb_error[in_data] = 1'b0;
+          ahb_rdata[in_data] = '0;
+          hwdata = ahb_queue[in_data].write ? ahb_queue[in_data].wdata : $urandom;
+          if (ahb_queue[in_data].select && ahb_queue[in_data].trans[1]) ahb_started++;
+        end
+        if (next < ahb_count) begin
+          ahb_present(ahb_queue[next]);
+          presented = next;
+          next++;
+        end else begin
+          ahb_idle();
+          presented = -1;
+        end
+      end
+    end
+
+    // Responses and read data against the expectations
+    for (int i = 0; i < ahb_count; i++) begin
+      case (ahb_expect[i])
+        EXPECT_OKAY: begin
+          if (ahb_error[i]) fail({ahb_what[i], ": ERROR response, expected OKAY"});
+        end
+        EXPECT_NO_WAIT: begin
+          if (ahb_error[i] || ahb_cycles[i] != 1) begin
+            fail($sformatf("%s: %s after %0d cycles, expected OKAY without wait", ahb_what[i], ahb_error[i] ? "ERROR" : "OKAY", ahb_cycles[i]));
+          end
+        end
+        EXPECT_ERROR: begin
+          if (!ahb_error[i]) fail({ahb_what[i], ": OKAY response, expected ERROR"});
+        end
+        EXPECT_DECODE_ERROR: begin
+          if (!ahb_error[i] || ahb_cycles[i] != 2) begin
+            fail($sformatf("%s: %s after %0d cycles, expected a two-cycle ERROR", ahb_what[i], ahb_error[i] ? "ERROR" : "OKAY", ahb_cycles[i]));
+          end
+        end
+        default: ;
+      endcase
+      if (ahb_compare[i] && (ahb_rdata[i] & ahb_mask[i]) !== (ahb_expected[i] & ahb_mask[i])) begin
+        fail($sformatf("%s (%h) reads %h, expected %h", ahb_what[i], ahb_queue[i].address, ahb_rdata[i] & ahb_mask[i], ahb_expected[i] & ahb_mask[i]));
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (ahb_go);
+      ahb_go = 1'b0;
+      ahb_run();
+      ahb_done = 1'b1;
+    end
+  end
+
+  task automatic ahb_access(input bit write, input logic [12:0] address, input logic [31:0] wdata, input expect_t expectation,
+                            output logic [31:0] rdata, input logic [2:0] size = 3'd2);
+    ahb_entry(0, transfer(write, address, wdata, size), expectation, $sformatf("%s %h size %0d", write ? "write" : "read", address, size));
+    ahb_sequence(1);
+    rdata = ahb_rdata[0];
+  endtask
+
+  task automatic ahb_write(input logic [12:0] address, input logic [31:0] data, input expect_t expectation = EXPECT_OKAY);
+    logic [31:0] ignored;
+    ahb_access(1'b1, address, data, expectation, ignored);
+  endtask
+
+  task automatic ahb_read(input logic [12:0] address, output logic [31:0] data, input expect_t expectation = EXPECT_OKAY);
+    ahb_access(1'b0, address, $urandom, expectation, data);
+  endtask
+
+  task automatic check_read(input logic [12:0] address, input logic [31:0] expected, input string what,
+                            input logic [31:0] mask = 32'hFFFF_FFFF, input expect_t expectation = EXPECT_OKAY);
+    ahb_entry(0, transfer(1'b0, address, $urandom), expectation, what, 1'b1, expected, mask);
+    ahb_sequence(1);
+  endtask
+
+  task automatic write_register(input logic [12:0] address, input logic [31:0] data);
+    ahb_write(address, data);
+    if (address < 13'h030) register_shadow[address[5:2]] = (register_reset(address) & ~register_mask(address)) | (data & register_mask(address));
+  endtask
+
+  task automatic check_registers_shadowed();
+    for (int i = 1; i < 6; i++) begin
+      if (register_mask(13'(i * 4)) != 0) check_read(13'(i * 4), register_shadow[i], "register");
+    end
+    check_read(ADDRESS_IRQ_ENABLE, register_shadow[11], "IRQ_ENABLE");
+  endtask
+
+  // Settles hclk registers such as irq after a core event
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(posedge hclk);
+    #1.0;
+  endtask
+
+  // Resets
+  task automatic reset_dut();
+    ready_mode = READY_HIGH;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (12) @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    repeat (5) @(posedge clk_core);
+    #2.1;
+    rst_n = 1'b1;
+    reset_shadow();
+    reset_expectations();
+    wait_hclk(6);
+    reset_checks = 1'b1;
+  endtask
+
+  // Configuration from config.hex, in order, then read back
+  task automatic configure();
+    logic [15:0] address;
+    logic [31:0] data;
+    int word;
+    for (int i = 0; i < case_config_count; i++) begin
+      address = config_words[i][47:32];
+      data = config_words[i][31:0];
+      if (address >= 16'h2000 || address[1:0] != 2'b00) fail($sformatf("config write %0d to bad address %h", i, address));
+      if (address >= 16'(TAPS_WINDOW) && address < 16'(STATE_WINDOW)) begin
+        ahb_write(13'(address), data);
+        word = (int'(address) - int'(TAPS_WINDOW)) / 4;
+        taps_shadow[word] = data;
+        taps_written[word] = 1'b1;
+      end else begin
+        write_register(13'(address), data);
+      end
+    end
+    for (int entry = 0; entry < 512; entry++) begin
+      if (taps_written[entry]) check_read(TAPS_WINDOW + 13'(entry * 4), taps_shadow[entry], "taps word");
+    end
+    check_registers_shadowed();
+    if (register_shadow[1] != case_lines) fail($sformatf("config enables lines %h, params say %h", register_shadow[1], case_lines));
+  endtask
+
+  function automatic int spare_line();
+    for (int line = 0; line < line_count; line++) begin
+      if (!case_lines[line]) return line;
+    end
+    return 0;
+  endfunction
+
+  // Counters and status after the tones have drained
+  task automatic check_counters();
+    int missing;
+    logic [31:0] data;
+    missing = case_total - complete_symbols;
+    check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS");
+    check_read(ADDRESS_SYMBOLS_DONE, 32'(case_total), "SYMBOLS_DONE", 32'h0000_FFFF);
+    check_read(ADDRESS_SYMBOLS_CUT, 32'(missing), "SYMBOLS_CUT");
+    check_read(ADDRESS_TONES_DROPPED, 32'(64 * missing - partial_tones), "TONES_DROPPED");
+    ahb_read(ADDRESS_LOCKED, data);
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && !data[line]) fail($sformatf("LOCKED %h: line %0d delivered tracking symbols but is not locked", data, line));
+      if (!case_lines[line] && data[line]) fail($sformatf("LOCKED %h: line %0d is not enabled", data, line));
+    end
+    check_read(ADDRESS_IRQ_STATUS, {29'd0, missing > 0, 1'b0, case_total > 0}, "IRQ_STATUS");
+  endtask
+
+  function automatic int fft_symbol_cycles();
+    longint span;
+    int gaps;
+    int begin_index;
+    span = 0;
+    gaps = 0;
+    begin_index = 0;
+    for (int i = 1; i <= first_count; i++) begin
+      if (i == first_count || first_cycles[i] - first_cycles[i - 1] > 1500) begin
+        if (i - begin_index >= 8) begin
+          span += first_cycles[i - 1] - first_cycles[begin_index];
+          gaps += i - 1 - begin_index;
+        end
+        begin_index = i;
+      end
+    end
+    if (gaps == 0) return -1;
+    return int'((span + gaps / 2) / gaps);
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic run_case(input string name, input ready_mode_t mode);
+    load_case(name);
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+    configure();
+    ready_mode = mode;
+    start_stimulus();
+    wait_stimulus();
+    wait_tones();
+    ready_mode = READY_HIGH;
+  endtask
+
+  // Scenarios
+
+  // 32 aligned lines with tone_ready high: every tone, and the FFT rate while it is backlogged
+  task automatic test_workload();
+    int cycles;
+    int missing;
+    cuts_allowed = 1'b1;
+    run_case("aligned32", READY_HIGH);
+    cycles = fft_symbol_cycles();
+    missing = case_total - complete_symbols;
+    if (cycles < 0) fail("no burst of 8 or more symbols to measure the FFT rate");
+    $display("FIGURE fft_symbol_cycles %0d", cycles);
+    $display("FIGURE symbols_missing %0d", missing);
+    if (missing != 0 || cut_runs != 0) fail($sformatf("%0d symbols missing, %0d cut", missing, cut_runs));
+    check_counters();
+  endtask
+
+  // Lines on different boundaries, or with slipping prefixes, with a tone_ready that stalls at random
+  task automatic test_plain(input string name);
+    cuts_allowed = 1'b0;
+    run_case(name, $test$plusargs("ready_high") ? READY_HIGH : READY_RANDOM);
+    check_counters();
+  endtask
+
+  // One line alone, so its blocks follow each other. tone_ready is held low over its first
+  // tracking symbol until that line's next block must be taken, which cuts the symbol and runs
+  // the next blocks back to back from the live context.
+  task automatic test_back_to_back();
+    int line;
+    logic [31:0] data;
+    cuts_allowed = 1'b1;
+    load_case("single");
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+    line = -1;
+    for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
+    if (line < 0 || counts[line] < 2) fail("case single needs a line with two tracking symbols");
+    configure();
+    start_stimulus();
+    do begin
+      wait_core(2 * SAMPLE_CYCLES);
+      ahb_read(ADDRESS_LOCKED, data);
+    end while (!data[line] && !afe_finished);
+    if (!data[line]) fail($sformatf("line %0d never locked", line));
+    ready_mode = READY_LOW;
+    do begin
+      wait_core(2 * SAMPLE_CYCLES);
+      ahb_read(ADDRESS_SYMBOLS_DONE, data);
+    end while (data == 0 && !afe_finished);
+    if (data == 0) fail("no symbol transformed");
+    wait_core(90 * SAMPLE_CYCLES);
+    ready_mode = READY_HIGH;
+    wait_stimulus();
+    wait_tones();
+    if (case_total - complete_symbols != 1) fail($sformatf("%0d symbols missing, expected the one held symbol", case_total - complete_symbols));
+    if (symbol_complete[line] != int'(counts[line]) - 1) fail("a symbol after the held one is missing");
+    check_counters();
+  endtask
+
+  // 32 aligned lines with tone_ready low for two symbol periods after the first tracking symbols
+  task automatic test_backpressure();
+    int lines;
+    int missing;
+    cuts_allowed = 1'b1;
+    load_case("aligned32");
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+    lines = 0;
+    for (int line = 0; line < line_count; line++) if (counts[line] != 0) lines++;
+    configure();
+    start_stimulus();
+    while (complete_symbols < lines && !afe_finished) wait_core(SAMPLE_CYCLES);
+    if (complete_symbols < lines) fail("first tracking symbols never arrived");
+    ready_mode = READY_LOW;
+    wait_core(2 * SYMBOL_CYCLES);
+    check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS with tone_ready low");
+    ready_mode = READY_HIGH;
+    wait_stimulus();
+    wait_tones();
+    $display("backpressure: %0d of %0d symbols complete, %0d cut runs with %0d tones, %0d skipped",
+             complete_symbols, case_total, cut_runs, partial_tones, skipped_symbols);
+    if (complete_symbols == case_total) fail("tone_ready low for two symbol periods cut no symbol");
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && symbol_last_complete[line] != int'(counts[line]) - 1) fail($sformatf("line %0d: last symbol not complete, traffic did not recover", line));
+    end
+    check_counters();
+
+    // RC counters hold on reads and clear on any write
+    missing = case_total - complete_symbols;
+    check_read(ADDRESS_SYMBOLS_CUT, 32'(missing), "SYMBOLS_CUT read a second time");
+    check_read(ADDRESS_TONES_DROPPED, 32'(64 * missing - partial_tones), "TONES_DROPPED read a second time");
+    write_register(ADDRESS_SYMBOLS_CUT, 32'h0000_1234);
+    check_read(ADDRESS_SYMBOLS_CUT, 0, "SYMBOLS_CUT after a write");
+    write_register(ADDRESS_TONES_DROPPED, 32'hFFFF_FFFF);
+    check_read(ADDRESS_TONES_DROPPED, 0, "TONES_DROPPED after a write");
+    write_register(ADDRESS_OVERRUNS, 32'h0);
+    check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS after a write");
+
+    // W1C: the cut bit clears alone
+    write_register(ADDRESS_IRQ_ENABLE, 32'h4);
+    wait_hclk(20);
+    if (irq !== 1'b1) fail("irq low with a cut pending and enabled");
+    write_register(ADDRESS_IRQ_STATUS, 32'h4);
+    check_read(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing the cut bit");
+    wait_hclk(20);
+    if (irq !== 1'b0) fail("irq high after its status bit cleared");
+  endtask
+
+  // rst_n alone in mid-traffic, then the single case from scratch
+  task automatic test_reset_core();
+    int line;
+    int target;
+    int spare;
+    int afe_before;
+    int tone_before;
+    logic [12:0] spare_taps;
+    cuts_allowed = 1'b0;
+    load_case("single");
+    arm_watchdog(case_span_ns() * 3.0 + 4.0e5);
+    line = -1;
+    for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
+    if (line < 0) fail("case single expects no symbols");
+    target = (counts[line] > 1) ? 1 : 0;
+    spare = spare_line();
+    spare_taps = TAPS_WINDOW + 13'(spare * 64);
+    configure();
+    ahb_write(spare_taps, 32'h1357_2468);
+    start_stimulus();
+
+    // Reset while a symbol is on the bus and a taps write waits for its handshake
+    while (!(run_open && run_line == line && symbol_next[line] == target && run_count >= 20)) begin
+      @(posedge clk_core);
+      if (afe_finished && !run_open && complete_symbols == case_total) fail("no symbol on the bus to reset into");
+    end
+    ahb_sync();
+    fork
+      ahb_write(spare_taps, 32'hDEAD_BEEF, EXPECT_ERROR);
+      begin
+        int started;
+        started = ahb_started;
+        do @(negedge hclk); while (ahb_started == started);
+        #2.0;
+        rst_n = 1'b0;
+        stop_stimulus();
+        abandon_run();
+        afe_before = afe_edges;
+        tone_before = tone_edges;
+      end
+    join
+
+    // While rst_n is low
+    check_read(ADDRESS_ID, ID_VALUE, "ID with rst_n low", 32'hFFFF_FFFF, EXPECT_NO_WAIT);
+    check_read(ADDRESS_LINE_ENABLE, 0, "LINE_ENABLE with rst_n low", 32'h0, EXPECT_ERROR);
+    ahb_write(ADDRESS_SYNC_THRESHOLD, 32'h0000_0042, EXPECT_ERROR);
+    check_read(spare_taps, 0, "taps with rst_n low", 32'h0, EXPECT_ERROR);
+    ahb_write(spare_taps, 32'hDEAD_BEEF, EXPECT_ERROR);
+    check_read(STATE_WINDOW, 0, "state with rst_n low", 32'h0, EXPECT_ERROR);
+    wait_hclk(150);
+    if (afe_edges != afe_before || tone_edges != tone_before) fail("afe_clk or tone_clk ran while rst_n was low");
+    if (tone_valid) fail("tone_valid high while rst_n is low");
+
+    // Release one nanosecond after an hclk edge, with a core read in that same cycle
+    ahb_sync();
+    rst_n = 1'b1;
+    check_read(ADDRESS_SYNC_CONFIG, 0, "SYNC_CONFIG in the first cycle after rst_n", 32'h0, EXPECT_ERROR);
+    check_read(ADDRESS_SYNC_CONFIG, 32'h1004, "SYNC_CONFIG after rst_n");
+    for (int i = 1; i < register_count; i++) check_read(13'(i * 4), register_reset(13'(i * 4)), "register after rst_n");
+    check_read(spare_taps, 32'h1357_2468, "taps word after a write caught by rst_n");
+    if (irq) fail("irq high after rst_n");
+
+    // The single case from scratch
+    reset_shadow();
+    reset_expectations();
+    configure();
+    start_stimulus();
+    wait_stimulus();
+    wait_tones();
+    check_counters();
+  endtask
+
+  // hresetn alone in mid-traffic: processing and configuration carry on
+  task automatic test_reset_ahb();
+    int line;
+    int spare;
+    logic [12:0] spare_taps;
+    logic [31:0] data;
+    cuts_allowed = 1'b0;
+    load_case("single");
+    arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
+    line = -1;
+    for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
+    if (line < 0) fail("case single expects no symbols");
+    spare = spare_line();
+    spare_taps = TAPS_WINDOW + 13'(spare * 64 + 4);
+    configure();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h5);
+    ahb_write(spare_taps, 32'h0F0F_1234);
+    start_stimulus();
+
+    while (!(run_open && run_line == line && run_count >= 4)) begin
+      @(posedge clk_core);
+      if (afe_finished && complete_symbols == case_total) fail("no symbol on the bus to reset into");
+    end
+    ahb_sync();
+    fork
+      ahb_write(spare_taps, 32'h7777_8888, EXPECT_ANY);
+      begin
+        int started;
+        started = ahb_started;
+        do @(negedge hclk); while (ahb_started == started);
+        #2.0;
+        hresetn = 1'b0;
+      end
+    join
+    if (!ahb_aborted) fail("a transfer caught by hresetn was not abandoned");
+    repeat (150) @(posedge hclk);
+
+    // The bus releases hresetn just after an hclk edge, and the first transfer follows at once
+    #1.0;
+    hresetn = 1'b1;
+    check_read(ADDRESS_SYNC_CONFIG, register_shadow[2], "SYNC_CONFIG in the first cycle after hresetn");
+    check_read(ADDRESS_ID, ID_VALUE, "ID after hresetn", 32'hFFFF_FFFF, EXPECT_NO_WAIT);
+    check_registers_shadowed();
+    ahb_read(spare_taps, data);
+    if (data != 32'h0F0F_1234 && data != 32'h7777_8888) fail($sformatf("taps word reads %h after a write caught by hresetn", data));
+    ahb_read(ADDRESS_LOCKED, data);
+    if (!data[line]) fail("line lost its lock through hresetn");
+
+    wait_stimulus();
+    wait_tones();
+    check_counters();
+    wait_hclk(20);
+    if (irq !== 1'b1) fail("irq low with a lock pending and enabled");
+  endtask
+
+  // Registers, windows and protocol, then traffic for the status bits
+  task automatic test_ahb();
+    logic [12:0] rw_addresses [$];
+    logic [31:0] patterns [$];
+    logic [12:0] unmapped [$];
+    int          taps_words [$];
+    logic [31:0] data;
+    logic [31:0] previous;
+    int line;
+    rw_addresses = '{ADDRESS_LINE_ENABLE, ADDRESS_SYNC_CONFIG, ADDRESS_SYNC_THRESHOLD, ADDRESS_SLIP_THRESHOLD, ADDRESS_IRQ_ENABLE};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567};
+    unmapped = '{13'h030, 13'h03C, 13'h400, 13'h7FC, 13'h1800, 13'h1A04, 13'h1FFC, 13'h044};
+    taps_words = '{0, 1, 2, 15, 16, 100, 255, 256, 300, 511};
+    cuts_allowed = 1'b0;
+    case_name = "none";
+    arm_watchdog(2.0e5);
+
+    // Reset values, ID without wait states
+    check_read(ADDRESS_ID, ID_VALUE, "ID", 32'hFFFF_FFFF, EXPECT_NO_WAIT);
+    for (int i = 1; i < register_count; i++) check_read(13'(i * 4), register_reset(13'(i * 4)), "reset value");
+    if (irq !== 1'b0) fail("irq high after reset");
+
+    // RW registers
+    foreach (rw_addresses[r]) begin
+      foreach (patterns[p]) begin
+        ahb_write(rw_addresses[r], patterns[p]);
+        check_read(rw_addresses[r], patterns[p] & register_mask(rw_addresses[r]), "RW register", 32'hFFFF_FFFF);
+      end
+    end
+    foreach (rw_addresses[r]) write_register(rw_addresses[r], 32'h1111_1111 * (r + 3));
+    for (int i = 0; i < register_count; i++) begin
+      data = (register_mask(13'(i * 4)) != 0) ? register_shadow[i] : register_reset(13'(i * 4));
+      check_read(13'(i * 4), data, "register after writes to the others");
+    end
+    wait_hclk(20);
+    if (irq !== 1'b0) fail("irq high with no status bit set");
+
+    // RO, RC and W1C registers at zero keep their values
+    for (int i = 0; i < register_count; i++) begin
+      if (register_mask(13'(i * 4)) == 0) begin
+        ahb_write(13'(i * 4), 32'hFFFF_FFFF);
+        check_read(13'(i * 4), register_reset(13'(i * 4)), "read-only or clear-on-write register after a write");
+      end
+    end
+
+    // Back to the reset values for the traffic below
+    foreach (rw_addresses[r]) write_register(rw_addresses[r], register_reset(rw_addresses[r]));
+
+    // Unmapped addresses and other sizes: two-cycle ERROR, no effect
+    foreach (unmapped[u]) begin
+      check_read(unmapped[u], 0, "unmapped read", 32'hFFFF_FFFF, EXPECT_DECODE_ERROR);
+      ahb_write(unmapped[u], 32'hFFFF_FFFF, EXPECT_DECODE_ERROR);
+    end
+    foreach (patterns[p]) begin
+      logic [2:0] size;
+      logic [12:0] address;
+      size = (p == 0) ? 3'd0 : (p == 1) ? 3'd1 : (p == 2) ? 3'd3 : (p == 3) ? 3'd5 : 3'd1;
+      address = (p == 4) ? TAPS_WINDOW : (p == 3) ? ADDRESS_ID : ADDRESS_LINE_ENABLE;
+      ahb_access(1'b1, address, 32'hFFFF_FFFF, EXPECT_DECODE_ERROR, data, size);
+      ahb_access(1'b0, address, 32'h0, EXPECT_DECODE_ERROR, data, size);
+      if (data != 0) fail("ERROR read returned data");
+    end
+    check_read(ADDRESS_LINE_ENABLE, 0, "LINE_ENABLE after rejected writes");
+
+    // IDLE and BUSY: OKAY without wait and no effect, likewise an unselected or stalled write
+    ahb_entry(0, '{select: 1'b1, trans: 2'b00, write: 1'b1, address: ADDRESS_SYNC_THRESHOLD, size: 3'd2, wdata: 32'hFFFF_FFFF}, EXPECT_NO_WAIT, "IDLE write");
+    ahb_entry(1, '{select: 1'b1, trans: 2'b01, write: 1'b1, address: ADDRESS_SYNC_THRESHOLD, size: 3'd2, wdata: 32'hFFFF_FFFF}, EXPECT_NO_WAIT, "BUSY write");
+    ahb_entry(2, '{select: 1'b0, trans: 2'b10, write: 1'b1, address: ADDRESS_SYNC_THRESHOLD, size: 3'd2, wdata: 32'hFFFF_FFFF}, EXPECT_NO_WAIT, "unselected write");
+    ahb_entry(3, '{select: 1'b1, trans: 2'b00, write: 1'b0, address: 13'h1800, size: 3'd0, wdata: 32'h0}, EXPECT_NO_WAIT, "IDLE read");
+    ahb_sequence(4);
+    ahb_present(transfer(1'b1, ADDRESS_SYNC_THRESHOLD, 32'h0));
+    hready_hold = 1'b1;
+    @(negedge hclk);
+    if (!hreadyout) fail("hreadyout low with no transfer taken");
+    @(posedge hclk);
+    #1.0;
+    hready_hold = 1'b0;
+    ahb_idle();
+    hwdata = 32'hFFFF_FFFF;
+    check_read(ADDRESS_SYNC_THRESHOLD, 0, "SYNC_THRESHOLD after IDLE, BUSY, unselected and stalled writes");
+
+    // Taps window
+    foreach (taps_words[w]) ahb_write(TAPS_WINDOW + 13'(taps_words[w] * 4), {7'(w), 9'(taps_words[w]), ~16'(taps_words[w] * 77)});
+    foreach (taps_words[w]) check_read(TAPS_WINDOW + 13'(taps_words[w] * 4), {7'(w), 9'(taps_words[w]), ~16'(taps_words[w] * 77)}, "taps word");
+    foreach (taps_words[w]) ahb_write(TAPS_WINDOW + 13'(taps_words[w] * 4), ~{7'(w), 9'(taps_words[w]), ~16'(taps_words[w] * 77)});
+    foreach (taps_words[w]) check_read(TAPS_WINDOW + 13'(taps_words[w] * 4), ~{7'(w), 9'(taps_words[w]), ~16'(taps_words[w] * 77)}, "taps word");
+
+    // State window: reads, and a write that is refused and changes nothing
+    foreach (taps_words[w]) ahb_read(STATE_WINDOW + 13'(taps_words[w] * 4), data);
+    ahb_read(STATE_WINDOW + 13'h50, previous);
+    ahb_write(STATE_WINDOW + 13'h50, ~previous, EXPECT_ERROR);
+    check_read(STATE_WINDOW + 13'h50, previous, "state word after a refused write");
+
+    // Back-to-back transfers, NONSEQ then SEQ, errors among them
+    ahb_entry(0, transfer(1'b0, ADDRESS_ID, 0), EXPECT_NO_WAIT, "back-to-back ID read", 1'b1, ID_VALUE);
+    ahb_entry(1, transfer(1'b0, ADDRESS_ID, 0), EXPECT_NO_WAIT, "back-to-back ID read", 1'b1, ID_VALUE);
+    ahb_entry(2, transfer(1'b0, ADDRESS_ID, 0), EXPECT_NO_WAIT, "back-to-back ID read", 1'b1, ID_VALUE);
+    ahb_sequence(3);
+    ahb_entry(0, transfer(1'b1, ADDRESS_SYNC_THRESHOLD, 32'hCAFE_0001), EXPECT_OKAY, "back-to-back write");
+    ahb_entry(1, transfer(1'b0, ADDRESS_SYNC_THRESHOLD, 0), EXPECT_OKAY, "read right after a write", 1'b1, 32'hCAFE_0001);
+    ahb_entry(2, transfer(1'b0, ADDRESS_ID, 0), EXPECT_NO_WAIT, "ID read between core transfers", 1'b1, ID_VALUE);
+    ahb_entry(3, transfer(1'b1, TAPS_WINDOW + 13'h10, 32'h0BAD_F00D), EXPECT_OKAY, "back-to-back taps write");
+    ahb_entry(4, transfer(1'b0, 13'h040, 0), EXPECT_DECODE_ERROR, "back-to-back unmapped read");
+    ahb_entry(5, transfer(1'b0, TAPS_WINDOW + 13'h10, 0), EXPECT_OKAY, "taps read right after an ERROR", 1'b1, 32'h0BAD_F00D);
+    ahb_entry(6, transfer(1'b1, ADDRESS_SYNC_THRESHOLD, 32'h0, 3'd1), EXPECT_DECODE_ERROR, "back-to-back halfword write");
+    ahb_entry(7, transfer(1'b0, ADDRESS_LINE_ENABLE, 0), EXPECT_OKAY, "NONSEQ read", 1'b1, 32'h0);
+    ahb_entry(8, '{select: 1'b1, trans: 2'b11, write: 1'b0, address: ADDRESS_SYNC_CONFIG, size: 3'd2, wdata: 32'h0}, EXPECT_OKAY, "SEQ read", 1'b1, 32'h1004);
+    ahb_entry(9, '{select: 1'b1, trans: 2'b11, write: 1'b0, address: ADDRESS_SYNC_THRESHOLD, size: 3'd2, wdata: 32'h0}, EXPECT_OKAY, "SEQ read", 1'b1, 32'hCAFE_0001);
+    ahb_sequence(10);
+    write_register(ADDRESS_SYNC_THRESHOLD, 0);
+
+    // Traffic: lock and symbols for the status bits, irq and the state window
+    reset_expectations();
+    load_case("single");
+    arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
+    configure();
+    start_stimulus();
+    wait_stimulus();
+    wait_tones();
+    check_counters();
+    line = -1;
+    for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
+    if (line < 0) fail("case single expects no symbols");
+
+    ahb_read(ADDRESS_SYNC_CONFIG, data);
+    check_read(STATE_WINDOW + 13'((16 * line + 15) * 4), expected_tone(line, int'(counts[line]) - 1, int'(data[13:8])), "pilot word");
+    check_read(STATE_WINDOW + 13'((16 * line + 12) * 4), 32'h1000_0000, "locked bit in the sync state", 32'h1000_0000);
+
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    wait_hclk(20);
+    if (irq !== 1'b0) fail("irq high with its enable clear");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h1);
+    wait_hclk(20);
+    if (irq !== 1'b1) fail("irq low with a lock pending and enabled");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h6);
+    wait_hclk(20);
+    if (irq !== 1'b0) fail("irq high with only other bits enabled");
+    write_register(ADDRESS_IRQ_ENABLE, 32'h1);
+    write_register(ADDRESS_IRQ_STATUS, 32'h6);
+    check_read(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after writing ones to clear bits");
+    wait_hclk(20);
+    if (irq !== 1'b1) fail("irq low after writing ones to other status bits");
+    write_register(ADDRESS_IRQ_STATUS, 32'h1);
+    check_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    wait_hclk(20);
+    if (irq !== 1'b0) fail("irq high after its status bit cleared");
+
+    // Clearing an enable bit drops the line's lock
+    write_register(ADDRESS_LINE_ENABLE, 32'h0);
+    check_read(ADDRESS_LOCKED, 0, "LOCKED after the lines were disabled");
+  endtask
+
+  // Each scenario runs in its own process, which keeps each compiled coroutine small
+  bit test_go = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Debugging options: +cases=DIR for other case files, +ahb_trace, +keep_going, +ready_high
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case_name = "none";
+    ahb_trace = $test$plusargs("ahb_trace");
+    keep_going = $test$plusargs("keep_going");
+    if (!(test_name inside {"workload", "staggered", "slip", "back_to_back", "backpressure", "reset_core", "reset_ahb", "ahb"})) begin
+      fail({"unknown test ", test_name});
+    end
+    reset_dut();
+    ahb_sync();
+    test_go = 1'b1;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "staggered" || test_name == "slip") begin
+      test_plain(test_name);
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "back_to_back") begin
+      test_back_to_back();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_ahb") begin
+      test_reset_ahb();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ahb") begin
+      test_ahb();
+      pass();
+    end
+  end
+
+endmodule
