@@ -171,6 +171,7 @@ module rxfe #(
   logic        next_tracking;
   logic [1:0]  next_index;
   logic        next_fresh;
+  logic        shadow_busy;
   logic        teq_take;
   logic        teq_block_start;
   logic        teq_block_end;
@@ -226,7 +227,7 @@ module rxfe #(
     .next_tracking       (next_tracking),
     .next_index          (next_index),
     .next_fresh          (next_fresh),
-    .shadow_busy         (),
+    .shadow_busy         (shadow_busy),
     .teq_take            (teq_take),
     .teq_block_start     (teq_block_start),
     .teq_block_end       (teq_block_end),
@@ -304,6 +305,7 @@ module rxfe #(
     .next_tracking     (next_tracking),
     .next_index        (next_index),
     .next_fresh        (next_fresh),
+    .shadow_busy       (shadow_busy),
     .take              (teq_take),
     .block_start       (teq_block_start),
     .block_end         (teq_block_end),
