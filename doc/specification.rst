@@ -31,9 +31,14 @@ FFT, about 256 cycles a symbol       32 x 256 per 19,584            42%
 tone bus, one tone per clk_h cycle   2,048 tones per 9,792 cycles   21%
 ===================================  =============================  ======
 
-The TEQ has ``LANES`` multiply-accumulate lanes (4 in this design, 3 to 5
-accepted) and ``4*LANES`` taps, so one sample always takes four core cycles
-and a 32-sample block takes 128. A block must be filtered within 32 sample
+The TEQ has ``LANES`` multiply-accumulate lanes and ``4*LANES`` taps, so one
+sample always takes four core cycles and a 32-sample block takes 128 whatever
+the lane count. The plan allowed 3 to 5 lanes and asked for the count that
+brings the block nearest its 37,000-cell estimate. The first synthesis gave
+66,535 cells at 4 lanes, with a lane at about 3,400 cells against the planned
+1,400 and the FFT engine near 18,800 against 10,000, so this design uses 3
+lanes (12 taps). The block stays well above the estimate, and nothing was cut
+or padded to move it. A block must be filtered within 32 sample
 periods of becoming full, or the ring overwrites it.
 
 Clocks and resets
@@ -106,7 +111,7 @@ arithmetic right shift of the exact integer.
 TEQ
 ~~~
 
-For line ``L`` with taps ``h[0..T-1]`` (``T = 4*LANES = 16``) and output shift
+For line ``L`` with taps ``h[0..T-1]`` (``T = 4*LANES = 12``) and output shift
 ``s`` (0 to 31), the output for input sample ``n`` is::
 
     acc  = sum over i = 0..T-1 of h[i] * x[n-i]          (40-bit, exact)
@@ -141,7 +146,8 @@ wanders, which is why lock needs the same position in ``LOCK_SYMBOLS``
 windows in a row. ``qq`` and ``pp``
 start at 255, so the first window never matches. ``SYNC_THRESHOLD`` and
 ``LOCK_SYMBOLS`` are registers (LOCK_SYMBOLS of 0 acts as 1). Once locked, the
-line's correlation state is frozen.
+line's correlation state is frozen, while ``pos`` keeps counting so that the
+block end ``E`` below is known modulo 136.
 
 Training blocks are ring aligned: block ``k`` holds samples ``32k`` to
 ``32k+31``. The line leaves training at the end ``E`` (the index of the next
@@ -278,7 +284,8 @@ state word   contents
 15           pilot: ``X[PILOT_TONE]`` of the line's last transformed symbol
 ===========  ===================================================================
 
-Words 8 and 9 hold the delay line at 5 lanes and word 14 is spare. The
+At 3 lanes words 6 to 9 and 14 are spare. Words 6 to 9 hold the rest of the
+delay line at 4 or 5 lanes. The
 scheduler writes words 0 to 13 back after every block, the prefix copy writes
 the delay line, and only the FFT writes word 15.
 
@@ -343,15 +350,18 @@ Scheduler and context
 The scheduler counts each line's samples against the next block end. In
 training a block is full every 32 samples. In tracking the count runs through
 the four blocks of a symbol and then the prefix, whose end starts the prefix
-copy. It keeps up to two full blocks per line, each with its ring start and its
-age in sample periods.
+copy. It keeps one full block per line, with its ring start and its age in
+sample periods. A second block cannot wait behind it, because the first one
+overruns at age 32 on the very sample that completes the next.
 
 Every 128 cycles the TEQ starts the block picked during the previous one. The
 scheduler picks the oldest full block whose line's region is free (lowest line
 first among equals) and prefetches its taps, shift, delay line and sync state
 into shadow registers over ports 1 of ``u_taps`` and ``u_state``. When the next
 block belongs to the running line, the delay line and sync state come from the
-live registers instead, because the prefetch would be stale (finding R5).
+live registers instead, because the prefetch would be stale (finding R5). The
+first block of a tracking symbol is the exception for the delay line, which it
+always loads from ``u_state`` because the prefix copy has rebuilt it there.
 After a block's last sample the delay line and sync state are written back.
 
 The prefix copy runs as soon as a tracking line's prefix is complete and its
@@ -364,7 +374,8 @@ takes under 40 cycles once started.
 A held block (its region is still draining) is taken anyway once its slack to
 the ring deadline falls to 128 cycles times the number of full, unstarted blocks
 whose deadline is no later than its own, and once the FFT has finished the held
-symbol (finding R4). Slack is counted in whole sample periods::
+symbol (finding R4). Slack is counted in whole sample periods, and every held
+block is tested against the count for its own age::
 
     (32 - age) * 144 <= 128 * count + 144
 

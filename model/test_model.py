@@ -247,9 +247,9 @@ def test_pilot_loop():
 
 
 def test_configuration_decode():
-    taps = list(range(-8, 8))
+    taps = list(range(-6, 6))
     words = model.taps_words(taps, 13)
-    assert words[0] == 0xFFF9FFF8 and words[15] == 13
+    assert words[0] == 0xFFFBFFFA and words[15] == 13
     configuration = model.Configuration()
     for word, data in enumerate(words):
         configuration.write(model.taps_address(7, word), data)

@@ -1,6 +1,6 @@
 // RXFE upstream receive front end: TEQ, symbol sync and 128-point real FFT for 32 lines
 module rxfe #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
