@@ -206,6 +206,13 @@ def case_list():
 
     plans = [LinePlan(5, 5, ANNEX_A_TONES, shift=10)]
     cases.append(Case("single", 53, 960, plans, 3, 20, 0x800, 2))
+
+    # The bench restarts line 25 early in the run, so its expected symbols are those of a fresh start
+    plans = [LinePlan(6, 52, ANNEX_M_TONES, 9),
+             LinePlan(20, 88, ANNEX_A_TONES),
+             LinePlan(25, 61, ANNEX_A_TONES),
+             LinePlan(26, 57, ANNEX_M_TONES, 7)]
+    cases.append(Case("restart", 41, 1000, plans, 1, 16, 300, 3))
     return cases
 
 

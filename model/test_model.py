@@ -291,6 +291,13 @@ def test_slip_case_uses_both_prefixes():
     assert {7, 8, 9} <= seen
 
 
+def test_restart_case_slips_on_two_lines():
+    with open(os.path.join(CASES, "restart", "info.json")) as handle:
+        info = json.load(handle)
+    prefixes = {int(line): set(entry["prefixes"][:-1]) for line, entry in info["lines"].items()}
+    assert prefixes == {6: {8, 9}, 20: {8}, 25: {8}, 26: {7, 8}}
+
+
 def test_bank_layout():
     for stage in range(1, 7):
         span = 64 >> stage

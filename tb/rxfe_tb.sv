@@ -236,37 +236,57 @@ module rxfe_tb;
     foreach (taps_written[i]) taps_written[i] = 1'b0;
   endtask
 
-  // AFE sample bus: driven a little after each afe_clk edge, 36 slots a frame
+  // AFE sample bus: driven a little after each afe_clk edge, 36 slots a frame.
+  // A line's stream can lag the case by whole frames (line_delay) or be held off (line_quiet), and
+  // afe_unframed sends valid slots without afe_frame until the next stimulus starts.
   localparam real AFE_SKEW = 3.0;
   bit afe_start_request = 1'b0;
   bit afe_active = 1'b0;
   bit afe_finished = 1'b0;
+  bit afe_unframed = 1'b0;
   int afe_next_frame = 0;
   int afe_current_frame = -1;
+  int afe_extra_frames = 0;
   int afe_slot = 0;
+  int line_delay [0:31];
+  bit line_quiet [0:31];
+
+  task automatic reset_streams();
+    foreach (line_delay[i]) line_delay[i] = 0;
+    foreach (line_quiet[i]) line_quiet[i] = 1'b0;
+    afe_extra_frames = 0;
+  endtask
 
   initial begin
     logic [17:0] entry;
+    int frame;
+    reset_streams();
     forever begin
       @(posedge afe_clk);
       #(AFE_SKEW);
       if (afe_slot == 0) begin
         if (afe_start_request) begin
           afe_start_request = 1'b0;
+          afe_unframed = 1'b0;
           afe_active = 1'b1;
           afe_finished = 1'b0;
           afe_next_frame = 0;
         end
-        if (afe_active && afe_next_frame >= case_frames) begin
+        if (afe_active && afe_next_frame >= case_frames + afe_extra_frames) begin
           afe_active = 1'b0;
           afe_finished = 1'b1;
         end
         afe_current_frame = afe_active ? afe_next_frame : -1;
         if (afe_active) afe_next_frame++;
       end
-      afe_frame = (afe_slot == 0);
-      if (afe_slot < 32 && afe_current_frame >= 0 && afe_active) begin
-        entry = samples[afe_current_frame * 32 + afe_slot];
+      afe_frame = (afe_slot == 0) && !afe_unframed;
+      frame = (afe_slot < 32) ? afe_current_frame - line_delay[afe_slot] : -1;
+      if (afe_unframed) begin
+        afe_valid = 1'b1;
+        afe_data = 16'($urandom);
+      end else if (afe_slot < 32 && afe_current_frame >= 0 && afe_active && frame >= 0 && frame < case_frames
+                   && !line_quiet[afe_slot]) begin
+        entry = samples[frame * 32 + afe_slot];
         afe_valid = entry[16];
         afe_data = entry[16] ? entry[15:0] : 16'($urandom);
       end else if (afe_slot < 32) begin
@@ -768,7 +788,8 @@ module rxfe_tb;
   endtask
 
   // Configuration from config.hex, in order, then read back
-  task automatic configure();
+  // With lines_enabled set, LINE_ENABLE has been written already and is not written again
+  task automatic configure(input bit lines_enabled = 1'b0);
     logic [15:0] address;
     logic [31:0] data;
     int word;
@@ -776,7 +797,9 @@ module rxfe_tb;
       address = config_words[i][47:32];
       data = config_words[i][31:0];
       if (address >= 16'h2000 || address[1:0] != 2'b00) fail($sformatf("config write %0d to bad address %h", i, address));
-      if (address >= 16'(TAPS_WINDOW) && address < 16'(STATE_WINDOW)) begin
+      if (lines_enabled && address == 16'(ADDRESS_LINE_ENABLE)) begin
+        if (register_shadow[1] != data) fail($sformatf("lines %h enabled ahead of a configuration that enables %h", register_shadow[1], data));
+      end else if (address >= 16'(TAPS_WINDOW) && address < 16'(STATE_WINDOW)) begin
         ahb_write(13'(address), data);
         word = (int'(address) - int'(TAPS_WINDOW)) / 4;
         taps_shadow[word] = data;
@@ -816,6 +839,121 @@ module rxfe_tb;
     check_read(ADDRESS_IRQ_STATUS, {29'd0, missing > 0, 1'b0, case_total > 0}, "IRQ_STATUS");
   endtask
 
+  // Sync state of the lines. A line's correlation words are read when LOCKED first shows it, and
+  // they must not change in tracking.
+  logic [31:0] lock_status [0:31];
+  logic [31:0] lock_timing [0:31];
+  bit          lock_seen [0:31] = '{default: 1'b0};
+
+  task automatic watch_locks();
+    logic [31:0] locked;
+    foreach (lock_seen[i]) lock_seen[i] = 1'b0;
+    while (!afe_finished) begin
+      wait_core(2 * SAMPLE_CYCLES);
+      ahb_read(ADDRESS_LOCKED, locked);
+      for (int line = 0; line < line_count; line++) begin
+        if (locked[line] && !lock_seen[line]) begin
+          ahb_read(STATE_WINDOW + 13'((16 * line + 12) * 4), lock_status[line]);
+          ahb_read(STATE_WINDOW + 13'((16 * line + 13) * 4), lock_timing[line]);
+          lock_seen[line] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // The pilot loop replayed over the expected pilots. After the traffic the state words hold the
+  // update at block 0 of the line's last symbol, or of the next one if that block was reached.
+  task automatic check_sync_state(input int line);
+    int          integrator;
+    int          threshold;
+    int          symbols;
+    int          tone;
+    bit          hold;
+    logic [1:0]  code;
+    logic [34:0] after_last;
+    logic [34:0] after_next;
+    logic [34:0] found;
+    logic [31:0] pilot;
+    logic [31:0] accum;
+    logic [31:0] status;
+    logic [31:0] timing;
+    logic [31:0] delay_words [0:5];
+    bit          slipped;
+    int          end_sample;
+    int          offset;
+    tone = int'(register_shadow[2][13:8]);
+    threshold = int'(register_shadow[4][15:0]);
+    symbols = int'(counts[line]);
+    integrator = 0;
+    hold = 1'b0;
+    code = 2'd0;
+    after_last = '0;
+    slipped = 1'b0;
+    for (int symbol = 1; symbol <= symbols; symbol++) begin
+      if (symbol == symbols) after_last = {hold, code, 32'(integrator)};
+      else if (code != 2'd0) slipped = 1'b1;
+      pilot = expected_tone(line, symbol - 1, tone);
+      if (hold) begin
+        hold = 1'b0;
+        code = 2'd0;
+      end else begin
+        integrator += pilot[31] ? -int'($signed(pilot[15:0])) : int'($signed(pilot[15:0]));
+        if (integrator > threshold) begin
+          integrator = 0;
+          code = 2'd1;
+          hold = 1'b1;
+        end else if (integrator < -threshold) begin
+          integrator = 0;
+          code = 2'd2;
+          hold = 1'b1;
+        end else begin
+          code = 2'd0;
+        end
+      end
+    end
+    after_next = {hold, code, 32'(integrator)};
+
+    ahb_read(STATE_WINDOW + 13'((16 * line + 10) * 4), accum);
+    ahb_read(STATE_WINDOW + 13'((16 * line + 12) * 4), status);
+    ahb_read(STATE_WINDOW + 13'((16 * line + 13) * 4), timing);
+    found = {timing[19], timing[17:16], accum};
+    if (!status[28]) fail($sformatf("line %0d: state word 12 is %h, without the locked bit", line, status));
+    if (timing[7:0] != 8'd128 || timing[18]) fail($sformatf("line %0d: state word 13 is %h in tracking", line, timing));
+    if (found != after_last && found != after_next) begin
+      fail($sformatf("line %0d: loop state hold %0d, code %0d, integrator %0d; expected %0d, %0d, %0d or %0d, %0d, %0d", line,
+                     found[34], found[33:32], $signed(found[31:0]), after_last[34], after_last[33:32], $signed(after_last[31:0]),
+                     after_next[34], after_next[33:32], $signed(after_next[31:0])));
+    end
+    if (lock_seen[line] && (status != lock_status[line] || timing[15:0] != lock_timing[line][15:0])) begin
+      fail($sformatf("line %0d: correlation state %h %h at lock, %h %h after tracking", line,
+                     lock_status[line], lock_timing[line], status, timing));
+    end
+
+    // Without a slip every block and symbol of the line starts at a sample n with n - phase
+    // modulo 136 one of 0, 32, 64, 96 or 128. The delay line holds the 12 samples ahead of one.
+    if (!slipped) begin
+      for (int word = 0; word < 6; word++) ahb_read(STATE_WINDOW + 13'((16 * line + word) * 4), delay_words[word]);
+      end_sample = -1;
+      for (int n = case_frames; n >= 12 && end_sample < 0; n--) begin
+        end_sample = n;
+        for (int word = 0; word < 6; word++) begin
+          if (delay_words[word] != {samples[(n - 11 + 2 * word) * 32 + line][15:0], samples[(n - 12 + 2 * word) * 32 + line][15:0]}) end_sample = -1;
+        end
+      end
+      if (end_sample < 0) fail($sformatf("line %0d: delay line %h ... %h is not a run of the line's samples", line, delay_words[0], delay_words[5]));
+      offset = (end_sample - int'(timing[15:8]) + 136 * 16) % 136;
+      if (offset % 32 != 0) begin
+        fail($sformatf("line %0d: delay line ends at sample %0d, %0d after the phase %0d modulo 136", line, end_sample, offset, timing[15:8]));
+      end
+    end
+  endtask
+
+  task automatic check_sync_states();
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0) check_sync_state(line);
+    end
+  endtask
+
   function automatic int fft_symbol_cycles();
     longint span;
     int gaps;
@@ -840,12 +978,13 @@ module rxfe_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
-  task automatic run_case(input string name, input ready_mode_t mode);
+  task automatic run_case(input string name, input ready_mode_t mode, input bit locks = 1'b0);
     load_case(name);
     arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
     configure();
     ready_mode = mode;
     start_stimulus();
+    if (locks) watch_locks();
     wait_stimulus();
     wait_tones();
     ready_mode = READY_HIGH;
@@ -871,8 +1010,9 @@ module rxfe_tb;
   // Lines on different boundaries, or with slipping prefixes, with a tone_ready that stalls at random
   task automatic test_plain(input string name);
     cuts_allowed = 1'b0;
-    run_case(name, $test$plusargs("ready_high") ? READY_HIGH : READY_RANDOM);
+    run_case(name, $test$plusargs("ready_high") ? READY_HIGH : READY_RANDOM, 1'b1);
     check_counters();
+    check_sync_states();
   endtask
 
   // One line alone, so its blocks follow each other. tone_ready is held low over its first
@@ -957,32 +1097,48 @@ module rxfe_tb;
     if (irq !== 1'b0) fail("irq high after its status bit cleared");
   endtask
 
-  // rst_n alone in mid-traffic, then the single case from scratch
+  typedef logic [31:0] state_words_t [0:31][0:5];
+
+  task automatic check_kept_state(input state_words_t kept, input logic [31:0] lines);
+    logic [31:0] data;
+    for (int line = 0; line < line_count; line++) begin
+      if (lines[line]) begin
+        for (int word = 0; word < 6; word++) begin
+          ahb_read(STATE_WINDOW + 13'((16 * line + word) * 4), data);
+          if (data !== kept[line][word]) begin
+            fail($sformatf("line %0d state word %0d changed from %h to %h while the line was disabled", line, word, kept[line][word], data));
+          end
+        end
+      end
+    end
+  endtask
+
+  // rst_n alone in mid-traffic, with 32 aligned lines, a symbol on the bus and a taps write waiting.
+  // After the release the AFE bus sends valid slots without afe_frame, and the restart case then
+  // runs from scratch with one of its lines disabled and enabled again early.
   task automatic test_reset_core();
-    int line;
-    int target;
-    int spare;
-    int afe_before;
-    int tone_before;
-    logic [12:0] spare_taps;
+    int           afe_before;
+    int           tone_before;
+    int           restart_line;
+    logic [12:0]  spare_taps;
+    state_words_t kept;
     cuts_allowed = 1'b0;
-    load_case("single");
-    arm_watchdog(case_span_ns() * 3.0 + 4.0e5);
-    line = -1;
-    for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
-    if (line < 0) fail("case single expects no symbols");
-    target = (counts[line] > 1) ? 1 : 0;
-    spare = spare_line();
-    spare_taps = TAPS_WINDOW + 13'(spare * 64);
+    load_case("aligned32");
+    arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
+    // taps word 14 of line 0 is spare at 3 lanes
+    spare_taps = TAPS_WINDOW + 13'(14 * 4);
     configure();
     ahb_write(spare_taps, 32'h1357_2468);
     start_stimulus();
 
-    // Reset while a symbol is on the bus and a taps write waits for its handshake
-    while (!(run_open && run_line == line && symbol_next[line] == target && run_count >= 20)) begin
+    // Line 5 is on the bus with its first tracking symbol
+    while (!(run_open && run_line == 5 && run_count >= 20)) begin
       @(posedge clk_core);
-      if (afe_finished && !run_open && complete_symbols == case_total) fail("no symbol on the bus to reset into");
+      if (afe_finished) fail("no symbol of line 5 on the bus to reset into");
     end
+
+    // Early in a frame, so that the slots of the restart case's lines follow the release
+    while (afe_slot != 4) @(posedge clk_core);
     ahb_sync();
     fork
       ahb_write(spare_taps, 32'hDEAD_BEEF, EXPECT_ERROR);
@@ -1010,23 +1166,51 @@ module rxfe_tb;
     if (afe_edges != afe_before || tone_edges != tone_before) fail("afe_clk or tone_clk ran while rst_n was low");
     if (tone_valid) fail("tone_valid high while rst_n is low");
 
+    reset_shadow();
+    reset_expectations();
+    reset_streams();
+    load_case("restart");
+    arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
+    restart_line = 25;
+    if (!case_lines[restart_line] || counts[restart_line] == 0) fail($sformatf("case restart has no symbols on line %0d", restart_line));
+    afe_unframed = 1'b1;
+
     // Release one nanosecond after an hclk edge, with a core read in that same cycle
     ahb_sync();
     rst_n = 1'b1;
     check_read(ADDRESS_SYNC_CONFIG, 0, "SYNC_CONFIG in the first cycle after rst_n", 32'h0, EXPECT_ERROR);
-    check_read(ADDRESS_SYNC_CONFIG, 32'h1004, "SYNC_CONFIG after rst_n");
-    for (int i = 1; i < register_count; i++) check_read(13'(i * 4), register_reset(13'(i * 4)), "register after rst_n");
+
+    // Lines enabled while the slots still come without afe_frame must take nothing until the
+    // stimulus starts with afe_frame
+    write_register(ADDRESS_LINE_ENABLE, case_lines);
+
+    // Nothing may write the state words of the lines that stay disabled
+    for (int line = 0; line < line_count; line++) begin
+      if (!case_lines[line]) begin
+        for (int word = 0; word < 6; word++) ahb_read(STATE_WINDOW + 13'((16 * line + word) * 4), kept[line][word]);
+      end
+    end
+
+    for (int i = 1; i < register_count; i++) check_read(13'(i * 4), register_shadow[i], "register after rst_n");
     check_read(spare_taps, 32'h1357_2468, "taps word after a write caught by rst_n");
     if (irq) fail("irq high after rst_n");
 
-    // The single case from scratch
-    reset_shadow();
-    reset_expectations();
-    configure();
+    // The restart case, with the restart line stopped at frame 16 and started afresh two frames
+    // after the enable write, so that no sample of it is in flight around the writes
+    configure(1'b1);
     start_stimulus();
+    while (afe_current_frame < 16) @(posedge clk_core);
+    line_quiet[restart_line] = 1'b1;
+    write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << restart_line));
+    write_register(ADDRESS_LINE_ENABLE, case_lines);
+    line_delay[restart_line] = afe_current_frame + 2;
+    afe_extra_frames = line_delay[restart_line];
+    line_quiet[restart_line] = 1'b0;
     wait_stimulus();
     wait_tones();
     check_counters();
+    check_sync_states();
+    check_kept_state(kept, ~case_lines);
   endtask
 
   // hresetn alone in mid-traffic: processing and configuration carry on
@@ -1201,9 +1385,11 @@ module rxfe_tb;
     arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
     configure();
     start_stimulus();
+    watch_locks();
     wait_stimulus();
     wait_tones();
     check_counters();
+    check_sync_states();
     line = -1;
     for (int l = line_count - 1; l >= 0; l--) if (counts[l] != 0) line = l;
     if (line < 0) fail("case single expects no symbols");
