@@ -171,7 +171,11 @@ module rxfe_fft (
             if (index == 5'd31) begin
               fft_sym_read_request <= 1'b0;
               stage <= 3'd2;
-              state <= post_busy ? Hold : Butterfly;
+              if (post_busy) begin
+                state <= Hold;
+              end else begin
+                state <= Butterfly;
+              end
             end
           end
         end
