@@ -10,6 +10,7 @@
     "rtl/rxfe_clock_mux.sv",
     "rtl/rxfe_fft.sv",
     "rtl/rxfe_fft_butterfly.sv",
+    "rtl/rxfe_fft_compress.sv",
     "rtl/rxfe_fft_multiply.sv",
     "rtl/rxfe_fft_order.sv",
     "rtl/rxfe_fft_post.sv",
