@@ -6,8 +6,9 @@ THREADS ?= 4
 include flow/flow.mk
 include tests/unit/fft/fft.mk
 include scripts/checks.mk
+include flow/backend.mk
 
-.PHONY: help cases model-test bench mutants coverage test ci signoff
+.PHONY: help cases model-test bench mutants test test-function test-flow test-placed
 
 help:
 	@echo "make test       CI: model tests, FFT unit test, bench and mutants, flow to global placement, early sign-off, floorplan check"
@@ -20,7 +21,7 @@ cases:
 	python3 model/gen_cases.py
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 # bench checks by signoff
 bench:
@@ -29,4 +30,14 @@ bench:
 mutants:
 	signoff run signoff/rxfe.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
-test: model-test fft-unit bench mutants place early check-floorplan check-floorplan-bad
+# CI: the function checks and the flow to global placement run side by side, then the placed checks
+test:
+	$(MAKE) -j 2 test-function test-flow
+	$(MAKE) test-placed
+
+test-function: model-test fft-unit bench mutants reset-4state reset-4state-bad
+
+test-flow:
+	$(MAKE) place FLOW_CORES=8
+
+test-placed: early check-floorplan check-floorplan-bad utilization utilization-bad

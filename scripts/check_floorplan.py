@@ -172,6 +172,19 @@ def main():
     checker.check(clock_x and all(column_1 < x < column_2 for x in clock_x), "clock pin",
                   f"clk_core at x {clock_x} um, channel A {column_1:.2f} to {column_2:.2f} um")
 
+    # divider flops beside the clk_core pin, on the short branch of the clock
+    reach = (microns(block, die.yMax() - core.yMax()) + float(settings["CLOCK_BRANCH_OFFSET"])
+             + float(settings["CLOCK_BRANCH_HEIGHT"]) + float(settings["CLOCK_BRANCH_WIDTH"]) / 2)
+    clock_pins = [pin.getBBox() for pin in ports["clk_core"].getBPins()]
+    dividers = [inst for inst in block.getInsts() if inst.getName().startswith("u_clkgen.divide_")]
+    distances = []
+    for inst in dividers:
+        box = inst.getBBox()
+        for pin in clock_pins:
+            distances.append(microns(block, abs(box.xMin() - pin.xMin()) + abs(box.yMax() - pin.yMax())))
+    checker.check(len(dividers) == 2 and distances and max(distances) <= reach, "clock branch",
+                  f"{len(dividers)} divider flops, at most {max(distances, default=0):.1f} um from clk_core, limit {reach:.0f} um")
+
     # routing and supply layers
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     checker.check(LAYERS.index(low) == 0 and LAYERS.index(high) == 4, "routing layers", f"{low} to {high}")

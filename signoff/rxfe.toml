@@ -2,9 +2,9 @@ include = "signoff/rxfe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/sky130hd/rxfe/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/rxfe/base/6_final.odb"
+gds = "build/flow/results/sky130hd/rxfe/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,57 @@
+# Back end on OpenROAD-flow-scripts, from global placement to GDS, included by the top Makefile after
+# flow/flow.mk. Stages rerun as in flow/flow.mk, when the digest of their inputs changes.
+BACKEND_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk config_backend.mk tie_padding.tcl)
+BACKEND_LAYERS = $(FLOW_BUILD)/views/rxfe.lyt
+
+.PHONY: place-repair cts grt route gds signoff
+
+# Layer file for streaming: fill shapes go to the kit's fill layers (datatype 28), where the
+# stock file leaves them on layers of their own
+$(BACKEND_LAYERS): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed "0,/layer_map('/s//layer_map('met1.FILL : 36\/28';'met2.FILL : 41\/28';'met3.FILL : 34\/28';'met4.FILL : 51\/28';'met5.FILL : 59\/28';'/" $< > $@
+
+# placement repair, with the scan chains stitched first
+$(FLOW_STAMPS)/place_repair.sha: flow-force | $(FLOW_PLACED)
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/place.sha $(BACKEND_SCRIPTS) $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place_repair.sha
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place-repair: $(FLOW_RESULTS)/3_place.odb
+
+# clock trees, balancing and repair
+$(FLOW_STAMPS)/cts.sha: flow-force | $(FLOW_RESULTS)/3_place.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/place_repair.sha $(FLOW_ROOT)/constraints/rxfe_func.sdc \
+	  $(addprefix $(FLOW_ROOT)/flow/,cts_post.tcl cts_common.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# global routing, the stage at which a run is judged
+$(FLOW_STAMPS)/grt.sha: flow-force | $(FLOW_RESULTS)/4_cts.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/cts.sha $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(FLOW_ORFS) do-5_1_grt
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# detailed routing and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# metal fill, final database and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(BACKEND_LAYERS)
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# The whole flow from a clean checkout to GDS, sign-off in both modes at both corners, and the project's
+# own checks. signoff/rxfe.toml names the files of the base variant.
+signoff: $(FLOW_RESULTS)/6_final.gds own-checks
+	signoff run signoff/rxfe.toml --out build/signoff/full -j $(FLOW_CORES)

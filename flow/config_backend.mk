@@ -1,0 +1,38 @@
+# placement repair: scan chains stitched first, so that repair buffers their long wires
+export PRE_RESIZE_TCL = $(RXFE_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(RXFE_ROOT)/flow/tie_padding.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# clock tree: dividers on their own branch from the clk_core pin, trees balanced by the project's own
+# script, then the SDC read again and hold repaired at both corners
+export PRE_CTS_TCL = $(RXFE_ROOT)/flow/tie_padding.tcl
+export POST_CTS_TCL = $(RXFE_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RXFE_SDC = $(RXFE_ROOT)/constraints/rxfe_func.sdc
+export CTS_AIM_CLK_CORE = 3.2
+export CTS_AIM_DIVIDED = 3.4
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing on met1 to met5, antennas repaired at global route with a ratio margin
+export PRE_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# No setup repair at global route either while the logic misses the clock at placement by 10 ns
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Overflow stops falling after about ten rounds. A route that keeps some still goes on to detailed
+# routing, so that its DRC count shows.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Fill, and a run-time copy of the platform's layer file that streams fill to the kit's fill layers.
+# The platform sets that file after the design's configuration, hence the override.
+export USE_FILL = 1
+override export KLAYOUT_TECH_FILE = $(RXFE_ROOT)/build/flow/views/rxfe.lyt
+
+# Sign-off analyses the supply grid itself, so the final report skips its own drop analysis.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

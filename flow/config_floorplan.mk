@@ -1,0 +1,18 @@
+# floorplan
+export PRE_FLOORPLAN_TCL = $(RXFE_ROOT)/flow/outline.tcl
+export FLOORPLAN_UTILIZATION = 0.48
+export FLOORPLAN_ASPECT = 1.4
+export FLOORPLAN_MARGIN = 20
+export POST_FLOORPLAN_TCL = $(RXFE_ROOT)/flow/floorplan_post.tcl
+export IO_CONSTRAINTS = $(RXFE_ROOT)/flow/pins.tcl
+
+export MACRO_PLACEMENT_TCL = $(RXFE_ROOT)/flow/macros.tcl
+export MACRO_TOP_CHANNEL = 60
+export MACRO_STACK_CHANNEL = 100
+export MACRO_KEEPOUT = 10
+
+export TAPCELL_TCL = $(RXFE_ROOT)/flow/tapcell.tcl
+export TAP_DISTANCE = 14
+
+export PDN_TCL = $(RXFE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(RXFE_ROOT)/flow/pdn_post.tcl

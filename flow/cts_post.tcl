@@ -1,0 +1,71 @@
+# After the tree: divider branch, tree balancing, constraints again, then repair
+source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 10}]
+
+# The tree builder moves each bypass mux to the middle of its tree. They go back beside their divider
+# flops, which sit by their own logic, so that the divider outputs stay short.
+foreach {divider mux} {u_clkgen.divide_h$_DFF_PN0_ u_clkgen.u_mux_h.u_cell u_clkgen.divide_q$_DFF_PN0_ u_clkgen.u_mux_q.u_cell} {
+  lassign [[$block findInst $divider] getLocation] x y
+  [$block findInst $mux] setLocation [expr {$x + 12 * $dbu}] $y
+}
+
+# The port drives two buffers beside it: the root of the balanced tree, and the divider branch
+set port_loads [net_loads $clock_port_net]
+set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root $clock_port_net $port_loads $pin_x $pin_y]
+
+# Divider branch: the divider flops come off the tree onto their own buffers, fed from the port.
+# Hung at the end of the balanced tree they would put the divided clocks 2.4 ns late.
+insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_divider $clock_port_net {} $pin_x [expr {$pin_y - 3}]
+foreach {name divider} {h u_clkgen.divide_h$_DFF_PN0_ q u_clkgen.divide_q$_DFF_PN0_} {
+  set inst [$block findInst $divider]
+  lassign [$inst getLocation] x y
+  insert_clock_cell sky130_fd_sc_hd__clkbuf_4 clk_divider_$name [$block findNet clk_divider] \
+    [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree_arrivals "after the tree builder"
+
+# Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. clk_core
+# lands 0.2 ns ahead of clk_h and clk_q, which keeps both crossing directions inside the 0.5 ns window.
+set aim_divided [expr {max($::env(CTS_AIM_DIVIDED) * 1e-9, [mean_tree_arrival clk_h], [mean_tree_arrival clk_q])}]
+set aim_core [expr {max($::env(CTS_AIM_CLK_CORE) * 1e-9, $aim_divided - 0.2e-9)}]
+
+delay_tree clk_core $clock_port_net [list [$root findITerm A]] $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
+# The divided trees get theirs beside their roots, where the mux output arrives over a long wire.
+dict for {clock mux} {clk_h u_clkgen.u_mux_h.u_cell clk_q u_clkgen.u_mux_q.u_cell} {
+  set net [[[$block findInst $mux] findITerm X] getNet]
+  set loads [net_loads $net]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  delay_tree $clock $net $loads $aim_divided ${clock}_delay [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3}]
+}
+report_tree_arrivals "after balancing"
+
+# Constraints again with the tree built, so that port budgets count from the mean arrival. scan_en is
+# left free here, so that hold repair also covers the shift paths of the chains. scan_en itself and the
+# scan inputs are constant or tester-timed in both modes of sign-off, so the flow does not time them.
+set ::clock_tree_built 1
+read_sdc $::env(RXFE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {scan_en scan_in[*]}]
+set_propagated_clock [all_clocks]
+global_connect
+estimate_parasitics -placement
+report_worst_slacks $::env(REPORTS_DIR)/4_timing_before_repair.rpt
+
+# Hold repair at both corners. Setup repair waits until the logic meets the clock at placement: with
+# paths 10 ns over, a pass over every failing endpoint takes hours and gains little.
+repair_timing_helper -hold
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tree_arrivals "after repair"
+report_worst_slacks $::env(REPORTS_DIR)/4_timing.rpt

@@ -1,0 +1,202 @@
+# Scan chains stitched by location on the globally placed design
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set chain_count 8
+set strip_width [expr {int(60 * $dbu)}]
+set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set scan_enable [$block findNet scan_en]
+
+# Each scan flop belongs to the tree of the clock at the root of its clock net: the clk_core port, one of
+# the three bypass muxes, or the short divider branch. Clock gates and buffers are traced through.
+# ORFS sources hooks inside a procedure, so the tables that the procedures share are global.
+set ::tree_of_mux {
+  u_clkgen.u_mux_h.u_cell clk_h
+  u_clkgen.u_mux_q.u_cell clk_q
+  u_clkgen.u_mux_ahb.u_cell hclk
+}
+
+proc clock_tree_of {net} {
+  global tree_of_mux tree_of_net
+  if {[info exists tree_of_net($net)]} {
+    return $tree_of_net($net)
+  }
+  set tree ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set tree [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[dict exists $tree_of_mux [$driver getName]]} {
+      set tree [dict get $tree_of_mux [$driver getName]]
+    } else {
+      foreach input [$driver getITerms] {
+        set pin [[$input getMTerm] getName]
+        if {$pin in {A CLK} && [$input getNet] ne "NULL"} {
+          set tree [clock_tree_of [$input getNet]]
+        }
+      }
+    }
+  }
+  if {$tree eq ""} {
+    error "no clock root found for net [$net getName]"
+  }
+  set tree_of_net($net) $tree
+  return $tree
+}
+
+# scan flops, their trees and places
+set flops {}
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL" || ![string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    error "[$inst getName]: scan enable is not on scan_en"
+  }
+  if {[$scan_input getNet] ne "NULL"} {
+    error "[$inst getName]: scan input is already connected"
+  }
+  set name [$inst getName]
+  if {[string match u_clkgen.divide_* $name]} {
+    set tree divider
+  } else {
+    set tree [clock_tree_of [[$inst findITerm CLK] getNet]]
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops_of_tree $tree [list $inst [expr {$x / $strip_width}] $y]
+}
+
+# Each tree is ordered along vertical strips, up one strip and down the next. The trees follow each other
+# from west to east, and the divider flops come last, so that no other flop shifts from their early clock.
+set sequence {}
+foreach tree {clk_q clk_core clk_h hclk divider} {
+  if {![dict exists $flops_of_tree $tree]} {
+    continue
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 1 [dict get $flops_of_tree $tree]] {
+    lassign $entry inst strip y
+    dict lappend strips $strip [list $inst $y]
+  }
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer $direction -index 1 [dict get $strips $strip]] {
+      lappend sequence [list [lindex $entry 0] $tree]
+    }
+  }
+  unset strips
+  dict set flop_count $tree [llength [dict get $flops_of_tree $tree]]
+}
+puts "Scan flops by clock tree: $flop_count"
+
+# A synchronizer's first stage may not end a chain, because scan_out would then load it
+proc is_first_stage {inst} {
+  return [string match {*.first_stage$*} [$inst getName]]
+}
+
+set total [llength $sequence]
+set starts {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend starts [expr {$chain * $total / $chain_count}]
+}
+lappend starts $total
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  while {[is_first_stage [lindex $sequence [expr {[lindex $starts $chain] - 1}] 0]]} {
+    lset starts $chain [expr {[lindex $starts $chain] + 1}]
+  }
+}
+if {[is_first_stage [lindex $sequence end 0]]} {
+  error "the last chain ends on a synchronizer's first stage"
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $output connect $net
+  }
+  return [$output getNet]
+}
+
+proc place_beside {inst reference} {
+  lassign [$reference getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# stitch
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lrange $sequence [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
+
+  # scan_in through a port buffer
+  set first [lindex $members 0 0]
+  set scan_in [$block findNet "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm X] connect $buffered
+  [$first findITerm SCD] connect $buffered
+  place_beside $buffer $first
+  puts $report "chain $chain scan_in\[$chain\] [llength $members] flops"
+
+  set previous ""
+  set previous_tree ""
+  foreach entry $members {
+    lassign $entry inst tree
+    if {$previous ne ""} {
+      set data [output_net $previous]
+      # A lockup latch, open while the launching clock is low, holds the bit for half a cycle where the
+      # chain moves to another tree, so that the capture flop's later clock cannot take the next bit.
+      if {$tree ne $previous_tree} {
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+        set latched [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        [$latch findITerm D] connect $data
+        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latched
+        place_beside $latch $previous
+        puts $report "  lockup [$latch getName] $previous_tree to $tree"
+        set data $latched
+        incr lockups
+      }
+      [$inst findITerm SCD] connect $data
+    }
+    puts $report "  [$inst getName] $tree"
+    set previous $inst
+    set previous_tree $tree
+  }
+
+  # scan_out through a port buffer, in place of the RTL's tie cell
+  set scan_out [$block findNet "scan_out\[$chain\]"]
+  foreach iterm [$scan_out getITerms] {
+    set tie [$iterm getInst]
+    if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [[$tie findITerm HI] getNet] ne "NULL"} {
+      error "scan_out\[$chain\] is driven by [$tie getName], not by a tie cell of its own"
+    }
+    odb::dbInst_destroy $tie
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect [output_net $previous]
+  [$buffer findITerm X] connect $scan_out
+  place_beside $buffer $previous
+  puts $report "chain $chain scan_out\[$chain\]"
+}
+close $report
+puts "Stitched $total scan flops into $chain_count chains with $lockups lockup latches"
+
+# scan_en and scan_mode get input buffers, and scan_en loses its case analysis for this session, so that
+# repair_design builds a tree for its 7,800 loads. buffer_ports skips inputs under case analysis, and
+# repair leaves constant nets alone.
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+unset_case_analysis [get_ports scan_en]
