@@ -16,3 +16,9 @@ export TAP_DISTANCE = 14
 
 export PDN_TCL = $(RXFE_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(RXFE_ROOT)/flow/pdn_post.tcl
+
+# The divider flops and their bypass muxes sit in a box under the clk_core pin, at the north end of
+# channel A, so that the divider branch of the clock stays short (flow/clock_branch.tcl).
+export CLOCK_BRANCH_WIDTH = 40
+export CLOCK_BRANCH_HEIGHT = 20
+export CLOCK_BRANCH_OFFSET = 30

@@ -64,7 +64,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 # placement, through global placement
 $(FLOW_STAMPS)/place.sha: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
 	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/floorplan.sha \
-	  $(addprefix $(FLOW_ROOT)/flow/,config.mk config_place.mk checks.tcl place_post.tcl)
+	  $(addprefix $(FLOW_ROOT)/flow/,config.mk config_place.mk checks.tcl place_post.tcl clock_branch.tcl plan.tcl)
 
 $(FLOW_PLACED): $(FLOW_STAMPS)/place.sha
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -1,4 +1,6 @@
-# After global placement: constraints still complete, and the timing that the run record quotes
+# After global placement: the clock branch in place, constraints still complete, and the timing that
+# the run record quotes
+source [file join $::env(RXFE_ROOT) flow clock_branch.tcl]
 source [file join $::env(RXFE_ROOT) flow checks.tcl]
 check_timing_setup $::env(REPORTS_DIR)/3_check_setup.rpt
 
