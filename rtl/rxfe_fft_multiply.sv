@@ -81,8 +81,10 @@ module rxfe_fft_multiply (
   );
 
   always_ff @(posedge clk) begin
-    real_partial <= real_reduced;
-    imag_partial <= imag_reduced;
+    for (int row = 0; row < Reduced; row++) begin
+      real_partial[row] <= real_reduced[row];
+      imag_partial[row] <= imag_reduced[row];
+    end
   end
 
   // last level and carry-propagate sums
