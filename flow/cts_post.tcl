@@ -19,7 +19,7 @@ set port_loads [net_loads $clock_port_net]
 set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root $clock_port_net $port_loads $pin_x $pin_y]
 
 # Divider branch: the divider flops come off the tree onto their own buffers, fed from the port.
-# Hung at the end of the balanced tree they would put the divided clocks 2.4 ns late.
+# At the leaves of the balanced tree they would start the divided trees a whole tree late.
 insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_divider $clock_port_net {} $pin_x [expr {$pin_y - 3}]
 foreach {name divider} {h u_clkgen.divide_h$_DFF_PN0_ q u_clkgen.divide_q$_DFF_PN0_} {
   set inst [$block findInst $divider]
@@ -32,12 +32,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_arrivals "after the tree builder"
 
-# Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. clk_core
-# lands 0.2 ns ahead of clk_h and clk_q, which keeps both crossing directions inside the 0.5 ns window.
+# Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. On
+# average clk_core lands 0.2 ns ahead of clk_h and clk_q, the middle of the 0.5 ns crossing window.
 set aim_divided [expr {max($::env(CTS_AIM_DIVIDED) * 1e-9, [mean_tree_arrival clk_h], [mean_tree_arrival clk_q])}]
 set aim_core [expr {max($::env(CTS_AIM_CLK_CORE) * 1e-9, $aim_divided - 0.2e-9)}]
 
 delay_tree clk_core $clock_port_net [list [$root findITerm A]] $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
+
 # The divided trees get theirs beside their roots, where the mux output arrives over a long wire.
 dict for {clock mux} {clk_h u_clkgen.u_mux_h.u_cell clk_q u_clkgen.u_mux_q.u_cell} {
   set net [[[$block findInst $mux] findITerm X] getNet]

@@ -19,7 +19,7 @@ FLOW_ORFS = OMP_NUM_THREADS=$(FLOW_CORES) $(MAKE) --no-print-directory -f $(FLOW
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_RTL)"
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place early check-floorplan check-floorplan-bad congestion picture flow-force
 
 # SRAM views: the Liberty copy drops the 0.04 ns slew limit that no cell meets (the SDC sets its own),
 # and the LEF copy gives each input pin a gate area, so that antenna repair protects it.
@@ -87,5 +87,14 @@ check-floorplan-bad: $(FLOW_PLACED)
 	grep "^FAIL" $(FLOW_RESULTS)/spoiled.log
 	grep -q "^FAIL  orientation *u_taps" $(FLOW_RESULTS)/spoiled.log
 	grep -q "^FAIL  pin edge .*hsel" $(FLOW_RESULTS)/spoiled.log
+
+# diagnostics of the placed design: global routing demand of a legalized copy, and the layout pictures
+congestion: $(FLOW_PLACED)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion.tcl CONGESTION_ODB=3_3_place_gp.odb \
+	  CONGESTION_ITERATIONS=0 RUN_LOG_NAME_STEM=3_congestion
+
+picture: $(FLOW_PLACED)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl PICTURE_ODB=3_3_place_gp.odb \
+	  RUN_LOG_NAME_STEM=3_picture OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)"
 
 flow-force:

@@ -7,3 +7,23 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
 set_routing_layers -signal met1-met5 -clock met3-met5
+
+# The tree's wide-spacing rules come off. Under overflow the global router drops them a few nets per
+# round and repeats its rounds without end.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# ORFS ends its incremental routes without -allow_congestion, so a congested run stops at GRT-0116
+# after the first route. Where the configuration allows congestion, every call gets the flag.
+if {[string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] && [info commands orfs_global_route] eq ""} {
+  rename global_route orfs_global_route
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    orfs_global_route {*}$args
+  }
+}

@@ -52,7 +52,6 @@ proc clock_tree_of {net} {
 }
 
 # scan flops, their trees and places
-set flops {}
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SCD]
   if {$scan_input eq "NULL" || ![string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} {
@@ -81,7 +80,6 @@ foreach tree {clk_q clk_core clk_h hclk divider} {
   if {![dict exists $flops_of_tree $tree]} {
     continue
   }
-  set ordered {}
   foreach entry [lsort -integer -index 1 [dict get $flops_of_tree $tree]] {
     lassign $entry inst strip y
     dict lappend strips $strip [list $inst $y]

@@ -1,10 +1,10 @@
 020: first scan chains and clock tree
-====================================
+=====================================
 
-We took the globally placed database of the first full synthesis (build of 16:57, about 93,600 cells
-with taps left out) through scan stitching, placement repair and the clock tree, to try the back-end
-scripts before the current netlist was placed. Its synthesized netlist had been replaced in the
-meantime, so the run was stopped after the tree and the pass to GDS was made on the next placement.
+We took the global placement of run 003 (about 93,600 cells with taps left out) through scan
+stitching, placement repair and the clock tree, to try the back-end scripts before the placement of
+run 004 was ready. Its synthesized netlist had been replaced in the meantime, so the run was stopped
+after the tree, and the pass to GDS (run 021) was made on the placement of run 004.
 
 Scan chains
 -----------
@@ -40,13 +40,13 @@ nearly the same arrivals, so the stock settings stayed.
 
 Mean arrivals at the flops, slow corner, in ns:
 
-==========  ===================  ==============  ==============  ===========================
-tree        first tree           dividers moved  after balancing  target
-==========  ===================  ==============  ==============  ===========================
-clk_core    6.59 (see note)      5.68            6.05            3.5 insertion, 0.6 skew
-clk_h       10.33                6.31            6.28            4.0 insertion
-clk_q       8.88                 4.61            6.32            4.0 insertion
-==========  ===================  ==============  ==============  ===========================
+========  ================  ==============  ===============  =======================
+tree      first tree        dividers moved  after balancing  target
+========  ================  ==============  ===============  =======================
+clk_core  6.59 (see below)  5.68            6.05             3.5 insertion, 0.6 skew
+clk_h     10.33             6.31            6.28             4.0 insertion
+clk_q     8.88              4.61            6.32             4.0 insertion
+========  ================  ==============  ===============  =======================
 
 The first column counted some ``clk_h`` flops under ``clk_core``, because ``all_registers -clock``
 also lists the registers of generated clocks. The script now keeps only arrivals tagged with the clock
@@ -57,7 +57,7 @@ Timing
 
 Before repair the tree gave a setup WNS of -10.84 ns (TNS -5,546 ns, 1,485 endpoints) and a hold WNS
 of -4.34 ns (TNS -822 ns). The worst setup paths run through the FFT multiplier, 24.7 ns of logic
-against a 12.58 ns period, which the placement report already showed at -12.99 ns. Setup repair made
+against a 12.58 ns period, which the placement reports of runs 003 and 004 already show at -12.99 ns. Setup repair made
 0.7 ns in its first 50 moves and would have taken hours, so the flow now repairs hold only after the
 tree, and skips the repair pass at global route, until the logic meets the clock at placement.
 

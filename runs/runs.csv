@@ -4,3 +4,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 003,rtl,global placement,-9.365,-6401.735,0.084,14717,,848711,52.02,003-rxfe-place.rst
 004,rtl,global placement,-12.989,-1807.671,0.045,58721 before rip-up,,800886,52.08,004-rxfe-channel-blockages.rst
 006,rtl,global placement,-3.173,-142.447,0.064,,,387358,47.84,006-lanes3-placement.rst
+020,rtl,clock tree (stopped before repair),-10.841,-5546.317,-4.338,,,832838,52.75,020-first-clock-tree.rst
+021,rtl,global route (10101 overflow; detailed route capped at 20 rounds),-12.260,-1199.116,-3.011,10101,,894206,54.44,021-first-pass-to-gds.rst
+007,rtl,global placement,0.81,0,0.060,,,417834,47.85,007-placement-timing-met.rst

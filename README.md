@@ -9,10 +9,11 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Global placement of rxfe: ten SRAMs in three columns, logic in the channels](runs/pictures/006-final-placement.png)
+![Global placement of rxfe: ten SRAMs in three columns, logic in the channels](runs/pictures/007-placement.png)
 
-*Global placement, run 006 (RTL at commit 03c1a03): the ring, taps and state SRAMs in the west column,
-the four symbol SRAMs in the middle one, the two FFT banks in the east one, logic in the channels.*
+*Global placement, run 007 (RTL at commit daa0f34): the ring, taps and state SRAMs in the west column,
+the four symbol SRAMs in the middle one, the two FFT banks in the east one, and the logic in channel A,
+channel B and the south band.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -30,12 +31,14 @@ slack that involves an SRAM is an estimate.
 | line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit 03c1a03 |
 | bench runs | all pass | 8 of 8 | `signoff run --only lock,design,bench`, commit daa0f34 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit 03c1a03 |
-| cells (planned size) | 37,000 | 54,350 at 3 lanes (66,535 at 4) | synthesis, run 006 |
-| starting utilization, aspect | 48%, 1.4:1 | 47.84%, 1.4001 | floorplan, run 006 |
-| setup slack at ss, `func`, placed | at least -0.63 ns at placement, 0 at sign-off | -3.173 ns (TNS -142.4 ns) | global placement, run 006, commit 03c1a03 |
-| hold slack at ff | 0 | +0.064 ns, ideal clocks | global placement, run 006 |
-| early sign-off (constraints, taps) | PASS | PARTIAL, no failure (lock, placement, exceptions, constrained, sdc) | run 005 |
-| insertion delay, skew, crossing arrivals | 3.5 / 4.0 ns, 0.6 ns, 0.5 ns | not met on the first tree (older netlist: `clk_core` 7.47 ns) | run 021 |
+| cells (planned size) | 37,000 | 50,285 at 3 lanes (66,535 at 4) | synthesis, run 007 (run 003 for 4 lanes) |
+| starting utilization, aspect | 48%, 1.4:1 | 47.85%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 007 |
+| setup slack at ss, `func`, placed | at least -0.63 ns at placement, 0 at sign-off | +0.81 ns, TNS 0 | global placement, run 007, commit daa0f34 |
+| hold slack | 0 | +0.060 ns, ideal clocks | global placement, run 007 |
+| floorplan check (utilization, channels, orientation, pins, layers, clock branch) | PASS, and FAIL on the spoiled copy | PASS; the spoiled copy fails orientation and pin edge | run 007 |
+| early sign-off (lock, sdc, constrained, exceptions, taps) | PASS | PARTIAL with all five groups passed | `signoff run --early`, run 007 |
+| insertion delay, skew, crossing arrivals | 3.5 / 4.0 ns, 0.6 ns, 0.5 ns | first tree on an older netlist: `clk_core` 8.73 ns, skew 2.61 ns, crossings 1.89 ns apart at ss (FAIL) | own checks on run 021 |
+| global routing overflow | 0 | 10,101 on an older netlist, in the south band | run 021 |
 | setup and hold, both modes, after routing | 0 | not yet run on this RTL | |
 | static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run on this RTL | |
@@ -47,8 +50,8 @@ bench run passes and the mutant bars are met. The flow reaches global placement 
 the plan's floorplan, and a first pass of scan stitching, clock trees and routing has been made on an
 older netlist (run 021). Open, in order:
 
-- Placed setup at ss misses by 3.17 ns (run 006), almost all of it in the FFT multiplier, which commit
-  daa0f34 restructures. Placement has not yet been repeated on that RTL.
+- Setup at ss is met at global placement (+0.81 ns, run 007). The divided-clock crossings and the
+  SRAM read paths are not yet timed with a real clock tree.
 - The clock trees miss the insertion, skew and crossing targets; the balancing script and the hold
   repair in a fast-corner session are the next step (run 021).
 - No full `signoff run` has been made on the current RTL, so timing after routing, power, IR drop,
