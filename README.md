@@ -58,6 +58,10 @@ older netlist (run 021). Open, in order:
   DRC and LVS are not measured. RTL freeze is not declared.
 - An AHB tap write can meet a context prefetch read of the same `u_taps` word in one cycle, which the
   SRAM leaves undefined. No test covers it, and the design does not yet hold the write back.
+- Tone 0 is formed without saturation, so a full-scale Nyquist input wraps its imaginary half to
+  0x8000 in both the model and the RTL. The specification does not yet say whether it should saturate.
+- The eight bench runs take 27 s on an idle machine, but took up to 48 s with placement running beside
+  them, against 40 s allowed.
 - CI takes longer than the 20 minutes aimed at, because global placement of the full design alone takes
   about an hour.
 
