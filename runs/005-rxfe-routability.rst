@@ -43,5 +43,5 @@ utilization, floorplan / placed         47.92 / 52.08%  47.84 / 51.86%
 global placement                        56 min          64 min
 ======================================  ==============  ==============
 
-Both fixes go into the next run: ``GPL_ROUTABILITY_DRIVEN = 0``, and a fence for the divider flops and
-their bypass muxes under the ``clk_core`` pin (``flow/clock_branch.tcl``).
+Both fixes went into the next runs: ``GPL_ROUTABILITY_DRIVEN = 0``, and the divider flops and their bypass
+muxes moved under the ``clk_core`` pin (``flow/clock_branch.tcl``).

@@ -7,3 +7,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 020,rtl,clock tree (stopped before repair),-10.841,-5546.317,-4.338,,,832838,52.75,020-first-clock-tree.rst
 021,rtl,global route (10101 overflow; detailed route capped at 20 rounds),-12.260,-1199.116,-3.011,10101,,894206,54.44,021-first-pass-to-gds.rst
 007,rtl,global placement,0.81,0,0.060,,,417834,47.85,007-placement-timing-met.rst
+005,rtl,global placement,-3.173,-142.447,0.064,64851 before rip-up,,760011,51.86,005-rxfe-routability.rst
+008,rtl,global placement,-0.710,-36.076,0.081,28380 before rip-up,,640020,50.29,008-rxfe-placement-density.rst
