@@ -8,10 +8,10 @@ include tests/unit/fft/fft.mk
 include scripts/checks.mk
 include flow/backend.mk
 
-.PHONY: help cases model-test bench mutants test test-function test-flow test-placed
+.PHONY: help cases model-test bench mutants coverage test test-function test-flow test-placed
 
 help:
-	@echo "make test       CI: model tests, FFT unit test, bench and mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make test       CI: model tests, FFT unit test, bench, mutants and coverage, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make place      synthesis, floorplan and global placement"
 	@echo "make signoff    the whole flow to GDS and a full sign-off run"
@@ -30,12 +30,15 @@ bench:
 mutants:
 	signoff run signoff/rxfe.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/rxfe.toml --only coverage -j $(THREADS) --out build/signoff/coverage
+
 # CI: the function checks and the flow to global placement run side by side, then the placed checks
 test:
 	$(MAKE) -j 2 test-function test-flow
 	$(MAKE) test-placed
 
-test-function: model-test fft-unit bench mutants reset-4state reset-4state-bad
+test-function: model-test fft-unit bench mutants coverage reset-4state reset-4state-bad
 
 test-flow:
 	$(MAKE) place FLOW_CORES=8

@@ -23,10 +23,13 @@ place-repair: $(FLOW_RESULTS)/3_place.odb
 # clock trees, balancing and repair
 $(FLOW_STAMPS)/cts.sha: flow-force | $(FLOW_RESULTS)/3_place.odb
 	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/place_repair.sha $(FLOW_ROOT)/constraints/rxfe_func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,cts_post.tcl cts_common.tcl)
+	  $(addprefix $(FLOW_ROOT)/flow/,cts_post.tcl cts_common.tcl hold_repair.tcl)
 
+# hold repair in a session with the fast corner alone, after the trees are built and balanced
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
-	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	$(FLOW_ORFS) do-4_1_cts
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
+	cp $(FLOW_RESULTS)/4_2_hold.odb $@
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 

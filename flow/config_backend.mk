@@ -5,7 +5,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # clock tree: dividers on their own branch from the clk_core pin, trees balanced by the project's own
-# script, then the SDC read again and hold repaired at both corners
+# script, then the SDC read again and hold repaired with the fast corner alone
 export PRE_CTS_TCL = $(RXFE_ROOT)/flow/tie_padding.tcl
 export POST_CTS_TCL = $(RXFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

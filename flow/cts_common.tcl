@@ -15,6 +15,20 @@ proc clock_arrival {pin clock} {
   return $arrival
 }
 
+# Divider flop of clk_h or clk_q, whatever suffix synthesis gave its name
+proc divider_flop {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_clkgen.divide_${name}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one divider flop for clk_$name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
 # The divider flops and the SRAMs are left out: the first sit on their own branch, the second on the
 # macro tree, which the tree builder balances on its own.
 proc tree_arrivals {clock} {

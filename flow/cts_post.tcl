@@ -9,8 +9,8 @@ set pin_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 10}]
 
 # The tree builder moves each bypass mux to the middle of its tree. They go back beside their divider
 # flops, which sit by their own logic, so that the divider outputs stay short.
-foreach {divider mux} {u_clkgen.divide_h$_DFF_PN0_ u_clkgen.u_mux_h.u_cell u_clkgen.divide_q$_DFF_PN0_ u_clkgen.u_mux_q.u_cell} {
-  lassign [[$block findInst $divider] getLocation] x y
+foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
+  lassign [[divider_flop $name] getLocation] x y
   [$block findInst $mux] setLocation [expr {$x + 12 * $dbu}] $y
 }
 
@@ -21,8 +21,8 @@ set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root $clock_port
 # Divider branch: the divider flops come off the tree onto their own buffers, fed from the port.
 # At the leaves of the balanced tree they would start the divided trees a whole tree late.
 insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_divider $clock_port_net {} $pin_x [expr {$pin_y - 3}]
-foreach {name divider} {h u_clkgen.divide_h$_DFF_PN0_ q u_clkgen.divide_q$_DFF_PN0_} {
-  set inst [$block findInst $divider]
+foreach name {h q} {
+  set inst [divider_flop $name]
   lassign [$inst getLocation] x y
   insert_clock_cell sky130_fd_sc_hd__clkbuf_4 clk_divider_$name [$block findNet clk_divider] \
     [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
@@ -60,13 +60,13 @@ global_connect
 estimate_parasitics -placement
 report_worst_slacks $::env(REPORTS_DIR)/4_timing_before_repair.rpt
 
-# Hold repair at both corners. Setup repair waits until the logic meets the clock at placement: with
-# paths 10 ns over, a pass over every failing endpoint takes hours and gains little.
-repair_timing_helper -hold
+# Hold is repaired in a session of its own with the fast corner alone (flow/hold_repair.tcl). With both
+# corners loaded, the divided clocks take the slow corner's latency up to their divider at the fast corner
+# too, and repair works on misses that sign-off does not see. Here the added clock cells are legalized.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_tree_arrivals "after repair"
+report_tree_arrivals "after legalization"
 report_worst_slacks $::env(REPORTS_DIR)/4_timing.rpt

@@ -14,16 +14,55 @@ sdc = ["constraints/rxfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxfe_shift.sdc"]
 
+# The LEFs are the flow's run-time copies, which give each SRAM input a gate area (0.06 um2) that the kit's
+# LEFs lack, so that antenna checks count the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[timing.macro_pin]]
+name = [
+  "u_ring0.u_sram/addr0[*]",
+  "u_ring0.u_sram/addr1[*]",
+  "u_ring0.u_sram/wmask0[*]",
+  "u_ring1.u_sram/addr0[*]",
+  "u_ring1.u_sram/addr1[*]",
+  "u_ring1.u_sram/wmask0[*]",
+  "u_taps.u_sram/addr0[*]",
+  "u_taps.u_sram/addr1[*]",
+  "u_taps.u_sram/wmask0[*]",
+  "u_state.u_sram/addr0[*]",
+  "u_state.u_sram/addr1[*]",
+  "u_state.u_sram/wmask0[*]",
+  "u_sym0.u_sram/addr0[*]",
+  "u_sym0.u_sram/addr1[*]",
+  "u_sym0.u_sram/wmask0[*]",
+  "u_sym1.u_sram/addr0[*]",
+  "u_sym1.u_sram/addr1[*]",
+  "u_sym1.u_sram/wmask0[*]",
+  "u_sym2.u_sram/addr0[*]",
+  "u_sym2.u_sram/addr1[*]",
+  "u_sym2.u_sram/wmask0[*]",
+  "u_sym3.u_sram/addr0[*]",
+  "u_sym3.u_sram/addr1[*]",
+  "u_sym3.u_sram/wmask0[*]",
+  "u_bank0.u_sram/addr0[*]",
+  "u_bank0.u_sram/addr1[*]",
+  "u_bank0.u_sram/wmask0[*]",
+  "u_bank1.u_sram/addr0[*]",
+  "u_bank1.u_sram/addr1[*]",
+  "u_bank1.u_sram/wmask0[*]",
+]
+reason = "The kit's Liberty limits the SRAM address and write-mask pins to 0.04 ns of slew, which no sky130_fd_sc_hd cell meets at ss. The views' tables are flat across input slew, and the SDC holds these pins to 0.5 ns, the limit the same views give the SRAMs' other inputs."
