@@ -1,5 +1,10 @@
-# Antennas, with 30% margin on the ratio, then the figures that a run is judged by before detailed routing
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas, with 30% margin on the ratio, then the figures that a run is judged by before detailed routing.
+# With overflow left, the repair's incremental reroutes spent over 25 minutes searching the congested
+# nets in the first full run, so a route that is allowed to keep congestion leaves antennas to the
+# detailed router.
+if {![string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
