@@ -79,6 +79,12 @@ def main():
 
     netlist = output / "netlist.v"
     if source.suffix == ".odb":
+        # Icarus rejects a net that has an instance's name, as the flow's own clock and lockup cells give
+        # their output nets. Such nets are renamed in this copy, which is not written back.
+        names = {inst.getName() for inst in block.getInsts()}
+        for net in block.getNets():
+            if net.getName() in names:
+                net.rename(net.getName() + "_net")
         physical = {inst.getMaster().getName() for inst in block.getInsts()
                     if inst.getMaster().getName().startswith(PHYSICAL_ONLY)}
         design.evalTclString(f"write_verilog -remove_cells {{{' '.join(sorted(physical))}}} {netlist}")
