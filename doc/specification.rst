@@ -74,8 +74,16 @@ start near 1.6 ns, at about 3.4 ns.
 ``hresetn`` resets the AHB interface. Both assert asynchronously.
 ``rst_n`` is released through a two-flop synchronizer in each of its domains.
 In ``scan_mode`` a mux after each synchronizer takes the reset straight from
-the pin, so shifted bits never reach a reset. The dividers are cleared by the
-core reset, so ``afe_clk`` and ``tone_clk`` stop low while ``rst_n`` is low.
+the pin, so shifted bits never reach a reset.
+
+The dividers are not cleared at once, because ``rst_n`` can fall at any point
+of a ``tone_clk`` or ``afe_clk`` high phase and the neighbours would then see a
+runt pulse. The core reset is synchronized to ``clk_core`` by two more flops,
+and each divider then finishes its high phase and holds low. Both forwarded
+clocks are low from the fourth ``clk_core`` rising edge after ``rst_n`` falls,
+and their last pulse has its full width. The phase counter is held at 3 by the
+same signal, and the dividers and the counter restart together on the third
+core edge after the core reset releases.
 
 ========================  ===========================================================
 reset                     effect

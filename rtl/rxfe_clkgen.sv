@@ -1,5 +1,6 @@
 // Clock generator: clk_core divided by 2 and 4, scan bypass muxes, reset synchronizers and the phase counter.
 // The divider flops sit on a short branch of clk_core next to its pin and feed only themselves and the muxes.
+// They stop on the synchronized reset, after their high phase, rather than being cleared at once.
 // Both dividers toggle on the same clk_core edges, so the rising edges of clk_h and clk_q coincide.
 // The phase counter runs in the balanced clk_core tree and reads 0 during the core cycle that begins at a clk_q rising edge.
 module rxfe_clkgen (
@@ -18,12 +19,26 @@ module rxfe_clkgen (
 
   logic divide_h;
   logic divide_q;
+  logic reset_seen;
+  logic stop;
+
+  // Divider stop. The core reset asserts at any moment, so it is synchronized to clk_core first, and each
+  // divider then completes its high phase and holds low. The forwarded clocks so end on a full pulse.
+  // Taking the core reset rather than rst_n keeps the phase counter released no later than the dividers.
+  rxfe_cdc_sync u_stop_sync (
+    .clk      (clk_core),
+    .reset_n  (1'b1),
+    .data_in  (~rst_core_n),
+    .data_out (reset_seen)
+  );
+
+  assign stop = reset_seen & ~scan_mode;
 
   // dividers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core) begin
+    if (stop) begin
       divide_h <= 1'b0;
-      divide_q <= 1'b0;
+      divide_q <= divide_q & divide_h;
     end else begin
       divide_h <= ~divide_h;
       divide_q <= divide_q ^ ~divide_h;
@@ -74,9 +89,11 @@ module rxfe_clkgen (
     .reset_out_n (rst_q_n)
   );
 
-  // phase counter
+  // phase counter, restarted with the dividers
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      phase <= 2'd3;
+    end else if (stop) begin
       phase <= 2'd3;
     end else begin
       phase <= phase + 2'd1;

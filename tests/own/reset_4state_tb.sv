@@ -115,13 +115,14 @@ module reset_4state_tb;
   end
 
   // Both resets assert together once every register has come up unknown, and release on their own clocks.
-  // The check starts two cycles into the reset, since the reset synchronizers assert their domains at once.
+  // The check starts six cycles into the reset: the reset synchronizers assert their domains at once, and the
+  // dividers stop on the synchronized core reset after finishing their high phase.
   initial begin
     $timeformat(-9, 2, " ns", 0);
     #3;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (2) @(posedge clk_core);
+    repeat (6) @(posedge clk_core);
     checking = 1'b1;
     repeat (10) @(posedge hclk);
     @(negedge hclk);
