@@ -1,8 +1,8 @@
-// AHB-Lite configuration slave. The hclk side decodes each transfer, answers ID and the ERROR
-// cases itself, and passes every other access to clk_core over a level handshake with
-// hreadyout low meanwhile. hresetn resets only the bus state machine. The request level,
-// the held request and the acknowledge synchronizer follow rst_n, so a transfer abandoned
-// by hresetn still completes in the core before the next one is passed on.
+// AHB-Lite configuration slave. The bus state machine answers ID and the ERROR cases itself and holds
+// hreadyout low while a core access runs. A separate request unit carries each core access across to
+// clk_core over a level handshake. hresetn clears only the bus state machine and nothing that the request
+// unit reads, and the request unit follows the hclk copy of rst_n only, so a request once raised always
+// completes in the core. Both state machines see rst_n and hresetn only through ordinary hclk flops.
 module rxfe_ahb (
   input  logic        hclk,
   input  logic        hresetn,
@@ -49,22 +49,29 @@ module rxfe_ahb (
   typedef enum logic [1:0] {
     Ready,
     Error,
-    Launch,
-    Wait
+    Busy
   } bus_state_t;
 
   bus_state_t bus_state;
 
   logic        core_up;
+  logic        core_ready;
+  logic        bus_up;
   logic        transfer;
   logic        size_ok;
   logic        in_registers;
   logic        in_taps;
   logic        in_state;
   logic        is_id;
+  logic        core_access;
+  logic        bus_write;
 
+  logic        pending_valid;
+  logic [1:0]  pending_age;
   logic [10:0] pending_address;
   logic        pending_write;
+  logic [31:0] pending_wdata;
+  logic        raise;
 
   logic        request_level;
   logic [10:0] request_address;
@@ -72,7 +79,9 @@ module rxfe_ahb (
   logic [31:0] request_wdata;
   logic        acknowledge_level;
   logic        acknowledge_sync;
-  logic        core_idle;
+  logic        acknowledge_seen;
+  logic        request_open;
+  logic        request_done;
   logic [31:0] response_rdata;
   logic        irq_level;
 
@@ -84,6 +93,22 @@ module rxfe_ahb (
     .reset_out_n (core_up)
   );
 
+  // The copy above changes at any time when rst_n asserts, and hresetn asserts at any time too. Each state
+  // machine below therefore sees them only after two plain hclk flops.
+  rxfe_cdc_sync u_core_ready_sync (
+    .clk      (hclk),
+    .reset_n  (1'b1),
+    .data_in  (core_up),
+    .data_out (core_ready)
+  );
+
+  rxfe_cdc_sync u_bus_up_sync (
+    .clk      (hclk),
+    .reset_n  (1'b1),
+    .data_in  (hresetn),
+    .data_out (bus_up)
+  );
+
   // address phase decode
   assign transfer = hsel && hready && ((htrans == 2'b10) || (htrans == 2'b11));
   assign size_ok = (hsize == 3'd2) && (haddr[1:0] == 2'd0);
@@ -91,9 +116,7 @@ module rxfe_ahb (
   assign in_taps = haddr[12:11] == 2'b01;
   assign in_state = (haddr[12:11] == 2'b10) && !hwrite;
   assign is_id = haddr[12:2] == 11'd0;
-
-  // the core has answered every request passed so far
-  assign core_idle = acknowledge_sync == request_level;
+  assign core_access = transfer && size_ok && (in_registers || in_taps || in_state) && !is_id && core_ready;
 
   // bus state machine
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -102,18 +125,17 @@ module rxfe_ahb (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
+      bus_write <= 1'b0;
     end else begin
       case (bus_state)
-        Launch, Wait: begin
-          if (!core_up) begin
+        Busy: begin
+          if (!core_ready) begin
             bus_state <= Error;
             hresp <= 1'b1;
-          end else if (core_idle && (bus_state == Wait)) begin
+          end else if (request_done) begin
             bus_state <= Ready;
             hreadyout <= 1'b1;
-            hrdata <= pending_write ? 32'd0 : response_rdata;
-          end else if (core_idle) begin
-            bus_state <= Wait;
+            hrdata <= bus_write ? 32'd0 : response_rdata;
           end
         end
         Error: begin
@@ -124,18 +146,19 @@ module rxfe_ahb (
           hrdata <= 32'd0;
           hresp <= 1'b0;
           if (transfer) begin
+            bus_write <= hwrite;
             if (!size_ok || !(in_registers || in_taps || in_state)) begin
               bus_state <= Error;
               hreadyout <= 1'b0;
               hresp <= 1'b1;
             end else if (is_id) begin
               hrdata <= hwrite ? 32'd0 : IdValue;
-            end else if (!core_up) begin
+            end else if (!core_ready) begin
               bus_state <= Error;
               hreadyout <= 1'b0;
               hresp <= 1'b1;
             end else begin
-              bus_state <= Launch;
+              bus_state <= Busy;
               hreadyout <= 1'b0;
             end
           end
@@ -144,40 +167,72 @@ module rxfe_ahb (
     end
   end
 
-  // address and direction of the transfer in its data phase
+  // Request unit. It takes a core access from the bus inputs in its address phase and hwdata at the end of
+  // the first data cycle. The access is raised to the core only after bus_up shows hresetn high at the two
+  // edges that follow the address phase, so a transfer that hresetn cuts off is dropped whole, and one that
+  // was raised is never touched by hresetn.
+  assign request_open = request_level != acknowledge_seen;
+  assign raise = core_ready && pending_valid && (pending_age == 2'd3) && bus_up && !request_open;
+  assign request_done = !pending_valid && !request_open;
+
   always_ff @(posedge hclk) begin
-    if ((bus_state == Ready) && transfer) begin
-      pending_address <= haddr[12:2];
-      pending_write <= hwrite;
+    if (!core_ready) begin
+      pending_valid <= 1'b0;
+      pending_age <= 2'd0;
+    end else if (core_access) begin
+      pending_valid <= 1'b1;
+      pending_age <= 2'd0;
+    end else if (pending_valid) begin
+      if (!bus_up && (pending_age >= 2'd2)) begin
+        pending_valid <= 1'b0;
+      end else if (raise) begin
+        pending_valid <= 1'b0;
+      end
+      if (pending_age != 2'd3) begin
+        pending_age <= pending_age + 2'd1;
+      end
     end
   end
 
-  // Request level and held request follow rst_n only. After hresetn they still match what
-  // the core has seen, and a new request waits in Launch until the old one is acknowledged.
   always_ff @(posedge hclk) begin
-    if (!core_up) begin
+    if (core_access) begin
+      pending_address <= haddr[12:2];
+      pending_write <= hwrite;
+    end
+    if (pending_valid && (pending_age == 2'd0)) begin
+      pending_wdata <= hwdata;
+    end
+  end
+
+  // handshake level and the held request
+  always_ff @(posedge hclk) begin
+    if (!core_ready) begin
       request_level <= 1'b0;
-    end else if ((bus_state == Launch) && core_idle) begin
+    end else if (raise) begin
       request_level <= !request_level;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if ((bus_state == Launch) && core_up && core_idle) begin
+    if (raise) begin
       request_address <= pending_address;
       request_write <= pending_write;
-      request_wdata <= hwdata;
+      request_wdata <= pending_wdata;
     end
   end
 
-  // Both synchronizers take rst_n from the pin. Their inputs are low until the core
-  // reset releases, so the asynchronous release cannot disturb them.
+  // The acknowledge clears asynchronously when the core is reset. The third flop makes sure that such a
+  // change reaches the state machines no earlier than core_ready falls.
   rxfe_cdc_sync u_acknowledge_sync (
     .clk      (hclk),
-    .reset_n  (rst_n),
+    .reset_n  (1'b1),
     .data_in  (acknowledge_level),
     .data_out (acknowledge_sync)
   );
+
+  always_ff @(posedge hclk) begin
+    acknowledge_seen <= acknowledge_sync;
+  end
 
   // interrupt
   rxfe_cdc_sync u_irq_sync (
@@ -187,11 +242,24 @@ module rxfe_ahb (
     .data_out (irq)
   );
 
+  // A raised request keeps its address and data until the core has answered
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge hclk) disable iff (!core_ready)
+                   !(request_open && $past(request_open)) || ({request_address, request_write, request_wdata} == $past({request_address, request_write, request_wdata})));
+
+  // The state and the bus outputs agree, and every ERROR takes exactly two cycles
+  assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Busy) || (!hreadyout && !hresp));
+  assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Error) || (!hreadyout && hresp));
+  assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Ready) || hreadyout);
+  assert property (@(posedge hclk) disable iff (!hresetn) !$past(hresp && !hreadyout) || (hresp && hreadyout));
+  /* verilator lint_on SYNCASYNCNET */
+
   // core side
   rxfe_ahb_regs u_regs (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .request_level      (request_level),
+    .request_reset      (!core_ready),
     .request_address    (request_address),
     .request_write      (request_write),
     .request_wdata      (request_wdata),

@@ -6,6 +6,7 @@ module rxfe_ahb_regs (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        request_level,
+  input  logic        request_reset,
   input  logic [10:0] request_address,
   input  logic        request_write,
   input  logic [31:0] request_wdata,
@@ -46,6 +47,9 @@ module rxfe_ahb_regs (
   step_t step;
 
   logic        request_sync;
+  logic        reset_sync;
+  logic        reset_seen;
+  logic        armed;
   logic        start;
   logic [10:0] command_address;
   logic        command_write;
@@ -81,7 +85,31 @@ module rxfe_ahb_regs (
     .data_out (request_sync)
   );
 
-  assign start = (step == Idle) && (request_sync != acknowledge_level);
+  // A short rst_n can be over in the core before the hclk side has seen it, and the hclk side can still
+  // raise or show a request from before the reset. The core therefore waits until request_reset, the hclk
+  // side's own view of rst_n, has been high and low again, and both levels agree.
+  rxfe_cdc_sync u_reset_sync (
+    .clk      (clk_core),
+    .reset_n  (rst_core_n),
+    .data_in  (request_reset),
+    .data_out (reset_sync)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      if (reset_sync) begin
+        reset_seen <= 1'b1;
+      end
+      if (reset_seen && !reset_sync && (request_sync == acknowledge_level)) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  assign start = (step == Idle) && armed && (request_sync != acknowledge_level);
 
   // The hclk side holds address and data until the acknowledge, so they are taken here once
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -186,10 +214,9 @@ module rxfe_ahb_regs (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      response_rdata <= 32'd0;
-    end else if (register_read) begin
+  // No reset here: the hclk side may still take a finished read's data as rst_n asserts
+  always_ff @(posedge clk_core) begin
+    if (register_read) begin
       response_rdata <= register_rdata;
     end else if (step == Respond) begin
       response_rdata <= window_rdata;
@@ -256,6 +283,13 @@ module rxfe_ahb_regs (
       end
     end
   end
+
+  // The core takes a request whose address and data have not changed since it was raised
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                   !start || (($past({request_address, request_write, request_wdata}, 1) == {request_address, request_write, request_wdata})
+                              && ($past({request_address, request_write, request_wdata}, 2) == {request_address, request_write, request_wdata})));
+  /* verilator lint_on SYNCASYNCNET */
 
   // interrupt status, set wins over a clear in the same cycle
   always_ff @(posedge clk_core or negedge rst_core_n) begin
