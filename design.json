@@ -26,6 +26,7 @@
     "rtl/rxfe_sched.sv",
     "rtl/rxfe_symsync.sv",
     "rtl/rxfe_symwr.sv",
+    "rtl/rxfe_tap_commit.sv",
     "rtl/rxfe_teq.sv",
     "rtl/rxfe_tone.sv",
     "rtl/rxfe_tone_bus.sv",

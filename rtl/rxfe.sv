@@ -102,6 +102,8 @@ module rxfe #(
   logic [31:0] taps_wdata0;
   logic [31:0] taps_rdata0;
   logic        taps_enable1;
+  logic        taps_copy_busy;
+  logic [4:0]  taps_copy_line;
   logic [8:0]  taps_address1;
   logic [31:0] taps_rdata1;
   logic        state_enable0;
@@ -240,6 +242,8 @@ module rxfe #(
     .writeback_word      (writeback_word),
     .taps_enable1        (taps_enable1),
     .taps_address1       (taps_address1),
+    .taps_copy_busy      (taps_copy_busy),
+    .taps_copy_line      (taps_copy_line),
     .state_enable1       (state_enable1),
     .state_address1      (state_address1),
     .state_rdata1        (state_rdata1),
@@ -517,7 +521,9 @@ module rxfe #(
   );
 
   // configuration
-  rxfe_ahb u_ahb (
+  rxfe_ahb #(
+    .LANES (LANES)
+  ) u_ahb (
     .hclk               (clk_ahb),
     .hresetn            (hresetn),
     .hsel               (hsel),
@@ -544,6 +550,10 @@ module rxfe #(
     .state_read_address (state_read_address),
     .state_read_grant   (state_read_grant),
     .state_rdata0       (state_rdata0),
+    .prefetch_busy      (shadow_busy),
+    .prefetch_line      (next_line),
+    .copy_busy          (taps_copy_busy),
+    .copy_line          (taps_copy_line),
     .locked             (locked),
     .lock_event         (lock_event),
     .overrun_event      (overrun_event),

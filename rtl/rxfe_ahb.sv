@@ -3,7 +3,9 @@
 // clk_core over a level handshake. hresetn clears only the bus state machine and nothing that the request
 // unit reads, and the request unit follows the hclk copy of rst_n only, so a request once raised always
 // completes in the core. Both state machines see rst_n and hresetn only through ordinary hclk flops.
-module rxfe_ahb (
+module rxfe_ahb #(
+  parameter int LANES = 3
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
@@ -30,6 +32,10 @@ module rxfe_ahb (
   output logic [8:0]  state_read_address,
   input  logic        state_read_grant,
   input  logic [31:0] state_rdata0,
+  input  logic        prefetch_busy,
+  input  logic [4:0]  prefetch_line,
+  output logic        copy_busy,
+  output logic [4:0]  copy_line,
   input  logic [31:0] locked,
   input  logic        lock_event,
   input  logic        overrun_event,
@@ -112,7 +118,7 @@ module rxfe_ahb (
   // address phase decode
   assign transfer = hsel && hready && ((htrans == 2'b10) || (htrans == 2'b11));
   assign size_ok = (hsize == 3'd2) && (haddr[1:0] == 2'd0);
-  assign in_registers = (haddr[12:6] == 7'd0) && (haddr[5:2] <= 4'd11);
+  assign in_registers = (haddr[12:6] == 7'd0) && (haddr[5:2] <= 4'd12);
   assign in_taps = haddr[12:11] == 2'b01;
   assign in_state = (haddr[12:11] == 2'b10) && !hwrite;
   assign is_id = haddr[12:2] == 11'd0;
@@ -255,7 +261,9 @@ module rxfe_ahb (
   /* verilator lint_on SYNCASYNCNET */
 
   // core side
-  rxfe_ahb_regs u_regs (
+  rxfe_ahb_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .request_level      (request_level),
@@ -275,6 +283,10 @@ module rxfe_ahb (
     .state_read_address (state_read_address),
     .state_read_grant   (state_read_grant),
     .state_rdata0       (state_rdata0),
+    .prefetch_busy      (prefetch_busy),
+    .prefetch_line      (prefetch_line),
+    .copy_busy          (copy_busy),
+    .copy_line          (copy_line),
     .locked             (locked),
     .lock_event         (lock_event),
     .overrun_event      (overrun_event),

@@ -1,8 +1,10 @@
 // Core side of the AHB slave: registers, counters and the memory windows on clk_core.
 // A request arrives as a level change on request_level, which the hclk side holds with
-// the address and data until acknowledge_level matches it again. Each side keeps its own
-// copy of the level, so neither reset can leave an acknowledge behind for a later request.
-module rxfe_ahb_regs (
+// the address and data until acknowledge_level matches it again. The taps window reaches
+// the staged tap words only, and the commit engine copies them into the live words.
+module rxfe_ahb_regs #(
+  parameter int LANES = 3
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        request_level,
@@ -22,6 +24,10 @@ module rxfe_ahb_regs (
   output logic [8:0]  state_read_address,
   input  logic        state_read_grant,
   input  logic [31:0] state_rdata0,
+  input  logic        prefetch_busy,
+  input  logic [4:0]  prefetch_line,
+  output logic        copy_busy,
+  output logic [4:0]  copy_line,
   input  logic [31:0] locked,
   input  logic        lock_event,
   input  logic        overrun_event,
@@ -35,6 +41,8 @@ module rxfe_ahb_regs (
   output logic [31:0] sync_threshold,
   output logic [15:0] slip_threshold
 );
+
+  localparam int TapWords = 2 * LANES;
 
   typedef enum logic [2:0] {
     Idle,
@@ -56,7 +64,19 @@ module rxfe_ahb_regs (
   logic [31:0] command_wdata;
   logic        command_registers;
   logic        command_taps;
+  logic        command_plain;
   logic [3:0]  command_index;
+  logic [3:0]  window_word;
+  logic        window_staged;
+  logic [8:0]  window_address;
+  logic        window_enable0;
+  logic        window_write0;
+  logic [31:0] commit_request;
+  logic [31:0] commit_pending;
+  logic        copy_enable0;
+  logic        copy_write0;
+  logic [8:0]  copy_address0;
+  logic [31:0] copy_wdata0;
   logic [31:0] window_rdata;
   logic [31:0] register_rdata;
 
@@ -133,16 +153,22 @@ module rxfe_ahb_regs (
   assign command_taps = command_address[10:9] == 2'b01;
   assign command_index = command_address[3:0];
 
+  // Window words 0 to T/2-1 and 15 reach the staged words of the line, the others read 0
+  assign window_word = command_address[3:0];
+  assign window_staged = (window_word < 4'(TapWords)) || (window_word == 4'd15);
+  assign window_address = {command_address[8:4], (window_word == 4'd15) ? 4'd14 : window_word + 4'(TapWords)};
+  assign command_plain = command_registers || (command_taps && !window_staged);
+
   assign register_write = (step == Decode) && command_registers && command_write;
-  assign register_read = (step == Decode) && command_registers && !command_write;
+  assign register_read = (step == Decode) && command_plain && !command_write;
 
   // sequence
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       step <= Idle;
       acknowledge_level <= 1'b0;
-      taps_enable0 <= 1'b0;
-      taps_write0 <= 1'b0;
+      window_enable0 <= 1'b0;
+      window_write0 <= 1'b0;
       state_read_request <= 1'b0;
     end else begin
       case (step)
@@ -152,21 +178,23 @@ module rxfe_ahb_regs (
           end
         end
         Decode: begin
-          if (command_registers) begin
+          if (command_plain) begin
             acknowledge_level <= !acknowledge_level;
             step <= Idle;
           end else if (command_taps) begin
-            taps_enable0 <= 1'b1;
-            taps_write0 <= command_write;
-            step <= Access;
+            if (!copy_busy) begin
+              window_enable0 <= 1'b1;
+              window_write0 <= command_write;
+              step <= Access;
+            end
           end else begin
             state_read_request <= 1'b1;
             step <= Access;
           end
         end
         Access: begin
-          taps_enable0 <= 1'b0;
-          taps_write0 <= 1'b0;
+          window_enable0 <= 1'b0;
+          window_write0 <= 1'b0;
           if (command_taps && command_write) begin
             acknowledge_level <= !acknowledge_level;
             step <= Idle;
@@ -186,9 +214,41 @@ module rxfe_ahb_regs (
     end
   end
 
-  assign taps_address0 = command_address[8:0];
-  assign taps_wdata0 = command_wdata;
   assign state_read_address = command_address[8:0];
+
+  // taps port 0, shared by the window and the commit engine, which never use it in the same cycle
+  assign taps_enable0 = window_enable0 || copy_enable0;
+  assign taps_write0 = window_write0 || copy_write0;
+  assign taps_address0 = copy_enable0 ? copy_address0 : window_address;
+  assign taps_wdata0 = copy_enable0 ? copy_wdata0 : command_wdata;
+
+  // Commits come from TAPS_COMMIT and from the lines that a LINE_ENABLE write turns on
+  always_comb begin
+    commit_request = 32'd0;
+    if (register_write && (command_index == 4'd12)) begin
+      commit_request = command_wdata;
+    end else if (register_write && (command_index == 4'd1)) begin
+      commit_request = command_wdata & ~line_enable;
+    end
+  end
+
+  rxfe_tap_commit #(
+    .LANES (LANES)
+  ) u_commit (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .commit_request (commit_request),
+    .commit_pending (commit_pending),
+    .prefetch_busy  (prefetch_busy),
+    .prefetch_line  (prefetch_line),
+    .copy_busy      (copy_busy),
+    .copy_line      (copy_line),
+    .copy_enable0   (copy_enable0),
+    .copy_write0    (copy_write0),
+    .copy_address0  (copy_address0),
+    .copy_wdata0    (copy_wdata0),
+    .taps_rdata0    (taps_rdata0)
+  );
 
   // SRAM read data goes straight into this register through the window select
   always_ff @(posedge clk_core) begin
@@ -198,7 +258,7 @@ module rxfe_ahb_regs (
   // register read mux
   always_comb begin
     register_rdata = 32'd0;
-    case (command_index)
+    case (command_taps ? 4'd0 : command_index)
       4'd1: register_rdata = line_enable;
       4'd2: register_rdata = {18'd0, pilot_tone, 4'd0, lock_symbols};
       4'd3: register_rdata = sync_threshold;
@@ -210,6 +270,7 @@ module rxfe_ahb_regs (
       4'd9: register_rdata = {16'd0, symbols_done};
       4'd10: register_rdata = {29'd0, irq_status};
       4'd11: register_rdata = {29'd0, irq_enable};
+      4'd12: register_rdata = commit_pending;
       default: register_rdata = 32'd0;
     endcase
   end
@@ -289,6 +350,11 @@ module rxfe_ahb_regs (
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
                    !start || (($past({request_address, request_write, request_wdata}, 1) == {request_address, request_write, request_wdata})
                               && ($past({request_address, request_write, request_wdata}, 2) == {request_address, request_write, request_wdata})));
+
+  // The window and the commit engine never share port 0, and the window never writes a live word
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(window_enable0 && copy_enable0));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                   !(window_enable0 && window_write0) || ((window_address[3:0] >= 4'(TapWords)) && (window_address[3:0] != 4'd15)));
   /* verilator lint_on SYNCASYNCNET */
 
   // interrupt status, set wins over a clear in the same cycle

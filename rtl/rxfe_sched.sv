@@ -32,6 +32,8 @@ module rxfe_sched #(
   input  logic [31:0] writeback_word,
   output logic        taps_enable1,
   output logic [8:0]  taps_address1,
+  input  logic        taps_copy_busy,
+  input  logic [4:0]  taps_copy_line,
   output logic        state_enable1,
   output logic [8:0]  state_address1,
   input  logic [31:0] state_rdata1,
@@ -677,7 +679,8 @@ module rxfe_sched #(
         next_prefetched <= 1'b0;
         prefetch_active <= 1'b0;
         prefetch_started <= 1'b0;
-      end else if (next_valid && !prefetch_started && !finish_valid && !teq_block_end) begin
+      end else if (next_valid && !prefetch_started && !finish_valid && !teq_block_end
+                   && !(taps_copy_busy && (taps_copy_line == next_line))) begin
         prefetch_active <= 1'b1;
         prefetch_started <= 1'b1;
         prefetch_count <= 4'd0;
