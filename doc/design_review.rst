@@ -106,3 +106,68 @@ capacity for taps and state at 3 to 5 lanes, the accumulator headroom, the
 address and index widths, the pins per edge (20 north, 19 west, 48 east, 90
 south), the port budgets, the one-cycle 40-bit accumulate, and static IR drop
 in an edge-fed model grid (0.3 to 0.8%).
+
+Second review
+-------------
+
+A second review of the plan, again by reading only, brought further cases.
+The table keeps those that held for the design as it then stood, with the
+assertion or run that now covers each. The ids follow that review's numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S2
+     - A core write is in its data phase and ``hresetn`` falls close to the
+       ``hclk`` edge at which the slave raises the request. The request
+       registers themselves were kept through ``hresetn``, but their load
+       enable came from the bus state, which ``hresetn`` clears at once. The
+       level could toggle while part of the address or data kept its old
+       value, and the core would write a wrong value to a wrong register or
+       tap word.
+     - serious
+     - A request unit that ``hresetn`` does not reach takes the access from
+       the bus inputs and raises it only after ``hresetn`` has been seen high,
+       through two plain flops, at the two edges after the address phase. A
+       raised request always completes, and a new access waits until every
+       earlier one has been answered.
+     - assertions in ``rxfe_ahb`` (a raised request stays stable until
+       answered) and ``rxfe_ahb_regs`` (the core takes only a request that has
+       not changed for two core cycles), ``reset_ahb``
+   * - S3
+     - A core read waits when ``rst_n`` falls just before an ``hclk`` edge. The
+       bus state machine used the ``hclk`` copy of ``rst_n``, which changes at
+       once, as data, and the acknowledge synchronizer was cleared by the pin.
+       The state, ``hresp`` and ``hreadyout`` flops could take the change at
+       different edges, giving OKAY with cleared data, a one-cycle ERROR or a
+       bus that never becomes ready. RTL simulation cannot show it, and timing
+       analysis has no ``hclk`` launch edge for the path.
+     - serious
+     - The state machines see the ``hclk`` copy of ``rst_n`` only through two
+       plain flops, the acknowledge passes three, and the core's read data is
+       not reset. The core serves no request after its reset until it has
+       seen the ``hclk`` side go through the same reset.
+     - assertions in ``rxfe_ahb`` (state and bus outputs agree, every ERROR
+       takes two cycles), ``reset_core``
+   * - S6
+     - Line 5's taps are prefetched while the previous block runs. A full set
+       takes seven AHB writes of about ten ``hclk`` cycles each, written
+       straight into the words that the prefetch reads. A prefetch that falls
+       between them filters a block with part of the old set and part of the
+       new one, and a write after the prefetch misses the block that should
+       use it.
+     - serious
+     - The taps window reaches a staged set in spare ``u_taps`` words. A
+       commit (``TAPS_COMMIT``, or enabling the line) copies it into the live
+       words in 22 core cycles, never while that line's context is in the
+       shadow registers, and the prefetch waits while the line is copied.
+     - assertions in ``rxfe_tap_commit`` (no live word written while the
+       line's context is prefetched) and ``rxfe_ahb_regs`` (the window never
+       writes a live word), ``workload`` and the other traffic runs, which
+       load their taps through the commit on ``LINE_ENABLE``

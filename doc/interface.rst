@@ -82,8 +82,15 @@ high. Any other size, or an address outside the map, gets a two-cycle ERROR
 response (``hresp`` high with ``hreadyout`` low, then both high). IDLE and BUSY
 get an OKAY response with no wait. ``ID`` answers without wait states. Every
 other register and both windows live on ``clk_core`` and take a handshake of
-about 8 ``hclk`` cycles, with ``hreadyout`` low meanwhile. Read data of a write
+about 10 ``hclk`` cycles, with ``hreadyout`` low meanwhile. Read data of a write
 transfer, and of an ERROR response, is 0.
+
+The slave passes a core access to ``clk_core`` at the fourth ``hclk`` edge
+after its address phase, or later if the previous access is still open.
+``hwdata`` is taken at the end of the first data-phase cycle. Before it is
+passed on, an access waits until ``hresetn`` has been seen high at the two
+edges after its address phase, so that an access cut off by ``hresetn`` is
+dropped whole (see Where requests meet).
 
 Registers
 ~~~~~~~~~
@@ -103,12 +110,16 @@ offset   name            access  reset   contents
 0x024    SYMBOLS_DONE    RO      0       transformed symbols, 16 bits, wrapping
 0x028    IRQ_STATUS      W1C     0       bit 0 a line locked, 1 overrun, 2 symbol cut
 0x02C    IRQ_ENABLE      RW      0       same bits; ``irq`` = OR of status AND enable
+0x030    TAPS_COMMIT     W1S     0       bit ``L``: write 1 to commit line ``L``'s staged taps;
+                                         reads 1 while that commit is pending
 =======  ==============  ======  ======  =====================================================
 
-WC registers clear on any write, and reading them has no side effect. Bits not
-listed read 0 and ignore writes. A write to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
+WC registers clear on any write, and reading them has no side effect. In
+TAPS_COMMIT a bit written 0 changes nothing. Bits not listed read 0 and ignore
+writes. A write to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
 count, ring position, blocks and sync state restart, its delay line is zero,
-and it begins in training. Clearing a bit stops the line at once: its
+and it begins in training, and its staged taps are committed before its first
+block (see Tap updates). Clearing a bit stops the line at once: its
 unstarted blocks are dropped, its lock bit clears, and a symbol already queued
 for the FFT or the tone bus is still delivered. The registers and counters
 clear when ``rst_n`` is low and keep their values through ``hresetn``.
@@ -120,12 +131,50 @@ Windows
 =================  ======  ==========  ==================================================
 byte address       access  memory      word
 =================  ======  ==========  ==================================================
-0x0800 .. 0x0FFF   RW      u_taps      ``(haddr - 0x800) / 4``, line ``L`` at 16L .. 16L+15
+0x0800 .. 0x0FFF   RW      u_taps      staged taps, window word ``(haddr - 0x800) / 4``,
+                                       line ``L`` at 16L .. 16L+15
 0x1000 .. 0x17FF   RO      u_state     ``(haddr - 0x1000) / 4``
 =================  ======  ==========  ==================================================
 
-A write to the state window gets ERROR and changes nothing. Addresses 0x030 to
-0x7FF and 0x1800 to 0x1FFF are outside the map.
+The taps window reaches only the staged set of each line. With ``T = 12`` taps,
+window word ``w`` of line ``L`` holds:
+
+===========  ======================================  ==========================
+window word  contents                                ``u_taps`` word
+===========  ======================================  ==========================
+0 .. 5       ``h[2w]`` in bits 15:0, ``h[2w+1]`` in   16L+6 .. 16L+11
+             bits 31:16
+6 .. 14      none: reads 0, a write is ignored with  .
+             OKAY
+15           output shift ``s`` in bits 4:0          16L+14
+===========  ======================================  ==========================
+
+A read returns what was last written to the staged word. A write to the state
+window gets ERROR and changes nothing. Addresses 0x034 to 0x7FF and 0x1800 to
+0x1FFF are outside the map.
+
+Tap updates
+~~~~~~~~~~~
+
+Blocks are filtered with each line's live set (``u_taps`` words 16L .. 16L+5
+and 16L+15), which only a commit writes. To change a line's taps, software
+writes the new set into the staged words and then writes 1 to bit ``L`` of
+``TAPS_COMMIT``. The core copies the seven staged words into the live words
+and clears the bit when the copy is done. The new set is used from the line's
+first block whose prefetch starts after the bit has fallen, and every block
+uses either the whole old set or the whole new one.
+
+Commits are served one line at a time, lowest line first, and a line's copy
+waits while that line's next block holds its prefetched context. How long this
+takes is bounded in *RXFE specification*, Configuration. A write to
+``LINE_ENABLE`` that sets bit ``L`` commits line ``L`` in the same way, well
+before its first block is full, so a line that is configured before it is
+enabled needs no explicit commit.
+
+Software should leave a line's staged words alone while its commit bit is set.
+The copy reads them when it starts, which software cannot see. After ``rst_n``
+both sets hold whatever the SRAM holds and must be written, then committed or
+enabled, before use.
 
 Where requests meet
 -------------------
@@ -133,9 +182,17 @@ Where requests meet
 =====================================  =======================================================
 case                                   outcome
 =====================================  =======================================================
-tap write while the line runs          takes effect from the first block of that line whose
-                                       prefetch starts after the write's ``hreadyout``; which
-                                       block that is, is free
+staged tap write while the line runs   changes only the staged set. Blocks keep the live set
+                                       until the line is committed
+commit while the line's context is     the copy waits until that block has started, and the
+prefetched                             prefetch of a later block waits while the copy runs.
+                                       A block whose prefetch started before the bit fell
+                                       uses the whole old set, any later block the whole new
+                                       set
+staged write to line ``L`` while its   copied by this commit if the copy has not started,
+commit bit is set                      else only by the next commit
+commit of a line whose copy runs       the bit stays set and the line is copied again, with
+                                       the staged words as they are then
 AHB read of ``u_state``                waits for write-back, prefix copy and pilot writes,
                                        which come first on that port; returns the word as it
                                        stands then
@@ -147,12 +204,23 @@ a symbol cut while its tones drain     tones already in the 8-entry FIFO are sen
                                        dropped and counted
 ``LINE_ENABLE`` write while a sample   whether that sample is the line's sample 0 or is
 of that line is in flight              ignored is free
-AHB transfer waiting when ``rst_n``    ends with ERROR, and the access is not carried out
-asserts
-transfer waiting when ``hresetn``      abandoned. A write may or may not take effect; which
-asserts                                is free. The first transfer after the release is served
-access in the first ``hclk`` cycle     served, with OKAY for ID and the normal handshake for
-after ``hresetn`` rises                the rest
-access to a core register or window    ERROR until the ``hclk`` copy of ``rst_n`` releases,
-after ``rst_n`` rises                  two ``hclk`` edges later, then served
+AHB transfer waiting when ``rst_n``    two-cycle ERROR, which starts at the third or fourth
+asserts                                ``hclk`` edge after ``rst_n`` falls. If the core had
+                                       answered the access before ``rst_n`` fell, the transfer
+                                       may end with OKAY instead, with its read data. A request
+                                       that the core had not taken up is dropped, also after
+                                       a short ``rst_n``. A write to a staged tap word that the
+                                       core had made stays, since the SRAM keeps its contents
+core access waiting when ``hresetn``   carried out in full if ``hresetn`` was high at the
+asserts                                first two ``hclk`` edges after its address phase, and
+                                       at every later edge up to two before it is passed on.
+                                       Otherwise it is dropped whole. The bus sees no response
+                                       either way
+access in the first ``hclk`` cycle     served. ID answers with OKAY at once. A core access
+after ``hresetn`` rises                keeps ``hreadyout`` low until the core has answered
+                                       every access passed on before ``hresetn``, then takes
+                                       the normal handshake
+access to a core register or window    ERROR if its address phase is at the first to fourth
+after ``rst_n`` rises                  ``hclk`` edge at which ``rst_n`` is high, served from the
+                                       fifth
 =====================================  =======================================================

@@ -77,6 +77,17 @@ In ``scan_mode`` a mux after each synchronizer takes the reset straight from
 the pin, so shifted bits never reach a reset. The dividers are cleared by the
 core reset, so ``afe_clk`` and ``tone_clk`` stop low while ``rst_n`` is low.
 
+On ``hclk`` we keep a copy of ``rst_n`` from the same kind of synchronizer. It
+resets nothing directly. The AHB logic reads it, and ``hresetn`` too, only
+through two more plain ``hclk`` flops, because both can change at any point of
+an ``hclk`` cycle and a state machine that sampled them directly could split
+one change across its flops. The copy therefore reaches the AHB state machines
+two to three edges after ``rst_n`` falls and four edges after it is released.
+``hresetn`` clears only the bus state machine and its outputs. The request
+unit, which holds the access passed to the core, follows the ``hclk`` view of
+``rst_n`` alone, so ``hresetn`` can never change a request that the core may be
+reading.
+
 ========================  ===========================================================
 reset                     effect
 ========================  ===========================================================
@@ -86,8 +97,9 @@ reset                     effect
                           Samples are ignored and ``tone_valid`` is low. The AHB slave
                           answers core registers and windows with ERROR. SRAM
                           contents are kept.
-``hresetn`` low           only the AHB slave is reset. Processing goes on and every
-                          configuration register keeps its value.
+``hresetn`` low           only the AHB bus state machine is reset. Processing goes
+                          on, every configuration register keeps its value, and an
+                          access already passed to the core is completed there.
 ========================  ===========================================================
 
 Modes
@@ -232,7 +244,7 @@ Memories
 instance            contents                                port 0 (read/write)     port 1 (read)
 ==================  ======================================  ======================  ==========================
 u_ring0, u_ring1    input ring, lines 0-15 and 16-31        intake writes           TEQ reads, prefix copy
-u_taps              taps and output shift, 16 words a line  AHB window              context prefetch
+u_taps              live and staged taps, 16 words a line   AHB window, tap commit  context prefetch
 u_state             delay line, sync state, pilot           write-back, prefix      context prefetch
                                                             copy, pilot, AHB read
 u_sym0 .. u_sym3    symbol regions                          TEQ output, post-pass   read-before-write, FFT
@@ -261,14 +273,21 @@ Taps and state
 ~~~~~~~~~~~~~~
 
 Line ``L`` owns addresses ``16L`` to ``16L+15`` of ``u_taps`` and of
-``u_state``.
+``u_state``. Each line keeps two tap sets. The live set is what the prefetch
+reads, and only the tap commit writes it. The staged set is what the AHB taps
+window reads and writes.
 
 ==========  ====================================================================
 taps word   contents
 ==========  ====================================================================
-0 .. T/2-1  ``h[2w]`` in bits 15:0, ``h[2w+1]`` in bits 31:16
-15          output shift ``s`` in bits 4:0
+0 .. 5      live: ``h[2w]`` in bits 15:0, ``h[2w+1]`` in bits 31:16
+6 .. 11     staged: ``h[2(w-6)]`` in bits 15:0, ``h[2(w-6)+1]`` in bits 31:16
+12, 13      unused
+14          staged: output shift ``s`` in bits 4:0
+15          live: output shift ``s`` in bits 4:0
 ==========  ====================================================================
+
+The two sets fit only at 3 lanes (``T/2 = 6``), which this design uses.
 
 ===========  ===================================================================
 state word   contents
@@ -330,7 +349,8 @@ unit                        clock            job
 ``rxfe_symsync``            clk_h            correlation and pilot-tone loop
 ``rxfe_fft``                clk_core         symbol queue, radix-2 stages, post-pass, pilot
 ``rxfe_tone``               clk_core, clk_h  region drain, 8-entry FIFO, tone bus
-``rxfe_ahb``                hclk, clk_core   AHB-Lite slave, registers, windows, handshake
+``rxfe_ahb``                hclk, clk_core   AHB-Lite slave, registers, windows, handshake,
+                                             tap commit
 ==========================  ===============  ===================================================
 
 Intake
@@ -441,13 +461,51 @@ symbol as a run of tones from index 0 without ``tone_last``.
 Configuration
 ~~~~~~~~~~~~~
 
-The AHB slave runs on ``hclk`` and is reset by ``hresetn`` directly, so a
-transfer in the first cycle after the release is served (finding R3). Registers
-that the datapath reads live on ``clk_core`` and are reached over a request and
-acknowledge handshake with two-flop synchronizers, with ``hreadyout`` low
-meanwhile. ``rst_n`` enters ``hclk`` through a synchronizer that asserts at
-once. While it is asserted a waiting request ends with ERROR and is dropped,
-and new accesses to the core get ERROR.
+The AHB slave runs on ``hclk``. Its bus state machine is reset by ``hresetn``
+directly, so a transfer in the first cycle after the release is served
+(finding R3). Registers that the datapath reads live on ``clk_core`` and are
+reached over a request and acknowledge handshake with two-flop synchronizers,
+with ``hreadyout`` low meanwhile.
+
+The ``hclk`` side has two parts. The bus state machine answers ID and the ERROR
+cases itself, and for a core access holds ``hreadyout`` low until the request
+unit reports that every access passed to the core has been answered. The
+request unit takes a core access straight from the bus inputs in its address
+phase and ``hwdata`` at the end of the first data-phase cycle. At the fourth
+edge after the address phase, or later while an earlier request is open, it
+loads the request registers and toggles the request level, provided that
+``hresetn`` was high at every edge from the first after the address phase to
+the second before this one. The last two are still inside the synchronizer.
+An access that fails this test is dropped whole. Nothing that ``hresetn`` clears feeds
+the request unit, so an asynchronous ``hresetn`` can neither load a request in
+part nor change one that has been raised. The acknowledge passes three flops
+on ``hclk``. A core reset clears the acknowledge, and the third flop makes sure
+that this change reaches the state machines no earlier than the ``hclk`` view of
+``rst_n``, which then ends the transfer with ERROR.
+
+A short ``rst_n`` can be over in the core before the ``hclk`` side has seen it,
+and the ``hclk`` side can then still show, or even raise, a request from before
+the reset. So after its reset the core serves no request until it has seen the
+``hclk`` view of ``rst_n`` go through its own reset and the two levels agree.
+The core's read data register is not reset, so that a read answered just
+before ``rst_n`` fell still returns its data.
+
+The tap commit is a small copy engine on ``clk_core`` that shares ``u_taps``
+port 0 with the window. It serves pending lines one at a time, lowest first.
+A copy claims the line for one cycle, reads each staged word, waits a cycle for
+its data and writes the live word, seven words in all, so it holds the line
+for exactly 22 core cycles and clears the line's ``TAPS_COMMIT`` bit at the
+end. A copy does not start for the line whose context sits in the scheduler's
+shadow registers (``next_line`` while ``shadow_busy``), and the scheduler does
+not start a prefetch for the line being copied. When both start on the same
+edge the copy gives way in its claim cycle, before it writes anything. The
+shadow registers hold one line from its prefetch until the TEQ takes the
+block, at most one block of 128 cycles. So a lone commit is done within about
+150 core cycles, and a commit of all 32 lines within 32 x 22 + 128, about 830
+cycles or 10.5 us. A line enabled through ``LINE_ENABLE`` fills its first block
+no sooner than 32 sample periods (4,608 cycles) later, so its set is always
+live by then. A window access waits while a copy runs, which adds at most 22
+cycles to its handshake.
 
 Floorplan
 ---------
