@@ -80,6 +80,7 @@ module rxfe_ahb #(
   logic        raise;
 
   logic        request_level;
+  logic        request_reset;
   logic [10:0] request_address;
   logic        request_write;
   logic [31:0] request_wdata;
@@ -219,6 +220,12 @@ module rxfe_ahb #(
     end
   end
 
+  // Tells the core that this side has been through the reset, from a flop so that the core's
+  // synchronizer sees no logic ahead of it
+  always_ff @(posedge hclk) begin
+    request_reset <= !core_ready;
+  end
+
   always_ff @(posedge hclk) begin
     if (raise) begin
       request_address <= pending_address;
@@ -267,7 +274,7 @@ module rxfe_ahb #(
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .request_level      (request_level),
-    .request_reset      (!core_ready),
+    .request_reset      (request_reset),
     .request_address    (request_address),
     .request_write      (request_write),
     .request_wdata      (request_wdata),
