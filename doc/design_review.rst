@@ -157,7 +157,7 @@ assertion or run that now covers each. The ids follow that review's numbering.
        takes two cycles), ``reset_core``
    * - S6
      - Line 5's taps are prefetched while the previous block runs. A full set
-       takes seven AHB writes of about ten ``hclk`` cycles each, written
+       takes seven AHB writes of about eight ``hclk`` cycles each, written
        straight into the words that the prefetch reads. A prefetch that falls
        between them filters a block with part of the old set and part of the
        new one, and a write after the prefetch misses the block that should

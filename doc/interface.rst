@@ -82,7 +82,7 @@ high. Any other size, or an address outside the map, gets a two-cycle ERROR
 response (``hresp`` high with ``hreadyout`` low, then both high). IDLE and BUSY
 get an OKAY response with no wait. ``ID`` answers without wait states. Every
 other register and both windows live on ``clk_core`` and take a handshake of
-about 10 ``hclk`` cycles, with ``hreadyout`` low meanwhile. Read data of a write
+about 11 ``hclk`` cycles, with ``hreadyout`` low meanwhile. Read data of a write
 transfer, and of an ERROR response, is 0.
 
 The slave passes a core access to ``clk_core`` at the fourth ``hclk`` edge
