@@ -173,7 +173,7 @@ def source_starts(plan, frames):
 
 class Case:
     def __init__(self, name, seed, frames, plans, lock_symbols, pilot_tone,
-                 slip_threshold, minimum_symbols):
+                 slip_threshold, minimum_symbols, idle_lines=None, tap_scale=None):
         self.name = name
         self.seed = seed
         self.frames = frames
@@ -182,6 +182,10 @@ class Case:
         self.pilot_tone = pilot_tone
         self.slip_threshold = slip_threshold
         self.minimum_symbols = minimum_symbols
+        # line: first frame of its samples, for enabled lines that carry noise and never lock
+        self.idle_lines = idle_lines or {}
+        # with a scale, every line gets a second tap set, its taps times the scale
+        self.tap_scale = tap_scale
 
 
 def case_list():
@@ -213,23 +217,52 @@ def case_list():
              LinePlan(25, 61, ANNEX_A_TONES),
              LinePlan(26, 57, ANNEX_M_TONES, 7)]
     cases.append(Case("restart", 41, 1000, plans, 1, 16, 300, 3))
+
+    # 30 lines on one boundary and tone_ready low from the start, so that all of them are
+    # held when their next blocks fill. Line 10's first symbol ends 29 periods after theirs,
+    # and its held block is taken alone at age 31, in the frame in which line 15 (noise from
+    # frame 652) fills its first block. See the held_blocks run of the testbench.
+    plans = [LinePlan(line, 77 if line == 10 else 48,
+                      ANNEX_A_TONES if line % 2 == 0 else ANNEX_M_TONES)
+             for line in range(32) if line != 15]
+    cases.append(Case("held", 61, 752, plans, 1, 16, 0x800, 2, idle_lines={15: 652}))
+
+    # Line 5 and three lines on a later boundary, each with a second tap set to commit
+    # while they run. See the tap_update run of the testbench.
+    plans = [LinePlan(5, 48, ANNEX_A_TONES),
+             LinePlan(12, 30, ANNEX_M_TONES),
+             LinePlan(20, 30, ANNEX_A_TONES),
+             LinePlan(27, 30, ANNEX_M_TONES)]
+    cases.append(Case("tapswap", 67, 728, plans, 1, 16, 0x800, 1, tap_scale=0.75))
     return cases
 
 
 def configuration_writes(case, channels, sync_threshold):
     writes = []
-    for plan in case.plans:
-        channel = channels[plan.line]
+    lines = sorted([plan.line for plan in case.plans] + list(case.idle_lines))
+    for line in lines:
+        channel = channels[line]
         for word, data in enumerate(model.taps_words(channel.taps, channel.shift)):
-            writes.append((model.taps_address(plan.line, word), data))
+            writes.append((model.taps_address(line, word), data))
     writes.append((model.SYNC_CONFIG, (case.pilot_tone << 8) | case.lock_symbols))
     writes.append((model.SYNC_THRESHOLD, sync_threshold & 0xFFFFFFFF))
     writes.append((model.SLIP_THRESHOLD, case.slip_threshold))
     enable = 0
-    for plan in case.plans:
-        enable |= 1 << plan.line
+    for line in lines:
+        enable |= 1 << line
     writes.append((model.LINE_ENABLE, enable))
     return writes, enable
+
+
+def noise_stream(case, line, channel, first_frame):
+    """Samples of an idle line: None before first_frame, then channel noise."""
+    rng = numpy.random.default_rng([case.seed, line, 5])
+    noise = numpy.convolve(rng.normal(0.0, 40.0, case.frames), channel.response)[:case.frames]
+    return [None] * first_frame + [int(round(v)) for v in noise[first_frame:]]
+
+
+def scaled_taps(channel, scale):
+    return [int(round(tap * scale)) for tap in channel.taps]
 
 
 def build_case(case):
@@ -243,6 +276,8 @@ def build_case(case):
                                                      case.pilot_tone, case.seed)
         peaks.append(peak)
     sync_threshold = (min(peaks) // 4) // 1000 * 1000
+    for line in case.idle_lines:
+        channels[line] = Channel(numpy.random.default_rng([case.seed, line, 0]), 14)
     writes, enable = configuration_writes(case, channels, sync_threshold)
     settings = model.Configuration()
     for address, data in writes:
@@ -270,9 +305,55 @@ def build_case(case):
         streams[plan.line] = build_stream(plan, channel, trainings[plan.line], data_from,
                                           case.seed, case.pilot_tone, case.frames)
 
-    results = model.model_block(writes, streams)
+    for line, first_frame in case.idle_lines.items():
+        streams[line] = noise_stream(case, line, channels[line], first_frame)
+    results = model.model_block(writes, {line: [v for v in stream if v is not None]
+                                         for line, stream in streams.items()})
     check_case(case, results)
+    for line in case.idle_lines:
+        if results[line].lock is not None:
+            raise RuntimeError("%s idle line %d locks" % (case.name, line))
+    case.channels = channels
     return writes, enable, streams, results, sync_threshold
+
+
+def tap_update(case, streams, results):
+    """Writes of the second tap sets and the tones of each switch point.
+
+    switch[b][line][j] are the tones of symbol j when the second set is used
+    from its block b on (b = 0: the whole symbol).
+    """
+    writes = []
+    switch = [{} for block in range(4)]
+    for plan in case.plans:
+        channel = case.channels[plan.line]
+        taps = scaled_taps(channel, case.tap_scale)
+        for word, data in enumerate(model.taps_words(taps, channel.shift)):
+            if word < model.TAPS // 2 or word == model.SHIFT_WORD:
+                writes.append((model.taps_address(plan.line, word), data))
+        result = results[plan.line]
+        first = result.outputs
+        second = model.teq(streams[plan.line], taps, channel.shift)
+        errors = 0
+        for block in range(4):
+            switch[block][plan.line] = []
+        for start, tones in zip(result.starts, result.tones):
+            for block in range(4):
+                cut = start + model.BLOCK_LENGTH * block
+                outputs = first[start:cut] + second[cut:start + model.SYMBOL_LENGTH]
+                switch[block][plan.line].append(model.fft128(outputs))
+            for block in range(4):
+                if switch[block][plan.line][-1] == tones:
+                    raise RuntimeError("%s line %d: second set gives the same tones" % (
+                        case.name, plan.line))
+            pilots = [tones[case.pilot_tone], switch[0][plan.line][-1][case.pilot_tone]]
+            errors += max(abs(model.pilot_error(pilot)) for pilot in pilots)
+        # no mix of the two sets may move the loop to a slip
+        if errors >= case.slip_threshold:
+            raise RuntimeError("%s line %d: pilot errors add up to %d" % (case.name, plan.line, errors))
+        if max(abs(y) for y in second) >= 32767:
+            raise RuntimeError("%s line %d saturates with the second set" % (case.name, plan.line))
+    return writes, switch
 
 
 def check_case(case, results):
@@ -287,7 +368,7 @@ def check_case(case, results):
         observed = set(result.prefixes[:-1])
         if plan.drift and observed != {8, plan.first_prefix}:
             raise RuntimeError("%s line %d prefixes %s" % (case.name, plan.line, result.prefixes))
-        if not plan.drift and observed != {8}:
+        if not plan.drift and observed - {8}:
             raise RuntimeError("%s line %d slips without drift" % (case.name, plan.line))
 
 
@@ -317,7 +398,7 @@ def write_case(case, directory):
     samples = []
     for frame in range(case.frames):
         for line in range(32):
-            if line in streams:
+            if line in streams and streams[line][frame] is not None:
                 samples.append(0x10000 | (streams[line][frame] & 0xFFFF))
             else:
                 samples.append(0)
@@ -331,6 +412,24 @@ def write_case(case, directory):
             tones.extend(symbols[symbol] if symbol < len(symbols) else [0] * model.TONES)
     write_hex(os.path.join(directory, "tones.hex"), tones, 8)
 
+    if case.tap_scale is not None:
+        update, switch = tap_update(case, streams, results)
+        write_hex(os.path.join(directory, "update.hex"),
+                  [(address << 32) | data for address, data in update], 12)
+        words = []
+        for block in range(4):
+            for line in range(32):
+                symbols = switch[block].get(line, [])
+                for symbol in range(most):
+                    words.extend(symbols[symbol] if symbol < len(symbols) else [0] * model.TONES)
+        write_hex(os.path.join(directory, "switch.hex"), words, 8)
+        starts = []
+        for line in range(32):
+            line_starts = results[line].starts if line in results else []
+            starts.extend(line_starts[symbol] if symbol < len(line_starts) else 0
+                          for symbol in range(most))
+        write_hex(os.path.join(directory, "starts.hex"), starts, 8)
+
     info = {"generated_by": GENERATED_BY,
             "legend": LEGEND,
             "case": case.name,
@@ -343,6 +442,16 @@ def write_case(case, directory):
             "max_symbols": most,
             "total_symbols": sum(counts),
             "lines": {}}
+    if case.idle_lines:
+        info["idle_lines"] = {str(line): {"first_frame": frame}
+                              for line, frame in sorted(case.idle_lines.items())}
+    if case.tap_scale is not None:
+        info["tap_scale"] = case.tap_scale
+        info["files"] = {
+            "update.hex": "writes of the second tap sets, {address, data}",
+            "switch.hex": "tones with the second set from block b of the symbol on, "
+                          "index ((b*32 + line)*MAXSYM + symbol)*64 + tone, b = 0 to 3",
+            "starts.hex": "S[j] of each expected symbol, index line*MAXSYM + symbol"}
     for plan in case.plans:
         result = results[plan.line]
         entry = result.as_dict()
