@@ -16,6 +16,7 @@ module rxfe_tb;
   localparam logic [12:0] ADDRESS_SYMBOLS_DONE   = 13'h024;
   localparam logic [12:0] ADDRESS_IRQ_STATUS     = 13'h028;
   localparam logic [12:0] ADDRESS_IRQ_ENABLE     = 13'h02C;
+  localparam logic [12:0] ADDRESS_TAPS_COMMIT    = 13'h030;
   localparam logic [12:0] TAPS_WINDOW            = 13'h0800;
   localparam logic [12:0] STATE_WINDOW           = 13'h1000;
   localparam logic [31:0] ID_VALUE               = 32'h5258_4645;
@@ -124,6 +125,9 @@ module rxfe_tb;
     #3.3;
     forever #10.0 hclk = ~hclk;
   end
+
+  real last_hclk_rise = 0.0;
+  always @(posedge hclk) last_hclk_rise = $realtime;
 
   int unsigned core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -340,19 +344,58 @@ module rxfe_tb;
   always @(posedge tone_clk) tone_edges++;
 
   // Checked from the second reset on, and a few cycles into it, because flops on a stopped clock
-  // whose reset saw no edge keep their start value in a netlist simulation
+  // whose reset saw no edge keep their start value in a netlist simulation. The forwarded clocks
+  // may finish the phase they are in, so the check waits two afe_clk periods.
   bit reset_checks = 1'b0;
 
   always @(posedge clk_core) begin
     if (!rst_n) begin
       reset_cycles++;
-      if (reset_checks && reset_cycles > 4) begin
+      if (reset_checks && reset_cycles > 8) begin
         a_reset_tone_valid: assert (!tone_valid) else fail("tone_valid high while rst_n is low");
         a_reset_irq: assert (!irq) else fail("irq high while rst_n is low");
         a_reset_clocks: assert (!afe_clk && !tone_clk) else fail("afe_clk or tone_clk not stopped low while rst_n is low");
       end
     end else begin
       reset_cycles = 0;
+    end
+  end
+
+  // Forwarded clocks: every high and low phase lasts its nominal time, also where rst_n stops or
+  // restarts them, because the neighbors clock on these ports. Checked from the first rst_n on.
+  localparam real PHASE_TOLERANCE = 0.05;
+  bit  clock_watch = 1'b0;
+  real tone_clk_edge = -1.0;
+  real afe_clk_edge = -1.0;
+
+  always @(negedge rst_n) clock_watch = 1'b1;
+
+  always @(tone_clk) begin
+    if (clock_watch) begin
+      if (tone_clk_edge >= 0.0 && $realtime - tone_clk_edge < period_ns - PHASE_TOLERANCE) begin
+        fail($sformatf("tone_clk %s phase of %0.3f ns, nominal %0.3f ns", tone_clk ? "low" : "high", $realtime - tone_clk_edge, period_ns));
+      end
+      tone_clk_edge = $realtime;
+    end
+  end
+
+  always @(afe_clk) begin
+    if (clock_watch) begin
+      if (afe_clk_edge >= 0.0 && $realtime - afe_clk_edge < 2.0 * period_ns - PHASE_TOLERANCE) begin
+        fail($sformatf("afe_clk %s phase of %0.3f ns, nominal %0.3f ns", afe_clk ? "low" : "high", $realtime - afe_clk_edge, 2.0 * period_ns));
+      end
+      afe_clk_edge = $realtime;
+    end
+  end
+
+  // AHB outputs come from hclk registers: they change only at a rising hclk edge, or when hresetn
+  // falls, never when rst_n moves between edges
+  real hresetn_fall = -1.0;
+  always @(negedge hresetn) hresetn_fall = $realtime;
+
+  always @(hreadyout or hresp) begin
+    if (clock_watch && $realtime > 0.0 && $realtime != last_hclk_rise && $realtime != hresetn_fall) begin
+      fail($sformatf("hreadyout %0d, hresp %0d changed %0.3f ns after the hclk edge", hreadyout, hresp, $realtime - last_hclk_rise));
     end
   end
 
@@ -611,9 +654,6 @@ module rxfe_tb;
     @(posedge hclk);
     #1.0;
   endtask
-
-  real last_hclk_rise = 0.0;
-  always @(posedge hclk) last_hclk_rise = $realtime;
 
   task automatic ahb_run();
     int presented;
@@ -1121,14 +1161,19 @@ module rxfe_tb;
     int           tone_before;
     int           restart_line;
     logic [12:0]  spare_taps;
+    logic [31:0]  spare_value;
+    real          offset;
     state_words_t kept;
     cuts_allowed = 1'b0;
     load_case("aligned32");
     arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
-    // taps word 14 of line 0 is spare at 3 lanes
-    spare_taps = TAPS_WINDOW + 13'(14 * 4);
+
+    // Taps word 1 of line 0 is written again with its own value, so that the write that rst_n
+    // catches is the only one that could change it
+    spare_taps = TAPS_WINDOW + 13'(1 * 4);
     configure();
-    ahb_write(spare_taps, 32'h1357_2468);
+    spare_value = taps_shadow[1];
+    ahb_write(spare_taps, spare_value);
     start_stimulus();
 
     // Line 5 is on the bus with its first tracking symbol
@@ -1166,6 +1211,29 @@ module rxfe_tb;
     if (afe_edges != afe_before || tone_edges != tone_before) fail("afe_clk or tone_clk ran while rst_n was low");
     if (tone_valid) fail("tone_valid high while rst_n is low");
 
+    // Short runs of the core, each stopped by rst_n at another offset from a forwarded clock edge:
+    // just after a rising edge, mid-phase, just after a falling edge and just ahead of a core edge
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      rst_n = 1'b1;
+      repeat (3) @(posedge afe_clk);
+      case (pulse)
+        0: offset = 0.3;
+        1: offset = period_ns / 2.0;
+        2: offset = period_ns + 0.3;
+        3: offset = period_ns * 1.5;
+        4: offset = period_ns - 0.3;
+        5: offset = 0.3;
+        6: offset = period_ns;
+        7: offset = 2.0 * period_ns + 0.3;
+        default: offset = period_ns * 3.0;
+      endcase
+      if (pulse < 5) @(posedge tone_clk);
+      else @(posedge afe_clk);
+      #(offset);
+      rst_n = 1'b0;
+      wait_core(12);
+    end
+
     reset_shadow();
     reset_expectations();
     reset_streams();
@@ -1192,7 +1260,7 @@ module rxfe_tb;
     end
 
     for (int i = 1; i < register_count; i++) check_read(13'(i * 4), register_shadow[i], "register after rst_n");
-    check_read(spare_taps, 32'h1357_2468, "taps word after a write caught by rst_n");
+    check_read(spare_taps, spare_value, "taps word after a write caught by rst_n");
     if (irq) fail("irq high after rst_n");
 
     // The restart case, with the restart line stopped at frame 16 and started afresh two frames
@@ -1279,8 +1347,8 @@ module rxfe_tb;
     int line;
     rw_addresses = '{ADDRESS_LINE_ENABLE, ADDRESS_SYNC_CONFIG, ADDRESS_SYNC_THRESHOLD, ADDRESS_SLIP_THRESHOLD, ADDRESS_IRQ_ENABLE};
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567};
-    unmapped = '{13'h030, 13'h03C, 13'h400, 13'h7FC, 13'h1800, 13'h1A04, 13'h1FFC, 13'h044};
-    taps_words = '{0, 1, 2, 15, 16, 100, 255, 256, 300, 511};
+    unmapped = '{13'h034, 13'h03C, 13'h400, 13'h7FC, 13'h1800, 13'h1A04, 13'h1FFC, 13'h044};
+    taps_words = '{0, 1, 2, 15, 16, 100, 255, 256, 293, 511};
     cuts_allowed = 1'b0;
     case_name = "none";
     arm_watchdog(2.0e5);
