@@ -76,7 +76,10 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=held_blocks",
+      "+test=ahb_reset",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -423,6 +423,8 @@ def write_case(case, directory):
                 for symbol in range(most):
                     words.extend(symbols[symbol] if symbol < len(symbols) else [0] * model.TONES)
         write_hex(os.path.join(directory, "switch.hex"), words, 8)
+
+    if case.tap_scale is not None or case.idle_lines:
         starts = []
         for line in range(32):
             line_starts = results[line].starts if line in results else []
@@ -445,13 +447,13 @@ def write_case(case, directory):
     if case.idle_lines:
         info["idle_lines"] = {str(line): {"first_frame": frame}
                               for line, frame in sorted(case.idle_lines.items())}
+    if case.tap_scale is not None or case.idle_lines:
+        info["files"] = {"starts.hex": "S[j] of each expected symbol, index line*MAXSYM + symbol"}
     if case.tap_scale is not None:
         info["tap_scale"] = case.tap_scale
-        info["files"] = {
-            "update.hex": "writes of the second tap sets, {address, data}",
-            "switch.hex": "tones with the second set from block b of the symbol on, "
-                          "index ((b*32 + line)*MAXSYM + symbol)*64 + tone, b = 0 to 3",
-            "starts.hex": "S[j] of each expected symbol, index line*MAXSYM + symbol"}
+        info["files"]["update.hex"] = "writes of the second tap sets, {address, data}"
+        info["files"]["switch.hex"] = ("tones with the second set from block b of the symbol on, "
+                                       "index ((b*32 + line)*MAXSYM + symbol)*64 + tone, b = 0 to 3")
     for plan in case.plans:
         result = results[plan.line]
         entry = result.as_dict()

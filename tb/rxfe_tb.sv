@@ -30,6 +30,8 @@ module rxfe_tb;
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_CONFIG  = 2048;
   localparam int MAX_FIRSTS  = 4096;
+  localparam int MAX_UPDATES = 256;
+  localparam int MAX_SWITCH_SYMBOLS = 4;
 
   localparam int AHB_TIMEOUT = 400;
 
@@ -202,6 +204,37 @@ module rxfe_tb;
     $display("case %s: %0d frames, %0d config writes, %0d symbols, lines %h", case_name, case_frames, case_config_count, case_total, case_lines);
   endtask
 
+  // Symbol starts (starts.hex), and for a tap update the writes of the second sets (update.hex)
+  // and the tones with the second set from block b of a symbol on (switch.hex)
+  logic [31:0] starts [0:32*MAX_SYMBOLS-1];
+  logic [47:0] update_words [0:MAX_UPDATES-1];
+  logic [32:0] switch_tones [0:4*32*MAX_SWITCH_SYMBOLS*64-1];
+  int          update_count;
+
+  task automatic load_starts();
+    starts[32 * case_max_symbols - 1] = '1;
+    $readmemh(case_file("starts.hex"), starts);
+    if (starts[32 * case_max_symbols - 1] == '1) fail({case_file("starts.hex"), " missing or short"});
+  endtask
+
+  task automatic load_update();
+    int last_tone;
+    if (case_max_symbols > MAX_SWITCH_SYMBOLS) fail($sformatf("case has MAXSYM %0d, the bench holds %0d for a tap update", case_max_symbols, MAX_SWITCH_SYMBOLS));
+    foreach (update_words[i]) update_words[i] = '1;
+    $readmemh(case_file("update.hex"), update_words);
+    update_count = 0;
+    while (update_count < MAX_UPDATES && update_words[update_count] != '1) update_count++;
+    if (update_count == 0) fail({case_file("update.hex"), " missing or empty"});
+    last_tone = 4 * 32 * case_max_symbols * 64 - 1;
+    switch_tones[last_tone] = 33'h1_0000_0000;
+    $readmemh(case_file("switch.hex"), switch_tones);
+    if (switch_tones[last_tone][32]) fail({case_file("switch.hex"), " missing or short"});
+  endtask
+
+  function automatic int symbol_start(input int line, input int symbol);
+    return int'(starts[line * case_max_symbols + symbol]);
+  endfunction
+
   function automatic logic [31:0] expected_tone(input int line, input int symbol, input int index);
     return tones[((line * case_max_symbols) + symbol) * 64 + index][31:0];
   endfunction
@@ -368,7 +401,7 @@ module rxfe_tb;
   real tone_clk_edge = -1.0;
   real afe_clk_edge = -1.0;
 
-  always @(negedge rst_n) clock_watch = 1'b1;
+  always @(negedge rst_n) clock_watch = !$test$plusargs("no_clock_check");
 
   always @(tone_clk) begin
     if (clock_watch) begin
@@ -429,7 +462,49 @@ module rxfe_tb;
     first_count = 0;
   endtask
 
+  // Tap update. Block b of symbol j is full at frame S[j] + 31 + 32b. A block full more than
+  // 32 periods before the TAPS_COMMIT write started had started by then (or it overran), so it
+  // ran on the first set. A block full after TAPS_COMMIT read clear was prefetched after the copy,
+  // so it ran on the second. A symbol must show exactly one switch point between the two.
+  bit switch_checks = 1'b0;
+  int commit_frame = -1;
+  int clear_frame = -1;
+  int switch_first = 0;
+  int switch_second = 0;
+  int switch_inside = 0;
+
+  function automatic int first_block_allowed(input int line, input int symbol);
+    int block;
+    block = 0;
+    while (block < 4 && (commit_frame < 0 || symbol_start(line, symbol) + 31 + 32 * block + 33 < commit_frame)) block++;
+    return block;
+  endfunction
+
+  function automatic int last_block_allowed(input int line, input int symbol);
+    int block;
+    block = 0;
+    while (block < 4 && !(clear_frame >= 0 && symbol_start(line, symbol) + 31 + 32 * block > clear_frame)) block++;
+    return block;
+  endfunction
+
+  function automatic bit switch_matches(input int line, input int symbol, input int block);
+    for (int i = 0; i < run_count; i++) begin
+      if (block == 4) begin
+        if (run_data[i] !== expected_tone(line, symbol, i)) return 1'b0;
+      end else if (run_data[i] !== switch_tones[((block * 32 + line) * case_max_symbols + symbol) * 64 + i][31:0]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit run_matches(input int line, input int symbol);
+    if (switch_checks) begin
+      for (int block = first_block_allowed(line, symbol); block <= last_block_allowed(line, symbol); block++) begin
+        if (switch_matches(line, symbol, block)) return 1'b1;
+      end
+      return 1'b0;
+    end
     for (int i = 0; i < run_count; i++) begin
       if (run_data[i] !== expected_tone(line, symbol, i)) return 1'b0;
     end
@@ -475,6 +550,11 @@ module rxfe_tb;
       found = symbol_next[line];
     end
     skipped_symbols += found - symbol_next[line];
+    if (switch_checks) begin
+      if (first_block_allowed(line, found) == 4) switch_first++;
+      else if (last_block_allowed(line, found) == 0) switch_second++;
+      else switch_inside++;
+    end
     if (complete) begin
       complete_symbols++;
       symbol_complete[line]++;
@@ -517,7 +597,7 @@ module rxfe_tb;
     if (index != run_count) fail($sformatf("line %0d: tone index %0d where %0d was due", line, index, run_count));
     run_data[run_count] = data;
     run_count++;
-    if (!cuts_allowed && !keep_going && data !== expected_tone(line, symbol_next[line], index)) report_mismatch(line, symbol_next[line]);
+    if (!cuts_allowed && !keep_going && !switch_checks && data !== expected_tone(line, symbol_next[line], index)) report_mismatch(line, symbol_next[line]);
     if (last) close_run(1'b1);
   endtask
 
@@ -556,8 +636,9 @@ module rxfe_tb;
     end
   end
 
-  // Waits for every expected symbol; where cuts are allowed, for the bus to go quiet instead
-  task automatic wait_tones();
+  // Waits for every expected symbol, or for those given; where cuts are allowed, for the bus to
+  // go quiet instead
+  task automatic wait_tones(input int expected = -1);
     int quiet;
     int seen;
     quiet = 0;
@@ -570,7 +651,7 @@ module rxfe_tb;
       end else begin
         quiet++;
       end
-      if (complete_symbols == case_total && quiet >= 20) break;
+      if (complete_symbols == ((expected < 0) ? case_total : expected) && quiet >= 20) break;
     end
     if (run_open) close_run(1'b0);
     if (!cuts_allowed && complete_symbols != case_total) begin
@@ -1490,18 +1571,288 @@ module rxfe_tb;
     check_read(ADDRESS_LOCKED, 0, "LOCKED after the lines were disabled");
   endtask
 
+  // 30 lines on one boundary, and tone_ready low from the start until every held block has been
+  // taken. Their next blocks fill together, so the line with the latest deadline meets the rule
+  // while the FFT still works through the others. Line 10's first symbol ends 29 periods after
+  // theirs, and its held block is taken alone at age 31, in the frame in which line 15 fills its
+  // first block. Line 10's next block fills as that block ends, so line 10 runs again right after
+  // line 15. Every first symbol is cut, every later one must arrive whole and exact.
+  task automatic test_held_blocks();
+    int release_frame;
+    int held_lines;
+    cuts_allowed = 1'b1;
+    load_case("held");
+    load_starts();
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+
+    // A held block is taken at age 31 at the latest, when it alone is due
+    release_frame = 0;
+    held_lines = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0) held_lines++;
+      if (counts[line] >= 2 && symbol_start(line, 1) + 64 > release_frame) release_frame = symbol_start(line, 1) + 64;
+    end
+    if (release_frame == 0) fail("case held has no line with two symbols");
+
+    configure();
+    ready_mode = READY_LOW;
+    start_stimulus();
+    while (afe_current_frame < release_frame && !afe_finished) @(posedge clk_core);
+    check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS after the held blocks were taken");
+    ready_mode = READY_HIGH;
+    wait_stimulus();
+    wait_tones(case_total - held_lines);
+    $display("held_blocks: %0d of %0d symbols complete, %0d cut runs with %0d tones, %0d skipped",
+             complete_symbols, case_total, cut_runs, partial_tones, skipped_symbols);
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && (symbol_complete[line] != int'(counts[line]) - 1 || symbol_last_complete[line] != int'(counts[line]) - 1)) begin
+        fail($sformatf("line %0d: %0d of %0d symbols complete, expected all but the first", line, symbol_complete[line], counts[line]));
+      end
+    end
+    check_counters();
+    check_sync_states();
+  endtask
+
+  // hresetn alone while a core write is in flight, falling at many offsets from the address phase
+  // and so at many hclk and clk_core phases, as a short and as a long pulse. Then rst_n while a
+  // core read waits, at several offsets from the hclk edge.
+  task automatic test_ahb_reset();
+    logic [12:0] target;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int          index;
+    int          caught;
+    int          hold_cycles;
+    real         delay;
+    bit          waiting;
+    case_name = "none";
+    arm_watchdog(2.0e6);
+
+    // Every register and staged taps word holds a value of its own
+    write_register(ADDRESS_LINE_ENABLE, 32'h4000_0002);
+    write_register(ADDRESS_SYNC_CONFIG, 32'h0000_2A05);
+    write_register(ADDRESS_SYNC_THRESHOLD, 32'h1234_5678);
+    write_register(ADDRESS_SLIP_THRESHOLD, 32'h0000_9ABC);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0002);
+    for (int line = 0; line < line_count; line++) begin
+      for (int word = 0; word < 7; word++) begin
+        index = 16 * line + ((word < 6) ? word : 15);
+        taps_shadow[index] = 32'h9E37_79B9 * (index + 1);
+        taps_written[index] = 1'b1;
+        ahb_write(TAPS_WINDOW + 13'(index * 4), taps_shadow[index]);
+      end
+    end
+
+    for (int trial = 0; trial < 64; trial++) begin
+      delay = 1.0 + 2.9 * trial;
+      if (trial[0]) begin
+        index = 16 * ((trial * 7) % 32) + (((trial / 2) % 7 < 6) ? (trial / 2) % 7 : 15);
+        target = TAPS_WINDOW + 13'(index * 4);
+        old_value = taps_shadow[index];
+        value = ~old_value;
+        new_value = value;
+      end else begin
+        target = trial[2] ? ADDRESS_SYNC_CONFIG : ADDRESS_SYNC_THRESHOLD;
+        old_value = register_shadow[target[5:2]];
+        value = ~old_value;
+        new_value = (old_value & ~register_mask(target)) | (value & register_mask(target));
+      end
+
+      // The master sees hresetn at its next sample point and drops the transfer; the bus releases
+      // hresetn 1.5 ns after an hclk edge, and the next transfer starts in that cycle
+      fork
+        ahb_write(target, value, EXPECT_ANY);
+        begin
+          int started;
+          started = ahb_started;
+          wait (ahb_started != started);
+          #(delay - 1.0);
+          hresetn = 1'b0;
+          if (trial[1]) repeat (25) @(posedge hclk);
+          do begin
+            @(posedge hclk);
+            #1.5;
+          end while (!ahb_done);
+          hresetn = 1'b1;
+        end
+      join
+
+      // The first transfer after the release is served exactly
+      if (trial[2]) begin
+        check_read(ADDRESS_SLIP_THRESHOLD, register_shadow[4], $sformatf("SLIP_THRESHOLD read first after hresetn, trial %0d", trial));
+      end else begin
+        write_register(ADDRESS_SLIP_THRESHOLD, 32'h0000_1000 + trial);
+        check_read(ADDRESS_SLIP_THRESHOLD, register_shadow[4], $sformatf("SLIP_THRESHOLD written first after hresetn, trial %0d", trial));
+      end
+
+      // The write that hresetn caught took effect whole or not at all, and nothing else changed
+      ahb_read(target, data);
+      if (data !== old_value && data !== new_value) begin
+        fail($sformatf("%h reads %h after a write of %h caught by hresetn %0.1f ns into it (trial %0d), expected %h or %h",
+                       target, data, value, delay, trial, old_value, new_value));
+      end
+      if (trial[0]) taps_shadow[index] = data;
+      else register_shadow[target[5:2]] = data;
+      check_registers_shadowed();
+      check_read(TAPS_WINDOW, taps_shadow[0], $sformatf("taps word 0 after trial %0d", trial));
+    end
+    for (int entry = 0; entry < 512; entry++) begin
+      if (taps_written[entry]) check_read(TAPS_WINDOW + 13'(entry * 4), taps_shadow[entry], "taps word after the hresetn trials");
+    end
+
+    // rst_n while a core read waits: a two-cycle ERROR, never OKAY, and the bus is ready again
+    caught = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      target = (trial[0] ^ trial[2]) ? TAPS_WINDOW + 13'h0100 : ADDRESS_SYNC_CONFIG;
+      case (trial % 4)
+        0: delay = 0.2;
+        1: delay = 5.0;
+        2: delay = 10.0;
+        default: delay = 19.8;
+      endcase
+      waiting = 1'b0;
+      fork
+        begin
+          ahb_entry(0, transfer(1'b0, target, 0), EXPECT_ANY, $sformatf("read of %h caught by rst_n, trial %0d", target, trial));
+          ahb_sequence(1);
+        end
+        begin
+          int started;
+          started = ahb_started;
+          wait (ahb_started != started);
+          repeat (1 + trial / 4) @(posedge hclk);
+          #(delay);
+          waiting = !hreadyout && !ahb_done;
+          rst_n = 1'b0;
+        end
+      join
+      if (waiting) begin
+        caught++;
+        if (!ahb_error[0]) fail($sformatf("read of %h waiting when rst_n fell (trial %0d) ended with OKAY", target, trial));
+      end
+
+      // Released at an arbitrary time; core registers give ERROR until the hclk copy of rst_n
+      // releases, then their reset values
+      hold_cycles = 3 + trial % 5;
+      wait_hclk(hold_cycles);
+      #(0.7 * trial);
+      rst_n = 1'b1;
+      index = 0;
+      do begin
+        ahb_entry(0, transfer(1'b0, ADDRESS_SYNC_CONFIG, 0), EXPECT_ANY, "SYNC_CONFIG after rst_n");
+        ahb_sequence(1);
+        index++;
+        if (index > 10) fail("core registers still give ERROR 10 transfers after rst_n rose");
+      end while (ahb_error[0]);
+      if (ahb_rdata[0] !== 32'h0000_1004) fail($sformatf("SYNC_CONFIG reads %h after rst_n, expected 00001004", ahb_rdata[0]));
+    end
+    if (caught < 12) fail($sformatf("only %0d of 16 reads were still waiting when rst_n fell", caught));
+  endtask
+
+  // Four lines in tracking take a second tap set into their staged words, one write at a time with
+  // idle gaps, while they run on the first. The commit is written in the frame in which three of
+  // them fill the first block of a symbol, so that the copies meet their prefetches.
+  task automatic test_tap_update();
+    logic [31:0] commit_mask;
+    logic [31:0] data;
+    logic [15:0] address;
+    int          first_start;
+    int          commit_at;
+    int          word;
+    int          polls;
+    int          early_line;
+    cuts_allowed = 1'b0;
+    load_case("tapswap");
+    load_starts();
+    load_update();
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+
+    first_start = 1 << 30;
+    commit_at = 0;
+    early_line = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0) begin
+        if (symbol_start(line, 0) < first_start) begin
+          first_start = symbol_start(line, 0);
+          early_line = line;
+        end
+        if (symbol_start(line, 0) + 31 > commit_at) commit_at = symbol_start(line, 0) + 31;
+      end
+    end
+
+    configure();
+    switch_checks = 1'b1;
+    start_stimulus();
+    while (afe_current_frame < first_start + 10) @(posedge clk_core);
+
+    commit_mask = 0;
+    for (int i = 0; i < update_count; i++) begin
+      address = update_words[i][47:32];
+      if (address < 16'(TAPS_WINDOW) || address >= 16'(STATE_WINDOW)) fail($sformatf("update write %0d to %h, outside the taps window", i, address));
+      ahb_write(13'(address), update_words[i][31:0]);
+      word = (int'(address) - int'(TAPS_WINDOW)) / 4;
+      commit_mask[word / 16] = 1'b1;
+      wait_core(300 + 97 * (i % 5));
+    end
+
+    // The earliest line's first symbol ran on its first set
+    while (symbol_next[early_line] == 0) begin
+      @(posedge clk_core);
+      if (afe_finished) fail("the first symbol never arrived");
+    end
+
+    // Words 6 to 14 of the window take a write and ignore it
+    for (int line = 0; line < line_count; line++) begin
+      if (commit_mask[line]) begin
+        for (word = 6; word < 15; word++) ahb_write(TAPS_WINDOW + 13'((16 * line + word) * 4), 32'h7FFF_8001 ^ 32'(word));
+      end
+    end
+    check_read(ADDRESS_TAPS_COMMIT, 0, "TAPS_COMMIT before the commit");
+
+    while (afe_current_frame < commit_at) @(posedge clk_core);
+    commit_frame = afe_current_frame;
+    ahb_write(ADDRESS_TAPS_COMMIT, commit_mask);
+    polls = 0;
+    do begin
+      ahb_read(ADDRESS_TAPS_COMMIT, data);
+      polls++;
+      if (polls > 100) fail($sformatf("TAPS_COMMIT still reads %h after 100 reads", data));
+    end while (data != 0);
+    clear_frame = afe_current_frame;
+    $display("tap_update: commit of lines %h written in frame %0d, clear in frame %0d after %0d reads", commit_mask, commit_frame, clear_frame, polls);
+
+    // The window reads back the staged sets, and 0 in words 6 to 14; 0x034 is outside the map
+    for (int i = 0; i < update_count; i++) check_read(13'(update_words[i][47:32]), update_words[i][31:0], "staged taps word");
+    for (int line = 0; line < line_count; line++) begin
+      if (commit_mask[line]) begin
+        for (word = 6; word < 15; word++) check_read(TAPS_WINDOW + 13'((16 * line + word) * 4), 0, $sformatf("taps window word %0d", word));
+      end
+    end
+    check_read(13'h034, 0, "address after TAPS_COMMIT", 32'hFFFF_FFFF, EXPECT_DECODE_ERROR);
+
+    wait_stimulus();
+    wait_tones();
+    $display("tap_update: %0d symbols on the first sets, %0d on the second, %0d switching inside", switch_first, switch_second, switch_inside);
+    if (switch_first == 0 || switch_second == 0) fail("the case gives no symbol wholly on one of the sets");
+    check_counters();
+  endtask
+
   // Each scenario runs in its own process, which keeps each compiled coroutine small
   bit test_go = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
-    // Debugging options: +cases=DIR for other case files, +ahb_trace, +keep_going, +ready_high
+    // Debugging options: +cases=DIR for other case files, +ahb_trace, +keep_going, +ready_high,
+    // +no_clock_check
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     case_name = "none";
     ahb_trace = $test$plusargs("ahb_trace");
     keep_going = $test$plusargs("keep_going");
-    if (!(test_name inside {"workload", "staggered", "slip", "back_to_back", "backpressure", "reset_core", "reset_ahb", "ahb"})) begin
+    if (!(test_name inside {"workload", "staggered", "slip", "back_to_back", "backpressure", "reset_core", "reset_ahb", "ahb",
+                            "held_blocks", "ahb_reset", "tap_update"})) begin
       fail({"unknown test ", test_name});
     end
     reset_dut();
@@ -1561,6 +1912,30 @@ module rxfe_tb;
     wait (test_go);
     if (test_name == "ahb") begin
       test_ahb();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "held_blocks") begin
+      test_held_blocks();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ahb_reset") begin
+      test_ahb_reset();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "tap_update") begin
+      test_tap_update();
       pass();
     end
   end
