@@ -437,6 +437,7 @@ module rxfe_tb;
   int          symbol_next [0:31];
   int          symbol_complete [0:31];
   int          symbol_last_complete [0:31];
+  bit          symbol_whole [0:31][0:MAX_SYMBOLS-1];
   int          complete_symbols = 0;
   int          cut_runs = 0;
   int          skipped_symbols = 0;
@@ -453,6 +454,7 @@ module rxfe_tb;
     foreach (symbol_next[i]) symbol_next[i] = 0;
     foreach (symbol_complete[i]) symbol_complete[i] = 0;
     foreach (symbol_last_complete[i]) symbol_last_complete[i] = -1;
+    foreach (symbol_whole[i, j]) symbol_whole[i][j] = 1'b0;
     complete_symbols = 0;
     cut_runs = 0;
     skipped_symbols = 0;
@@ -559,6 +561,7 @@ module rxfe_tb;
       complete_symbols++;
       symbol_complete[line]++;
       symbol_last_complete[line] = found;
+      symbol_whole[line][found] = 1'b1;
     end else begin
       cut_runs++;
       partial_tones += run_count;
@@ -651,7 +654,7 @@ module rxfe_tb;
       end else begin
         quiet++;
       end
-      if (complete_symbols == ((expected < 0) ? case_total : expected) && quiet >= 20) break;
+      if (complete_symbols >= ((expected < 0) ? case_total : expected) && quiet >= 20) break;
     end
     if (run_open) close_run(1'b0);
     if (!cuts_allowed && complete_symbols != case_total) begin
@@ -1164,7 +1167,7 @@ module rxfe_tb;
     wait_core(90 * SAMPLE_CYCLES);
     ready_mode = READY_HIGH;
     wait_stimulus();
-    wait_tones();
+    wait_tones(case_total - 1);
     if (case_total - complete_symbols != 1) fail($sformatf("%0d symbols missing, expected the one held symbol", case_total - complete_symbols));
     if (symbol_complete[line] != int'(counts[line]) - 1) fail("a symbol after the held one is missing");
     check_counters();
@@ -1571,28 +1574,41 @@ module rxfe_tb;
     check_read(ADDRESS_LOCKED, 0, "LOCKED after the lines were disabled");
   endtask
 
-  // 30 lines on one boundary, and tone_ready low from the start until every held block has been
-  // taken. Their next blocks fill together, so the line with the latest deadline meets the rule
-  // while the FFT still works through the others. Line 10's first symbol ends 29 periods after
-  // theirs, and its held block is taken alone at age 31, in the frame in which line 15 fills its
-  // first block. Line 10's next block fills as that block ends, so line 10 runs again right after
-  // line 15. Every first symbol is cut, every later one must arrive whole and exact.
+  // 30 lines on one boundary, and tone_ready low from the start over two of their symbols, so
+  // that all of them are held when their next blocks fill and the rule fires while the FFT still
+  // works through the held symbols. Line 0 ends each symbol a period after the others, so its FFT
+  // comes last, but after a slip its next block fills with theirs. Line 10's first symbol ends 29
+  // periods after theirs, and its held block is taken alone at age 31, in the frame in which line
+  // 15 fills its first block. Line 10's next block fills as that block ends, so line 10 runs again
+  // right after line 15. Every tone delivered must be exact.
   task automatic test_held_blocks();
     int release_frame;
-    int held_lines;
+    int must_complete;
+    int last_sample;
+    int next_start;
     cuts_allowed = 1'b1;
     load_case("held");
     load_starts();
     arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
 
-    // A held block is taken at age 31 at the latest, when it alone is due
+    // Held until every line's last-but-one symbol has had its next block at age 31, where the
+    // rule takes a block alone at the latest
     release_frame = 0;
-    held_lines = 0;
     for (int line = 0; line < line_count; line++) begin
-      if (counts[line] != 0) held_lines++;
-      if (counts[line] >= 2 && symbol_start(line, 1) + 64 > release_frame) release_frame = symbol_start(line, 1) + 64;
+      if (counts[line] >= 2 && symbol_start(line, int'(counts[line]) - 1) + 64 > release_frame) begin
+        release_frame = symbol_start(line, int'(counts[line]) - 1) + 64;
+      end
     end
     if (release_frame == 0) fail("case held has no line with two symbols");
+
+    // A symbol that ends after the release arrives whole. One that ends before it is cut if its
+    // next block reached age 31 before the release, and may go either way otherwise.
+    must_complete = 0;
+    for (int line = 0; line < line_count; line++) begin
+      for (int symbol = 0; symbol < int'(counts[line]); symbol++) begin
+        if (symbol_start(line, symbol) + 127 >= release_frame) must_complete++;
+      end
+    end
 
     configure();
     ready_mode = READY_LOW;
@@ -1601,12 +1617,20 @@ module rxfe_tb;
     check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS after the held blocks were taken");
     ready_mode = READY_HIGH;
     wait_stimulus();
-    wait_tones(case_total - held_lines);
+    wait_tones(must_complete);
     $display("held_blocks: %0d of %0d symbols complete, %0d cut runs with %0d tones, %0d skipped",
              complete_symbols, case_total, cut_runs, partial_tones, skipped_symbols);
+
     for (int line = 0; line < line_count; line++) begin
-      if (counts[line] != 0 && (symbol_complete[line] != int'(counts[line]) - 1 || symbol_last_complete[line] != int'(counts[line]) - 1)) begin
-        fail($sformatf("line %0d: %0d of %0d symbols complete, expected all but the first", line, symbol_complete[line], counts[line]));
+      for (int symbol = 0; symbol < int'(counts[line]); symbol++) begin
+        last_sample = symbol_start(line, symbol) + 127;
+        next_start = (symbol + 1 < int'(counts[line])) ? symbol_start(line, symbol + 1) : last_sample + 8;
+        if (last_sample >= release_frame && !symbol_whole[line][symbol]) begin
+          fail($sformatf("line %0d symbol %0d, ending after tone_ready rose, is not complete", line, symbol));
+        end
+        if (last_sample < release_frame && next_start + 62 < release_frame && symbol_whole[line][symbol]) begin
+          fail($sformatf("line %0d symbol %0d arrived whole, although its next block was due before tone_ready rose", line, symbol));
+        end
       end
     end
     check_counters();
