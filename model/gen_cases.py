@@ -218,16 +218,14 @@ def case_list():
              LinePlan(26, 57, ANNEX_M_TONES, 7)]
     cases.append(Case("restart", 41, 1000, plans, 1, 16, 300, 3))
 
-    # 29 lines on one boundary, and line 0 one sample later with a source that is one sample
-    # early, so that it slips after its first symbol and its third symbol starts with theirs.
-    # Line 10's first symbol ends 29 periods after theirs, so that its held block is taken alone
-    # at age 31, in the frame in which line 15 (noise from frame 652) fills its first block.
-    # See the held_blocks run of the testbench.
-    plans = [LinePlan(0, 49, ANNEX_A_TONES, 7)]
-    plans += [LinePlan(line, 77 if line == 10 else 48,
-                       ANNEX_A_TONES if line % 2 == 0 else ANNEX_M_TONES)
-              for line in range(1, 32) if line != 15]
-    cases.append(Case("held", 61, 860, plans, 1, 16, 300, 2, idle_lines={15: 652}))
+    # 30 lines on one boundary and tone_ready low from the start, so that all of them are
+    # held when their next blocks fill. Line 10's first symbol ends 29 periods after theirs,
+    # and its held block is taken alone at age 31, in the frame in which line 15 (noise from
+    # frame 652) fills its first block. See the held_blocks run of the testbench.
+    plans = [LinePlan(line, 77 if line == 10 else 48,
+                      ANNEX_A_TONES if line % 2 == 0 else ANNEX_M_TONES)
+             for line in range(32) if line != 15]
+    cases.append(Case("held", 61, 752, plans, 1, 16, 0x800, 2, idle_lines={15: 652}))
 
     # Line 5 and three lines on a later boundary, each with a second tap set to commit
     # while they run. See the tap_update run of the testbench.

@@ -1574,13 +1574,12 @@ module rxfe_tb;
     check_read(ADDRESS_LOCKED, 0, "LOCKED after the lines were disabled");
   endtask
 
-  // 30 lines on one boundary, and tone_ready low from the start over two of their symbols, so
-  // that all of them are held when their next blocks fill and the rule fires while the FFT still
-  // works through the held symbols. Line 0 ends each symbol a period after the others, so its FFT
-  // comes last, but after a slip its next block fills with theirs. Line 10's first symbol ends 29
-  // periods after theirs, and its held block is taken alone at age 31, in the frame in which line
-  // 15 fills its first block. Line 10's next block fills as that block ends, so line 10 runs again
-  // right after line 15. Every tone delivered must be exact.
+  // 30 lines on one boundary, and tone_ready low from the start until every held block has been
+  // taken. Their next blocks fill together, so the rule fires while the FFT still works through
+  // the held symbols. Line 10's first symbol ends 29 periods after theirs, and its held block is
+  // taken alone at age 31, in the frame in which line 15 fills its first block. Line 10's next
+  // block fills as that block ends, so line 10 runs again right after line 15. Every tone
+  // delivered must be exact.
   task automatic test_held_blocks();
     int release_frame;
     int must_complete;
