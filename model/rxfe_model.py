@@ -409,3 +409,177 @@ def model_block(writes, line_samples):
         if configuration.line_enable >> line & 1:
             results[line] = model_line(line_samples[line], configuration.line_settings(line))
     return results
+
+
+# Block scheduling
+
+SAMPLE_CYCLES = 144
+BLOCK_CYCLES = 128
+RING_PERIODS = 32
+TONE_CYCLES = 2
+
+
+class Block:
+    """A full block of one line: the core cycle at which it is full, and whether it ends a symbol."""
+
+    def __init__(self, line, full, last=False, symbol=0):
+        self.line = line
+        self.full = full
+        self.last = last
+        self.symbol = symbol
+
+    def age(self, cycle):
+        return (cycle - self.full) // SAMPLE_CYCLES
+
+
+def forced_due(age, count):
+    """The held-block rule: slack in whole periods against 128 cycles per block due no later."""
+    return (RING_PERIODS - age) * SAMPLE_CYCLES <= BLOCK_CYCLES * count + SAMPLE_CYCLES
+
+
+def pick_block(pending, held, transformed, cycle):
+    """The next block and whether it cuts a held region, or None.
+
+    The oldest block of a free region is the candidate, lowest line first. A held
+    block can be taken only once the FFT has finished its region, and only when
+    it is due. The ages are tested from the oldest down, and the lowest line of
+    the first age with a due, transformed held block is the forced candidate.
+    """
+    ages = {line: block.age(cycle) for line, block in pending.items()}
+    free = None
+    for line in sorted(pending):
+        if not held[line] and (free is None or ages[line] > ages[free]):
+            free = line
+    forced = None
+    for age in sorted({ages[line] for line in pending if held[line] and transformed[line]}, reverse=True):
+        count = sum(1 for value in ages.values() if value >= age)
+        if forced_due(age, count):
+            forced = min(line for line in pending
+                         if held[line] and transformed[line] and ages[line] == age)
+            break
+    if forced is not None and (free is None or ages[forced] > ages[free]
+                               or (ages[forced] == ages[free] and forced < free)):
+        return pending[forced], True
+    if free is not None:
+        return pending[free], False
+    return None
+
+
+def schedule_blocks(blocks, ready=lambda cycle: True, held_lines=(), fft_cycles=256,
+                    writeback_cycles=24, prefetch_cycles=15, end=None):
+    """Which blocks the TEQ takes, cuts with, or loses, cycle by cycle.
+
+    held_lines start with a transformed region that waits for the tone bus.
+    ready(cycle) gives tone_ready. Returns a list of events, each a dict with
+    its kind and cycle: take, cut, overrun, fft_queue, fft_done, drained,
+    writeback_done and prefetch.
+    """
+    arrivals = sorted(blocks, key=lambda block: (block.full, block.line))
+    if end is None:
+        end = arrivals[-1].full + (RING_PERIODS + 8) * SAMPLE_CYCLES
+    held = {line: line in held_lines for line in range(LINES)}
+    transformed = {line: line in held_lines for line in range(LINES)}
+    drain = list(held_lines)
+    drained_tones = 0
+    pending = {}
+    events = []
+    fft_queue = []
+    fft_line = None
+    fft_end = 0
+    running = None
+    running_end = 0
+    chosen = None
+    writeback_line = None
+    writeback_end = 0
+    arrival = 0
+
+    for cycle in range(end):
+        # overruns, then new blocks
+        for line in sorted(pending):
+            block = pending[line]
+            if block.age(cycle) >= RING_PERIODS:
+                del pending[line]
+                events.append({"kind": "overrun", "cycle": cycle, "line": line, "symbol": block.symbol})
+                if block.last:
+                    held[line] = True
+                    transformed[line] = False
+                    fft_queue.append(line)
+                    events.append({"kind": "fft_queue", "cycle": cycle, "line": line})
+        while arrival < len(arrivals) and arrivals[arrival].full <= cycle:
+            block = arrivals[arrival]
+            pending[block.line] = block
+            arrival += 1
+
+        # TEQ: the running block ends, the chosen one starts
+        if running is not None and cycle == running_end:
+            writeback_line = running.line
+            writeback_end = cycle + writeback_cycles
+            if running.last:
+                fft_queue.append(running.line)
+                events.append({"kind": "fft_queue", "cycle": cycle, "line": running.line})
+            running = None
+        if writeback_line is not None and cycle == writeback_end:
+            events.append({"kind": "writeback_done", "cycle": cycle, "line": writeback_line})
+            writeback_line = None
+        if chosen is not None and chosen["prefetch"] is None and writeback_line is None:
+            chosen["prefetch"] = cycle
+            events.append({"kind": "prefetch", "cycle": cycle, "line": chosen["block"].line})
+        if (running is None and chosen is not None and chosen["prefetch"] is not None
+                and cycle >= chosen["prefetch"] + prefetch_cycles):
+            running = chosen["block"]
+            running_end = cycle + BLOCK_CYCLES
+            events.append({"kind": "take", "cycle": cycle, "line": running.line,
+                           "symbol": running.symbol, "live": chosen["live"]})
+            chosen = None
+
+        # FFT in completion order
+        if fft_line is not None and cycle == fft_end:
+            transformed[fft_line] = True
+            drain.append(fft_line)
+            events.append({"kind": "fft_done", "cycle": cycle, "line": fft_line})
+            fft_line = None
+        if fft_line is None and fft_queue:
+            fft_line = fft_queue.pop(0)
+            fft_end = cycle + fft_cycles
+
+        # tone drain, one tone per clk_h cycle while tone_ready is high
+        if drain and cycle % TONE_CYCLES == 0 and ready(cycle):
+            drained_tones += 1
+            if drained_tones == TONES:
+                line = drain.pop(0)
+                held[line] = False
+                drained_tones = 0
+                events.append({"kind": "drained", "cycle": cycle, "line": line})
+
+        # scheduler: one block picked ahead of the TEQ
+        if chosen is None:
+            pick = pick_block(pending, held, transformed, cycle)
+            if pick is not None:
+                block, cut = pick
+                del pending[block.line]
+                if cut:
+                    events.append({"kind": "cut", "cycle": cycle, "line": block.line})
+                    if drain and drain[0] == block.line:
+                        drained_tones = 0
+                    drain = [line for line in drain if line != block.line]
+                    held[block.line] = False
+                if block.last:
+                    held[block.line] = True
+                    transformed[block.line] = False
+                live = running is not None and running.line == block.line
+                chosen = {"block": block, "live": live, "prefetch": None}
+    return events
+
+
+def aligned_blocks(lines, first_end, symbols, line_cycles=4):
+    """Tracking blocks of lines on one boundary: block 3 of symbol 0 is full at first_end."""
+    blocks = []
+    for symbol in range(symbols):
+        for index in range(4):
+            if symbol == 0 and index < 3:
+                continue
+            offset = (symbol * WINDOW_LENGTH + (index - 3) * BLOCK_LENGTH) * SAMPLE_CYCLES
+            for line in lines:
+                blocks.append(Block(line, first_end + offset + line_cycles * line,
+                                    last=index == 3, symbol=symbol))
+    return blocks

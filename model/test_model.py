@@ -308,3 +308,85 @@ def test_bank_layout():
     for k in range(64):
         assert model.bank_location(k, 0)[0] == model.bank_location(model.bitreverse6(k), 0)[0]
     assert model.twiddle_words(model.STAGE_TWIDDLES)[16] == 0x00008000
+
+
+# Block scheduling
+
+def events_of(events, kind, line=None):
+    return [event for event in events if event["kind"] == kind and (line is None or event["line"] == line)]
+
+
+def cuts_before_transform(events):
+    """Cuts of a region whose symbol was queued for the FFT and not yet finished."""
+    waiting = set()
+    wrong = []
+    for event in sorted(events, key=lambda event: event["cycle"]):
+        if event["kind"] == "fft_queue":
+            waiting.add(event["line"])
+        elif event["kind"] == "fft_done":
+            waiting.discard(event["line"])
+        elif event["kind"] == "cut" and event["line"] in waiting:
+            wrong.append(event)
+    return wrong
+
+
+def prefetches_before_writeback(events):
+    """Prefetches of a line whose last block has ended but is not yet written back."""
+    pending = set()
+    running = None
+    wrong = []
+    for event in sorted(events, key=lambda event: (event["cycle"], event["kind"] != "writeback_done")):
+        if event["kind"] == "take":
+            if running is not None:
+                pending.add(running)
+            running = event["line"]
+        elif event["kind"] == "writeback_done":
+            pending.discard(event["line"])
+        elif event["kind"] == "prefetch" and event["line"] in pending:
+            wrong.append(event)
+    return wrong
+
+
+def test_forced_take_waits_for_the_fft():
+    # 32 lines on one boundary with tone_ready low: every next block is held, and the last
+    # lines are still queued for the FFT when every block becomes due
+    events = model.schedule_blocks(model.aligned_blocks(range(32), 0, 3), ready=lambda cycle: False)
+    cuts = events_of(events, "cut")
+    first_done = {line: events_of(events, "fft_done", line)[0]["cycle"] for line in range(32)}
+    assert cuts_before_transform(events) == []
+    assert events_of(events, "overrun") == []
+    assert cuts[0]["line"] == 0 and cuts[0]["cycle"] < first_done[31]
+    assert sorted(cut["line"] for cut in cuts) == sorted(list(range(32)) * 2)
+    assert [take["symbol"] for take in events_of(events, "take", 31)] == [0, 1, 1, 1, 1, 2, 2, 2, 2]
+
+
+def test_forced_take_never_triggers_with_tone_ready_high():
+    events = model.schedule_blocks(model.aligned_blocks(range(32), 0, 3))
+    assert events_of(events, "cut") == [] and events_of(events, "overrun") == []
+    assert all(len(events_of(events, "take", line)) == 9 for line in range(32))
+
+
+def test_schedule_checks_fail_on_a_wrong_order():
+    early_cut = [{"kind": "fft_queue", "cycle": 0, "line": 31},
+                 {"kind": "cut", "cycle": 100, "line": 31},
+                 {"kind": "fft_done", "cycle": 256, "line": 31}]
+    assert cuts_before_transform(early_cut) == [early_cut[1]]
+    early_prefetch = [{"kind": "take", "cycle": 0, "line": 5},
+                      {"kind": "take", "cycle": 128, "line": 10},
+                      {"kind": "prefetch", "cycle": 129, "line": 5},
+                      {"kind": "writeback_done", "cycle": 152, "line": 5}]
+    assert prefetches_before_writeback(early_prefetch) == [early_prefetch[2]]
+
+
+def test_line_after_one_other_block_waits_for_its_write_back():
+    # Line 5's block is full at cycle 0 behind a held region and is forced at its deadline, line 10's
+    # block follows at 4,500, and line 5's next block is full at 4,608
+    blocks = [model.Block(5, 0, symbol=1), model.Block(10, 4500), model.Block(5, 4608, symbol=1)]
+    events = model.schedule_blocks(blocks, ready=lambda cycle: False, held_lines=(5,), end=6000)
+    takes = events_of(events, "take")
+    assert [take["line"] for take in takes] == [5, 10, 5]
+    assert takes[0]["cycle"] == 4480
+    assert prefetches_before_writeback(events) == []
+    writeback = events_of(events, "writeback_done", 5)[0]["cycle"]
+    assert events_of(events, "prefetch", 5)[1]["cycle"] >= writeback
+    assert takes[2]["cycle"] == takes[1]["cycle"] + model.BLOCK_CYCLES

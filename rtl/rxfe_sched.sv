@@ -677,6 +677,8 @@ module rxfe_sched #(
         next_prefetched <= 1'b0;
         prefetch_active <= 1'b0;
         prefetch_started <= 1'b0;
+      // The prefetch waits until the last block's write-back is complete. That block may be this line's,
+      // and its write-back also reads the TEQ shadow that the prefetch fills.
       end else if (next_valid && !prefetch_started && !finish_valid && !teq_block_end) begin
         prefetch_active <= 1'b1;
         prefetch_started <= 1'b1;
@@ -1071,5 +1073,19 @@ module rxfe_sched #(
   always_ff @(posedge clk) begin
     close_line <= event_line;
   end
+
+  // A forced take cuts only a held region whose symbol the FFT has finished, tones and pilot written.
+  // A region still queued for the FFT or inside it would be overwritten by the TEQ before stage 1 or the
+  // post-pass reaches it.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   commit && chosen_cut |-> held[chosen_line] && transformed[chosen_line]);
+
+  // A line's context is read only once its own last write-back is complete, so that a line which runs
+  // again after one other block never loads its state from before its previous block.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state_enable1 |-> !(finish_valid && finish_line == next_line)
+                                     && !(teq_block_end && active_line == next_line));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
