@@ -106,3 +106,50 @@ capacity for taps and state at 3 to 5 lanes, the accumulator headroom, the
 address and index widths, the pins per edge (20 north, 19 west, 48 east, 90
 south), the port budgets, the one-cycle 40-bit accumulate, and static IR drop
 in an edge-fed model grid (0.3 to 0.8%).
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave further cases, worked by
+hand. Each was then checked on the design. The two below concern the scheduler,
+and the design already avoided both, so only the specification changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All 32 lines share a boundary and ``tone_ready`` stays low, so every
+       next first block is held. By the plan's rule line 31, with the latest
+       deadline and a count of 32, is due first, at about cycle 6,400, while
+       its symbol waits for the FFT until about 8,300. Taking it lets the TEQ
+       overwrite samples that stage 1 has not read, the FFT transforms a mix
+       of two symbols and writes a false pilot, and its post-pass overwrites
+       the new symbol.
+     - serious
+     - A held region is taken only after ``fft_done`` (tones and pilot
+       written). Ages are tested from the oldest down, lowest line first. A
+       scheduler variant without both rules cut line 31 while it was queued and
+       failed ``backpressure`` on line 28's tones.
+     - ``backpressure`` (46 forced takes, none of a region queued for or inside
+       the FFT), the forced-take assertion in ``rxfe_sched``, and the model's
+       ``test_forced_take_waits_for_the_fft``
+   * - S5
+     - Line A's block is forced at its deadline (about cycle 4,480) and line
+       B's block, full at 4,500, is picked next. A's next block is full at
+       4,608 as its first one ends. The plan prefetches it at once while A's
+       delay line and loop state are still being written back, and the
+       live-register rule does not apply because B is running, so A's block
+       starts from the state that its previous block replaced.
+     - serious
+     - A prefetch starts only once the last block's write-back is complete,
+       about 24 cycles after its last sample. The prefetch takes about 15
+       cycles, so A's block still starts as B's ends.
+     - the prefetch assertion in ``rxfe_sched`` (no ``u_state`` prefetch of a
+       line whose write-back is pending), ``back_to_back``, and the model's
+       ``test_line_after_one_other_block_waits_for_its_write_back``

@@ -364,6 +364,17 @@ first block of a tracking symbol is the exception for the delay line, which it
 always loads from ``u_state`` because the prefix copy has rebuilt it there.
 After a block's last sample the delay line and sync state are written back.
 
+A prefetch starts only once the last block's write-back is complete. Take
+line A, forced at its deadline at about cycle 4,480, then line B, whose block
+filled at 4,500, and then A again, whose next block filled at 4,608 as its
+first one ended. A's second block must see the delay line and loop state that
+its first block left, and the live registers now hold B. So A's prefetch waits
+for A's write-back, which ends about 24 cycles after the block's last sample.
+The prefetch then takes about 15 cycles, and both fit behind B's 128 cycles,
+so A's block still starts as B's ends. The write-back also reads the TEQ
+shadow registers that the prefetch fills, so the rule applies whichever line
+comes next.
+
 The prefix copy runs as soon as a tracking line's prefix is complete and its
 fourth block has been written back. It reads ring words holding ``x[S-T]`` to
 ``x[S-1]`` over ring port 1 in cycles that the TEQ leaves free, realigns them
@@ -373,14 +384,32 @@ takes under 40 cycles once started.
 
 A held block (its region is still draining) is taken anyway once its slack to
 the ring deadline falls to 128 cycles times the number of full, unstarted blocks
-whose deadline is no later than its own, and once the FFT has finished the held
-symbol (finding R4). Slack is counted in whole sample periods, and every held
-block is tested against the count for its own age::
+whose deadline is no later than its own (finding R4). Slack is counted in whole
+sample periods, and every held block is tested against the count for its own
+age::
 
     (32 - age) * 144 <= 128 * count + 144
 
+Here ``count`` is the number of full, unstarted blocks of that age or older,
+held or not. Only a region whose symbol the FFT has finished, with its tones and
+pilot written (``fft_done``), can be taken this way. A region that is queued for
+the FFT or being transformed is never taken, because the TEQ would overwrite
+samples that stage 1 has not read yet, and the post-pass would then write tones
+over the new symbol. Such a block waits, and it is taken once its transform is
+done if it is still due. The ages are tested from the oldest down, and at the
+first age with a due, transformed held block the lowest such line is taken. That
+block goes ahead of the oldest free block unless the free block is older, or of
+the same age on a lower line.
+
 The held symbol's remaining tones are then dropped and counted. With
 ``tone_ready`` high the rule never triggers.
+
+For example, let all 32 lines share a boundary with ``tone_ready`` low. Their
+next first blocks are full within 124 cycles of each other and all held. About
+three periods later every block is due with a count of 32, but the last lines
+are still queued for the FFT (line 31 is transformed about 2,000 cycles later).
+The scheduler takes line 0 first and then the others one at a time, each after
+its transform is done.
 
 A block still unstarted when its age reaches 32 periods is an overrun: it is
 dropped and counted. In tracking the symbol it belonged to is still transformed,
