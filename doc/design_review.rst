@@ -134,8 +134,9 @@ and the design already avoided both, so only the specification changed.
      - serious
      - A held region is taken only after ``fft_done`` (tones and pilot
        written). Ages are tested from the oldest down, lowest line first. A
-       scheduler variant without both rules cut line 31 while it was queued and
-       failed ``backpressure`` on line 28's tones.
+       scheduler variant that drops the FFT condition and takes the latest
+       deadline first cut line 31 while it was queued, and failed
+       ``backpressure`` on line 28's tones.
      - ``backpressure`` (46 forced takes, none of a region queued for or inside
        the FFT), the forced-take assertion in ``rxfe_sched``, and the model's
        ``test_forced_take_waits_for_the_fft``
