@@ -1079,13 +1079,13 @@ module rxfe_sched #(
   // post-pass reaches it.
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
-                   commit && chosen_cut |-> held[chosen_line] && transformed[chosen_line]);
+                   !(commit && chosen_cut) || (held[chosen_line] && transformed[chosen_line]));
 
   // A line's context is read only once its own last write-back is complete, so that a line which runs
   // again after one other block never loads its state from before its previous block.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   state_enable1 |-> !(finish_valid && finish_line == next_line)
-                                     && !(teq_block_end && active_line == next_line));
+                   !state_enable1 || (!(finish_valid && finish_line == next_line)
+                                      && !(teq_block_end && active_line == next_line)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
