@@ -466,14 +466,20 @@ def pick_block(pending, held, transformed, cycle):
 
 
 def schedule_blocks(blocks, ready=lambda cycle: True, held_lines=(), fft_cycles=256,
-                    writeback_cycles=24, prefetch_cycles=15, end=None):
+                    writeback_cycles=24, prefetch_cycles=15, end=None, stops=()):
     """Which blocks the TEQ takes, cuts with, or loses, cycle by cycle.
 
     held_lines start with a transformed region that waits for the tone bus.
-    ready(cycle) gives tone_ready. Returns a list of events, each a dict with
-    its kind and cycle: take, cut, overrun, fft_queue, fft_done, drained,
-    writeback_done and prefetch.
+    ready(cycle) gives tone_ready. stops holds (cycle, line) pairs at which a
+    line's enable bit clears. Its full block and a picked block that the TEQ
+    has not taken are then dropped, and blocks given for the line after that
+    cycle belong to its restart. Returns a list of events, each a dict with
+    its kind and cycle: take, cut, overrun, dropped, fft_queue, fft_done,
+    drained, writeback_done and prefetch.
     """
+    stopping = {}
+    for cycle, line in stops:
+        stopping.setdefault(cycle, []).append(line)
     arrivals = sorted(blocks, key=lambda block: (block.full, block.line))
     if end is None:
         end = arrivals[-1].full + (RING_PERIODS + 8) * SAMPLE_CYCLES
@@ -531,6 +537,17 @@ def schedule_blocks(blocks, ready=lambda cycle: True, held_lines=(), fft_cycles=
             events.append({"kind": "take", "cycle": cycle, "line": running.line,
                            "symbol": running.symbol, "live": chosen["live"]})
             chosen = None
+            if running.last:
+                held[running.line] = True
+                transformed[running.line] = False
+
+        # a stop drops the line's unstarted blocks, and a block taken in the same cycle still runs
+        for line in stopping.get(cycle, ()):
+            pending.pop(line, None)
+            if chosen is not None and chosen["block"].line == line:
+                events.append({"kind": "dropped", "cycle": cycle, "line": line,
+                               "symbol": chosen["block"].symbol})
+                chosen = None
 
         # FFT in completion order
         if fft_line is not None and cycle == fft_end:
@@ -563,9 +580,6 @@ def schedule_blocks(blocks, ready=lambda cycle: True, held_lines=(), fft_cycles=
                         drained_tones = 0
                     drain = [line for line in drain if line != block.line]
                     held[block.line] = False
-                if block.last:
-                    held[block.line] = True
-                    transformed[block.line] = False
                 live = running is not None and running.line == block.line
                 chosen = {"block": block, "live": live, "prefetch": None}
     return events

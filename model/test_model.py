@@ -390,3 +390,35 @@ def test_line_after_one_other_block_waits_for_its_write_back():
     writeback = events_of(events, "writeback_done", 5)[0]["cycle"]
     assert events_of(events, "prefetch", 5)[1]["cycle"] >= writeback
     assert takes[2]["cycle"] == takes[1]["cycle"] + model.BLOCK_CYCLES
+
+
+def stopped_line_blocks(stop_after):
+    """Line 5's tracking symbol, whose last block is full at cycle 13,824, picked a cycle later
+    and taken at 13,840, a stop stop_after cycles after it is full, and four training blocks
+    after a restart two periods on."""
+    symbol = [model.Block(5, index * 32 * model.SAMPLE_CYCLES, last=index == 3) for index in range(4)]
+    last_full = symbol[-1].full
+    restart = last_full + 2 * model.SAMPLE_CYCLES
+    training = [model.Block(5, restart + block * 32 * model.SAMPLE_CYCLES, symbol=1)
+                for block in range(1, 5)]
+    events = model.schedule_blocks(symbol + training, stops=[(last_full + stop_after, 5)])
+    return events, last_full
+
+
+def test_stop_drops_a_picked_last_block_and_frees_its_region():
+    events, last_full = stopped_line_blocks(5)
+    dropped = events_of(events, "dropped", 5)
+    assert [event["cycle"] for event in dropped] == [last_full + 5]
+    assert events_of(events, "fft_queue", 5) == []
+    assert [take["symbol"] for take in events_of(events, "take", 5)] == [0, 0, 0, 1, 1, 1, 1]
+    assert events_of(events, "overrun") == []
+
+
+def test_stop_after_the_take_still_delivers_the_symbol():
+    # The take and the stop fall in the same cycle, and the take wins
+    events, last_full = stopped_line_blocks(16)
+    assert events_of(events, "dropped") == []
+    assert events_of(events, "take", 5)[3]["cycle"] == last_full + 16
+    assert len(events_of(events, "fft_queue", 5)) == 1 and len(events_of(events, "drained", 5)) == 1
+    assert [take["symbol"] for take in events_of(events, "take", 5)] == [0, 0, 0, 0, 1, 1, 1, 1]
+    assert events_of(events, "overrun") == []

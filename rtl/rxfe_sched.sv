@@ -256,7 +256,9 @@ module rxfe_sched #(
     assign commit_hit = commit && chosen_line == 5'(line);
     assign switch_hit = switch_apply && switch_line == 5'(line);
     assign clear = switch_hit || line_fresh[line] || line_stop[line];
-    assign symbol_last = commit_hit && chosen_tracking && chosen_index == 2'd3;
+    // A symbol claims its region only when the TEQ takes its last block. A picked block can still be
+    // dropped by a stop or restart, and nothing would then transform the symbol and free the region.
+    assign symbol_last = teq_take && next_line == 5'(line) && next_tracking && next_index == 2'd3;
     assign line_drop[line] = sample_hit && event_drop && !clear;
     assign line_close[line] = sample_hit && event_close && !clear;
 
@@ -297,7 +299,7 @@ module rxfe_sched #(
           fresh_context[line] <= 1'b0;
         end
 
-        // A region is held from its symbol's last block until drained or cut.
+        // A region is held from the take of its symbol's last block until drained or cut.
         if (symbol_last || line_close[line]) begin
           held[line] <= 1'b1;
         end else if ((commit_hit && chosen_cut) || (region_free && region_free_line == 5'(line))) begin
@@ -1086,6 +1088,11 @@ module rxfe_sched #(
   assert property (@(posedge clk) disable iff (!rst_n)
                    !state_enable1 || (!(finish_valid && finish_line == next_line)
                                       && !(teq_block_end && active_line == next_line)));
+
+  // A queued block that a stop or restart drops leaves its line's region free. A region held at that
+  // point would wait for a transform that never comes, and the line would get no block again.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !next_cancel || !held[next_line]);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
