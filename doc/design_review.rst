@@ -111,8 +111,9 @@ Second review
 -------------
 
 A second reading of the plan and the requirements gave further cases, worked by
-hand. Each was then checked on the design. The two below concern the scheduler,
-and the design already avoided both, so only the specification changed.
+hand. Each was then checked on the design. S1 and S5 concern the scheduler,
+and the design already avoided both, so only the specification changed. S7 came
+from a reading of the scheduler RTL, and there the design was at fault.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,20 @@ and the design already avoided both, so only the specification changed.
      - the prefetch assertion in ``rxfe_sched`` (no ``u_state`` prefetch of a
        line whose write-back is pending), ``back_to_back``, and the model's
        ``test_line_after_one_other_block_waits_for_its_write_back``
+   * - S7
+     - Line 25 of the ``restart`` case is in tracking with the TEQ idle. Its
+       fourth block is picked about 27 cycles after its last sample, and
+       ``LINE_ENABLE`` clears and sets bit 25 before the TEQ takes the block
+       18 cycles later. The stop drops the block, but its region was marked
+       held at the pick and no transform follows to free it. After the
+       restart the line gets no block. Its blocks overrun (30 by the end of
+       the case), ``LOCKED`` bit 25 stays clear and none of its 3 symbols
+       appear.
+     - serious
+     - A region is held from the TEQ's take of its symbol's last block, not
+       from the pick, so a dropped block claims nothing. A block already
+       taken runs to its end and its symbol is delivered.
+     - the assertion in ``rxfe_sched`` that a queued block dropped by a stop
+       or restart leaves its region free, and the model's
+       ``test_stop_drops_a_picked_last_block_and_frees_its_region``. No bench
+       run covers it yet.

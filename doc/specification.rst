@@ -415,6 +415,27 @@ A block still unstarted when its age reaches 32 periods is an overrun: it is
 dropped and counted. In tracking the symbol it belonged to is still transformed,
 with that block's region words left as they were.
 
+A tracking symbol claims its line's region when the TEQ takes the symbol's last
+block, and the region stays held until its tones are drained or it is cut. A
+block that has been picked but not taken claims nothing yet, because a stop or
+restart can still drop it.
+
+Clearing a line's enable bit drops the line's full block and a picked block
+that the TEQ has not taken. A block that the TEQ has taken runs to its end. So a
+symbol whose last block was taken is transformed and delivered, and its region
+stays held until the tones are drained. A symbol whose last block was dropped is
+never transformed and leaves the region free. A restarted line therefore finds
+its region either free or held by a symbol on its way to the tone bus, and its
+first training block waits for that region like any held block. A cut is made
+when its block is picked, so it stands even if a stop then drops that block.
+
+For example, with the TEQ idle a tracking line's fourth block is picked about 27
+cycles after its last sample is written and taken about 18 cycles later. A stop
+that lands between the two drops the block, and the restarted line trains from
+its new sample 0. Had the region been claimed at the pick, nothing would ever
+transform the symbol or free the region, and every block of the restarted line
+would overrun.
+
 ``u_state`` port 0 serves, in this order: write-back, prefix copy, the FFT's
 pilot write, and AHB reads.
 
