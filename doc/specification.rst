@@ -392,6 +392,17 @@ first block of a tracking symbol is the exception for the delay line, which it
 always loads from ``u_state`` because the prefix copy has rebuilt it there.
 After a block's last sample the delay line and sync state are written back.
 
+A prefetch starts only once the last block's write-back is complete. Take
+line A, forced at its deadline at about cycle 4,480, then line B, whose block
+filled at 4,500, and then A again, whose next block filled at 4,608 as its
+first one ended. A's second block must see the delay line and loop state that
+its first block left, and the live registers now hold B. So A's prefetch waits
+for A's write-back, which ends about 24 cycles after the block's last sample.
+The prefetch then takes about 15 cycles, and both fit behind B's 128 cycles,
+so A's block still starts as B's ends. The write-back also reads the TEQ
+shadow registers that the prefetch fills, so the rule applies whichever line
+comes next.
+
 The prefix copy runs as soon as a tracking line's prefix is complete and its
 fourth block has been written back. It reads ring words holding ``x[S-T]`` to
 ``x[S-1]`` over ring port 1 in cycles that the TEQ leaves free, realigns them
@@ -401,18 +412,57 @@ takes under 40 cycles once started.
 
 A held block (its region is still draining) is taken anyway once its slack to
 the ring deadline falls to 128 cycles times the number of full, unstarted blocks
-whose deadline is no later than its own, and once the FFT has finished the held
-symbol (finding R4). Slack is counted in whole sample periods, and every held
-block is tested against the count for its own age::
+whose deadline is no later than its own (finding R4). Slack is counted in whole
+sample periods, and every held block is tested against the count for its own
+age::
 
     (32 - age) * 144 <= 128 * count + 144
+
+Here ``count`` is the number of full, unstarted blocks of that age or older,
+held or not. Only a region whose symbol the FFT has finished, with its tones and
+pilot written (``fft_done``), can be taken this way. A region that is queued for
+the FFT or being transformed is never taken, because the TEQ would overwrite
+samples that stage 1 has not read yet, and the post-pass would then write tones
+over the new symbol. Such a block waits, and it is taken once its transform is
+done if it is still due. The ages are tested from the oldest down, and at the
+first age with a due, transformed held block the lowest such line is taken. That
+block goes ahead of the oldest free block unless the free block is older, or of
+the same age on a lower line.
 
 The held symbol's remaining tones are then dropped and counted. With
 ``tone_ready`` high the rule never triggers.
 
+For example, let all 32 lines share a boundary with ``tone_ready`` low. Their
+next first blocks are full within 124 cycles of each other and all held. About
+three periods later every block is due with a count of 32, but the last lines
+are still queued for the FFT (line 31 is transformed about 2,000 cycles later).
+The scheduler takes line 0 first and then the others one at a time, each after
+its transform is done.
+
 A block still unstarted when its age reaches 32 periods is an overrun: it is
 dropped and counted. In tracking the symbol it belonged to is still transformed,
 with that block's region words left as they were.
+
+A tracking symbol claims its line's region when the TEQ takes the symbol's last
+block, and the region stays held until its tones are drained or it is cut. A
+block that has been picked but not taken claims nothing yet, because a stop or
+restart can still drop it.
+
+Clearing a line's enable bit drops the line's full block and a picked block
+that the TEQ has not taken. A block that the TEQ has taken runs to its end. So a
+symbol whose last block was taken is transformed and delivered, and its region
+stays held until the tones are drained. A symbol whose last block was dropped is
+never transformed and leaves the region free. A restarted line therefore finds
+its region either free or held by a symbol on its way to the tone bus, and its
+first training block waits for that region like any held block. A cut is made
+when its block is picked, so it stands even if a stop then drops that block.
+
+For example, with the TEQ idle a tracking line's fourth block is picked about 27
+cycles after its last sample is written and taken about 18 cycles later. A stop
+that lands between the two drops the block, and the restarted line trains from
+its new sample 0. Had the region been claimed at the pick, nothing would ever
+transform the symbol or free the region, and every block of the restarted line
+would overrun.
 
 ``u_state`` port 0 serves, in this order: write-back, prefix copy, the FFT's
 pilot write, and AHB reads.

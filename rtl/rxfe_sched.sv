@@ -258,7 +258,9 @@ module rxfe_sched #(
     assign commit_hit = commit && chosen_line == 5'(line);
     assign switch_hit = switch_apply && switch_line == 5'(line);
     assign clear = switch_hit || line_fresh[line] || line_stop[line];
-    assign symbol_last = commit_hit && chosen_tracking && chosen_index == 2'd3;
+    // A symbol claims its region only when the TEQ takes its last block. A picked block can still be
+    // dropped by a stop or restart, and nothing would then transform the symbol and free the region.
+    assign symbol_last = teq_take && next_line == 5'(line) && next_tracking && next_index == 2'd3;
     assign line_drop[line] = sample_hit && event_drop && !clear;
     assign line_close[line] = sample_hit && event_close && !clear;
 
@@ -299,7 +301,7 @@ module rxfe_sched #(
           fresh_context[line] <= 1'b0;
         end
 
-        // A region is held from its symbol's last block until drained or cut.
+        // A region is held from the take of its symbol's last block until drained or cut.
         if (symbol_last || line_close[line]) begin
           held[line] <= 1'b1;
         end else if ((commit_hit && chosen_cut) || (region_free && region_free_line == 5'(line))) begin
@@ -679,6 +681,9 @@ module rxfe_sched #(
         next_prefetched <= 1'b0;
         prefetch_active <= 1'b0;
         prefetch_started <= 1'b0;
+      // The prefetch waits until the last block's write-back is complete. That block may be this line's,
+      // and its write-back also reads the TEQ shadow that the prefetch fills. It also waits while this
+      // line's staged taps are copied into its live words.
       end else if (next_valid && !prefetch_started && !finish_valid && !teq_block_end
                    && !(taps_copy_busy && (taps_copy_line == next_line))) begin
         prefetch_active <= 1'b1;
@@ -1074,5 +1079,24 @@ module rxfe_sched #(
   always_ff @(posedge clk) begin
     close_line <= event_line;
   end
+
+  // A forced take cuts only a held region whose symbol the FFT has finished, tones and pilot written.
+  // A region still queued for the FFT or inside it would be overwritten by the TEQ before stage 1 or the
+  // post-pass reaches it.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(commit && chosen_cut) || (held[chosen_line] && transformed[chosen_line]));
+
+  // A line's context is read only once its own last write-back is complete, so that a line which runs
+  // again after one other block never loads its state from before its previous block.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !state_enable1 || (!(finish_valid && finish_line == next_line)
+                                      && !(teq_block_end && active_line == next_line)));
+
+  // A queued block that a stop or restart drops leaves its line's region free. A region held at that
+  // point would wait for a transform that never comes, and the line would get no block again.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !next_cancel || !held[next_line]);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

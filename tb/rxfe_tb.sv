@@ -1279,10 +1279,14 @@ module rxfe_tb;
         rst_n = 1'b0;
         stop_stimulus();
         abandon_run();
-        afe_before = afe_edges;
-        tone_before = tone_edges;
       end
     join
+
+    // The forwarded clocks may finish the phase they are in, so edges are counted from eight core cycles
+    // into the reset on.
+    while (reset_cycles < 8) @(posedge clk_core);
+    afe_before = afe_edges;
+    tone_before = tone_edges;
 
     // While rst_n is low
     check_read(ADDRESS_ID, ID_VALUE, "ID with rst_n low", 32'hFFFF_FFFF, EXPECT_NO_WAIT);
