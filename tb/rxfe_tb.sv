@@ -1246,6 +1246,7 @@ module rxfe_tb;
     int           restart_line;
     logic [12:0]  spare_taps;
     logic [31:0]  spare_value;
+    logic [31:0]  data;
     real          offset;
     state_words_t kept;
     cuts_allowed = 1'b0;
@@ -1336,6 +1337,9 @@ module rxfe_tb;
     rst_n = 1'b1;
     check_read(ADDRESS_SYNC_CONFIG, 0, "SYNC_CONFIG in the first cycle after rst_n", 32'h0, EXPECT_ERROR);
 
+    // Core accesses are served from the fifth hclk edge after the release
+    wait_hclk(4);
+
     // Lines enabled while the slots still come without afe_frame must take nothing until the
     // stimulus starts with afe_frame
     write_register(ADDRESS_LINE_ENABLE, case_lines);
@@ -1354,6 +1358,11 @@ module rxfe_tb;
     // The restart case, with the restart line stopped at frame 16 and started afresh two frames
     // after the enable write, so that no sample of it is in flight around the writes
     configure(1'b1);
+
+    // The lines were enabled ahead of their taps, so the staged sets are committed here
+    ahb_write(ADDRESS_TAPS_COMMIT, case_lines);
+    do ahb_read(ADDRESS_TAPS_COMMIT, data); while (data != 0);
+
     start_stimulus();
     while (afe_current_frame < 16) @(posedge clk_core);
     line_quiet[restart_line] = 1'b1;
