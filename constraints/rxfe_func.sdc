@@ -93,6 +93,15 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
+# With scan_en at 0 no scan flop selects its scan data input, but OpenSTA keeps the setup and hold checks
+# at those pins, and a chain that hops from clk_h to hclk through a lockup latch then reads as a 10 ns
+# miss. The scan data pins are timed in the shift mode instead. The netlist has scan flops only from the
+# floorplan on, hence the guard.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}
+
 # The scan ports carry no data in functional mode. Zero delays against clk_core keep their paths timed.
 set_input_delay -clock clk_core 0.0 [get_ports {scan_mode scan_en scan_in[*]}]
 set_output_delay -clock clk_core 0.0 [get_ports {scan_out[*]}]

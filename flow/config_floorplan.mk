@@ -3,6 +3,9 @@ export PRE_FLOORPLAN_TCL = $(RXFE_ROOT)/flow/outline.tcl
 export FLOORPLAN_UTILIZATION = 0.48
 export FLOORPLAN_ASPECT = 1.4
 export FLOORPLAN_MARGIN = 20
+
+# Fixed at RTL freeze: the die that 48% utilization at 1.4:1 gave the frozen RTL
+export FLOORPLAN_DIE = 3080.62 2200.48
 export POST_FLOORPLAN_TCL = $(RXFE_ROOT)/flow/floorplan_post.tcl
 export IO_CONSTRAINTS = $(RXFE_ROOT)/flow/pins.tcl
 

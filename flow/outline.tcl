@@ -46,6 +46,15 @@ set rows [expr {round($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+
+# From RTL freeze on the die is fixed, and the outline that the synthesized area would give is only
+# reported beside it.
+set sized_die [format "%.2f x %.2f um" $die_width $die_height]
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set rows [expr {int(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$die_width - 2 * $margin_x}]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
@@ -57,5 +66,7 @@ puts $report [format "macros                 %10.0f um2" $macro_area]
 puts $report [format "taps, share of rows    %10.4f" $tap_share]
 puts $report [format "core                   %10.0f um2 (%.2f x %.2f um, %d rows)" [expr {$core_width * $core_height}] $core_width $core_height $rows]
 puts $report [format "die                    %10.2f x %.2f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $report "die from the area       $sized_die"
+puts $report [format "utilization            %10.4f" [expr {($cell_area + $macro_area + $tap_share * ($core_width * $core_height - $macro_area)) / ($core_width * $core_height)}]]
 close $report
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
