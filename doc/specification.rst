@@ -591,8 +591,27 @@ south band      south of channel A     AHB slave and registers, ``h*`` pins
 Stacked SRAMs are about 100 um apart, because each port has pins on both
 horizontal edges. The channels above the top SRAM and below the bottom one carry
 one edge's pins only and are about 60 um (finding R8). Orientations are R0 or
-MY, chosen so that each port's pins face the logic that uses it. The exact
-outline follows from the synthesized area and is fixed at RTL freeze.
+MY, chosen so that each port's pins face the logic that uses it.
+
+RTL freeze
+----------
+
+The RTL is frozen at three lanes. The outline below is the one that 48%
+utilization at 1.4:1 gives the frozen netlist, and it is fixed in the flow's
+configuration from now on. Later changes to the design are made as ECOs on the
+frozen layout.
+
+=================================  ==================================================
+item                               value
+=================================  ==================================================
+``LANES``                          3
+cells after synthesis              50,353
+cell area after synthesis          376,087 um2, and 2,657,733 um2 of SRAMs
+cell area with scan flops          422,760 um2
+die                                3,080.62 x 2,200.48 um (6,778,843 um2)
+core                               3,040.14 x 2,156.96 um (6,557,460 um2, 793 rows)
+utilization at that outline        47.95%, with scan flops and taps
+=================================  ==================================================
 
 Power
 -----

@@ -28,20 +28,60 @@ foreach name {h q} {
     [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
 }
 
+# clk_core reaches the bypass muxes, so the tree builder takes the divided trees for branches of clk_core
+# and delays their sinks to its latency (2.5 ns on clk_h in the first full run). Our own balancing below
+# does that job, so those delay buffers come out again.
+set divided_delays {}
+foreach mux {u_clkgen.u_mux_h.u_cell u_clkgen.u_mux_q.u_cell} {
+  set nets [list [[[$block findInst $mux] findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match delaybuf_* [$inst getName]]} {
+        lappend divided_delays [$inst getName]
+      }
+      lappend nets [$output getNet]
+    }
+  }
+}
+if {[llength $divided_delays] > 0} {
+  remove_buffers {*}$divided_delays
+}
+puts "Removed [llength $divided_delays] delay buffers from the divided trees"
+
+# Each mux gets a strong buffer beside it for the long wire to the root of its tree. A mux2_4 on that
+# wire had a 2.1 ns slew at ss.
+foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
+  set inst [$block findInst $mux]
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_${name}_drive $net [net_loads $net] \
+    [expr {$x / double($dbu) + 6}] [expr {$y / double($dbu)}]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_arrivals "after the tree builder"
 
 # Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. On
 # average clk_core lands 0.2 ns ahead of clk_h and clk_q, the middle of the 0.5 ns crossing window.
-set aim_divided [expr {max($::env(CTS_AIM_DIVIDED) * 1e-9, [mean_tree_arrival clk_h], [mean_tree_arrival clk_q])}]
+set aim_divided [expr {max($::env(CTS_AIM_DIVIDED) * 1e-9, [mean_tree_arrival clk_h], [mean_tree_arrival clk_q],
+  [mean_tree_arrival clk_core] + 0.2e-9)}]
 set aim_core [expr {max($::env(CTS_AIM_CLK_CORE) * 1e-9, $aim_divided - 0.2e-9)}]
 
 delay_tree clk_core $clock_port_net [list [$root findITerm A]] $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
 
-# The divided trees get theirs beside their roots, where the mux output arrives over a long wire.
-dict for {clock mux} {clk_h u_clkgen.u_mux_h.u_cell clk_q u_clkgen.u_mux_q.u_cell} {
-  set net [[[$block findInst $mux] findITerm X] getNet]
+# The divided trees get theirs beside their roots, at the far end of the wire from the mux.
+dict for {clock name} {clk_h h clk_q q} {
+  set net [$block findNet clk_${name}_drive]
   set loads [net_loads $net]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   delay_tree $clock $net $loads $aim_divided ${clock}_delay [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3}]
