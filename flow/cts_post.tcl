@@ -28,35 +28,6 @@ foreach name {h q} {
     [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
 }
 
-# clk_core reaches the bypass muxes, so the tree builder takes the divided trees for branches of clk_core
-# and delays their sinks to its latency (2.5 ns on clk_h in the first full run). Our own balancing below
-# does that job, so those delay buffers come out again.
-set divided_delays {}
-foreach mux {u_clkgen.u_mux_h.u_cell u_clkgen.u_mux_q.u_cell} {
-  set nets [list [[[$block findInst $mux] findITerm X] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set output [$inst findITerm X]
-      if {$output eq "NULL"} {
-        set output [$inst findITerm GCLK]
-      }
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[string match delaybuf_* [$inst getName]]} {
-        lappend divided_delays [$inst getName]
-      }
-      lappend nets [$output getNet]
-    }
-  }
-}
-if {[llength $divided_delays] > 0} {
-  remove_buffers {*}$divided_delays
-}
-puts "Removed [llength $divided_delays] delay buffers from the divided trees"
-
 # Each mux gets a strong buffer beside it for the long wire to the root of its tree. A mux2_4 on that
 # wire had a 2.1 ns slew at ss.
 foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
