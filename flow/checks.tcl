@@ -38,14 +38,14 @@ proc unstitched_scan_input {name} {
   return [expr {$pin ne "NULL" && [$pin net] eq "NULL"}]
 }
 
-# Reads an SDC in which every object query must match something
+# Reads an SDC in which every object query must match something, unless it is marked -quiet
 proc read_sdc_strictly {sdc} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query ::strict_$query
     proc $query {args} [string map [list QUERY $query] {
       set found [::strict_QUERY {*}$args]
-      if {![llength $found]} {
+      if {![llength $found] && "-quiet" ni $args} {
         error "QUERY $args matches nothing"
       }
       return $found
