@@ -613,10 +613,16 @@ module rxfe_tb;
   logic        held_first;
   logic        held_last;
 
-  always @(negedge rst_n) held = 1'b0;
+  // Nothing is judged before the first reset, since a netlist may start from any state
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    held = 1'b0;
+    reset_seen = 1'b1;
+  end
 
   always @(negedge tone_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_seen) begin
       held = 1'b0;
     end else begin
       if (held) begin
