@@ -338,10 +338,15 @@ module rxfe_tb;
     end
   end
 
+  // The staged taps are read back while the first blocks fill, since nothing writes them then, so
+  // that the reads do not hold back the traffic
   task automatic start_stimulus();
     afe_finished = 1'b0;
     afe_start_request = 1'b1;
     while (afe_start_request) @(posedge clk_core);
+    for (int entry = 0; entry < 512; entry++) begin
+      if (taps_written[entry]) check_read(TAPS_WINDOW + 13'(entry * 4), taps_shadow[entry], "taps word");
+    end
   endtask
 
   task automatic stop_stimulus();
@@ -645,8 +650,8 @@ module rxfe_tb;
     end
   end
 
-  // Waits for every expected symbol, or for those given; where cuts are allowed, for the bus to
-  // go quiet instead
+  // Waits for every expected symbol, or for those given, and then for 20 quiet sample periods.
+  // Where cuts are allowed, a symbol may never come, and 20 quiet periods end the wait.
   task automatic wait_tones(input int expected = -1);
     int quiet;
     int seen;
@@ -660,7 +665,7 @@ module rxfe_tb;
       end else begin
         quiet++;
       end
-      if (complete_symbols >= ((expected < 0) ? case_total : expected) && quiet >= 20) break;
+      if ((cuts_allowed || complete_symbols >= ((expected < 0) ? case_total : expected)) && quiet >= 20) break;
     end
     if (run_open) close_run(1'b0);
     if (!cuts_allowed && complete_symbols != case_total) begin
@@ -917,7 +922,7 @@ module rxfe_tb;
     reset_checks = 1'b1;
   endtask
 
-  // Configuration from config.hex, in order, then read back
+  // Configuration from config.hex, in order, then the registers read back
   // With lines_enabled set, LINE_ENABLE has been written already and is not written again
   task automatic configure(input bit lines_enabled = 1'b0);
     logic [15:0] address;
@@ -937,9 +942,6 @@ module rxfe_tb;
       end else begin
         write_register(13'(address), data);
       end
-    end
-    for (int entry = 0; entry < 512; entry++) begin
-      if (taps_written[entry]) check_read(TAPS_WINDOW + 13'(entry * 4), taps_shadow[entry], "taps word");
     end
     check_registers_shadowed();
     if (register_shadow[1] != case_lines) fail($sformatf("config enables lines %h, params say %h", register_shadow[1], case_lines));
