@@ -35,6 +35,16 @@ module rxfe_tb;
 
   localparam int AHB_TIMEOUT = 400;
 
+  // Stops in the restart case between the pick and the take of the last block of a line's first
+  // tracking symbol: the line, the line's sample that fills that block, and the core cycles from
+  // its slot to the stop, in the order in which the blocks fill. The window is 16 cycles wide, and
+  // where it starts depends on where the scheduler's line scan stands, which every stop ahead of it
+  // moves. As the run stands the windows are waits of 29 to 44, 33 to 48, 37 to 52 and 33 to 48.
+  localparam int STOP_TRIALS = 4;
+  localparam int STOP_LINE [0:STOP_TRIALS-1] = '{6, 26, 25, 20};
+  localparam int STOP_SAMPLE [0:STOP_TRIALS-1] = '{587, 592, 596, 623};
+  localparam int STOP_WAIT [0:STOP_TRIALS-1] = '{36, 40, 44, 40};
+
   // Ports
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b1;
@@ -1245,13 +1255,25 @@ module rxfe_tb;
     end
   endtask
 
+  // Stops a line and starts it afresh two frames on, its samples sent again from the case's first
+  task automatic restart_stream(input int line);
+    line_quiet[line] = 1'b1;
+    write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << line));
+    write_register(ADDRESS_LINE_ENABLE, case_lines);
+    line_delay[line] = afe_current_frame + 2;
+    if (line_delay[line] > afe_extra_frames) afe_extra_frames = line_delay[line];
+    line_quiet[line] = 1'b0;
+  endtask
+
   // rst_n alone in mid-traffic, with 32 aligned lines, a symbol on the bus and a taps write waiting.
   // After the release the AFE bus sends valid slots without afe_frame, and the restart case then
-  // runs from scratch with one of its lines disabled and enabled again early.
+  // runs from scratch. One of its lines is disabled and enabled again early in training, and each
+  // line is stopped and started afresh again as its first tracking symbol ends.
   task automatic test_reset_core();
     int           afe_before;
     int           tone_before;
     int           restart_line;
+    int           line;
     logic [12:0]  spare_taps;
     logic [31:0]  spare_value;
     logic [31:0]  data;
@@ -1338,6 +1360,9 @@ module rxfe_tb;
     arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
     restart_line = 25;
     if (!case_lines[restart_line] || counts[restart_line] == 0) fail($sformatf("case restart has no symbols on line %0d", restart_line));
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      if (counts[STOP_LINE[trial]] == 0) fail($sformatf("case restart has no symbols on line %0d", STOP_LINE[trial]));
+    end
     afe_unframed = 1'b1;
 
     // Release one nanosecond after an hclk edge, with a core read in that same cycle
@@ -1373,12 +1398,27 @@ module rxfe_tb;
 
     start_stimulus();
     while (afe_current_frame < 16) @(posedge clk_core);
-    line_quiet[restart_line] = 1'b1;
-    write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << restart_line));
-    write_register(ADDRESS_LINE_ENABLE, case_lines);
-    line_delay[restart_line] = afe_current_frame + 2;
-    afe_extra_frames = line_delay[restart_line];
-    line_quiet[restart_line] = 1'b0;
+    restart_stream(restart_line);
+
+    // Every line stopped again between the scheduler's pick of the last block of its first tracking
+    // symbol and the TEQ's take of it
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      line = STOP_LINE[trial];
+      while (!(afe_current_frame == line_delay[line] + STOP_SAMPLE[trial] && afe_slot > line)) @(posedge clk_core);
+      wait_core(STOP_WAIT[trial]);
+      restart_stream(line);
+    end
+
+    // A symbol whose last block was taken before the stop is still delivered whole, and the line
+    // then delivers its symbols again from the first
+    while (afe_current_frame < afe_extra_frames + 32) @(posedge clk_core);
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      line = STOP_LINE[trial];
+      if (symbol_next[line] > 0) $display("reset_core: line %0d delivered its first symbol before the stop", line);
+      case_total += symbol_next[line];
+      symbol_next[line] = 0;
+    end
+    arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
     wait_stimulus();
     wait_tones();
     check_counters();
