@@ -232,5 +232,6 @@ reading of the scheduler RTL, and there the design was at fault.
        taken runs to its end and its symbol is delivered.
      - the assertion in ``rxfe_sched`` that a queued block dropped by a stop
        or restart leaves its region free, and the model's
-       ``test_stop_drops_a_picked_last_block_and_frees_its_region``. No bench
-       run covers it yet.
+       ``test_stop_drops_a_picked_last_block_and_frees_its_region``, and
+       ``reset_core``, which stops and restarts four lines of the ``restart``
+       case between the pick and the take
