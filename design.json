@@ -26,6 +26,7 @@
     "rtl/rxfe_sched.sv",
     "rtl/rxfe_symsync.sv",
     "rtl/rxfe_symwr.sv",
+    "rtl/rxfe_tap_commit.sv",
     "rtl/rxfe_teq.sv",
     "rtl/rxfe_tone.sv",
     "rtl/rxfe_tone_bus.sv",
@@ -76,7 +77,10 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=held_blocks",
+      "+test=ahb_reset",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,3 +106,132 @@ capacity for taps and state at 3 to 5 lanes, the accumulator headroom, the
 address and index widths, the pins per edge (20 north, 19 west, 48 east, 90
 south), the port budgets, the one-cycle 40-bit accumulate, and static IR drop
 in an edge-fed model grid (0.3 to 0.8%).
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave further cases, worked by
+hand. Each was then checked on the design, and the table keeps those that held
+for the plan, with the assertion or run that now covers each. The design
+already avoided S1 and S5, so only the specification changed. S7 came from a
+reading of the scheduler RTL, and there the design was at fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All 32 lines share a boundary and ``tone_ready`` stays low, so every
+       next first block is held. By the plan's rule line 31, with the latest
+       deadline and a count of 32, is due first, at about cycle 6,400, while
+       its symbol waits for the FFT until about 8,300. Taking it lets the TEQ
+       overwrite samples that stage 1 has not read, the FFT transforms a mix
+       of two symbols and writes a false pilot, and its post-pass overwrites
+       the new symbol.
+     - serious
+     - A held region is taken only after ``fft_done`` (tones and pilot
+       written). Ages are tested from the oldest down, lowest line first. A
+       scheduler variant that drops the FFT condition and takes the latest
+       deadline first cut line 31 while it was queued, and failed
+       ``backpressure`` on line 28's tones.
+     - ``backpressure`` (46 forced takes, none of a region queued for or inside
+       the FFT), the forced-take assertion in ``rxfe_sched``, and the model's
+       ``test_forced_take_waits_for_the_fft``
+   * - S2
+     - A core write is in its data phase and ``hresetn`` falls close to the
+       ``hclk`` edge at which the slave raises the request. The request
+       registers themselves were kept through ``hresetn``, but their load
+       enable came from the bus state, which ``hresetn`` clears at once. The
+       level could toggle while part of the address or data kept its old
+       value, and the core would write a wrong value to a wrong register or
+       tap word.
+     - serious
+     - A request unit that ``hresetn`` does not reach takes the access from
+       the bus inputs and raises it only after ``hresetn`` has been seen high,
+       through two plain flops, at the two edges after the address phase. A
+       raised request always completes, and a new access waits until every
+       earlier one has been answered.
+     - assertions in ``rxfe_ahb`` (a raised request stays stable until
+       answered) and ``rxfe_ahb_regs`` (the core takes only a request that has
+       not changed for two core cycles), ``reset_ahb``
+   * - S3
+     - A core read waits when ``rst_n`` falls just before an ``hclk`` edge. The
+       bus state machine used the ``hclk`` copy of ``rst_n``, which changes at
+       once, as data, and the acknowledge synchronizer was cleared by the pin.
+       The state, ``hresp`` and ``hreadyout`` flops could take the change at
+       different edges, giving OKAY with cleared data, a one-cycle ERROR or a
+       bus that never becomes ready. RTL simulation cannot show it, and timing
+       analysis has no ``hclk`` launch edge for the path.
+     - serious
+     - The state machines see the ``hclk`` copy of ``rst_n`` only through two
+       plain flops, the acknowledge passes three, and the core's read data is
+       not reset. The core serves no request after its reset until it has
+       seen the ``hclk`` side go through the same reset.
+     - assertions in ``rxfe_ahb`` (state and bus outputs agree, every ERROR
+       takes two cycles), ``reset_core``
+   * - S4
+     - ``tone_clk`` has just risen and ``rst_n`` falls 0.3 ns later. The core
+       reset cleared the divider flops at once, so ``tone_clk`` and
+       ``afe_clk`` carried a pulse of a fraction of a nanosecond to the
+       neighbours, whose flops need not be in reset. Pulse-width checks see
+       only the regular waveform, and zero-delay simulation shows a normal
+       edge.
+     - serious
+     - The dividers have no asynchronous clear. The core reset reaches them
+       through two ``clk_core`` flops, and each divider then finishes its high
+       phase and holds low. The phase counter is held and released with them.
+     - the phase-width checks on ``afe_clk`` and ``tone_clk`` in every run, and
+       ``reset_core``, which asserts ``rst_n`` at nine offsets from their edges
+   * - S5
+     - Line A's block is forced at its deadline (about cycle 4,480) and line
+       B's block, full at 4,500, is picked next. A's next block is full at
+       4,608 as its first one ends. The plan prefetches it at once while A's
+       delay line and loop state are still being written back, and the
+       live-register rule does not apply because B is running, so A's block
+       starts from the state that its previous block replaced.
+     - serious
+     - A prefetch starts only once the last block's write-back is complete,
+       about 24 cycles after its last sample. The prefetch takes about 15
+       cycles, so A's block still starts as B's ends.
+     - the prefetch assertion in ``rxfe_sched`` (no ``u_state`` prefetch of a
+       line whose write-back is pending), ``back_to_back``, and the model's
+       ``test_line_after_one_other_block_waits_for_its_write_back``
+   * - S6
+     - Line 5's taps are prefetched while the previous block runs. A full set
+       takes seven AHB writes of about eight ``hclk`` cycles each, written
+       straight into the words that the prefetch reads. A prefetch that falls
+       between them filters a block with part of the old set and part of the
+       new one, and a write after the prefetch misses the block that should
+       use it.
+     - serious
+     - The taps window reaches a staged set in spare ``u_taps`` words. A
+       commit (``TAPS_COMMIT``, or enabling the line) copies it into the live
+       words in 22 core cycles, never while that line's context is in the
+       shadow registers, and the prefetch waits while the line is copied.
+     - assertions in ``rxfe_tap_commit`` (no live word written while the
+       line's context is prefetched) and ``rxfe_ahb_regs`` (the window never
+       writes a live word), ``workload`` and the other traffic runs, which
+       load their taps through the commit on ``LINE_ENABLE``
+   * - S7
+     - Line 25 of the ``restart`` case is in tracking with the TEQ idle. Its
+       fourth block is picked about 27 cycles after its last sample, and
+       ``LINE_ENABLE`` clears and sets bit 25 before the TEQ takes the block
+       18 cycles later. The stop drops the block, but its region was marked
+       held at the pick and no transform follows to free it. After the
+       restart the line gets no block. Its blocks overrun (30 by the end of
+       the case), ``LOCKED`` bit 25 stays clear and none of its 3 symbols
+       appear.
+     - serious
+     - A region is held from the TEQ's take of its symbol's last block, not
+       from the pick, so a dropped block claims nothing. A block already
+       taken runs to its end and its symbol is delivered.
+     - the assertion in ``rxfe_sched`` that a queued block dropped by a stop
+       or restart leaves its region free, and the model's
+       ``test_stop_drops_a_picked_last_block_and_frees_its_region``, and
+       ``reset_core``, which stops and restarts four lines of the ``restart``
+       case between the pick and the take

@@ -74,8 +74,27 @@ start near 1.6 ns, at about 3.4 ns.
 ``hresetn`` resets the AHB interface. Both assert asynchronously.
 ``rst_n`` is released through a two-flop synchronizer in each of its domains.
 In ``scan_mode`` a mux after each synchronizer takes the reset straight from
-the pin, so shifted bits never reach a reset. The dividers are cleared by the
-core reset, so ``afe_clk`` and ``tone_clk`` stop low while ``rst_n`` is low.
+the pin, so shifted bits never reach a reset.
+
+The dividers are not cleared at once, because ``rst_n`` can fall at any point
+of a ``tone_clk`` or ``afe_clk`` high phase and the neighbours would then see a
+runt pulse. The core reset is synchronized to ``clk_core`` by two more flops,
+and each divider then finishes its high phase and holds low. Both forwarded
+clocks are low from the fourth ``clk_core`` rising edge after ``rst_n`` falls,
+and their last pulse has its full width. The phase counter is held at 3 by the
+same signal, and the dividers and the counter restart together on the third
+core edge after the core reset releases.
+
+On ``hclk`` we keep a copy of ``rst_n`` from the same kind of synchronizer. It
+resets nothing directly. The AHB logic reads it, and ``hresetn`` too, only
+through two more plain ``hclk`` flops, because both can change at any point of
+an ``hclk`` cycle and a state machine that sampled them directly could split
+one change across its flops. The copy therefore reaches the AHB state machines
+two to three edges after ``rst_n`` falls and four edges after it is released.
+``hresetn`` clears only the bus state machine and its outputs. The request
+unit, which holds the access passed to the core, follows the ``hclk`` view of
+``rst_n`` alone, so ``hresetn`` can never change a request that the core may be
+reading.
 
 ========================  ===========================================================
 reset                     effect
@@ -86,8 +105,9 @@ reset                     effect
                           Samples are ignored and ``tone_valid`` is low. The AHB slave
                           answers core registers and windows with ERROR. SRAM
                           contents are kept.
-``hresetn`` low           only the AHB slave is reset. Processing goes on and every
-                          configuration register keeps its value.
+``hresetn`` low           only the AHB bus state machine is reset. Processing goes
+                          on, every configuration register keeps its value, and an
+                          access already passed to the core is completed there.
 ========================  ===========================================================
 
 Modes
@@ -232,7 +252,7 @@ Memories
 instance            contents                                port 0 (read/write)     port 1 (read)
 ==================  ======================================  ======================  ==========================
 u_ring0, u_ring1    input ring, lines 0-15 and 16-31        intake writes           TEQ reads, prefix copy
-u_taps              taps and output shift, 16 words a line  AHB window              context prefetch
+u_taps              live and staged taps, 16 words a line   AHB window, tap commit  context prefetch
 u_state             delay line, sync state, pilot           write-back, prefix      context prefetch
                                                             copy, pilot, AHB read
 u_sym0 .. u_sym3    symbol regions                          TEQ output, post-pass   read-before-write, FFT
@@ -261,14 +281,21 @@ Taps and state
 ~~~~~~~~~~~~~~
 
 Line ``L`` owns addresses ``16L`` to ``16L+15`` of ``u_taps`` and of
-``u_state``.
+``u_state``. Each line keeps two tap sets. The live set is what the prefetch
+reads, and only the tap commit writes it. The staged set is what the AHB taps
+window reads and writes.
 
 ==========  ====================================================================
 taps word   contents
 ==========  ====================================================================
-0 .. T/2-1  ``h[2w]`` in bits 15:0, ``h[2w+1]`` in bits 31:16
-15          output shift ``s`` in bits 4:0
+0 .. 5      live: ``h[2w]`` in bits 15:0, ``h[2w+1]`` in bits 31:16
+6 .. 11     staged: ``h[2(w-6)]`` in bits 15:0, ``h[2(w-6)+1]`` in bits 31:16
+12, 13      unused
+14          staged: output shift ``s`` in bits 4:0
+15          live: output shift ``s`` in bits 4:0
 ==========  ====================================================================
+
+The two sets fit only at 3 lanes (``T/2 = 6``), which this design uses.
 
 ===========  ===================================================================
 state word   contents
@@ -330,7 +357,8 @@ unit                        clock            job
 ``rxfe_symsync``            clk_h            correlation and pilot-tone loop
 ``rxfe_fft``                clk_core         symbol queue, radix-2 stages, post-pass, pilot
 ``rxfe_tone``               clk_core, clk_h  region drain, 8-entry FIFO, tone bus
-``rxfe_ahb``                hclk, clk_core   AHB-Lite slave, registers, windows, handshake
+``rxfe_ahb``                hclk, clk_core   AHB-Lite slave, registers, windows, handshake,
+                                             tap commit
 ==========================  ===============  ===================================================
 
 Intake
@@ -364,6 +392,17 @@ first block of a tracking symbol is the exception for the delay line, which it
 always loads from ``u_state`` because the prefix copy has rebuilt it there.
 After a block's last sample the delay line and sync state are written back.
 
+A prefetch starts only once the last block's write-back is complete. Take
+line A, forced at its deadline at about cycle 4,480, then line B, whose block
+filled at 4,500, and then A again, whose next block filled at 4,608 as its
+first one ended. A's second block must see the delay line and loop state that
+its first block left, and the live registers now hold B. So A's prefetch waits
+for A's write-back, which ends about 24 cycles after the block's last sample.
+The prefetch then takes about 15 cycles, and both fit behind B's 128 cycles,
+so A's block still starts as B's ends. The write-back also reads the TEQ
+shadow registers that the prefetch fills, so the rule applies whichever line
+comes next.
+
 The prefix copy runs as soon as a tracking line's prefix is complete and its
 fourth block has been written back. It reads ring words holding ``x[S-T]`` to
 ``x[S-1]`` over ring port 1 in cycles that the TEQ leaves free, realigns them
@@ -373,18 +412,57 @@ takes under 40 cycles once started.
 
 A held block (its region is still draining) is taken anyway once its slack to
 the ring deadline falls to 128 cycles times the number of full, unstarted blocks
-whose deadline is no later than its own, and once the FFT has finished the held
-symbol (finding R4). Slack is counted in whole sample periods, and every held
-block is tested against the count for its own age::
+whose deadline is no later than its own (finding R4). Slack is counted in whole
+sample periods, and every held block is tested against the count for its own
+age::
 
     (32 - age) * 144 <= 128 * count + 144
+
+Here ``count`` is the number of full, unstarted blocks of that age or older,
+held or not. Only a region whose symbol the FFT has finished, with its tones and
+pilot written (``fft_done``), can be taken this way. A region that is queued for
+the FFT or being transformed is never taken, because the TEQ would overwrite
+samples that stage 1 has not read yet, and the post-pass would then write tones
+over the new symbol. Such a block waits, and it is taken once its transform is
+done if it is still due. The ages are tested from the oldest down, and at the
+first age with a due, transformed held block the lowest such line is taken. That
+block goes ahead of the oldest free block unless the free block is older, or of
+the same age on a lower line.
 
 The held symbol's remaining tones are then dropped and counted. With
 ``tone_ready`` high the rule never triggers.
 
+For example, let all 32 lines share a boundary with ``tone_ready`` low. Their
+next first blocks are full within 124 cycles of each other and all held. About
+three periods later every block is due with a count of 32, but the last lines
+are still queued for the FFT (line 31 is transformed about 2,000 cycles later).
+The scheduler takes line 0 first and then the others one at a time, each after
+its transform is done.
+
 A block still unstarted when its age reaches 32 periods is an overrun: it is
 dropped and counted. In tracking the symbol it belonged to is still transformed,
 with that block's region words left as they were.
+
+A tracking symbol claims its line's region when the TEQ takes the symbol's last
+block, and the region stays held until its tones are drained or it is cut. A
+block that has been picked but not taken claims nothing yet, because a stop or
+restart can still drop it.
+
+Clearing a line's enable bit drops the line's full block and a picked block
+that the TEQ has not taken. A block that the TEQ has taken runs to its end. So a
+symbol whose last block was taken is transformed and delivered, and its region
+stays held until the tones are drained. A symbol whose last block was dropped is
+never transformed and leaves the region free. A restarted line therefore finds
+its region either free or held by a symbol on its way to the tone bus, and its
+first training block waits for that region like any held block. A cut is made
+when its block is picked, so it stands even if a stop then drops that block.
+
+For example, with the TEQ idle a tracking line's fourth block is picked about 27
+cycles after its last sample is written and taken about 18 cycles later. A stop
+that lands between the two drops the block, and the restarted line trains from
+its new sample 0. Had the region been claimed at the pick, nothing would ever
+transform the symbol or free the region, and every block of the restarted line
+would overrun.
 
 ``u_state`` port 0 serves, in this order: write-back, prefix copy, the FFT's
 pilot write, and AHB reads.
@@ -441,13 +519,51 @@ symbol as a run of tones from index 0 without ``tone_last``.
 Configuration
 ~~~~~~~~~~~~~
 
-The AHB slave runs on ``hclk`` and is reset by ``hresetn`` directly, so a
-transfer in the first cycle after the release is served (finding R3). Registers
-that the datapath reads live on ``clk_core`` and are reached over a request and
-acknowledge handshake with two-flop synchronizers, with ``hreadyout`` low
-meanwhile. ``rst_n`` enters ``hclk`` through a synchronizer that asserts at
-once. While it is asserted a waiting request ends with ERROR and is dropped,
-and new accesses to the core get ERROR.
+The AHB slave runs on ``hclk``. Its bus state machine is reset by ``hresetn``
+directly, so a transfer in the first cycle after the release is served
+(finding R3). Registers that the datapath reads live on ``clk_core`` and are
+reached over a request and acknowledge handshake with two-flop synchronizers,
+with ``hreadyout`` low meanwhile.
+
+The ``hclk`` side has two parts. The bus state machine answers ID and the ERROR
+cases itself, and for a core access holds ``hreadyout`` low until the request
+unit reports that every access passed to the core has been answered. The
+request unit takes a core access straight from the bus inputs in its address
+phase and ``hwdata`` at the end of the first data-phase cycle. At the fourth
+edge after the address phase, or later while an earlier request is open, it
+loads the request registers and toggles the request level, provided that
+``hresetn`` was high at every edge from the first after the address phase to
+the second before this one. The last two are still inside the synchronizer.
+An access that fails this test is dropped whole. Nothing that ``hresetn`` clears feeds
+the request unit, so an asynchronous ``hresetn`` can neither load a request in
+part nor change one that has been raised. The acknowledge passes three flops
+on ``hclk``. A core reset clears the acknowledge, and the third flop makes sure
+that this change reaches the state machines no earlier than the ``hclk`` view of
+``rst_n``, which then ends the transfer with ERROR.
+
+A short ``rst_n`` can be over in the core before the ``hclk`` side has seen it,
+and the ``hclk`` side can then still show, or even raise, a request from before
+the reset. So after its reset the core serves no request until it has seen the
+``hclk`` view of ``rst_n`` go through its own reset and the two levels agree.
+The core's read data register is not reset, so that a read answered just
+before ``rst_n`` fell still returns its data.
+
+The tap commit is a small copy engine on ``clk_core`` that shares ``u_taps``
+port 0 with the window. It serves pending lines one at a time, lowest first.
+A copy claims the line for one cycle, reads each staged word, waits a cycle for
+its data and writes the live word, seven words in all, so it holds the line
+for exactly 22 core cycles and clears the line's ``TAPS_COMMIT`` bit at the
+end. A copy does not start for the line whose context sits in the scheduler's
+shadow registers (``next_line`` while ``shadow_busy``), and the scheduler does
+not start a prefetch for the line being copied. When both start on the same
+edge the copy gives way in its claim cycle, before it writes anything. The
+shadow registers hold one line from its prefetch until the TEQ takes the
+block, at most one block of 128 cycles. So a lone commit is done within about
+150 core cycles, and a commit of all 32 lines within 32 x 22 + 128, about 830
+cycles or 10.5 us. A line enabled through ``LINE_ENABLE`` fills its first block
+no sooner than 32 sample periods (4,608 cycles) later, so its set is always
+live by then. A window access waits while a copy runs, which adds at most 22
+cycles to its handshake.
 
 Floorplan
 ---------
@@ -475,8 +591,27 @@ south band      south of channel A     AHB slave and registers, ``h*`` pins
 Stacked SRAMs are about 100 um apart, because each port has pins on both
 horizontal edges. The channels above the top SRAM and below the bottom one carry
 one edge's pins only and are about 60 um (finding R8). Orientations are R0 or
-MY, chosen so that each port's pins face the logic that uses it. The exact
-outline follows from the synthesized area and is fixed at RTL freeze.
+MY, chosen so that each port's pins face the logic that uses it.
+
+RTL freeze
+----------
+
+The RTL is frozen at three lanes. The outline below is the one that 48%
+utilization at 1.4:1 gives the frozen netlist, and it is fixed in the flow's
+configuration from now on. Later changes to the design are made as ECOs on the
+frozen layout.
+
+=================================  ==================================================
+item                               value
+=================================  ==================================================
+``LANES``                          3
+cells after synthesis              50,353
+cell area after synthesis          376,087 um2, and 2,657,733 um2 of SRAMs
+cell area with scan flops          422,760 um2
+die                                3,080.62 x 2,200.48 um (6,778,843 um2)
+core                               3,040.14 x 2,156.96 um (6,557,460 um2, 793 rows)
+utilization at that outline        47.95%, with scan flops and taps
+=================================  ==================================================
 
 Power
 -----
