@@ -28,9 +28,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# While global routing keeps overflow, detailed routing stops after 30 rounds, and antennas are left for
-# an ECO: the repair's incremental reroutes do not finish in a congested route.
-export DETAILED_ROUTE_END_ITERATION = 30
+# While global routing keeps overflow, detailed routing stops after four rounds (0 to 3), and antennas
+# are left for an ECO: the repair's incremental reroutes do not finish in a congested route. In the first
+# full run a round took about 18 minutes and the violations fell only from 62,851 to 39,790 in three.
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Fill, and a run-time copy of the platform's layer file that streams fill to the kit's fill layers.
