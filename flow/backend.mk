@@ -3,7 +3,7 @@
 BACKEND_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk config_backend.mk tie_padding.tcl)
 BACKEND_LAYERS = $(FLOW_BUILD)/views/rxfe.lyt
 
-.PHONY: place-repair cts grt route gds signoff
+.PHONY: place-repair cts grt route gds signoff picture-final
 
 # Layer file for streaming: fill shapes go to the kit's fill layers (datatype 28), where the
 # stock file leaves them on layers of their own
@@ -53,6 +53,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(BACKEND_LAYERS)
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 gds: $(FLOW_RESULTS)/6_final.gds
+
+# pictures of the final layout, 4 um a pixel: cells and wires, and the routing demand
+picture-final: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl PICTURE_ODB=6_final.odb \
+	  PICTURE_RESOLUTION=4.0 RUN_LOG_NAME_STEM=6_picture OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)"
 
 # The whole flow from a clean checkout to GDS, sign-off in both modes at both corners, and the project's
 # own checks. signoff/rxfe.toml names the files of the base variant.
