@@ -80,7 +80,8 @@ proc insert_clock_cell {master name input_net loads x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # The output net takes a suffix, since Yosys and Icarus reject a net that has an instance's name
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

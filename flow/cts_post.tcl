@@ -24,7 +24,7 @@ insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_divider $clock_port_net {} $pin
 foreach name {h q} {
   set inst [divider_flop $name]
   lassign [$inst getLocation] x y
-  insert_clock_cell sky130_fd_sc_hd__clkbuf_4 clk_divider_$name [$block findNet clk_divider] \
+  insert_clock_cell sky130_fd_sc_hd__clkbuf_4 clk_divider_$name [$block findNet clk_divider_out] \
     [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
 }
 
@@ -52,7 +52,7 @@ delay_tree clk_core $clock_port_net [list [$root findITerm A]] $aim_core clk_cor
 
 # The divided trees get theirs beside their roots, at the far end of the wire from the mux.
 dict for {clock name} {clk_h h clk_q q} {
-  set net [$block findNet clk_${name}_drive]
+  set net [$block findNet clk_${name}_drive_out]
   set loads [net_loads $net]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   delay_tree $clock $net $loads $aim_divided ${clock}_delay [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3}]

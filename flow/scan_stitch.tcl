@@ -157,7 +157,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # chain moves to another tree, so that the capture flop's later clock cannot take the next bit.
       if {$tree ne $previous_tree} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
-        set latched [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        set latched [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
         [$latch findITerm D] connect $data
         [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm Q] connect $latched

@@ -66,3 +66,13 @@ name = [
   "u_bank1.u_sram/wmask0[*]",
 ]
 reason = "The kit's Liberty limits the SRAM address and write-mask pins to 0.04 ns of slew, which no sky130_fd_sc_hd cell meets at ss. The views' tables are flat across input slew, and the SDC holds these pins to 0.5 ns, the limit the same views give the SRAMs' other inputs."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain moves from one clock tree to the next, inserted with the chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every transfer alike does not need"
