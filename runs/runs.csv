@@ -9,3 +9,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 007,rtl,global placement,0.81,0,0.060,,,417834,47.85,007-placement-timing-met.rst
 005,rtl,global placement,-3.173,-142.447,0.064,64851 before rip-up,,760011,51.86,005-rxfe-routability.rst
 008,rtl,global placement,-0.710,-36.076,0.081,28380 before rip-up,,640020,50.29,008-rxfe-placement-density.rst
+022,rtl,sign-off (detailed route stopped after 4 rounds),-2.131,-32.12,-0.112,1776,14936,718210,51.00,022-first-full-pass.rst
+023,frozen rtl,global placement,0.648,0,0.101,,,,50.05,023-frozen-rtl-placement.rst

@@ -76,3 +76,29 @@ reason = "lockup latches where a scan chain moves from one clock tree to the nex
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every transfer alike does not need"
+
+# Crossings between hclk and the core clocks, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_level", "u_ahb.u_regs.acknowledge_level", "u_ahb.u_regs.irq_level"]
+reason = "one-bit levels of the AHB request and acknowledge handshake and of the interrupt, each into a chain of plain flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata"]
+reason = "held request: address, direction and write data are loaded before the request level toggles and stay until the acknowledge returns; the core takes them on its synchronized copy of the request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_regs.response_rdata"]
+reason = "held response: read data stands before the acknowledge level toggles and until the next request; hclk takes it on its synchronized copy of the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and reaches the registers only through the reset synchronizers of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite releases hresetn on an hclk edge, so the bus registers take it directly; it reaches no core register"

@@ -9,11 +9,12 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Global placement of rxfe: ten SRAMs in three columns, logic in the channels](runs/pictures/007-placement.png)
+![Final layout of rxfe, run 022: ten SRAMs in three columns, logic in the channels](runs/pictures/022-layout.png)
 
-*Global placement, run 007 (RTL at commit daa0f34): the ring, taps and state SRAMs in the west column,
-the four symbol SRAMs in the middle one, the two FFT banks in the east one, and the logic in channel A,
-channel B and the south band.*
+*Cells of the final layout, run 022 (RTL of commit ab11e20, before RTL freeze): the ring, taps and
+state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT banks in the east
+one, and the logic in channel A, channel B and the south band. Its routing demand is in
+`runs/pictures/022-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -22,48 +23,77 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command's bench runs. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
-slack that involves an SRAM is an estimate.
+command. Run 022 is the first full pass to GDS, on the RTL of commit ab11e20 just before RTL freeze,
+with the flow of commit 9fa9a7e and the net names of commit 7bee3ee; its sign-off run is
+`signoff run signoff/rxfe.toml` on that layout. Function figures of the frozen RTL are from commit
+b8d5d1c. SRAM timing rests on the kit's typical-only views with a 10% derate, so every slack that
+involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit 03c1a03 |
-| line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit 03c1a03 |
-| bench runs | all pass | 8 of 8 | `signoff run --only lock,design,bench`, commit daa0f34 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit 03c1a03 |
-| cells (planned size) | 37,000 | 50,285 at 3 lanes (66,535 at 4) | synthesis, run 007 (run 003 for 4 lanes) |
-| starting utilization, aspect | 48%, 1.4:1 | 47.85%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 007 |
-| setup slack at ss, `func`, placed | at least -0.63 ns at placement, 0 at sign-off | +0.81 ns, TNS 0 | global placement, run 007, commit daa0f34 |
-| hold slack | 0 | +0.060 ns, ideal clocks | global placement, run 007 |
-| floorplan check (utilization, channels, orientation, pins, layers, clock branch) | PASS, and FAIL on the spoiled copy | PASS; the spoiled copy fails orientation and pin edge | run 007 |
-| early sign-off (lock, sdc, constrained, exceptions, taps) | PASS | PARTIAL with all five groups passed | `signoff run --early`, run 007 |
-| insertion delay, skew, crossing arrivals | 3.5 / 4.0 ns, 0.6 ns, 0.5 ns | first tree on an older netlist: `clk_core` 8.73 ns, skew 2.61 ns, crossings 1.89 ns apart at ss (FAIL) | own checks on run 021 |
-| global routing overflow | 0 | 10,101 on an older netlist, in the south band | run 021 |
-| setup and hold, both modes, after routing | 0 | not yet run on this RTL | |
-| static IR drop | 3% per rail | not yet run | |
-| DRC, LVS, antennas | clean | not yet run on this RTL | |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
+| line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
+| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit b8d5d1c |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run --only mutants`, commit b8d5d1c |
+| line and branch coverage | 90% each | 98.9% lines, 98.0% branches | `signoff run --only coverage`, commit b8d5d1c |
+| netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
+| cells (planned size) | 37,000 | 50,353 at RTL freeze | synthesis, run 023 |
+| starting utilization, aspect | 48%, 1.4:1 | 47.92%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 023 |
+| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.648 ns, TNS 0 | global placement, run 023 |
+| setup slack, `func`, after routing | 0 | SETUP22 | sign-off, run 022 |
+| hold slack, `func`, after routing | 0 | HOLD22 | sign-off, run 022 |
+| setup and hold, `shift`, after routing | 0 | SHIFT22 | sign-off, run 022 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 8.40, `clk_h` 9.44, `clk_q` 7.06, `afe_clk` 6.57, `tone_clk` 6.20 ns (FAIL) | own clock-tree check, run 022 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 2.00, `clk_h` 2.08, `clk_q` 0.36, `hclk` 0.78 ns (FAIL) | own clock-tree check, run 022 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 2.094 ns at ss, 0.669 ns at ff (FAIL) | own crossing report, run 022 |
+| scan shift through all 8 chains | PASS | PASS, 914 to 915 flops a chain | own scan check, run 022 |
+| four-state reset | no unknown control output | PASS | own check, commit b8d5d1c and run 022 |
+| utilization at the floorplan | 48% +- 0.5 | 47.85% | own check, run 022 |
+| global routing overflow | 0 | 1,776 | run 022 |
+| detailed routing violations | 0 | 14,936 after four rounds | run 022 |
+| DRC, LVS | clean | DRCLVS22 | sign-off, run 022 |
+| antennas | clean | 807 nets (repair left for an ECO) | sign-off, run 022 |
+| static IR drop | 3% per rail | IR22 | sign-off, run 022 |
+| electrical (slew, capacitance) | within limits | 1,858 pins over the slew limit and 34 over capacitance at ss | sign-off, run 022 |
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the testbench are complete, every
-bench run passes and the mutant bars are met. The flow reaches global placement at the real clock on
-the plan's floorplan, and a first pass of scan stitching, clock trees and routing has been made on an
-older netlist (run 021). Open, in order:
+The block is **not signed off**. The first full pass (run 022) reached GDS and a whole `signoff run`
+in both modes at ss, tt and ff, and every miss stands in `signoff/pending` with its figure. The RTL is
+frozen (commit b8d5d1c) after the fixes of the second review's cases (S1 to S7 in
+`doc/design_review.rst`), and the frozen RTL has been through global placement (run 023) but not yet
+through the back end. Open, in the order we will take them:
 
-- Setup at ss is met at global placement (+0.81 ns, run 007). The divided-clock crossings and the
-  SRAM read paths are not yet timed with a real clock tree.
-- The clock trees miss the insertion, skew and crossing targets; the balancing script and the hold
-  repair in a fast-corner session are the next step (run 021).
-- No full `signoff run` has been made on the current RTL, so timing after routing, power, IR drop,
-  DRC and LVS are not measured. RTL freeze is not declared.
-- An AHB tap write can meet a context prefetch read of the same `u_taps` word in one cycle, which the
-  SRAM leaves undefined. No test covers it, and the design does not yet hold the write back.
+- Clock trees: the tree builder delays the divided trees to `clk_core`'s latency, so every tree sits
+  near 8 ns at ss against 3.5 and 4.0 ns, with 2 ns of spread, and the crossing window and the port
+  skew fail. The divided trees need building apart from `clk_core`, and `clk_core` its own trunk.
+- Routing: global routing keeps 1,776 overflow at the SRAM edges of channel A, and detailed routing was
+  stopped after four rounds with 14,936 violations, mostly met1 shorts in channel A. The antenna check
+  fails, and antenna repair is left for an ECO.
+- Timing after routing: setup at ss -2.13 ns on clock-gate enables and SRAM reads, hold at ff
+  -0.112 ns on 13 endpoints, and shift-mode budgets broken by the clock insertion.
+- Sign-off configuration: the crossing entries are written but not yet checked on a layout, the
+  functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
+  `scan_out` no functional budget.
 - Tone 0 is formed without saturation, so a full-scale Nyquist input wraps its imaginary half to
   0x8000 in both the model and the RTL. The specification does not yet say whether it should saturate.
-- The eight bench runs take 27 s on an idle machine, but took up to 48 s with placement running beside
-  them, against 40 s allowed.
-- CI takes longer than the 20 minutes aimed at, because global placement of the full design alone takes
-  about an hour.
+- The eleven bench runs take about 44 s with the machine loaded, against the 40 s that the sign-off
+  command asks for; nothing more can be cut without cutting checked stimulus.
+- A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
+  assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
+  write-back. The bench step for case S7 depends on the scheduler's timing, and its waits must be
+  measured again when that changes.
+- CI takes about an hour against the 20 minutes aimed at, because global placement alone takes about
+  50 minutes.
+
+## RTL freeze
+
+The RTL is frozen at commit b8d5d1c, with `LANES` = 3. Its synthesis gives 50,353 cells and
+376,087 um2 of cells (2,657,733 um2 of SRAMs), and the outline that 48% utilization at 1.4:1 gives it
+is fixed in `flow/config_floorplan.mk` from now on: die 3,080.62 x 2,200.48 um (6,778,843 um2), core
+3,040.14 x 2,156.96 um, 47.95% utilization with scan flops and taps (run 023). The figures are also in
+*RXFE specification*, RTL freeze. Run 022, the first full pass, is of the RTL just before the freeze
+(commit ab11e20), which lacks the fixes of review cases S2 to S4, S6 and S7.
 
 ## Building and testing
 
@@ -72,11 +102,16 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tests, the FFT unit test against the model, `signoff run
---only lock,design,bench` and the mutant check, the flow through global
-placement, `signoff run --early` on the placed database, and the floorplan
-check with its bad-input case. Other targets: `make bench`, `make place`,
-`make early`, `make check-floorplan`, `make cases` (regenerates
-`tests/cases/` from `model/gen_cases.py`).
+--only lock,design,bench`, the mutant and coverage checks, the four-state reset
+simulation with its bad input, the flow through global placement, `signoff run
+--early` on the placed database, and the floorplan and utilization checks with
+their bad inputs. `make signoff` rebuilds the design from a clean checkout to
+GDS (placement repair with scan stitching, clock trees, hold repair with the
+fast corner alone, routing, fill) and runs the whole `signoff run` and the
+project's own checks (`make own-checks`: crossing arrivals, clock trees,
+utilization, scan shift, four-state reset). Other targets: `make bench`,
+`make place`, `make early`, `make check-floorplan`, `make picture-final`,
+`make cases` (regenerates `tests/cases/` from `model/gen_cases.py`).
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
