@@ -105,7 +105,7 @@ Sign-off
 ``signoff run signoff/rxfe.toml`` (version 1.6d), in the order the checks ended::
 
   PASS  lock, design, size, bench (12 of 12), structure, coverage, equiv, gatesim (16 of 16),
-        grid, mutants, parasitics, corners, macros, power, placement, exceptions, ir
+        grid, mutants, parasitics, corners, macros, power, placement, exceptions, ir, rtl
   FAIL  crossings    1 of 2 items passed
         fail unlisted/func: 129 crossings with no [[crossing]] entry
   FAIL  antenna      0 of 1 items passed
@@ -130,7 +130,8 @@ Sign-off
   FAIL  sdc          22 of 23 items passed
         fail output_delay/func: scan_out[0] ... no [[timing.port]] gives output_ns
 
-Static IR drop and the supply grid pass. The setup miss is the clock-gate enable seen after the tree;
+Static IR drop and the supply grid pass (1.20% on VDD and 1.15% on VSS at ss, fed from the six met5 pin
+shapes of each rail, with each SRAM counted at 8 mW, so an estimate). The setup miss is the clock-gate enable seen after the tree;
 the recovery miss is the dividers' asynchronous clear, which the frozen RTL no longer has; the shift
 misses come from the clock insertion (tester budgets count from the mean ``clk_core`` arrival, 8.5 ns,
 while the ``clk_q`` sinks sit behind the bypass mux and the balancing delay cells, at up to 20.5 ns).
@@ -139,8 +140,15 @@ The port skew in ``func`` is the divider flop that ends chain 7 and so drives ``
 that cross to and from ``hclk``, which ``constrained`` reports. The routing, DRC and LVS checks had not
 ended when this record was written (see below).
 
-The routing, DRC and LVS checks were still running 20 minutes into the sign-off run, after the run's
-other checks had ended.
+The router's own check of the layout and the comparison with the RTL came last::
+
+  FAIL  routing      4 of 24 items passed, 1986 s
+        fail rules/Metal_Spacing/met1: 2584 in .../routing/violations.txt
+        (13,769 in all: 5,992 met1 shorts, 2,289 met2, 999 met3, 419 met4, 27 met5, 4,001 spacing,
+        39 cut, 3 minimum hole)
+  PASS  rtl          6 of 6 items passed, 1992 s
+
+DRC_LVS
 
 Own checks on the final database with the flow's extracted parasitics (``make own-checks``)::
 

@@ -40,9 +40,9 @@ involves an SRAM is an estimate.
 | cells (planned size) | 37,000 | 50,353 at RTL freeze | synthesis, run 023 |
 | starting utilization, aspect | 48%, 1.4:1 | 47.92%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 023 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.648 ns, TNS 0 | global placement, run 023 |
-| setup slack, `func`, after routing | 0 | SETUP22 | sign-off, run 022 |
-| hold slack, `func`, after routing | 0 | HOLD22 | sign-off, run 022 |
-| setup and hold, `shift`, after routing | 0 | SHIFT22 | sign-off, run 022 |
+| setup slack, `func`, after routing | 0 | -2.13 ns at ss, 72 endpoints, TNS -32.1 ns | sign-off, run 022 |
+| hold slack, `func`, after routing | 0 | -0.112 ns at ff, 13 endpoints | sign-off, run 022 |
+| setup and hold, `shift`, after routing | 0 | setup met; hold -12.4 ns and removal -12.5 ns at ss at the ports | sign-off, run 022 |
 | insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 8.40, `clk_h` 9.44, `clk_q` 7.06, `afe_clk` 6.57, `tone_clk` 6.20 ns (FAIL) | own clock-tree check, run 022 |
 | skew within each domain at ss | 0.6 ns | `clk_core` 2.00, `clk_h` 2.08, `clk_q` 0.36, `hclk` 0.78 ns (FAIL) | own clock-tree check, run 022 |
 | crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 2.094 ns at ss, 0.669 ns at ff (FAIL) | own crossing report, run 022 |
@@ -50,10 +50,10 @@ involves an SRAM is an estimate.
 | four-state reset | no unknown control output | PASS | own check, commit b8d5d1c and run 022 |
 | utilization at the floorplan | 48% +- 0.5 | 47.85% | own check, run 022 |
 | global routing overflow | 0 | 1,776 | run 022 |
-| detailed routing violations | 0 | 14,936 after four rounds | run 022 |
+| detailed routing violations | 0 | 14,936 after four rounds; 13,769 in sign-off's router check | run 022 |
 | DRC, LVS | clean | DRCLVS22 | sign-off, run 022 |
 | antennas | clean | 807 nets (repair left for an ECO) | sign-off, run 022 |
-| static IR drop | 3% per rail | IR22 | sign-off, run 022 |
+| static IR drop | 3% per rail | 1.20% VDD, 1.15% VSS at ss (estimate: SRAMs at 8 mW each) | sign-off, run 022 |
 | electrical (slew, capacitance) | within limits | 1,858 pins over the slew limit and 34 over capacitance at ss | sign-off, run 022 |
 
 ## Status
