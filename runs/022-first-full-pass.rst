@@ -148,7 +148,8 @@ The router's own check of the layout and the comparison with the RTL came last::
         39 cut, 3 minimum hole)
   PASS  rtl          6 of 6 items passed, 1992 s
 
-DRC_LVS
+The kit's DRC deck and the Magic extraction for LVS were still running 40 minutes into the sign-off
+run, when this record was written.
 
 Own checks on the final database with the flow's extracted parasitics (``make own-checks``)::
 
