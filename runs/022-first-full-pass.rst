@@ -160,6 +160,11 @@ Own checks on the final database with the flow's extracted parasitics (``make ow
   scan shift: PASS (chains of 914 and 915 flops, 128 bits through each)
   reset 4-state: 0 unknown samples: PASS
 
+Each of them failed on its bad input (``make own-checks-bad``) on this database: one ``clk_h`` leaf
+behind six delay cells (crossing arrivals 7.107 ns apart, the clock trees over their limits), 4,765
+extra cells (utilization 49.85%), the reset synchronizers' scan bypass tied off (every chain BROKEN),
+and ``tone_first`` without its reset.
+
 Figures
 -------
 
