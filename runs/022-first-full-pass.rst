@@ -148,8 +148,16 @@ The router's own check of the layout and the comparison with the RTL came last::
         39 cut, 3 minimum hole)
   PASS  rtl          6 of 6 items passed, 1992 s
 
-The kit's DRC deck and the Magic extraction for LVS were still running 40 minutes into the sign-off
-run, when this record was written.
+LVS (Magic extraction, 47 minutes into the run) found the shorts that the unfinished route left, and
+wires touching the SRAMs' inner met1 where the router reached their side pins::
+
+  FAIL  lvs          9 of 11 items passed, 2845 s
+        fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 2096 faults at the macro's edge: a wire touches
+             its inner met1 at (722.89, 234.38) ...
+        fail shorts: 527 shorts: VDD [_41941_/VPB (902.29, 1048.56)] with VSS ...
+
+The kit's KLayout DRC deck was still running, at line 555 of 912 of ``sky130A_mr.drc`` after 25
+minutes, when this record was written.
 
 Own checks on the final database with the flow's extracted parasitics (``make own-checks``)::
 

@@ -51,7 +51,8 @@ involves an SRAM is an estimate.
 | utilization at the floorplan | 48% +- 0.5 | 47.85% | own check, run 022 |
 | global routing overflow | 0 | 1,776 | run 022 |
 | detailed routing violations | 0 | 14,936 after four rounds; 13,769 in sign-off's router check | run 022 |
-| DRC, LVS | clean | not finished when this table was written | sign-off, run 022 |
+| LVS | clean | 527 shorts, 2,096 wires touching SRAM met1 at their edges; opens, ports and devices pass | sign-off, run 022 |
+| DRC | clean | the kit's deck had not finished when this table was written | sign-off, run 022 |
 | antennas | clean | 807 nets (repair left for an ECO) | sign-off, run 022 |
 | static IR drop | 3% per rail | 1.20% VDD, 1.15% VSS at ss (estimate: SRAMs at 8 mW each) | sign-off, run 022 |
 | electrical (slew, capacitance) | within limits | 1,858 pins over the slew limit and 34 over capacitance at ss | sign-off, run 022 |
