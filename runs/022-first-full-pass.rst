@@ -156,8 +156,21 @@ wires touching the SRAMs' inner met1 where the router reached their side pins::
              its inner met1 at (722.89, 234.38) ...
         fail shorts: 527 shorts: VDD [_41941_/VPB (902.29, 1048.56)] with VSS ...
 
-The kit's KLayout DRC deck was still running, at line 555 of 912 of ``sky130A_mr.drc`` after 25
-minutes, when this record was written.
+The kit's KLayout deck took 72 minutes::
+
+  FAIL  drc          3 of 21 items passed, 4346 s
+        fail rule/m1.2: 1871 of 'm1.2 : min. m1 spacing : 0.14um'
+        fail rule/m2.2: 875 of 'm2.2 : min. m2 spacing : 0.14um'
+        fail rule/m3.2: 173 of 'm3.2 : min. m3 spacing : 0.3um'
+        (and ct.2, m1.1, m1.7, m2.1, m2.7, m3.1, m3.7, m4.1, m4.2, m4.7, m5.2, via.2, via2.2,
+        via4.1_b and via4.2)
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for rxfe: run once with --record, and commit it
+  SIGNOFF FAIL rxfe (not signed off): 19 passed; failed: crossings, routing, antenna, drc, lvs, slack,
+  clocks, electrical, sdc, constrained, record; not applicable: frozen, rebuilt, levels, faults
+
+The run reported 163.9 mW at the workload (SRAMs at 8 mW each, an estimate). It was made without
+``--record``, so ``record`` fails until the next full run writes its row.
 
 Own checks on the final database with the flow's extracted parasitics (``make own-checks``)::
 

@@ -52,7 +52,7 @@ involves an SRAM is an estimate.
 | global routing overflow | 0 | 1,776 | run 022 |
 | detailed routing violations | 0 | 14,936 after four rounds; 13,769 in sign-off's router check | run 022 |
 | LVS | clean | 527 shorts, 2,096 wires touching SRAM met1 at their edges; opens, ports and devices pass | sign-off, run 022 |
-| DRC | clean | the kit's deck had not finished when this table was written | sign-off, run 022 |
+| DRC | clean | 18 of 21 rules fail (m1.2 1,871, m2.2 875, m3.2 173 and others) | sign-off, run 022 |
 | antennas | clean | 807 nets (repair left for an ECO) | sign-off, run 022 |
 | static IR drop | 3% per rail | 1.20% VDD, 1.15% VSS at ss (estimate: SRAMs at 8 mW each) | sign-off, run 022 |
 | electrical (slew, capacitance) | within limits | 1,858 pins over the slew limit and 34 over capacitance at ss | sign-off, run 022 |
@@ -60,7 +60,8 @@ involves an SRAM is an estimate.
 ## Status
 
 The block is **not signed off**. The first full pass (run 022) reached GDS and a whole `signoff run`
-in both modes at ss, tt and ff, and every miss stands in `signoff/pending` with its figure. The RTL is
+in both modes at ss, tt and ff (SIGNOFF FAIL: 19 checks pass, 11 fail), and every miss stands in
+`signoff/pending` with its figure. The RTL is
 frozen (commit b8d5d1c) after the fixes of the second review's cases (S1 to S7 in
 `doc/design_review.rst`), and the frozen RTL has been through global placement (run 023) but not yet
 through the back end. Open, in the order we will take them:
