@@ -105,7 +105,7 @@ def post_pass(spectrum):
     """Split post-pass from Z[k] (natural order) to the 64 tones X[k]."""
     tones = [None] * TONES
     z0_re, z0_im = spectrum[0]
-    tones[0] = ((z0_re + z0_im + 1) >> 1, (z0_re - z0_im + 1) >> 1)
+    tones[0] = (sat16((z0_re + z0_im + 1) >> 1), sat16((z0_re - z0_im + 1) >> 1))
     for k in range(1, 33):
         zk = spectrum[k]
         zm = spectrum[64 - k]

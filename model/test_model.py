@@ -120,6 +120,21 @@ def test_post_pass_dc_and_nyquist():
     assert all(tone == (0, 0) for tone in tones[1:])
 
 
+def test_post_pass_tone_0_saturates_at_full_scale():
+    # full-scale Nyquist: Z[0] is (32767, -32768), so the imaginary half reaches 32768 before saturation
+    nyquist = model.fft128_complex([32767, -32768] * 64)
+    assert nyquist[0] == (0, 32767)
+    assert all(tone == (0, 0) for tone in nyquist[1:])
+    assert model.fft128([32767, -32768] * 64)[0] == 0x00007FFF
+    assert model.fft128_complex([-32768, 32767] * 64)[0] == (0, -32767)
+    assert model.post_pass([(32767, -32768)] + [(0, 0)] * 63)[0] == (0, 32767)
+
+    # full-scale DC
+    assert model.fft128_complex([32767] * 128)[0] == (32767, 0)
+    assert model.fft128_complex([-32768] * 128)[0] == (-32768, 0)
+    assert model.fft128([-32768] * 128)[0] == 0x80000000
+
+
 def test_post_pass_single_tone():
     for k in (1, 6, 16, 31, 32, 33, 63):
         samples = [round(8000 * math.cos(2 * math.pi * k * n / 128 + 0.3)) for n in range(128)]

@@ -79,6 +79,7 @@ module rxfe_fft_post (
   logic [5:0]  even_tone;
   logic [5:0]  odd_tone;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        dc_imag_high;
   logic [31:0] dc_word;
 
   logic [3:0]  op_valid;
@@ -210,7 +211,10 @@ module rxfe_fft_post (
   // tone 0 carries DC and Nyquist, straight from Z[0]
   assign dc_real = {bank0_word[31], bank0_word[31:16]} + {bank0_word[15], bank0_word[15:0]} + 17'd1;
   assign dc_imag = {bank0_word[31], bank0_word[31:16]} - {bank0_word[15], bank0_word[15:0]} + 17'd1;
-  assign dc_word = {dc_real[16:1], dc_imag[16:1]};
+  // Only Z[0] = (32767, -32768) takes the Nyquist half past 16 bits, and its 17-bit difference
+  // then wraps negative, so that case saturates. The DC half always fits.
+  assign dc_imag_high = !bank0_word[31] && bank0_word[15] && dc_imag[16];
+  assign dc_word = {dc_real[16:1], dc_imag_high ? 16'h7fff : dc_imag[16:1]};
 
   // tone pairs, with G times W(128, k) on the shared multiplier
   assign multiply_valid = form_op;

@@ -67,7 +67,7 @@ def extreme_symbols():
     symbols.append([0] * 128)
     symbols.append([FULL_SCALE] * 128)
     symbols.append([MINIMUM] * 128)
-    # Nyquist at full scale: Z[0] is (32767, -32768) and tone 0's imaginary half overflows
+    # Nyquist at full scale: Z[0] is (32767, -32768) and tone 0's imaginary half saturates
     symbols.append([FULL_SCALE if n % 2 == 0 else MINIMUM for n in range(128)])
     symbols.append([MINIMUM if n % 2 == 0 else FULL_SCALE for n in range(128)])
     # a full-scale step saturates the first stage's differences at the 45 degree twiddles
