@@ -238,10 +238,15 @@ so that every tone is the 128-point transform divided by 128::
     X[64-k].im = sat16((-F.im*2**15 - T.re + 2**16) >>> 17)
 
 for ``k`` = 1 to 32 (``k = 32`` gives one tone). Tone 0 carries DC in its real
-half and Nyquist in its imaginary half::
+half and Nyquist in its imaginary half, and both halves are saturated to 16
+bits like every other tone::
 
-    X[0].re = (Z[0].re + Z[0].im + 1) >>> 1
-    X[0].im = (Z[0].re - Z[0].im + 1) >>> 1
+    X[0].re = sat16((Z[0].re + Z[0].im + 1) >>> 1)
+    X[0].im = sat16((Z[0].re - Z[0].im + 1) >>> 1)
+
+Only the Nyquist half can reach the limit. A full-scale input alternating
+between 32767 and -32768 gives ``Z[0] = (32767, -32768)``, and ``X[0].im``
+saturates to 32767 instead of wrapping to -32768. The DC half always fits.
 
 Tone ``k`` leaves with ``tone_index = k``.
 
@@ -596,10 +601,10 @@ MY, chosen so that each port's pins face the logic that uses it.
 RTL freeze
 ----------
 
-The RTL is frozen at three lanes. The outline below is the one that 48%
-utilization at 1.4:1 gives the frozen netlist, and it is fixed in the flow's
-configuration from now on. Later changes to the design are made as ECOs on the
-frozen layout.
+The RTL is frozen at three lanes, at commit b8d5d1c. The outline below is the
+one that 48% utilization at 1.4:1 gives the frozen netlist, and it is fixed in
+the flow's configuration from now on. Later changes to the design are made as
+ECOs on the frozen layout.
 
 =================================  ==================================================
 item                               value
@@ -612,6 +617,26 @@ die                                3,080.62 x 2,200.48 um (6,778,843 um2)
 core                               3,040.14 x 2,156.96 um (6,557,460 um2, 793 rows)
 utilization at that outline        47.95%, with scan flops and taps
 =================================  ==================================================
+
+The freeze was lifted once, at commit 6619f1f, so that tone 0 saturates like
+every other tone (see FFT). Before it, a full-scale Nyquist input wrapped the
+tone's imaginary half to -32768 and flipped its sign. The change adds one
+three-input condition and a 16-bit mux to the post-pass and no register.
+Synthesis with the same flow gives 290 more cells, spread thinly over most gate
+types, so most of the growth is the mapper arranging the flat netlist
+differently. The die and core stay as fixed above.
+
+===========================  ===============  ===============
+item                         commit b8d5d1c   commit 6619f1f
+===========================  ===============  ===============
+cells after synthesis        50,353           50,643
+cell area after synthesis    376,087 um2      376,865 um2
+SRAM area                    2,657,733 um2    2,657,733 um2
+flip-flops                   7,456            7,456
+===========================  ===============  ===============
+
+The floorplan has not yet been run on the amended netlist. Its extra 778 um2 of
+cells is about 0.01% of the core area.
 
 Power
 -----

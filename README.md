@@ -37,7 +37,7 @@ involves an SRAM is an estimate.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, commit 1ae3751 (RTL of b8d5d1c) |
 | line and branch coverage | 90% each | 98.9% lines, 98.0% branches | `signoff run --only coverage`, commit 1ae3751 (RTL of b8d5d1c) |
 | netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
-| cells (planned size) | 37,000 | 50,353 at RTL freeze | synthesis, run 023 |
+| cells (planned size) | 37,000 | 50,353 at RTL freeze, 50,643 with tone 0 saturation | synthesis, run 023 and commit 6619f1f |
 | starting utilization, aspect | 48%, 1.4:1 | 47.92%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 023 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.648 ns, TNS 0 | global placement, run 023 |
 | setup slack, `func`, after routing | 0 | -2.13 ns at ss, 72 endpoints, TNS -32.1 ns | sign-off, run 022 |
@@ -64,7 +64,8 @@ in both modes at ss, tt and ff (SIGNOFF FAIL: 19 checks pass, 11 fail), and ever
 `signoff/pending` with its figure. The RTL is
 frozen (commit b8d5d1c) after the fixes of the second review's cases (S1 to S7 in
 `doc/design_review.rst`), and the frozen RTL has been through global placement (run 023) but not yet
-through the back end. Open, in the order we will take them:
+through the back end. The freeze was lifted once since, at commit 6619f1f, so that tone 0 saturates
+like every other tone, and that RTL has been through synthesis only. Open, in the order we will take them:
 
 - Clock trees: the tree builder delays the divided trees to `clk_core`'s latency, so every tree sits
   near 8 ns at ss against 3.5 and 4.0 ns, with 2 ns of spread, and the crossing window and the port
@@ -77,8 +78,6 @@ through the back end. Open, in the order we will take them:
 - Sign-off configuration: the crossing entries are written but not yet checked on a layout, the
   functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
   `scan_out` no functional budget.
-- Tone 0 is formed without saturation, so a full-scale Nyquist input wraps its imaginary half to
-  0x8000 in both the model and the RTL. The specification does not yet say whether it should saturate.
 - Surviving mutants: 13 (a tone-queue cut on a queued region, reachable only with a rare stall
   order), 23 (the `clk_q` reset synchronizer stuck released, so the intake's `clk_q` registers keep
   their values through `rst_n`; a bench step that checks a sample in flight across `rst_n` would catch
@@ -101,6 +100,11 @@ is fixed in `flow/config_floorplan.mk` from now on: die 3,080.62 x 2,200.48 um (
 3,040.14 x 2,156.96 um, 47.95% utilization with scan flops and taps (run 023). The figures are also in
 *RXFE specification*, RTL freeze. Run 022, the first full pass, is of the RTL just before the freeze
 (commit ab11e20), which lacks the fixes of review cases S2 to S4, S6 and S7.
+
+The freeze was lifted once, at commit 6619f1f, so that tone 0 saturates like every other tone
+instead of wrapping a full-scale Nyquist input to 0x8000. Its synthesis gives 50,643 cells and
+376,865 um2 of cells, with the same 7,456 flip-flops and the same SRAMs. The die and core stay as
+above, and the floorplan has not yet been run on this netlist.
 
 ## Building and testing
 
