@@ -33,8 +33,8 @@ involves an SRAM is an estimate.
 |---|---|---|---|
 | throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
 | line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
-| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 1ae3751 (RTL of b8d5d1c) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, commit 1ae3751 (RTL of b8d5d1c) |
+| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 1ae3751 (RTL of b8d5d1c) and commit 6619f1f |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20, and 26 of 30, 17 of 20 with tone 0 saturation | `signoff run --only mutants`, commit 1ae3751 (RTL of b8d5d1c) and commit 6619f1f |
 | line and branch coverage | 90% each | 98.9% lines, 98.0% branches | `signoff run --only coverage`, commit 1ae3751 (RTL of b8d5d1c) |
 | netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
 | cells (planned size) | 37,000 | 50,353 at RTL freeze, 50,643 with tone 0 saturation | synthesis, run 023 and commit 6619f1f |
@@ -78,7 +78,9 @@ like every other tone, and that RTL has been through synthesis only. Open, in th
 - Sign-off configuration: the crossing entries are written but not yet checked on a layout, the
   functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
   `scan_out` no functional budget.
-- Surviving mutants: 13 (a tone-queue cut on a queued region, reachable only with a rare stall
+- Surviving mutants: 2 (the saturated value of tone 0 with one bit inverted, since no bench case
+  drives the FFT to a full-scale Nyquist input and the cases keep the TEQ output below 32767; the FFT
+  unit test catches it), 13 (a tone-queue cut on a queued region, reachable only with a rare stall
   order), 23 (the `clk_q` reset synchronizer stuck released, so the intake's `clk_q` registers keep
   their values through `rst_n`; a bench step that checks a sample in flight across `rst_n` would catch
   it), 29 and 90 (redundant conditions in the scheduler), 102 (`copy_pending` not reset, which no port
