@@ -2,7 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 37,000 cells; ceiling at twice that
+# planned size 37,000 cells in the requirements (50,353 at RTL freeze with the fewest lanes); ceiling at twice
+# the requirements' figure
 cells = 74000
 
 [limits]
@@ -89,6 +90,17 @@ name = ["hrdata*", "hreadyout", "hresp", "irq"]
 modes = ["func"]
 output_ns = [0.0, 9.0]
 
+# the scan ports carry no data in functional mode: they are timed with no outside delay
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # tester timing in scan shift, every port
 [[timing.port]]
 name = ["*"]
@@ -110,3 +122,14 @@ max = 286
 [[goal]]
 figure = "bench_symbols_missing"
 max = 0
+
+# outline fixed at RTL freeze: 48% starting utilization at 1.4:1 gives a die of 3,080.62 x 2,200.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 6779000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
