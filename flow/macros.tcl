@@ -80,5 +80,17 @@ dict for {column stack} $stacks {
   }
 }
 
+# Routing halo on met1 and met2. The SRAMs' obstructions on those layers stop 0.62 um inside their edges,
+# where their layout has metal, and the router's wires in that strip shorted to it.
+set tech [ord::get_db_tech]
+set halo [expr {round($::env(MACRO_ROUTING_HALO) * $dbu)}]
+foreach inst [dict values $srams] {
+  set box [$inst getBBox]
+  foreach layer {met1 met2} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+}
+
 source [file join [file dirname [info script]] checks.tcl]
 puts "Placed [check_macros] SRAMs"
