@@ -1,4 +1,4 @@
-# Own checks beside sign-off: crossing arrivals, clock trees, utilization, scan shift and reset
+# Own checks beside sign-off: crossing arrivals, clock trees, utilization, local density, scan shift and reset
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_BUILD = $(CHECK_ROOT)/build/checks
 CHECK_VARIANT ?= base
@@ -15,10 +15,10 @@ CHECK_RTL ?= $(CHECK_ROOT)/rtl
 CHECK_PYTHON = openroad -python -no_splash -exit
 CHECK_CORNERS = python3 $(CHECK_ROOT)/scripts/corners.py
 
-.PHONY: own-checks crossing-report clock-report utilization scan-shift reset-4state
-.PHONY: own-checks-bad crossing-report-bad clock-report-bad utilization-bad scan-shift-bad reset-4state-bad
+.PHONY: own-checks crossing-report clock-report utilization local-density scan-shift reset-4state
+.PHONY: own-checks-bad crossing-report-bad clock-report-bad utilization-bad local-density-bad scan-shift-bad reset-4state-bad
 
-own-checks: crossing-report clock-report utilization scan-shift reset-4state
+own-checks: crossing-report clock-report utilization local-density scan-shift reset-4state
 
 crossing-report:
 	$(CHECK_CORNERS) "crossing arrivals" $(CHECK_ROOT)/scripts/crossing_arrivals.tcl $(CHECK_TREE) \
@@ -31,6 +31,12 @@ clock-report:
 utilization:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/utilization.py $(CHECK_FLOORPLAN)
 
+# on the latest database with every repair and hold buffer in place
+local-density:
+	mkdir -p $(CHECK_BUILD)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/local_density.py $(CHECK_TREE) $(CHECK_BUILD)/local_density.txt; \
+	  status=$$?; cat $(CHECK_BUILD)/local_density.txt; exit $$status
+
 scan-shift:
 	$(CHECK_ROOT)/scripts/scan_shift.sh $(CHECK_SCAN) $(CHECK_BUILD)/scan
 
@@ -38,7 +44,7 @@ reset-4state:
 	$(CHECK_ROOT)/scripts/reset_4state.sh $(CHECK_RTL) $(CHECK_BUILD)/reset
 
 # Each check must fail on a bad input from tests/own, and for the reason that input carries
-own-checks-bad: crossing-report-bad clock-report-bad utilization-bad scan-shift-bad reset-4state-bad
+own-checks-bad: crossing-report-bad clock-report-bad utilization-bad local-density-bad scan-shift-bad reset-4state-bad
 
 CHECK_BAD = $(CHECK_BUILD)/bad
 
@@ -62,6 +68,13 @@ utilization-bad:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/tests/own/spoil_utilization.py $(CHECK_FLOORPLAN) $(CHECK_BAD)/utilization.odb
 	! $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/utilization.py $(CHECK_BAD)/utilization.odb > $(CHECK_BAD)/utilization.log
 	grep "^utilization .*: FAIL" $(CHECK_BAD)/utilization.log
+
+# one bin packed with spare buffers
+local-density-bad:
+	mkdir -p $(CHECK_BAD)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/tests/own/spoil_density.py $(CHECK_TREE) $(CHECK_BAD)/density.odb
+	! $(CHECK_PYTHON) $(CHECK_ROOT)/scripts/local_density.py $(CHECK_BAD)/density.odb $(CHECK_BAD)/local_density.txt
+	grep "^local density .*: FAIL" $(CHECK_BAD)/local_density.txt
 
 # the reset synchronizers without their scan bypass (design review finding R6)
 scan-shift-bad:
