@@ -86,21 +86,13 @@ set_input_delay -clock hclk 0.0 [get_ports hresetn]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
-# hclk crossings go through two-flop synchronizers or a held request.
-# They are bounded to one core period and carry no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-
-# With scan_en at 0 no scan flop selects its scan data input, but OpenSTA keeps the setup and hold checks
-# at those pins, and a chain that hops from clk_h to hclk through a lockup latch then reads as a 10 ns
-# miss. The scan data pins are timed in the shift mode instead. The netlist has scan flops only from the
-# floorplan on, hence the guard.
-set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-  set_false_path -to $scan_data_pins
-}
+# hclk crossings go through two-flop synchronizers or a held request, and the scan chains cross to and
+# from the hclk flops through lockup latches. All are bounded to one core period and carry no hold check.
+# The divided clocks are named with clk_core, because a chain can hop between hclk and any of the three.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {clk_core clk_h clk_q}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks {clk_core clk_h clk_q}] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_core clk_h clk_q}]
+set_false_path -hold -from [get_clocks {clk_core clk_h clk_q}] -to [get_clocks hclk]
 
 # The scan ports carry no data in functional mode. Zero delays against clk_core keep their paths timed.
 set_input_delay -clock clk_core 0.0 [get_ports {scan_mode scan_en scan_in[*]}]

@@ -74,9 +74,10 @@ foreach inst [$block getInsts] {
 }
 
 # Each tree is ordered along vertical strips, up one strip and down the next. The trees follow each other
-# from west to east, and the divider flops come last, so that no other flop shifts from their early clock.
+# from west to east. The divider flops sit inside the first chain, behind a lockup latch on each side,
+# because a port register on their short clock branch would break the port skew of scan_in or scan_out.
 set sequence {}
-foreach tree {clk_q clk_core clk_h hclk divider} {
+foreach tree {clk_q divider clk_core clk_h hclk} {
   if {![dict exists $flops_of_tree $tree]} {
     continue
   }
@@ -113,6 +114,13 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
 }
 if {[is_first_stage [lindex $sequence end 0]]} {
   error "the last chain ends on a synchronizer's first stage"
+}
+foreach start $starts {
+  foreach index [list [expr {$start - 1}] $start] {
+    if {$index >= 0 && $index < $total && [lindex $sequence $index 1] eq "divider"} {
+      error "a chain starts or ends on the divider flop [[lindex $sequence $index 0] getName]"
+    }
+  }
 }
 
 proc output_net {inst} {
