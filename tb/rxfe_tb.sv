@@ -457,6 +457,7 @@ module rxfe_tb;
   int          cut_runs = 0;
   int          skipped_symbols = 0;
   int          partial_tones = 0;
+  int          whole_cuts = 0;
   int          tones_received = 0;
   bit          run_open = 1'b0;
   int          run_line = 0;
@@ -474,6 +475,7 @@ module rxfe_tb;
     cut_runs = 0;
     skipped_symbols = 0;
     partial_tones = 0;
+    whole_cuts = 0;
     tones_received = 0;
     run_open = 1'b0;
     first_count = 0;
@@ -661,7 +663,8 @@ module rxfe_tb;
   end
 
   // Waits for every expected symbol, or for those given, and then for 20 quiet sample periods.
-  // Where cuts are allowed, a symbol may never come, and 20 quiet periods end the wait.
+  // Where cuts are allowed, a symbol may never come, and 20 quiet periods end the wait. Symbols that
+  // a run cuts whole on purpose (whole_cuts) are counted as missing.
   task automatic wait_tones(input int expected = -1);
     int quiet;
     int seen;
@@ -675,10 +678,10 @@ module rxfe_tb;
       end else begin
         quiet++;
       end
-      if ((cuts_allowed || complete_symbols >= ((expected < 0) ? case_total : expected)) && quiet >= 20) break;
+      if ((cuts_allowed || complete_symbols >= ((expected < 0) ? case_total - whole_cuts : expected)) && quiet >= 20) break;
     end
     if (run_open) close_run(1'b0);
-    if (!cuts_allowed && complete_symbols != case_total) begin
+    if (!cuts_allowed && complete_symbols != case_total - whole_cuts) begin
       for (int line = 0; line < line_count; line++) begin
         if (symbol_next[line] != int'(counts[line])) begin
           fail($sformatf("line %0d: %0d of %0d symbols received", line, symbol_next[line], counts[line]));
@@ -1255,25 +1258,30 @@ module rxfe_tb;
     end
   endtask
 
-  // Stops a line and starts it afresh two frames on, its samples sent again from the case's first
-  task automatic restart_stream(input int line);
+  // Stops a line and starts it afresh two frames on, its samples sent again from the case's first,
+  // for the whole case or for the given number of frames
+  task automatic restart_stream(input int line, input int frames = -1);
+    int extra;
     line_quiet[line] = 1'b1;
     write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << line));
     write_register(ADDRESS_LINE_ENABLE, case_lines);
     line_delay[line] = afe_current_frame + 2;
-    if (line_delay[line] > afe_extra_frames) afe_extra_frames = line_delay[line];
+    extra = line_delay[line] + ((frames < 0) ? 0 : frames - case_frames);
+    if (extra > afe_extra_frames) afe_extra_frames = extra;
     line_quiet[line] = 1'b0;
   endtask
 
   // rst_n alone in mid-traffic, with 32 aligned lines, a symbol on the bus and a taps write waiting.
-  // After the release the AFE bus sends valid slots without afe_frame, and the restart case then
-  // runs from scratch. One of its lines is disabled and enabled again early in training, and each
-  // line is stopped and started afresh again as its first tracking symbol ends.
+  // From the last short run of the core to the start of the restart case the AFE bus sends valid
+  // slots without afe_frame, and the restart case then runs from scratch. One of its lines is
+  // disabled and enabled again early in training, and each line is stopped and started afresh again
+  // as its first tracking symbol ends.
   task automatic test_reset_core();
     int           afe_before;
     int           tone_before;
     int           restart_line;
     int           line;
+    int           ahead;
     logic [12:0]  spare_taps;
     logic [31:0]  spare_value;
     logic [31:0]  data;
@@ -1331,8 +1339,10 @@ module rxfe_tb;
     if (tone_valid) fail("tone_valid high while rst_n is low");
 
     // Short runs of the core, each stopped by rst_n at another offset from a forwarded clock edge:
-    // just after a rising edge, mid-phase, just after a falling edge and just ahead of a core edge
+    // just after a rising edge, mid-phase, just after a falling edge and just ahead of a core edge.
+    // The last one ends with a valid slot captured on clk_q, and the slot count has seen afe_frame.
     for (int pulse = 0; pulse < 9; pulse++) begin
+      if (pulse == 8) afe_unframed = 1'b1;
       rst_n = 1'b1;
       repeat (3) @(posedge afe_clk);
       case (pulse)
@@ -1363,7 +1373,9 @@ module rxfe_tb;
     for (int trial = 0; trial < STOP_TRIALS; trial++) begin
       if (counts[STOP_LINE[trial]] == 0) fail($sformatf("case restart has no symbols on line %0d", STOP_LINE[trial]));
     end
-    afe_unframed = 1'b1;
+    for (int slot = 0; slot < 32 * 32; slot++) begin
+      if (case_lines[slot % 32] && !samples[slot][16]) fail($sformatf("case restart: line %0d has no sample in frame %0d", slot % 32, slot / 32));
+    end
 
     // Release one nanosecond after an hclk edge, with a core read in that same cycle
     ahb_sync();
@@ -1374,11 +1386,18 @@ module rxfe_tb;
     wait_hclk(4);
 
     // Lines enabled while the slots still come without afe_frame must take nothing until the
-    // stimulus starts with afe_frame
+    // stimulus starts with afe_frame. A slot count that rst_n failed to clear would run on from
+    // where it stopped and give lines later in the frame samples here, so at least one of them
+    // must still be ahead on the bus once the write is done.
     write_register(ADDRESS_LINE_ENABLE, case_lines);
+    ahead = 0;
+    for (int line = afe_slot + 1; line < 32; line++) if (case_lines[line] && line != restart_line) ahead++;
+    if (ahead == 0) fail($sformatf("LINE_ENABLE written at slot %0d, after the slots of the restart case's lines", afe_slot));
 
-    // Nothing may write the state words of the lines that stay disabled
-    for (int line = 0; line < line_count; line++) begin
+    // Nothing may write the state words of the lines that stay disabled. They are read from the
+    // highest line down, because work that rst_n should have dropped, such as a prefix copy that was
+    // pending, would resume lowest line first and could overtake the reads on the low lines.
+    for (int line = line_count - 1; line >= 0; line--) begin
       if (!case_lines[line]) begin
         for (int word = 0; word < 6; word++) ahb_read(STATE_WINDOW + 13'((16 * line + word) * 4), kept[line][word]);
       end
@@ -1399,6 +1418,20 @@ module rxfe_tb;
     start_stimulus();
     while (afe_current_frame < 16) @(posedge clk_core);
     restart_stream(restart_line);
+
+    // Each line's first block is then the case's samples 0 to 31, so its delay-line words hold
+    // samples 20 to 31 until the second block is written back
+    while (afe_current_frame < line_delay[restart_line] + 35) @(posedge clk_core);
+    for (int line = 0; line < line_count; line++) begin
+      if (case_lines[line]) begin
+        for (int word = 0; word < 6; word++) begin
+          check_read(STATE_WINDOW + 13'((16 * line + word) * 4),
+                     {samples[(21 + 2 * word) * 32 + line][15:0], samples[(20 + 2 * word) * 32 + line][15:0]},
+                     $sformatf("line %0d state word %0d after its first block", line, word));
+        end
+      end
+    end
+    if (afe_current_frame >= 62) fail("first-block delay lines read too late, after the second blocks");
 
     // Every line stopped again between the scheduler's pick of the last block of its first tracking
     // symbol and the TEQ's take of it
@@ -1838,6 +1871,12 @@ module rxfe_tb;
   // Four lines in tracking take a second tap set into their staged words, one write at a time with
   // idle gaps, while they run on the first. The commit is written in the frame in which three of
   // them fill the first block of a symbol, so that the copies meet their prefetches.
+  // Then a stall order that cuts a queued symbol: tone_ready goes low as the three lines on the last
+  // boundary finish their symbols, so the first of them drains into the FIFO and stops there while
+  // the other two queue behind it. The last one is restarted once its symbol is transformed, and its
+  // first training block waits for the held region until its ring deadline. Taking it then cuts the
+  // queued symbol whole, so none of its tones appear and all 64 count as dropped. No other line has
+  // a block due meanwhile, since the case sends no more samples to the others.
   task automatic test_tap_update();
     logic [31:0] commit_mask;
     logic [31:0] data;
@@ -1847,6 +1886,10 @@ module rxfe_tb;
     int          word;
     int          polls;
     int          early_line;
+    int          last_start;
+    int          drained_line;
+    int          queued_line;
+    int          done_before;
     cuts_allowed = 1'b0;
     load_case("tapswap");
     load_starts();
@@ -1915,6 +1958,47 @@ module rxfe_tb;
       end
     end
     check_read(13'h034, 0, "address after TAPS_COMMIT", 32'hFFFF_FFFF, EXPECT_DECODE_ERROR);
+
+    // Stall order
+    last_start = -1;
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && symbol_start(line, 0) > last_start) last_start = symbol_start(line, 0);
+    end
+    drained_line = -1;
+    queued_line = -1;
+    done_before = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && symbol_start(line, 0) == last_start) begin
+        if (drained_line < 0) drained_line = line;
+        queued_line = line;
+      end
+      for (int symbol = 0; symbol < int'(counts[line]); symbol++) begin
+        if (symbol_start(line, symbol) <= last_start) done_before++;
+      end
+    end
+    if (queued_line == drained_line) fail("case tapswap needs two lines whose first symbols end last");
+    if (afe_current_frame >= last_start + 127) fail("the stall begins after the last symbols ended");
+    while (afe_current_frame < last_start + 127) @(posedge clk_core);
+    ready_mode = READY_LOW;
+    do begin
+      wait_core(SAMPLE_CYCLES);
+      ahb_read(ADDRESS_SYMBOLS_DONE, data);
+      if (afe_current_frame > last_start + 140) fail($sformatf("SYMBOLS_DONE reads %0d, %0d symbols should be transformed", data, done_before));
+    end while (data[15:0] < 16'(done_before));
+    restart_stream(queued_line, 72);
+    counts[queued_line] = 0;
+    whole_cuts = 1;
+    do begin
+      wait_core(SAMPLE_CYCLES);
+      ahb_read(ADDRESS_SYMBOLS_CUT, data);
+      if (data == 0 && afe_current_frame > line_delay[queued_line] + 64) begin
+        fail($sformatf("line %0d: its first training block was not taken at its deadline", queued_line));
+      end
+    end while (data == 0);
+    if (data != 1) fail($sformatf("SYMBOLS_CUT reads %0d after the cut of line %0d, expected 1", data, queued_line));
+    check_read(ADDRESS_TONES_DROPPED, 64, $sformatf("TONES_DROPPED after the cut of the queued symbol of line %0d", queued_line));
+    check_read(ADDRESS_OVERRUNS, 0, "OVERRUNS after a block taken at its deadline");
+    ready_mode = READY_HIGH;
 
     wait_stimulus();
     wait_tones();
