@@ -1262,9 +1262,11 @@ module rxfe_tb;
   // for the whole case or for the given number of frames
   task automatic restart_stream(input int line, input int frames = -1);
     int extra;
+    logic [31:0] enabled;
+    enabled = register_shadow[1];
     line_quiet[line] = 1'b1;
-    write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << line));
-    write_register(ADDRESS_LINE_ENABLE, case_lines);
+    write_register(ADDRESS_LINE_ENABLE, enabled & ~(32'd1 << line));
+    write_register(ADDRESS_LINE_ENABLE, enabled | (32'd1 << line));
     line_delay[line] = afe_current_frame + 2;
     extra = line_delay[line] + ((frames < 0) ? 0 : frames - case_frames);
     if (extra > afe_extra_frames) afe_extra_frames = extra;
@@ -1282,6 +1284,7 @@ module rxfe_tb;
     int           restart_line;
     int           line;
     int           ahead;
+    logic [31:0]  pending_words [24:31];
     logic [12:0]  spare_taps;
     logic [31:0]  spare_value;
     logic [31:0]  data;
@@ -1298,6 +1301,16 @@ module rxfe_tb;
     spare_value = taps_shadow[1];
     ahb_write(spare_taps, spare_value);
     start_stimulus();
+
+    // Word 0 of the delay lines of lines 24 to 31, read as the first tones appear. These lines have
+    // written back their third tracking block but not yet run their fourth when rst_n falls below,
+    // so their prefix copies are still pending then. The words must come through rst_n unchanged.
+    while (tones_received == 0) begin
+      @(posedge clk_core);
+      if (afe_finished) fail("no tones before the reset");
+    end
+    for (int line = 24; line < 32; line++) ahb_read(STATE_WINDOW + 13'(16 * line * 4), pending_words[line]);
+    if (symbol_next[5] > 0 || (run_open && run_line == 5 && run_count >= 20)) fail("delay lines read too late, after line 5 was on the bus");
 
     // Line 5 is on the bus with its first tracking symbol
     while (!(run_open && run_line == 5 && run_count >= 20)) begin
@@ -1394,12 +1407,16 @@ module rxfe_tb;
     for (int line = afe_slot + 1; line < 32; line++) if (case_lines[line] && line != restart_line) ahead++;
     if (ahead == 0) fail($sformatf("LINE_ENABLE written at slot %0d, after the slots of the restart case's lines", afe_slot));
 
-    // Nothing may write the state words of the lines that stay disabled. They are read from the
-    // highest line down, because work that rst_n should have dropped, such as a prefix copy that was
-    // pending, would resume lowest line first and could overtake the reads on the low lines.
-    for (int line = line_count - 1; line >= 0; line--) begin
+    // Nothing may write the state words of the lines that stay disabled
+    for (int line = 0; line < line_count; line++) begin
       if (!case_lines[line]) begin
         for (int word = 0; word < 6; word++) ahb_read(STATE_WINDOW + 13'((16 * line + word) * 4), kept[line][word]);
+      end
+    end
+
+    for (int line = 24; line < 32; line++) begin
+      if (!case_lines[line] && kept[line][0] !== pending_words[line]) begin
+        fail($sformatf("line %0d state word 0 changed from %h to %h across rst_n", line, pending_words[line], kept[line][0]));
       end
     end
 
@@ -1416,6 +1433,13 @@ module rxfe_tb;
     do ahb_read(ADDRESS_TAPS_COMMIT, data); while (data != 0);
 
     start_stimulus();
+
+    // The restart case's lines among them are read before their first blocks are written back
+    for (int line = 24; line < 32; line++) begin
+      if (case_lines[line]) check_read(STATE_WINDOW + 13'(16 * line * 4), pending_words[line], $sformatf("line %0d state word 0 across rst_n", line));
+    end
+    if (afe_current_frame >= 16) fail("state words read too late, after the restart line's stop");
+
     while (afe_current_frame < 16) @(posedge clk_core);
     restart_stream(restart_line);
 
@@ -1869,14 +1893,17 @@ module rxfe_tb;
   endtask
 
   // Four lines in tracking take a second tap set into their staged words, one write at a time with
-  // idle gaps, while they run on the first. The commit is written in the frame in which three of
-  // them fill the first block of a symbol, so that the copies meet their prefetches.
-  // Then a stall order that cuts a queued symbol: tone_ready goes low as the three lines on the last
-  // boundary finish their symbols, so the first of them drains into the FIFO and stops there while
-  // the other two queue behind it. The last one is restarted once its symbol is transformed, and its
-  // first training block waits for the held region until its ring deadline. Taking it then cuts the
-  // queued symbol whole, so none of its tones appear and all 64 count as dropped. No other line has
-  // a block due meanwhile, since the case sends no more samples to the others.
+  // idle gaps, while they run on the first. The commit is written one frame after three of them
+  // fill the first block of a symbol. The second of these then has its block prefetched and waiting
+  // for the TEQ, so its copy must wait until that block has started.
+  // Then a stall order that cuts a queued symbol. Of the three lines on the last boundary the highest
+  // is stopped before its last block fills, so that symbol is never transformed and never appears.
+  // tone_ready goes low as the other two finish theirs, so the first drains into the FIFO and stops
+  // there, while the second, the last block the TEQ takes before the FFT finishes it, queues behind.
+  // That line is restarted once its symbol is transformed, and its first training block waits for
+  // the held region until its ring deadline. Taking it then cuts the queued symbol whole, so none of
+  // its tones appear and all 64 count as dropped. No other line has a block due meanwhile, since the
+  // case sends no more samples to the others.
   task automatic test_tap_update();
     logic [31:0] commit_mask;
     logic [31:0] data;
@@ -1889,6 +1916,7 @@ module rxfe_tb;
     int          last_start;
     int          drained_line;
     int          queued_line;
+    int          stopped_line;
     int          done_before;
     cuts_allowed = 1'b0;
     load_case("tapswap");
@@ -1938,7 +1966,7 @@ module rxfe_tb;
     end
     check_read(ADDRESS_TAPS_COMMIT, 0, "TAPS_COMMIT before the commit");
 
-    while (afe_current_frame < commit_at) @(posedge clk_core);
+    while (afe_current_frame < commit_at + 1) @(posedge clk_core);
     commit_frame = afe_current_frame;
     ahb_write(ADDRESS_TAPS_COMMIT, commit_mask);
     polls = 0;
@@ -1966,18 +1994,25 @@ module rxfe_tb;
     end
     drained_line = -1;
     queued_line = -1;
+    stopped_line = -1;
     done_before = 0;
     for (int line = 0; line < line_count; line++) begin
       if (counts[line] != 0 && symbol_start(line, 0) == last_start) begin
         if (drained_line < 0) drained_line = line;
-        queued_line = line;
+        queued_line = stopped_line;
+        stopped_line = line;
       end
       for (int symbol = 0; symbol < int'(counts[line]); symbol++) begin
         if (symbol_start(line, symbol) <= last_start) done_before++;
       end
     end
-    if (queued_line == drained_line) fail("case tapswap needs two lines whose first symbols end last");
-    if (afe_current_frame >= last_start + 127) fail("the stall begins after the last symbols ended");
+    if (queued_line <= drained_line || counts[stopped_line] != 1) fail("case tapswap needs three lines whose only symbols end last");
+    if (afe_current_frame >= last_start + 126) fail("the stall begins after the last symbols ended");
+    while (afe_current_frame < last_start + 126) @(posedge clk_core);
+    write_register(ADDRESS_LINE_ENABLE, case_lines & ~(32'd1 << stopped_line));
+    counts[stopped_line] = 0;
+    case_total--;
+    done_before--;
     while (afe_current_frame < last_start + 127) @(posedge clk_core);
     ready_mode = READY_LOW;
     do begin
