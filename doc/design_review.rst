@@ -216,7 +216,8 @@ reading of the scheduler RTL, and there the design was at fault.
      - assertions in ``rxfe_tap_commit`` (no live word written while the
        line's context is prefetched) and ``rxfe_ahb_regs`` (the window never
        writes a live word), ``workload`` and the other traffic runs, which
-       load their taps through the commit on ``LINE_ENABLE``
+       load their taps through the commit on ``LINE_ENABLE``, and
+       ``tap_update``, in which one line's copy waits for its prefetched block
    * - S7
      - Line 25 of the ``restart`` case is in tracking with the TEQ idle. Its
        fourth block is picked about 27 cycles after its last sample, and
@@ -235,3 +236,110 @@ reading of the scheduler RTL, and there the design was at fault.
        ``test_stop_drops_a_picked_last_block_and_frees_its_region``, and
        ``reset_core``, which stops and restarts four lines of the ``restart``
        case between the pick and the take
+
+Tap writes and the context prefetch
+-----------------------------------
+
+Before tap staging, an AHB write to a line's taps went straight into the live
+``u_taps`` word over port 0, while the scheduler's prefetch read the same
+words of that line over port 1. A write could then land in the cycle in which
+the prefetch read that word, or between two of its reads. Tap staging (case
+S6) closes this. The window reaches only the staged words (6 to 11 and 14 of
+each line) and the prefetch reads only the live words (0 to 5 and 15), so a
+window access and a prefetch never address the same word. The assertion in
+``rxfe_ahb_regs`` that the window never writes a live word holds in all
+eleven bench runs, and every traffic run writes its taps through the window.
+
+The live words are written only by the tap commit, and never while that
+line's context is prefetched or held in the shadow registers, which the
+assertion in ``rxfe_tap_commit`` checks. At first no run made a commit meet
+the same line's prefetch, and a scratch copy with both interlocks of the
+commit engine removed (the prefetched line not masked from the candidates, and
+no give-way in the claim cycle) passed all eleven runs. ``tap_update``
+therefore writes ``TAPS_COMMIT`` one frame after the three lines' first blocks
+fill, while line 20's block is prefetched and waits for the TEQ, so line 20's
+copy must wait until that block has started. With the interlocks removed the
+run fails on the assertion in ``rxfe_tap_commit``. A copy and a prefetch that
+start on the same edge, where the claim cycle gives way, are still reached by
+no run, so that interlock rests on the assertion and on reading the RTL.
+
+Mutant survivors
+----------------
+
+The mutant check of the sign-off command left six survivors on the frozen RTL.
+The table gives each by its number in that draw and its change as the command
+words it, with what became of it. A new draw may number them differently.
+Three are now caught by bench steps written from *RXFE specification* and
+*RXFE interface*, two are equivalent for every input that the interface
+allows, and one is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 12 54
+
+   * - no.
+     - change
+     - outcome
+     - test or reason
+   * - 13
+     - ``rxfe_tone_queue``, ``cut_request`` inverted in the update of
+       ``waiting`` (line 20's bit)
+     - caught
+     - ``tap_update`` ends with a stall order. The last block that the TEQ
+       takes before line 20's symbol is transformed is line 20's own, so the
+       symbol is queued with no other block in between. It is then cut whole
+       behind line 12's region, which cannot drain with ``tone_ready`` low, and
+       ``TONES_DROPPED`` must read 64.
+   * - 23
+     - ``rxfe_reset_sync``, the ``clk_q`` synchronizer stuck released
+     - caught
+     - ``reset_core`` enables the restart case's lines while the AFE bus sends
+       valid slots without ``afe_frame``. Each line's delay-line words after
+       its first block must hold the case's samples 20 to 31, so a slot count
+       that ran on through ``rst_n`` shows as a shift by one sample.
+   * - 102
+     - ``rxfe_sched``, ``copy_pending`` without reset (line 26's bit)
+     - caught
+     - ``reset_core`` reads the delay lines of lines 24 to 31 while their
+       prefix copies are pending and checks after the release that ``rst_n``
+       left them unchanged.
+   * - 90
+     - ``rxfe_sched``, ``fetch_copy && chosen_tracking && chosen_index ==
+       2'd0`` stuck at 0 in ``chosen_ok``
+     - equivalent
+     - The pick already excludes a first tracking block whose prefix copy is
+       pending (``candidate_eligible`` for a free block, ``held_ready`` for a
+       forced one), and ``chosen_ok`` requires the same start, index and
+       tracking flag one cycle after the decision. ``copy_pending`` rises only
+       at the end of a prefix, when the line's stage is the prefix. A line
+       holding a valid first tracking block is in stage 1, because the push
+       of that block moves the stage from 0 to 1 and the block leaves at the
+       latest at the next stage boundary. Between the scan and the fetch
+       (under 144 cycles) the line can see one sample at most, which cannot
+       drop one first block and push another. So the term is always false
+       where the other terms are true. A monitor on a scratch copy found it
+       true in no cycle of the eleven runs.
+   * - 106
+     - ``rxfe_ahb``, the match of ``Error`` stuck at 0 in the logic of
+       ``hrdata``
+     - equivalent under AHB-Lite
+     - In the ``Error`` state ``hrdata`` is already 0, because the state is
+       entered from ``Ready``, which clears it, or from ``Busy``, which keeps
+       the 0 of its address phase. The mutant then takes the ``Ready`` branch,
+       which also gives 0 unless an ID read has its address phase in that
+       cycle. That needs ``hready`` high in the first cycle of an ERROR
+       response, where this slave drives ``hreadyout`` low and AHB-Lite makes
+       ``hready`` follow it.
+   * - 29
+     - ``rxfe_sched``, ``event_line == chosen_line`` stuck at 0 in
+       ``chosen_hit``
+     - open
+     - Not equivalent. The term holds back a commit when the picked line
+       takes a sample in the validation or commit cycle, which the fetched
+       state no longer sees. Usually that sample only ages the block, and the
+       mutant commits the same block one scan earlier. When it is the sample
+       that brings the block to age 32, the mutant takes the block instead of
+       dropping it, and ``OVERRUNS`` stays short by one. A run would have to
+       place a forced take in that two-cycle window at a ring deadline. A
+       monitor on a scratch copy saw seven samples in the window over the
+       eleven runs, none of them a drop or a push.

@@ -33,8 +33,8 @@ involves an SRAM is an estimate.
 |---|---|---|---|
 | throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
 | line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
-| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 1ae3751 (RTL of b8d5d1c) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, commit 1ae3751 (RTL of b8d5d1c) |
+| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, bench of commit d8611ef (RTL of b8d5d1c) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants`, bench of commit d8611ef (RTL of b8d5d1c) |
 | line and branch coverage | 90% each | 98.9% lines, 98.0% branches | `signoff run --only coverage`, commit 1ae3751 (RTL of b8d5d1c) |
 | netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
 | cells (planned size) | 37,000 | 50,353 at RTL freeze | synthesis, run 023 |
@@ -79,12 +79,13 @@ through the back end. Open, in the order we will take them:
   `scan_out` no functional budget.
 - Tone 0 is formed without saturation, so a full-scale Nyquist input wraps its imaginary half to
   0x8000 in both the model and the RTL. The specification does not yet say whether it should saturate.
-- Surviving mutants: 13 (a tone-queue cut on a queued region, reachable only with a rare stall
-  order), 23 (the `clk_q` reset synchronizer stuck released, so the intake's `clk_q` registers keep
-  their values through `rst_n`; a bench step that checks a sample in flight across `rst_n` would catch
-  it), 29 and 90 (redundant conditions in the scheduler), 102 (`copy_pending` not reset, which no port
-  shows) and 106 (needs `hready` high during a held ERROR cycle, which AHB-Lite forbids).
-- The eleven bench runs take 44 to 52 s with the machine loaded, against the 40 s that the sign-off
+- Surviving mutants: 90 (a condition that the pick already ensures, equivalent) and 106 (needs
+  `hready` high in the first cycle of an ERROR response, which AHB-Lite forbids) are argued
+  equivalent, and 29 (a sample of the picked line in the last two cycles of a pick) is open: it
+  differs only when that sample brings the block to age 32, which no run reaches. The arguments are
+  in *RXFE design review*, section Mutant survivors. Mutants 13, 23 and 102 are now caught by steps
+  in `tap_update` and `reset_core`.
+- The eleven bench runs take 43 to 52 s with the machine loaded, against the 40 s that the sign-off
   command asks for; nothing more can be cut without cutting checked stimulus.
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
