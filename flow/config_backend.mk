@@ -6,12 +6,19 @@ export CAP_MARGIN = 20
 
 # clock tree: dividers on their own branch from the clk_core pin, trees balanced by the project's own
 # script, then the SDC read again and hold repaired with the fast corner alone
-export PRE_CTS_TCL = $(RXFE_ROOT)/flow/tie_padding.tcl
+export PRE_CTS_TCL = $(RXFE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(RXFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RXFE_SDC = $(RXFE_ROOT)/constraints/rxfe_func.sdc
-export CTS_AIM_CLK_CORE = 3.2
-export CTS_AIM_DIVIDED = 3.4
+export CTS_BYPASS_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
+export CTS_GATE_FANOUT = 10
+export CTS_GATE_SPAN = 200
+export CTS_LEAF_SPAN = 100
+export CTS_LEAF_FANOUT = 20
+export CTS_BRANCH_FANOUT = 8
+export CTS_TRUNK_FANOUT = 4
+export CTS_ROOT_FANOUT = 4
+export CTS_BRANCH_SPAN = 600
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

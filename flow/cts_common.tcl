@@ -87,7 +87,9 @@ proc insert_clock_cell {master name input_net loads x y} {
     $iterm disconnect
     $iterm connect $net
   }
-  [$inst findITerm A] connect $input_net
+  if {$input_net ne "NULL"} {
+    [$inst findITerm A] connect $input_net
+  }
   [$inst findITerm X] connect $net
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -114,7 +116,13 @@ proc delay_tree {clock net loads aim prefix x y} {
     if {$count == 16} {
       error "$clock: 16 delay cells and still [format %.3f [expr {($aim - $mean) * 1e9}]] ns short"
     }
-    set master [expr {$aim - $mean > 0.5e-9 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+    set master sky130_fd_sc_hd__clkbuf_2
+    foreach {delay cell} {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.55 sky130_fd_sc_hd__clkdlybuf4s25_2 0.35 sky130_fd_sc_hd__clkdlybuf4s15_2} {
+      if {$aim - $mean > ($delay + 0.1) * 1e-9} {
+        set master $cell
+        break
+      }
+    }
     set cell [insert_clock_cell $master ${prefix}_$count $net $loads $x $y]
     set loads [list [$cell findITerm A]]
     estimate_parasitics -placement

@@ -14,49 +14,103 @@ foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
   [$block findInst $mux] setLocation [expr {$x + 12 * $dbu}] $y
 }
 
-# The port drives two buffers beside it: the root of the balanced tree, and the divider branch
-set port_loads [net_loads $clock_port_net]
-set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root $clock_port_net $port_loads $pin_x $pin_y]
-
-# Divider branch: the divider flops come off the tree onto their own buffers, fed from the port.
-# At the leaves of the balanced tree they would start the divided trees a whole tree late.
-insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_divider $clock_port_net {} $pin_x [expr {$pin_y - 3}]
-foreach name {h q} {
-  set inst [divider_flop $name]
-  lassign [$inst getLocation] x y
-  insert_clock_cell sky130_fd_sc_hd__clkbuf_4 clk_divider_$name [$block findNet clk_divider_out] \
-    [list [$inst findITerm CLK]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]
+# The port drives buffers beside it: one root for each branch of the tree, since a single root with all
+# the long branches took 0.65 ns at ss, and the divider branch
+set roots {}
+foreach load [net_loads $clock_port_net] {
+  set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root_[llength $roots] $clock_port_net [list $load] \
+    [expr {$pin_x + 6 * [llength $roots]}] $pin_y]
+  lappend roots [$root findITerm A]
 }
 
-# Each mux gets a strong buffer beside it for the long wire to the root of its tree. A mux2_4 on that
+# Divider branch: the divider flops, taken off clk_core before the tree builder (flow/cts_pre.tcl), hang
+# on the port itself. At the leaves of the balanced tree they would start the divided trees a whole tree
+# late, and a buffer of their own cost 0.2 ns.
+foreach name {h q} {
+  [[divider_flop $name] findITerm CLK] connect $clock_port_net
+}
+
+# Bypass of the divided clocks: the port through a delay cell that stands in for the divider flop's
+# clock-to-output delay, so that in shift mode the clk_h and clk_q sinks arrive as they do in func.
+foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
+  set inst [$block findInst $mux]
+  lassign [$inst getLocation] x y
+  insert_clock_cell $::env(CTS_BYPASS_DELAY_CELL) clk_bypass_$name $clock_port_net \
+    [list [$inst findITerm A1]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu) + 3}]
+}
+
+# Each mux gets a strong buffer beside it for each long wire to a branch of its tree. A mux2_4 on that
 # wire had a 2.1 ns slew at ss.
 foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
   set inst [$block findInst $mux]
   set net [[$inst findITerm X] getNet]
   lassign [$inst getLocation] x y
-  insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_${name}_drive $net [net_loads $net] \
-    [expr {$x / double($dbu) + 6}] [expr {$y / double($dbu)}]
+  set drives($name) {}
+  foreach load [net_loads $net] {
+    set drive [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_${name}_drive_[llength $drives($name)] $net [list $load] \
+      [expr {$x / double($dbu) + 6 * ([llength $drives($name)] + 1)}] [expr {$y / double($dbu)}]]
+    lappend drives($name) [$drive findITerm A]
+  }
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_arrivals "after the tree builder"
 
+# Padding: early leaves of each tree are delayed towards the latest leaf of the same tree
+source [file join $::env(RXFE_ROOT) flow cts_trunk.tcl]
+foreach prefix {clk_core_tree clk_h_tree clk_q_tree hclk_tree} {
+  pad_leaves $prefix 3
+}
+report_tree_arrivals "after padding"
+
 # Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. On
 # average clk_core lands 0.2 ns ahead of clk_h and clk_q, the middle of the 0.5 ns crossing window.
-set aim_divided [expr {max($::env(CTS_AIM_DIVIDED) * 1e-9, [mean_tree_arrival clk_h], [mean_tree_arrival clk_q],
-  [mean_tree_arrival clk_core] + 0.2e-9)}]
-set aim_core [expr {max($::env(CTS_AIM_CLK_CORE) * 1e-9, $aim_divided - 0.2e-9)}]
+set aim_divided [expr {max([mean_tree_arrival clk_h], [mean_tree_arrival clk_q], [mean_tree_arrival clk_core] + 0.2e-9)}]
+set aim_core [expr {$aim_divided - 0.2e-9}]
 
-delay_tree clk_core $clock_port_net [list [$root findITerm A]] $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
+delay_tree clk_core $clock_port_net $roots $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
 
-# The divided trees get theirs beside their roots, at the far end of the wire from the mux.
+# The divided trees get theirs between the mux and its drive buffers
 dict for {clock name} {clk_h h clk_q q} {
-  set net [$block findNet clk_${name}_drive_out]
-  set loads [net_loads $net]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  delay_tree $clock $net $loads $aim_divided ${clock}_delay [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3}]
+  set inst [$block findInst u_clkgen.u_mux_${name}.u_cell]
+  lassign [$inst getLocation] x y
+  delay_tree $clock [[$inst findITerm X] getNet] $drives($name) $aim_divided ${clock}_delay [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu) + 3}]
 }
+
+# AHB bypass: in shift mode the hclk registers take clk_core through the AHB mux. Its bypass input joins
+# the clk_core net near the mux whose arrival, with the mux and the AHB tree after it, lands nearest the
+# mean clk_core arrival.
+set ahb_mux [$block findInst u_clkgen.u_mux_ahb.u_cell]
+set ahb_tree [expr {[mean_tree_arrival hclk] - [clock_arrival [sta::find_pin u_clkgen.u_mux_ahb.u_cell/A0] hclk]}]
+set ahb_aim [expr {[mean_tree_arrival clk_core] - $ahb_tree}]
+lassign [$ahb_mux getLocation] mux_x mux_y
+set best ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set arrival [clock_arrival [sta::find_pin [[$driver getInst] getName]/X] clk_core]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+  set cost [expr {abs($arrival - $ahb_aim) * 1e9 + $distance / 1000.0}]
+  if {$best eq "" || $cost < $best_cost} {
+    set best $net
+    set best_cost $cost
+    set best_arrival $arrival
+  }
+}
+[$ahb_mux findITerm A1] connect $best
+puts [format "AHB bypass on %s, arrival %.3f ns, aim %.3f ns" [$best getName] [expr {$best_arrival * 1e9}] [expr {$ahb_aim * 1e9}]]
+estimate_parasitics -placement
 report_tree_arrivals "after balancing"
 
 # Constraints again with the tree built, so that port budgets count from the mean arrival. scan_en is
@@ -70,6 +124,10 @@ set_propagated_clock [all_clocks]
 global_connect
 estimate_parasitics -placement
 report_worst_slacks $::env(REPORTS_DIR)/4_timing_before_repair.rpt
+
+# Slew and capacitance, then setup at the slow corner, with the trees in place
+repair_design_helper
+repair_timing_helper -setup
 
 # Hold is repaired in a session of its own with the fast corner alone (flow/hold_repair.tcl). With both
 # corners loaded, the divided clocks take the slow corner's latency up to their divider at the fast corner

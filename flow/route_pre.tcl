@@ -6,7 +6,9 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
-set_routing_layers -signal met1-met5 -clock met3-met5
+# Clock nets on met4 and met5, whose capacitance per micron is two thirds of met3's: at placement the
+# estimate on met3 put the latest clk_core sink 0.7 ns later than on met4.
+set_routing_layers -signal met1-met5 -clock met4-met5
 
 # The tree's wide-spacing rules come off. Under overflow the global router drops them a few nets per
 # round and repeats its rounds without end.

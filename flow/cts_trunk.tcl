@@ -1,0 +1,163 @@
+# Clock trees built by location: flops in leaf groups behind a buffer each, clock gates beside the leaf
+# buffers one level up, so that a gated flop passes as many cells as a free one, and trunk levels of
+# buffers over groups of the level below, up to a few loads on the root net.
+
+proc group_centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# One buffer for each group of items, placed at the group's centre; returns the buffers' inputs as items
+proc buffer_groups {groups master prefix} {
+  global trunk_children
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set name ${prefix}_[llength $inputs]
+    set inst [insert_clock_cell $master $name "NULL" [lmap item $group {lindex $item 0}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set trunk_children($name) [lmap item $group {lindex $item 0}]
+    lappend inputs [list [$inst findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+# Trunk buffers, from the root down, move from the centre of their loads to the point of the loads'
+# bounding box nearest their driver. At the centre, a branch to the north half of a tree rooted in the
+# north first ran south to the middle of the die and back.
+proc place_trunk {inst x y} {
+  global trunk_children
+  set name [$inst getName]
+  if {![info exists trunk_children($name)] || [string match *_leaf_* $name] || [string match *_level1_* $name]} {
+    return
+  }
+  set children $trunk_children($name)
+  set xs {}
+  set ys {}
+  foreach iterm $children {
+    lassign [$iterm getAvgXY] found child_x child_y
+    lappend xs $child_x
+    lappend ys $child_y
+  }
+  set x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  foreach iterm $children {
+    place_trunk [$iterm getInst] $x $y
+  }
+}
+
+# A branch span bounds the groups of the second level. It keeps the far groups of the divided trees
+# apart, which cut 0.3 ns from clk_h's latest leaf, and is left off clk_core, whose latest leaf it delayed.
+proc build_clock_tree {net prefix root_x root_y {branch_span 0}} {
+  set flops {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    # The pin rather than the cell, since an SRAM's clock pin lies hundreds of microns from its origin
+    lassign [$iterm getAvgXY] found x y
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [list $iterm $x $y]
+    } else {
+      lappend flops [list $iterm $x $y]
+    }
+  }
+  set items [concat [buffer_groups [split_sinks $flops $::env(CTS_LEAF_FANOUT) $::env(CTS_LEAF_SPAN)] sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf] $gates]
+  set level 1
+  while {[llength $items] > $::env(CTS_ROOT_FANOUT)} {
+    set limit [expr {$level == 1 ? $::env(CTS_BRANCH_FANOUT) : $::env(CTS_TRUNK_FANOUT)}]
+    set span [expr {$level == 1 ? 2 * $::env(CTS_LEAF_SPAN) : $level == 2 ? $branch_span : 0}]
+    set items [buffer_groups [split_sinks $items $limit $span] sky130_fd_sc_hd__clkbuf_16 ${prefix}_level${level}]
+    incr level
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach item $items {
+    [lindex $item 0] connect $net
+    place_trunk [[lindex $item 0] getInst] [expr {$root_x * $dbu}] [expr {$root_y * $dbu}]
+  }
+  puts "$prefix: [llength $flops] flops, [llength $gates] clock gates, $level levels above the flops"
+}
+
+# Leaf padding: a leaf buffer or clock gate whose flops arrive early gets a delay cell at its input, the
+# largest whose delay at ss fits the gap to the latest leaf of its tree. The delays are measured again
+# after each pass.
+set ::padding_cells {
+  0.85 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.55 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.35 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.15 sky130_fd_sc_hd__clkbuf_1
+}
+
+# Leaf drivers of the trees with a prefix: {instance input mean-arrival} in ns
+proc leaf_drivers {prefix} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      lassign {CLK GCLK} input output
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+        continue
+      }
+    } elseif {[string match ${prefix}_leaf_* $name]} {
+      lassign {A X} input output
+    } else {
+      continue
+    }
+    set arrivals {}
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set pin [$iterm getName]
+        # A buffer to a forwarded clock port counts at its output, the port's arrival
+        set load [$iterm getInst]
+        set load_output [$load findITerm X]
+        if {$load_output ne "NULL" && [$load_output getNet] ne "NULL" && [llength [[$load_output getNet] getBTerms]]} {
+          set pin [$load getName]/X
+        }
+        set arrival [get_property [sta::find_pin $pin] arrival_max_rise]
+        if {$arrival ne "" && $arrival > -1e9} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {[llength $arrivals]} {
+      lappend drivers [list $inst $input [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    }
+  }
+  return $drivers
+}
+
+proc pad_leaves {prefix passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set drivers [leaf_drivers $prefix]
+    set latest [tcl::mathfunc::max {*}[lmap driver $drivers {lindex $driver 2}]]
+    set added 0
+    foreach driver $drivers {
+      lassign $driver inst input mean
+      set gap [expr {$latest - $mean}]
+      foreach {delay master} $::padding_cells {
+        if {$delay <= $gap - 0.1} {
+          set iterm [$inst findITerm $input]
+          lassign [$inst getLocation] x y
+          insert_clock_cell $master ${prefix}_pad_$count [$iterm getNet] [list $iterm] [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu) + 2.72}]
+          incr count
+          incr added
+          break
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "%s padding pass %d: latest leaf %.3f ns, %d delay cells" $prefix $pass $latest $added]
+    if {!$added} {
+      break
+    }
+  }
+}
