@@ -69,6 +69,29 @@ class Channel:
         return numpy.exp(-1j * numpy.angle(spectrum))
 
 
+class FullScale:
+    """TEQ taps with a gain of two, so that an input alternating at full scale saturates both ways."""
+
+    def __init__(self):
+        self.taps = [32767] + [0] * (model.TAPS - 1)
+        self.shift = 14
+
+
+def full_scale_stream(case, line, frames, tail_from=None):
+    """Samples alternating between 32767 and -32768, and channel noise from tail_from on.
+
+    The lag-128 correlation of this input peaks on the -32768 samples, so every
+    symbol starts on a 32767 sample and its Z[0] is (32767, -32768). The noise
+    after the last symbol gives the delay line a run of samples found nowhere
+    else in the stream.
+    """
+    samples = [32767 if n % 2 == 0 else -32768 for n in range(frames)]
+    if tail_from is not None:
+        noise = numpy.random.default_rng([case.seed, line, 6]).normal(0.0, 40.0, frames)
+        samples[tail_from:] = [int(round(v)) for v in noise[tail_from:]]
+    return samples
+
+
 def transmitted_pilot(line, channel, pilot_tone, case_seed):
     """Pilot value that the source sends on a line.
 
@@ -173,7 +196,8 @@ def source_starts(plan, frames):
 
 class Case:
     def __init__(self, name, seed, frames, plans, lock_symbols, pilot_tone,
-                 slip_threshold, minimum_symbols, idle_lines=None, tap_scale=None):
+                 slip_threshold, minimum_symbols, idle_lines=None, tap_scale=None,
+                 full_scale_lines=()):
         self.name = name
         self.seed = seed
         self.frames = frames
@@ -186,6 +210,8 @@ class Case:
         self.idle_lines = idle_lines or {}
         # with a scale, every line gets a second tap set, its taps times the scale
         self.tap_scale = tap_scale
+        # lines whose input alternates at full scale, so that tone 0 saturates
+        self.full_scale_lines = full_scale_lines
 
 
 def case_list():
@@ -206,7 +232,8 @@ def case_list():
              LinePlan(21, 53, ANNEX_M_TONES, 9),
              LinePlan(28, 56, ANNEX_A_TONES, 7),
              LinePlan(31, 120, ANNEX_M_TONES)]
-    cases.append(Case("slip", 37, 1290, plans, 1, 16, 300, 5))
+    # Line 14 alternates at full scale through a TEQ gain of two, so its tone 0 saturates
+    cases.append(Case("slip", 37, 1290, plans, 1, 16, 300, 5, full_scale_lines=(14,)))
 
     plans = [LinePlan(5, 5, ANNEX_A_TONES, shift=10)]
     cases.append(Case("single", 53, 960, plans, 3, 20, 0x800, 2))
@@ -239,7 +266,8 @@ def case_list():
 
 def configuration_writes(case, channels, sync_threshold):
     writes = []
-    lines = sorted([plan.line for plan in case.plans] + list(case.idle_lines))
+    lines = sorted([plan.line for plan in case.plans] + list(case.idle_lines)
+                   + list(case.full_scale_lines))
     for line in lines:
         channel = channels[line]
         for word, data in enumerate(model.taps_words(channel.taps, channel.shift)):
@@ -278,6 +306,8 @@ def build_case(case):
     sync_threshold = (min(peaks) // 4) // 1000 * 1000
     for line in case.idle_lines:
         channels[line] = Channel(numpy.random.default_rng([case.seed, line, 0]), 14)
+    for line in case.full_scale_lines:
+        channels[line] = FullScale()
     writes, enable = configuration_writes(case, channels, sync_threshold)
     settings = model.Configuration()
     for address, data in writes:
@@ -307,9 +337,17 @@ def build_case(case):
 
     for line, first_frame in case.idle_lines.items():
         streams[line] = noise_stream(case, line, channels[line], first_frame)
+    for line in case.full_scale_lines:
+        plain = model.model_line(full_scale_stream(case, line, case.frames),
+                                 settings.line_settings(line))
+        if not plain.starts:
+            raise RuntimeError("%s full-scale line %d has no symbol" % (case.name, line))
+        streams[line] = full_scale_stream(case, line, case.frames,
+                                          plain.starts[-1] + model.SYMBOL_LENGTH)
     results = model.model_block(writes, {line: [v for v in stream if v is not None]
                                          for line, stream in streams.items()})
     check_case(case, results)
+    check_full_scale(case, results)
     for line in case.idle_lines:
         if results[line].lock is not None:
             raise RuntimeError("%s idle line %d locks" % (case.name, line))
@@ -370,6 +408,19 @@ def check_case(case, results):
             raise RuntimeError("%s line %d prefixes %s" % (case.name, plan.line, result.prefixes))
         if not plan.drift and observed - {8}:
             raise RuntimeError("%s line %d slips without drift" % (case.name, plan.line))
+
+
+def check_full_scale(case, results):
+    nyquist = [model.pack_complex(0, 32767)] + [0] * (model.TONES - 1)
+    for line in case.full_scale_lines:
+        result = results[line]
+        if not result.tones:
+            raise RuntimeError("%s full-scale line %d has no symbol" % (case.name, line))
+        if any(tones != nyquist for tones in result.tones):
+            raise RuntimeError("%s full-scale line %d: a symbol is not a saturated Nyquist tone" % (
+                case.name, line))
+        if set(result.prefixes[:-1]) - {8}:
+            raise RuntimeError("%s full-scale line %d slips" % (case.name, line))
 
 
 # Files
@@ -462,6 +513,14 @@ def write_case(case, directory):
         entry["integrators"] = result.integrators
         entry["source_prefixes"] = {str(k): v for k, v in sorted(plan.drift.items())}
         info["lines"][str(plan.line)] = entry
+    for line in case.full_scale_lines:
+        result = results[line]
+        entry = result.as_dict()
+        entry["full_scale"] = True
+        entry["shift"] = configuration.line_settings(line).shift
+        entry["integrators"] = result.integrators
+        entry["tail_from"] = result.starts[-1] + model.SYMBOL_LENGTH
+        info["lines"][str(line)] = entry
     with open(os.path.join(directory, "info.json"), "w") as handle:
         json.dump(info, handle, indent=1)
         handle.write("\n")

@@ -306,6 +306,18 @@ def test_slip_case_uses_both_prefixes():
     assert {7, 8, 9} <= seen
 
 
+def test_slip_case_has_a_saturated_nyquist_line():
+    with open(os.path.join(CASES, "slip", "info.json")) as handle:
+        info = json.load(handle)
+    lines = [int(line) for line, entry in info["lines"].items() if entry.get("full_scale")]
+    assert lines == [14]
+    with open(os.path.join(CASES, "slip", "tones.hex")) as handle:
+        tones = [int(text, 16) for text in handle.read().splitlines() if not text.startswith("//")]
+    first = 14 * info["max_symbols"] * model.TONES
+    for symbol in range(info["lines"]["14"]["symbols"]):
+        assert tones[first + symbol * model.TONES] == 0x00007FFF
+
+
 def test_restart_case_slips_on_two_lines():
     with open(os.path.join(CASES, "restart", "info.json")) as handle:
         info = json.load(handle)

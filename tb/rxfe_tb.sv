@@ -1152,12 +1152,26 @@ module rxfe_tb;
     check_counters();
   endtask
 
-  // Lines on different boundaries, or with slipping prefixes, with a tone_ready that stalls at random
+  // Lines on different boundaries, or with slipping prefixes, with a tone_ready that stalls at random.
+  // The slip case also has a line whose input alternates at full scale, so that its tone 0 saturates.
   task automatic test_plain(input string name);
+    int saturated;
     cuts_allowed = 1'b0;
     run_case(name, $test$plusargs("ready_high") ? READY_HIGH : READY_RANDOM, 1'b1);
     check_counters();
     check_sync_states();
+
+    // Z[0] = (32767, -32768) gives a Nyquist half of 0x7fff, never a wrap to 0x8000
+    if (name == "slip") begin
+      saturated = 0;
+      for (int line = 0; line < line_count; line++) begin
+        for (int symbol = 0; symbol < int'(counts[line]); symbol++) begin
+          if (expected_tone(line, symbol, 0) == 32'h0000_7FFF) saturated++;
+        end
+      end
+      if (saturated == 0) fail("case slip has no symbol whose tone 0 saturates");
+      $display("slip: %0d symbols with tone 0 at 00007fff", saturated);
+    end
   endtask
 
   // One line alone, so its blocks follow each other. tone_ready is held low over its first
