@@ -266,12 +266,12 @@ no run, so that interlock rests on the assertion and on reading the RTL.
 Mutant survivors
 ----------------
 
-The mutant check of the sign-off command left six survivors on the frozen RTL.
-The table gives each by its number in that draw and its change as the command
-words it, with what became of it. A new draw may number them differently.
-Three are now caught by bench steps written from *RXFE specification* and
-*RXFE interface*, two are equivalent for every input that the interface
-allows, and one is still open.
+The mutant check of the sign-off command left six survivors on the frozen RTL,
+and one more (number 2) once tone 0 saturated. The table gives each by its
+number in that draw and its change as the command words it, with what became
+of it. A new draw may number them differently. Four are now caught by bench
+steps written from *RXFE specification* and *RXFE interface*, two are
+equivalent for every input that the interface allows, and one is still open.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,15 @@ allows, and one is still open.
      - change
      - outcome
      - test or reason
+   * - 2
+     - ``rxfe_fft_post``, bit 15 of the constant inverted in ``dc_imag_high ?
+       16'h7fff : dc_imag[16:1]``
+     - caught
+     - The ``slip`` case has a line whose input alternates between 32767 and
+       -32768, through a TEQ gain of two that saturates both signs. Its lag-128
+       correlation peaks on the -32768 samples, so every symbol starts on a
+       32767 sample and ``Z[0]`` is (32767, -32768). Tone 0 of each of its four
+       symbols must then be 0x00007fff, where a wrap would give 0x00008000.
    * - 13
      - ``rxfe_tone_queue``, ``cut_request`` inverted in the update of
        ``waiting`` (line 20's bit)

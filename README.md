@@ -33,9 +33,9 @@ involves an SRAM is an estimate.
 |---|---|---|---|
 | throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
 | line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
-| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, bench of commit d8611ef (RTL of b8d5d1c), and commit 6619f1f |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the bench of commit d8611ef (RTL of b8d5d1c); 26 of 30, 17 of 20 with tone 0 saturation and the earlier bench | `signoff run --only mutants`, commits d8611ef and 6619f1f |
-| line and branch coverage | 90% each | 98.9% lines, 98.0% branches | `signoff run --only coverage`, commit 1ae3751 (RTL of b8d5d1c) |
+| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 431d58e (RTL of 6619f1f) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants`, commit 431d58e (RTL of 6619f1f) |
+| line and branch coverage | 90% each | 99.0% lines, 98.4% branches | `signoff run --only coverage`, commit 431d58e (RTL of 6619f1f) |
 | netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
 | cells (planned size) | 37,000 | 50,353 at RTL freeze, 50,643 with tone 0 saturation | synthesis, run 023 and commit 6619f1f |
 | starting utilization, aspect | 48%, 1.4:1 | 47.92%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 023 |
@@ -78,16 +78,17 @@ like every other tone, and that RTL has been through synthesis only. Open, in th
 - Sign-off configuration: the crossing entries are written but not yet checked on a layout, the
   functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
   `scan_out` no functional budget.
-- Surviving mutants: 2 (the saturated value of tone 0 with one bit inverted, since no bench case
-  drives the FFT to a full-scale Nyquist input and the cases keep the TEQ output below 32767; the FFT
-  unit test catches it), 90 (a condition that the pick already ensures, equivalent) and 106 (needs
-  `hready` high in the first cycle of an ERROR response, which AHB-Lite forbids) are argued
-  equivalent, and 29 (a sample of the picked line in the last two cycles of a pick) is open: it
-  differs only when that sample brings the block to age 32, which no run reaches. The arguments are
-  in *RXFE design review*, section Mutant survivors. Mutants 13, 23 and 102 are now caught by steps
-  in `tap_update` and `reset_core`. The mutant run on the merged RTL and bench is still to be made.
-- The eleven bench runs take 43 to 52 s with the machine loaded, against the 40 s that the sign-off
-  command asks for; nothing more can be cut without cutting checked stimulus.
+- Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
+  in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent, and 29 (a
+  sample of the picked line in the last two cycles of a pick) is open: it differs only when that
+  sample brings the block to age 32, which no run reaches. The arguments are in *RXFE design
+  review*, section Mutant survivors. Mutant 2 (bit 15 of tone 0's saturated value 0x7fff inverted)
+  is now caught by the `slip` run, whose case has a line alternating between 32767 and -32768, so
+  that the FFT sees a full-scale Nyquist input. Mutants 13, 23 and 102 are caught by steps in
+  `tap_update` and `reset_core`.
+- The eleven bench runs take 43 to 52 s with the machine loaded (47 s at commit 431d58e), against
+  the 40 s that the sign-off command asks for; nothing more can be cut without cutting checked
+  stimulus.
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back. The bench step for case S7 depends on the scheduler's timing, and its waits must be
