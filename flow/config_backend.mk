@@ -11,7 +11,7 @@ export POST_CTS_TCL = $(RXFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RXFE_SDC = $(RXFE_ROOT)/constraints/rxfe_func.sdc
 export CTS_BYPASS_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
-export CTS_GATE_FANOUT = 10
+export CTS_GATE_FANOUT = 8
 export CTS_GATE_SPAN = 200
 export CTS_LEAF_SPAN = 100
 export CTS_LEAF_FANOUT = 20
@@ -19,6 +19,7 @@ export CTS_BRANCH_FANOUT = 8
 export CTS_TRUNK_FANOUT = 4
 export CTS_ROOT_FANOUT = 4
 export CTS_BRANCH_SPAN = 600
+export CTS_REPEATER_SPAN = 700
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
@@ -27,8 +28,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# No setup repair at global route either while the logic misses the clock at placement by 10 ns
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup repair at global route, with its parasitics (flow/route_pre.tcl keeps it to setup)
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Overflow stops falling after about ten rounds. A route that keeps some still goes on to detailed
 # routing, so that its DRC count shows.

@@ -62,6 +62,22 @@ source [file join $::env(RXFE_ROOT) flow cts_trunk.tcl]
 foreach prefix {clk_core_tree clk_h_tree clk_q_tree hclk_tree} {
   pad_leaves $prefix 3
 }
+
+# The forwarded clocks leave the block near the mean arrival of their trees' flops
+foreach {port clock prefix} {tone_clk clk_h clk_h_tree afe_clk clk_q clk_q_tree} {
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  set gap [expr {[mean_tree_arrival $clock] * 1e9 - [get_property [sta::find_pin [[$driver getInst] getName]/X] arrival_max_rise]}]
+  foreach {delay master} $::padding_cells {
+    if {$delay <= $gap - 0.1} {
+      set first [$block findInst ${prefix}_port_1]
+      lassign [$first getLocation] x y
+      insert_clock_cell $master ${prefix}_port_pad [[$first findITerm A] getNet] [list [$first findITerm A]] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]
+      estimate_parasitics -placement
+      break
+    }
+  }
+}
 report_tree_arrivals "after padding"
 
 # Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. On

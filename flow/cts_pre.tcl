@@ -1,8 +1,6 @@
 # Before the tree builder
 source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 
-# Clock nets are routed on met4 and met5 (flow/route_pre.tcl), so their estimates take met4.
-set_wire_rc -clock -layer met4
 
 # The bypass inputs of the three clock muxes and the divider flops come off the clk_core pin. The builder
 # otherwise takes the divided and AHB trees for branches of clk_core and delays all of clk_core to the
@@ -94,9 +92,16 @@ build_clock_tree [[$block findBTerm clk_core] getNet] clk_core_tree [expr {[$pin
   [expr {[$pin_box yCenter] / double($dbu)}]
 foreach {mux prefix} {u_clkgen.u_mux_h.u_cell clk_h_tree u_clkgen.u_mux_q.u_cell clk_q_tree u_clkgen.u_mux_ahb.u_cell hclk_tree} {
   set inst [$block findInst $mux]
+  set net [[$inst findITerm X] getNet]
   lassign [$inst getLocation] x y
-  build_clock_tree [[$inst findITerm X] getNet] $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-    $::env(CTS_BRANCH_SPAN)
+  set ports [port_loads $net]
+  foreach iterm $ports {
+    $iterm disconnect
+  }
+  build_clock_tree $net $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $::env(CTS_BRANCH_SPAN)
+  foreach iterm $ports {
+    build_port_chain $net $iterm ${prefix}_port $x $y
+  }
 }
 
 if {[info commands orfs_clock_tree_synthesis] eq ""} {

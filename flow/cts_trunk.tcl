@@ -82,6 +82,40 @@ proc build_clock_tree {net prefix root_x root_y {branch_span 0}} {
   puts "$prefix: [llength $flops] flops, [llength $gates] clock gates, $level levels above the flops"
 }
 
+# The buffer of a forwarded clock port gets a chain of its own from the mux: clock buffers every
+# CTS_REPEATER_SPAN microns on the straight line to it. Inside the tree it came off a leaf of its own
+# after the whole trunk, 0.9 ns after the flops.
+proc port_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && $output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc build_port_chain {net iterm prefix start_x start_y} {
+  # The port buffer from global placement is a delay cell, 1 ns at ss
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found end_x end_y
+  set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+  set count [expr {max(1, int($length / $::env(CTS_REPEATER_SPAN)))}]
+  set load $iterm
+  for {set index $count} {$index > 0} {incr index -1} {
+    set fraction [expr {($index - 1.0) / $count}]
+    set x [expr {($start_x + ($end_x - $start_x) * $fraction) / double($dbu)}]
+    set y [expr {($start_y + ($end_y - $start_y) * $fraction) / double($dbu)}]
+    set inst [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_$index "NULL" [list $load] $x $y]
+    set load [$inst findITerm A]
+  }
+  $load connect $net
+  puts "$prefix: $count buffers over [format %.0f $length] um"
+}
+
 # Leaf padding: a leaf buffer or clock gate whose flops arrive early gets a delay cell at its input, the
 # largest whose delay at ss fits the gap to the latest leaf of its tree. The delays are measured again
 # after each pass.

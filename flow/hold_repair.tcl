@@ -13,7 +13,6 @@ read_sdc $::env(RXFE_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports {scan_en scan_in[*]}]
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer met4
 estimate_parasitics -placement
 report_worst_slacks $::env(REPORTS_DIR)/4_2_hold_before.rpt
 

@@ -1,14 +1,21 @@
+source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
+
+# Congestion reports of an earlier run would read as this run's overflow
+foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
+  file delete $::env(REPORTS_DIR)/$name.rpt
+}
+
 # Global routing capacity by layer. The south channels under the SRAM columns overflowed with 0.45 and
 # 0.35 on met1 and met2, so those keep the stock 0.2, and the upper layers give up only 0.1.
-source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.1
-# Clock nets on met4 and met5, whose capacitance per micron is two thirds of met3's: at placement the
-# estimate on met3 put the latest clk_core sink 0.7 ns later than on met4.
-set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Clock nets on met3 to met5. On met4 and met5 alone they left 864 of global routing's 1,130 overflow
+# on met5.
+set_routing_layers -signal met1-met5 -clock met3-met5
 
 # The tree's wide-spacing rules come off. Under overflow the global router drops them a few nets per
 # round and repeats its rounds without end.
@@ -27,5 +34,21 @@ if {[string match *-allow_congestion* $::env(GLOBAL_ROUTE_ARGS)] && [info comman
       lappend args -allow_congestion
     }
     orfs_global_route {*}$args
+  }
+}
+
+# Repair at global route takes setup only. With both corners loaded, the divided clocks carry the slow
+# corner's latency up to their divider at the fast corner as well (-3.3 ns of hold at global route where
+# the fast corner alone had +0.05 ns), so hold stays with the fast-corner session after the trees.
+if {[info commands orfs_repair_timing] eq ""} {
+  rename repair_timing orfs_repair_timing
+  proc repair_timing {args} {
+    set kept {}
+    foreach arg $args {
+      if {$arg ni {-hold -setup}} {
+        lappend kept $arg
+      }
+    }
+    orfs_repair_timing -setup {*}$kept
   }
 }

@@ -73,11 +73,13 @@ foreach inst [$block getInsts] {
   dict lappend flops_of_tree $tree [list $inst [expr {$x / $strip_width}] $y]
 }
 
-# Each tree is ordered along vertical strips, up one strip and down the next. The trees follow each other
-# from west to east. The divider flops sit inside the first chain, behind a lockup latch on each side,
-# because a port register on their short clock branch would break the port skew of scan_in or scan_out.
+# Each tree is ordered along vertical strips, up one strip and down the next. The small trees come
+# first and clk_core, whose flops take most of every chain, last, so that every scan_out is driven from
+# clk_core. An hclk flop at scan_out crosses to the clk_core budget of that port in func. The divider
+# flops sit inside the first chain, behind a lockup latch on each side, because a port register on their
+# short clock branch would break the port skew of scan_in or scan_out.
 set sequence {}
-foreach tree {clk_q divider clk_core clk_h hclk} {
+foreach tree {clk_q divider hclk clk_h clk_core} {
   if {![dict exists $flops_of_tree $tree]} {
     continue
   }

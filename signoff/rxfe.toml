@@ -80,8 +80,8 @@ reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every trans
 # Crossings between hclk and the core clocks, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_level", "u_ahb.u_regs.acknowledge_level", "u_ahb.u_regs.irq_level"]
-reason = "one-bit levels of the AHB request and acknowledge handshake and of the interrupt, each into a chain of plain flops of the receiving clock"
+from = ["u_ahb.request_level", "u_ahb.request_reset", "u_ahb.u_regs.acknowledge_level", "u_ahb.u_regs.irq_level"]
+reason = "one-bit levels of the AHB request and acknowledge handshake, of the bus side's view of rst_n and of the interrupt, each into a chain of plain flops of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
