@@ -7,6 +7,7 @@ include flow/flow.mk
 include tests/unit/fft/fft.mk
 include scripts/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 .PHONY: help cases model-test bench mutants coverage test test-function test-flow test-placed
 
@@ -15,6 +16,7 @@ help:
 	@echo "make bench      signoff lock, design and bench checks"
 	@echo "make place      synthesis, floorplan and global placement"
 	@echo "make signoff    the whole flow to GDS and a full sign-off run"
+	@echo "make handoff    views for the chip from the final database (HANDOFF_RESULTS=folder of 6_final.odb)"
 
 # reference model and cases
 cases:
