@@ -2,14 +2,19 @@
 # final database of a variant as it stands. No target here depends on a flow stage, whose stamps could
 # start the flow again, so a missing final file stops the hand-off.
 HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/rxfe/$(FLOW_VARIANT)
+HANDOFF_SCAN_REPORT ?= $(FLOW_BUILD)/reports/sky130hd/rxfe/$(FLOW_VARIANT)/scan_chains.txt
 HANDOFF_OUT = $(FLOW_ROOT)/build/handoff
 HANDOFF_VIEWS = $(HANDOFF_OUT)/views
 HANDOFF_RELEASE = $(HANDOFF_OUT)/release
 HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_CHECKS = $(HANDOFF_OUT)/checks
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_STAMP = $(HANDOFF_WORK)/final.sha
+
+# interface figures of the views against the flat block, in ns
+HANDOFF_MARGIN = 0.050
 
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/rxfe_$(corner).lib)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RELEASE)/parasitics/$(corner).spef)
@@ -22,11 +27,13 @@ HANDOFF_PYTHON = openroad -python -no_splash -exit
 
 .PRECIOUS: $(HANDOFF_WORK)/%/flat.tsv $(HANDOFF_RELEASE)/parasitics/%.spef
 
-.PHONY: handoff handoff-views handoff-record handoff-force
+.PHONY: handoff handoff-views handoff-record handoff-check handoff-check-lef handoff-check-models
+.PHONY: handoff-check-scan handoff-check-bad handoff-force
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-record
+	$(MAKE) -k handoff-check
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
@@ -83,3 +90,48 @@ $(HANDOFF_VIEWS)/rxfe_scan.txt $(HANDOFF_VIEWS)/rxfe_scan_chains.csv $(HANDOFF_W
 # sizes and checksums of the large views for the release record
 handoff-record: $(HANDOFF_LARGE)
 	python3 $(FLOW_ROOT)/scripts/handoff_record.py $(HANDOFF_LARGE) | tee $(HANDOFF_OUT)/release.txt
+
+# The views against the layout: the abstract against the floorplan, the Liberty views against the flat
+# block at every corner, and the scan description against the stitching report
+handoff-check: handoff-check-lef handoff-check-models handoff-check-scan
+
+handoff-check-lef: $(HANDOFF_VIEWS)/rxfe.lef
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_lef.py --config $(FLOW_ROOT)/flow/config.mk $< \
+	  $(HANDOFF_CHECKS)/pin_map.txt > $(HANDOFF_CHECKS)/lef.txt 2>&1; \
+	  status=$$?; grep -v "^PASS\|ORD-0039" $(HANDOFF_CHECKS)/lef.txt; exit $$status
+
+handoff-check-models: $(HANDOFF_LIBERTY)
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  python3 $(FLOW_ROOT)/scripts/handoff_models.py $(HANDOFF_VIEWS)/rxfe_$$corner.lib $(HANDOFF_WORK)/$$corner/flat.tsv \
+	    $(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_CHECKS) --margin $(HANDOFF_MARGIN) || status=1; \
+	done; exit $$status
+
+handoff-check-scan: $(HANDOFF_WORK)/scan_chains.json
+	python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $< $(HANDOFF_SCAN_REPORT) > $(HANDOFF_CHECKS)/scan.txt; \
+	  status=$$?; tail -n 1 $(HANDOFF_CHECKS)/scan.txt; exit $$status
+
+# Each check must fail on a spoiled input: the slow view with one arc 20% slower, the abstract with a
+# south pin moved to met3 and no obstruction on met4, and a stitching report with two flops swapped
+HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
+
+handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_WORK)/scan_chains.json
+	mkdir -p $(HANDOFF_BAD)
+	python3 $(FLOW_ROOT)/tests/own/spoil_liberty.py $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib \
+	  $(HANDOFF_BAD)/rxfe_ss_100C_1v60.lib hrdata[5] cell_rise 1.2
+	! python3 $(FLOW_ROOT)/scripts/handoff_models.py $(HANDOFF_BAD)/rxfe_ss_100C_1v60.lib \
+	  $(HANDOFF_WORK)/ss_100C_1v60/flat.tsv $(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_BAD) \
+	  --margin $(HANDOFF_MARGIN) > $(HANDOFF_BAD)/models.txt
+	grep "^FAIL  hrdata\[5\] .* rise" $(HANDOFF_BAD)/models.txt
+	python3 $(FLOW_ROOT)/tests/own/spoil_lef.py $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_BAD)/rxfe.lef hsel met4
+	! $(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_lef.py --config $(FLOW_ROOT)/flow/config.mk \
+	  $(HANDOFF_BAD)/rxfe.lef $(HANDOFF_BAD)/pin_map.txt > $(HANDOFF_BAD)/lef.txt 2>&1
+	grep "^FAIL" $(HANDOFF_BAD)/lef.txt
+	grep -q "^      hsel (met3" $(HANDOFF_BAD)/lef.txt
+	grep -q "^FAIL  obstruction .*none on met4" $(HANDOFF_BAD)/lef.txt
+	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_chains.txt 3
+	! python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $(HANDOFF_WORK)/scan_chains.json \
+	  $(HANDOFF_BAD)/scan_chains.txt > $(HANDOFF_BAD)/scan.txt
+	grep "^chain 3: FAIL" $(HANDOFF_BAD)/scan.txt
+	test $$(grep -c FAIL $(HANDOFF_BAD)/scan.txt) = 2
