@@ -124,11 +124,14 @@ fast corner alone, routing, fill) and runs the whole `signoff run` and the
 project's own checks (`make own-checks`: crossing arrivals, clock trees,
 utilization, scan shift, four-state reset). Other targets: `make bench`,
 `make place`, `make early`, `make check-floorplan`, `make picture-final`,
-`make cases` (regenerates `tests/cases/` from `model/gen_cases.py`).
+`make cases` (regenerates `tests/cases/` from `model/gen_cases.py`), and `make handoff`, which
+builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
+results folder) and checks them; the integration notes are `doc/integration.rst`.
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA (`sta`, for the hand-off's model
+check), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, and Python 3 with numpy and pytest. The kit is read
 from `$PDK_ROOT` (sky130A) and nothing of it is copied into the repository.
 
