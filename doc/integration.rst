@@ -142,24 +142,24 @@ The block is signed off against these budgets with every port driven by a
 ``tone_clk``). The chip's side of each interface must fit in what the budget
 leaves. Minimum delays are 0 ns.
 
-==================  =================================  ==================  ===========  ============
-interface           ports                              reference           input (ns)   output (ns)
-==================  =================================  ==================  ===========  ============
+==================  =================================  ==================  ======================  ===========
+interface           ports                              reference           input (ns)              output (ns)
+==================  =================================  ==================  ======================  ===========
 AFE sample bus      ``afe_frame``, ``afe_valid``,      ``afe_clk`` at its  22.0
                     ``afe_data``                       pin
-tone bus            ``tone_valid``, ``tone_data``,     ``tone_clk`` at     10.0 on      12.5
-                    ``tone_index``, ``tone_line``,     its pin             ``tone_
-                    ``tone_first``, ``tone_last``,                         ready``
+tone bus            ``tone_valid``, ``tone_data``,     ``tone_clk`` at     10.0 (``tone_ready``)   12.5
+                    ``tone_index``, ``tone_line``,     its pin
+                    ``tone_first``, ``tone_last``,
                     ``tone_ready``
-AHB-Lite            ``hsel`` to ``hready`` in,         mean ``hclk``       8.0          9.0
+AHB-Lite            ``hsel`` to ``hready`` in,         mean ``hclk``       8.0                     9.0
                     ``hrdata`` to ``irq`` out          arrival at the
                                                        block's registers
-scan, functional    ``scan_in``, ``scan_en``,          ``clk_core``        0.0          0.0
+scan, functional    ``scan_in``, ``scan_en``,          ``clk_core``        0.0                     0.0
 mode                ``scan_mode``, ``scan_out``
-scan shift          every port                         mean ``clk_core``   15.0         15.0
+scan shift          every port                         mean ``clk_core``   15.0                    15.0
                                                        arrival at the
                                                        block's registers
-==================  =================================  ==================  ===========  ============
+==================  =================================  ==================  ======================  ===========
 
 For example, an AFE sample launched on a rising edge of ``afe_clk`` at the pin
 must reach ``afe_data`` no later than 22 ns after that edge, and the block takes
