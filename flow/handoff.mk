@@ -109,6 +109,7 @@ handoff-check-models: $(HANDOFF_LIBERTY)
 	done; exit $$status
 
 handoff-check-scan: $(HANDOFF_WORK)/scan_chains.json
+	mkdir -p $(HANDOFF_CHECKS)
 	python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $< $(HANDOFF_SCAN_REPORT) > $(HANDOFF_CHECKS)/scan.txt; \
 	  status=$$?; tail -n 1 $(HANDOFF_CHECKS)/scan.txt; exit $$status
 
