@@ -1,0 +1,138 @@
+# Hand-off views of the block, included by the top Makefile after flow/flow.mk. They are built from the
+# final database of a variant as it stands. No target here depends on a flow stage, whose stamps could
+# start the flow again, so a missing final file stops the hand-off.
+HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/rxfe/$(FLOW_VARIANT)
+HANDOFF_SCAN_REPORT ?= $(FLOW_BUILD)/reports/sky130hd/rxfe/$(FLOW_VARIANT)/scan_chains.txt
+HANDOFF_OUT = $(FLOW_ROOT)/build/handoff
+HANDOFF_VIEWS = $(HANDOFF_OUT)/views
+HANDOFF_RELEASE = $(HANDOFF_OUT)/release
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_CHECKS = $(HANDOFF_OUT)/checks
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_STAMP = $(HANDOFF_WORK)/final.sha
+
+# interface figures of the views against the flat block, in ns
+HANDOFF_MARGIN = 0.050
+
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/rxfe_$(corner).lib)
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RELEASE)/parasitics/$(corner).spef)
+HANDOFF_SMALL = $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_LIBERTY) $(HANDOFF_VIEWS)/rxfe_func.sdc \
+  $(HANDOFF_VIEWS)/rxfe_shift.sdc $(HANDOFF_VIEWS)/rxfe_scan.txt $(HANDOFF_VIEWS)/rxfe_scan_chains.csv
+HANDOFF_LARGE = $(HANDOFF_RELEASE)/rxfe.gds $(HANDOFF_RELEASE)/rxfe.v $(HANDOFF_RELEASE)/rxfe.pg.v $(HANDOFF_SPEF)
+
+HANDOFF_OPENROAD = openroad -no_splash -threads 1 -exit
+HANDOFF_PYTHON = openroad -python -no_splash -exit
+
+.PRECIOUS: $(HANDOFF_WORK)/%/flat.tsv $(HANDOFF_RELEASE)/parasitics/%.spef
+
+.PHONY: handoff handoff-views handoff-record handoff-check handoff-check-lef handoff-check-models
+.PHONY: handoff-check-scan handoff-check-bad handoff-force
+
+handoff:
+	$(MAKE) handoff-views
+	$(MAKE) handoff-record
+	$(MAKE) -k handoff-check
+
+handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
+
+# final files, by content
+$(HANDOFF_STAMP): handoff-force
+	@for file in $(HANDOFF_ODB) $(HANDOFF_GDS); do \
+	  test -f $$file || { echo "handoff: $$file is missing; the flow must reach its final database first"; exit 1; }; \
+	done
+	@$(FLOW_STAMP) $@ $(HANDOFF_ODB) $(HANDOFF_GDS)
+
+handoff-force:
+
+# GDS, LEF abstract and netlists
+$(HANDOFF_RELEASE)/rxfe.gds: $(HANDOFF_STAMP)
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_RELEASE)/rxfe.v $(HANDOFF_RELEASE)/rxfe.pg.v &: $(HANDOFF_STAMP) $(FLOW_ROOT)/flow/handoff_views.tcl
+	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_RELEASE) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_RELEASE=$(HANDOFF_RELEASE) \
+	  $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1
+
+# parasitics, one corner to a session
+$(HANDOFF_RELEASE)/parasitics/%.spef: $(HANDOFF_STAMP) $(FLOW_ROOT)/flow/handoff_extract.tcl
+	mkdir -p $(dir $@) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
+	  $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1
+
+# SDC: the copy that the timing views are written from, and what the chip reads in each mode
+$(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_VIEWS)/rxfe_func.sdc $(HANDOFF_VIEWS)/rxfe_shift.sdc &: \
+  $(FLOW_ROOT)/constraints/rxfe_func.sdc $(FLOW_ROOT)/constraints/rxfe_shift.sdc $(FLOW_ROOT)/flow/handoff_sdc.py
+	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK)
+	cd $(FLOW_ROOT) && python3 flow/handoff_sdc.py constraints/rxfe_func.sdc constraints/rxfe_shift.sdc \
+	  $(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_VIEWS)/rxfe_func.sdc $(HANDOFF_VIEWS)/rxfe_shift.sdc
+
+# timing views, one corner to a session, from the corner's own parasitics
+$(HANDOFF_WORK)/%/flat.tsv: $(HANDOFF_RELEASE)/parasitics/%.spef $(HANDOFF_WORK)/rxfe_func_view.sdc \
+  $(FLOW_ROOT)/flow/handoff_model.tcl $(FLOW_ROOT)/scripts/handoff_figures.tcl
+	mkdir -p $(dir $@)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/rxfe_func_view.sdc \
+	  HANDOFF_WORK=$(dir $@) $(HANDOFF_OPENROAD) $(FLOW_ROOT)/flow/handoff_model.tcl > $(dir $@)model.log 2>&1
+
+$(HANDOFF_VIEWS)/rxfe_%.lib: $(HANDOFF_WORK)/%/flat.tsv $(FLOW_ROOT)/flow/handoff_liberty.py $(FLOW_ROOT)/scripts/handoff_figures.py
+	python3 $(FLOW_ROOT)/flow/handoff_liberty.py $(HANDOFF_WORK)/$* $* $@ > $(HANDOFF_WORK)/$*/liberty.log
+
+# scan description
+$(HANDOFF_VIEWS)/rxfe_scan.txt $(HANDOFF_VIEWS)/rxfe_scan_chains.csv $(HANDOFF_WORK)/scan_chains.json &: \
+  $(HANDOFF_STAMP) $(FLOW_ROOT)/flow/handoff_scan.py
+	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK)
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/flow/handoff_scan.py $(HANDOFF_ODB) $(HANDOFF_VIEWS)/rxfe_scan.txt \
+	  $(HANDOFF_VIEWS)/rxfe_scan_chains.csv $(HANDOFF_WORK)/scan_chains.json > $(HANDOFF_WORK)/scan.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/scan.log; exit 1; }
+
+# sizes and checksums of the large views for the release record
+handoff-record: $(HANDOFF_LARGE)
+	python3 $(FLOW_ROOT)/scripts/handoff_record.py $(HANDOFF_LARGE) | tee $(HANDOFF_OUT)/release.txt
+
+# The views against the layout: the abstract against the floorplan, the Liberty views against the flat
+# block at every corner, and the scan description against the stitching report
+handoff-check: handoff-check-lef handoff-check-models handoff-check-scan
+
+handoff-check-lef: $(HANDOFF_VIEWS)/rxfe.lef
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_lef.py --config $(FLOW_ROOT)/flow/config.mk $< \
+	  $(HANDOFF_CHECKS)/pin_map.txt > $(HANDOFF_CHECKS)/lef.txt 2>&1; \
+	  status=$$?; grep -v "^PASS\|ORD-0039" $(HANDOFF_CHECKS)/lef.txt; exit $$status
+
+handoff-check-models: $(HANDOFF_LIBERTY)
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  python3 $(FLOW_ROOT)/scripts/handoff_models.py $(HANDOFF_VIEWS)/rxfe_$$corner.lib $(HANDOFF_WORK)/$$corner/flat.tsv \
+	    $(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_CHECKS) --margin $(HANDOFF_MARGIN) || status=1; \
+	done; exit $$status
+
+handoff-check-scan: $(HANDOFF_WORK)/scan_chains.json
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $< $(HANDOFF_SCAN_REPORT) > $(HANDOFF_CHECKS)/scan.txt; \
+	  status=$$?; tail -n 1 $(HANDOFF_CHECKS)/scan.txt; exit $$status
+
+# Each check must fail on a spoiled input: the slow view with one arc 20% slower, the abstract with a
+# south pin moved to met3 and no obstruction on met4, and a stitching report with two flops swapped
+HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
+
+handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_WORK)/scan_chains.json
+	mkdir -p $(HANDOFF_BAD)
+	python3 $(FLOW_ROOT)/tests/own/spoil_liberty.py $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib \
+	  $(HANDOFF_BAD)/rxfe_ss_100C_1v60.lib hrdata[5] cell_rise 1.2
+	! python3 $(FLOW_ROOT)/scripts/handoff_models.py $(HANDOFF_BAD)/rxfe_ss_100C_1v60.lib \
+	  $(HANDOFF_WORK)/ss_100C_1v60/flat.tsv $(HANDOFF_WORK)/rxfe_func_view.sdc $(HANDOFF_BAD) \
+	  --margin $(HANDOFF_MARGIN) > $(HANDOFF_BAD)/models.txt
+	grep "^FAIL  hrdata\[5\] .* rise" $(HANDOFF_BAD)/models.txt
+	python3 $(FLOW_ROOT)/tests/own/spoil_lef.py $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_BAD)/rxfe.lef hsel met4
+	! $(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_lef.py --config $(FLOW_ROOT)/flow/config.mk \
+	  $(HANDOFF_BAD)/rxfe.lef $(HANDOFF_BAD)/pin_map.txt > $(HANDOFF_BAD)/lef.txt 2>&1
+	grep "^FAIL" $(HANDOFF_BAD)/lef.txt
+	grep -q "^      hsel (met3" $(HANDOFF_BAD)/lef.txt
+	grep -q "^FAIL  obstruction .*none on met4" $(HANDOFF_BAD)/lef.txt
+	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_chains.txt 3
+	! python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $(HANDOFF_WORK)/scan_chains.json \
+	  $(HANDOFF_BAD)/scan_chains.txt > $(HANDOFF_BAD)/scan.txt
+	grep "^chain 3: FAIL" $(HANDOFF_BAD)/scan.txt
+	test $$(grep -c FAIL $(HANDOFF_BAD)/scan.txt) = 2
