@@ -14,6 +14,7 @@ export MACRO_TOP_CHANNEL = 60
 export MACRO_STACK_CHANNEL = 100
 export MACRO_KEEPOUT = 10
 export MACRO_ROUTING_HALO = 1.0
+export MACRO_SOUTH_BAND_FREE = 0
 
 export TAPCELL_TCL = $(RXFE_ROOT)/flow/tapcell.tcl
 export TAP_DISTANCE = 14

@@ -80,6 +80,15 @@ dict for {column stack} $stacks {
   }
 }
 
+# The band under column 1 is kept free of logic as well. Global placement filled it with gates of the
+# symbol sync unit, whose nets then crossed u_state on met4 and overflowed there.
+if {$::env(MACRO_SOUTH_BAND_FREE)} {
+  set lowest [lindex [dict get $stacks column_1] end]
+  set box [$lowest getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$box xMax] [$box yMin]]
+  $blockage setSoft
+}
+
 # Routing halo on met1 and met2. The SRAMs' obstructions on those layers stop 0.62 um inside their edges,
 # where their layout has metal, and the router's wires in that strip shorted to it.
 set tech [ord::get_db_tech]

@@ -1,9 +1,7 @@
 source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 
 # Congestion reports of an earlier run would read as this run's overflow
-foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
-  file delete $::env(REPORTS_DIR)/$name.rpt
-}
+file delete $::env(REPORTS_DIR)/congestion.rpt
 
 # Global routing capacity by layer. The south channels under the SRAM columns overflowed with 0.45 and
 # 0.35 on met1 and met2, so those keep the stock 0.2, and the upper layers give up only 0.1.
