@@ -352,3 +352,61 @@ equivalent for every input that the interface allows, and one is still open.
        place a forced take in that two-cycle window at a ring deadline. A
        monitor on a scratch copy saw seven samples in the window over the
        eleven runs, none of them a drop or a push.
+
+Review of the first layouts
+---------------------------
+
+Runs 022 and 023 were read back from their records, pictures and configuration, and the misses
+were traced to six causes. Each is answered below with the run that shows where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - id
+     - finding
+     - what changed
+     - shown by
+   * - L1
+     - The tree builder took the bypass muxes for branches of ``clk_core`` and
+       delayed every tree to the latest of them: ``clk_core`` 8.40 ns, ``clk_h``
+       9.44 ns at ss, 2 ns of skew, 2.094 ns between crossing arrivals.
+     - Trees built by location (``flow/cts_trunk.tcl``) with the bypass inputs
+       and divider flops taken off ``clk_core`` first, cloned clock gates,
+       padding of early leaves and balancing of ``clk_core`` against the
+       divided trees; forwarded clocks on repeater chains.
+     - Run 024: skew 0.09 to 0.34 ns in every domain. Insertion is still over
+       its bars by 0.6 to 0.8 ns (``clk_core`` 4.33, ``clk_h`` 4.66 ns), so
+       the finding is open. Crossing arrivals: run 025.
+   * - L2
+     - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
+       the east strip stood empty (91.7% in the densest 50 um bin after the
+       tree).
+     - Channels A and B widened to 520 and 450 um from the east strip;
+       placement at 0.42 in variant ``d42``; a local-density check of our own.
+     - Run 024: 50.9% at placement, 79.0% after the trees and hold buffers
+       (bar 60%, open).
+   * - L3
+     - The router's met1 reached the SRAMs' own metal in the 0.62 um strip
+       that their obstructions leave open (2,096 wires, 527 shorts).
+     - A routing halo on met1 and met2 over each SRAM and 1 um round it.
+     - Layout and LVS of run 025.
+   * - L4
+     - The false path on every ``SCD`` pin also took the bounds off the scan
+       hops between ``clk_h`` and ``hclk``.
+     - The false path is gone; the hclk bounds name all three core clocks.
+     - ``signoff run --early`` on the ``d42`` placement: constrained,
+       exceptions and sdc pass; the whole run on a layout is run 025.
+   * - L5
+     - Chain 7 ended on a divider flop, so ``scan_out[7]`` came from the short
+       divider branch (port skew 7.29 ns).
+     - The divider flops sit inside chain 0 behind lockup latches, and every
+       chain ends in ``clk_core``. An ``hclk`` flop at ``scan_out[7]`` had
+       also failed sign-off's crossing check on the first tree database.
+     - ``scan_chains.txt`` of variant ``d42``; port skew in run 025.
+   * - L6
+     - Detailed routing started over 1,776 global-route overflow and did not
+       converge.
+     - Global routing is judged first. ``d42`` still kept 677 overflow, most of
+       it over ``u_state`` from logic placed in the band under column 1.
+     - Run 024 (open): a placement with that band kept free is under trial.

@@ -1,5 +1,6 @@
 # placement
-export PLACE_DENSITY = 0.50
+# 0.42 rather than 0.50: at 0.50 the densest 50 um bin reached 84% after the trees (run 024)
+export PLACE_DENSITY = 0.42
 export POST_GLOBAL_PLACE_TCL = $(RXFE_ROOT)/flow/place_post.tcl
 
 # The routability mode inflated cells by up to 170%, spread them over the SRAMs, missed its own target,

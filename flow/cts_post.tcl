@@ -80,10 +80,11 @@ foreach {port clock prefix} {tone_clk clk_h clk_h_tree afe_clk clk_q clk_q_tree}
 }
 report_tree_arrivals "after padding"
 
-# Balancing: delay cells at the roots bring clk_core to its aim and the divided trees to theirs. On
-# average clk_core lands 0.2 ns ahead of clk_h and clk_q, the middle of the 0.5 ns crossing window.
-set aim_divided [expr {max([mean_tree_arrival clk_h], [mean_tree_arrival clk_q], [mean_tree_arrival clk_core] + 0.2e-9)}]
-set aim_core [expr {$aim_divided - 0.2e-9}]
+# Balancing: delay cells at the roots bring the means of clk_core, clk_h and clk_q together. The clock
+# gates sit a buffer level above the flops, about 0.45 ns earlier, and capture enables across the
+# crossings too, so the flops of the three trees are aimed at the same arrival.
+set aim_divided [expr {max([mean_tree_arrival clk_h], [mean_tree_arrival clk_q], [mean_tree_arrival clk_core])}]
+set aim_core $aim_divided
 
 delay_tree clk_core $clock_port_net $roots $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
 

@@ -26,6 +26,11 @@ foreach {launch capture} {clk_core clk_h clk_h clk_core clk_core clk_q clk_q clk
 
   set registers 0
   foreach {endpoint capture_pin} $endpoints {
+    # Scan data pins carry nothing in func, where scan_en is held at 0. The chains are timed in shift
+    # mode, and each change of tree in a chain passes a lockup latch.
+    if {[string match */SCD [get_full_name $endpoint]]} {
+      continue
+    }
     # every launching register of this endpoint, not only the one on its worst path
     set launch_times {}
     foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
