@@ -116,9 +116,11 @@ proc delay_tree {clock net loads aim prefix x y} {
     if {$count == 16} {
       error "$clock: 16 delay cells and still [format %.3f [expr {($aim - $mean) * 1e9}]] ns short"
     }
-    set master sky130_fd_sc_hd__clkbuf_2
+    # The first cell drives all the loads, so it is a strong buffer, and the delay cells go ahead of it.
+    # A clkbuf_2 on five drive buffers of clk_h took 0.47 ns and slowed them by 0.3 ns more.
+    set master [expr {$count == 0 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_2"}]
     foreach {delay cell} {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.55 sky130_fd_sc_hd__clkdlybuf4s25_2 0.35 sky130_fd_sc_hd__clkdlybuf4s15_2} {
-      if {$aim - $mean > ($delay + 0.1) * 1e-9} {
+      if {$count > 0 && $aim - $mean > ($delay + 0.1) * 1e-9} {
         set master $cell
         break
       }
