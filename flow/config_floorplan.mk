@@ -11,7 +11,12 @@ export IO_CONSTRAINTS = $(RXFE_ROOT)/flow/pins.tcl
 
 export MACRO_PLACEMENT_TCL = $(RXFE_ROOT)/flow/macros.tcl
 export MACRO_TOP_CHANNEL = 60
-export MACRO_STACK_CHANNEL = 100
+
+# Stacked SRAMs 120 um apart, not the plan's 100: at 100 global routing overflowed at the mouths of the
+# stack channels in channel A (run 024), at 120 it routed without overflow (run 025). The bottom
+# channel keeps what the stacks leave, 59.3 um, which carries one SRAM edge of pins as the top does.
+export MACRO_STACK_CHANNEL = 120
+export MACRO_BOTTOM_CHANNEL = 55
 export MACRO_KEEPOUT = 10
 export MACRO_ROUTING_HALO = 1.0
 export MACRO_SOUTH_BAND_FREE = 0

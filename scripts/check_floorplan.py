@@ -135,7 +135,8 @@ def main():
             top_gap = microns(block, core.yMax() - boxes[0].yMax())
             bottom_gap = microns(block, boxes[-1].yMin() - core.yMin())
             checker.check(top_channel <= top_gap < top_channel + 6.9, "top channel", f"{top_gap:.2f} um, at least {top_channel:.0f}")
-            checker.check(bottom_gap >= top_channel, "bottom channel", f"{bottom_gap:.2f} um, at least {top_channel:.0f}")
+            bottom_channel = float(settings["MACRO_BOTTOM_CHANNEL"])
+            checker.check(bottom_gap >= bottom_channel, "bottom channel", f"{bottom_gap:.2f} um, at least {bottom_channel:.0f}")
 
     # keep-out: rows stop short of every SRAM, so no cell can be legalized there
     keepout = float(settings["MACRO_KEEPOUT"]) * block.getDbUnitsPerMicron()

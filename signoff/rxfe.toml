@@ -1,10 +1,14 @@
 include = "signoff/rxfe.limits.toml"
 design = "design.json"
 
+# the flow's variant: base for make signoff, another for a trial (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/rxfe/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/rxfe/base/6_final.odb"
-gds = "build/flow/results/sky130hd/rxfe/base/6_final.gds"
+synth = "build/flow/results/sky130hd/rxfe/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/rxfe/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/rxfe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
