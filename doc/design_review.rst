@@ -408,5 +408,7 @@ were traced to six causes. Each is answered below with the run that shows where 
      - Detailed routing started over 1,776 global-route overflow and did not
        converge.
      - Global routing is judged first. ``d42`` still kept 677 overflow, most of
-       it over ``u_state`` from logic placed in the band under column 1.
-     - Run 024 (open): a placement with that band kept free is under trial.
+       it over ``u_state`` from logic placed in the band under column 1, and
+       its detailed route was stopped after one round (58,379 violations).
+       Stack channels of 120 um instead of 100 removed the overflow.
+     - Run 025: no overflow on any layer at the first global route.

@@ -101,6 +101,9 @@ the symbol sync unit (124 of its flops are there) and some of the scheduler and 
 Their nets to channel A and to the stack channel above ``u_state`` cross the SRAM on met4, which the
 SRAM's own supply pins share.
 
+Detailed routing of ``d42`` ended its first round with 58,379 violations after 19 minutes (run 022:
+62,851) and rose again in the second, so it was stopped there, and run 025 took the next placement.
+
 Not done in this run: detailed routing of ``base``; a placement that keeps logic out of the band
 under column 1 (the next fix for the overflow above); stack channels of 120 um (variant ``s120``,
 placed, not yet routed).
