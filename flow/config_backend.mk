@@ -28,6 +28,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Capacity that global routing leaves on met1 to met5. The south channels under the SRAM columns of the
+# first floorplans overflowed with 0.45 and 0.35 on met1 and met2, so those kept the stock 0.2, and the
+# upper layers give up only 0.1.
+export GRT_LAYER_ADJUSTMENTS = 0.2 0.2 0.1 0.1 0.1
+
 # Setup repair at global route, with its parasitics (flow/route_pre.tcl keeps it to setup)
 export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -3,13 +3,10 @@ source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 # Congestion reports of an earlier run would read as this run's overflow
 file delete $::env(REPORTS_DIR)/congestion.rpt
 
-# Global routing capacity by layer. The south channels under the SRAM columns overflowed with 0.45 and
-# 0.35 on met1 and met2, so those keep the stock 0.2, and the upper layers give up only 0.1.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
+# Global routing capacity by layer, from the configuration (flow/config_backend.mk)
+foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Clock nets on met3 to met5. On met4 and met5 alone they left 864 of global routing's 1,130 overflow
 # on met5.
