@@ -75,6 +75,7 @@
       "+test=slip",
       "+test=back_to_back",
       "+test=backpressure",
+      "+test=deadline_take",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=ahb",

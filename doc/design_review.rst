@@ -269,9 +269,9 @@ Mutant survivors
 The mutant check of the sign-off command left six survivors on the frozen RTL,
 and one more (number 2) once tone 0 saturated. The table gives each by its
 number in that draw and its change as the command words it, with what became
-of it. A new draw may number them differently. Four are now caught by bench
-steps written from *RXFE specification* and *RXFE interface*, two are
-equivalent for every input that the interface allows, and one is still open.
+of it. A new draw may number them differently. Five are now caught by bench
+steps written from *RXFE specification* and *RXFE interface*, and two are
+equivalent for every input that the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -342,16 +342,20 @@ equivalent for every input that the interface allows, and one is still open.
    * - 29
      - ``rxfe_sched``, ``event_line == chosen_line`` stuck at 0 in
        ``chosen_hit``
-     - open
-     - Not equivalent. The term holds back a commit when the picked line
-       takes a sample in the validation or commit cycle, which the fetched
-       state no longer sees. Usually that sample only ages the block, and the
-       mutant commits the same block one scan earlier. When it is the sample
-       that brings the block to age 32, the mutant takes the block instead of
-       dropping it, and ``OVERRUNS`` stays short by one. A run would have to
-       place a forced take in that two-cycle window at a ring deadline. A
-       monitor on a scratch copy saw seven samples in the window over the
-       eleven runs, none of them a drop or a push.
+     - caught
+     - ``deadline_take`` holds the ``aligned32`` lines as ``backpressure``
+       does, with line 30 silent and line 24 sending only the block of frames
+       861 to 892. The held first blocks are then taken one after another,
+       and line 24's free block between them uses up the last of line 31's
+       slack. The take of line 31's block is still being checked when its
+       deadline sample arrives in frame 919, so the block must be dropped.
+       Two frames later ``OVERRUNS`` must read 1 and ``SYMBOLS_CUT`` 29, and
+       line 31's held symbol must arrive whole once ``tone_ready`` rises. The
+       mutant commits a take whose line takes an ordinary sample during the
+       check, which first happens for line 25 in this run, one scan sooner.
+       Its takes then run ahead, line 31's block is taken 46 cycles before
+       its deadline, and ``OVERRUNS`` reads 0. The step depends on the
+       scheduler's timing, like the stops of ``reset_core``.
 
 Review of the first layouts
 ---------------------------

@@ -45,6 +45,15 @@ module rxfe_tb;
   localparam int STOP_SAMPLE [0:STOP_TRIALS-1] = '{587, 592, 596, 623};
   localparam int STOP_WAIT [0:STOP_TRIALS-1] = '{36, 40, 44, 40};
 
+  // Take at a ring deadline in the aligned32 case. Every line starts its third tracking symbol at
+  // sample 856, so that symbol's first block is full at frame 887 and reaches age 32 at frame 919.
+  // Line 30 sends nothing and line 24 only the one block of frames 861 to 892.
+  localparam int DEADLINE_SILENT_LINE = 30;
+  localparam int DEADLINE_BURST_LINE = 24;
+  localparam int DEADLINE_BURST_FRAME = 861;
+  localparam int DEADLINE_FRAME = 919;
+  localparam int DEADLINE_LINE = 31;
+
   // Ports
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b1;
@@ -1256,6 +1265,71 @@ module rxfe_tb;
     if (irq !== 1'b0) fail("irq high after its status bit cleared");
   endtask
 
+  // As in backpressure, tone_ready goes low once the first tracking symbols are delivered. The second
+  // symbols stay in their regions, so the first blocks of the third are held, and each is taken as it
+  // comes due, which cuts its line's symbol. Line 24's single block falls among these takes, and as
+  // the scheduler stands, the take of line 31's block is still being checked when that block's
+  // deadline sample arrives. The block was not picked when it reached age 32, so it must be dropped
+  // and counted, and line 31's symbol is kept. Every held block is either taken or dropped, and the
+  // blocks filled at the deadline cannot come due before age 5, so two frames on, SYMBOLS_CUT and
+  // OVERRUNS must add up to the held lines. Samples then stop, and line 31's held symbol must arrive
+  // whole once tone_ready rises.
+  task automatic test_deadline_take();
+    int          lines;
+    logic [31:0] overruns;
+    logic [31:0] cuts;
+    cuts_allowed = 1'b1;
+    load_case("aligned32");
+    arm_watchdog(case_span_ns() * 1.5 + 2.0e5);
+    line_quiet[DEADLINE_SILENT_LINE] = 1'b1;
+    line_quiet[DEADLINE_BURST_LINE] = 1'b1;
+
+    // Only the first two tracking symbols can be complete before the samples stop
+    lines = 0;
+    for (int line = 0; line < line_count; line++) begin
+      counts[line] = line_quiet[line] ? 0 : 2;
+      if (counts[line] != 0) lines++;
+    end
+    case_total = 2 * lines;
+
+    configure();
+    start_stimulus();
+    while (complete_symbols < lines && !afe_finished) wait_core(SAMPLE_CYCLES);
+    if (complete_symbols < lines) fail("first tracking symbols never arrived");
+    ready_mode = READY_LOW;
+
+    while (afe_current_frame < DEADLINE_BURST_FRAME) @(posedge clk_core);
+    line_quiet[DEADLINE_BURST_LINE] = 1'b0;
+    while (afe_current_frame < DEADLINE_BURST_FRAME + 32) @(posedge clk_core);
+    line_quiet[DEADLINE_BURST_LINE] = 1'b1;
+
+    while (afe_current_frame < DEADLINE_FRAME + 2) @(posedge clk_core);
+    ahb_read(ADDRESS_OVERRUNS, overruns);
+    ahb_read(ADDRESS_SYMBOLS_CUT, cuts);
+    $display("deadline_take: OVERRUNS %0d, SYMBOLS_CUT %0d in frame %0d", overruns, cuts, afe_current_frame);
+    if (overruns + cuts != 32'(lines)) begin
+      fail($sformatf("OVERRUNS %0d and SYMBOLS_CUT %0d after the held blocks' deadline, %0d held lines", overruns, cuts, lines));
+    end
+    if (overruns != 1) begin
+      fail($sformatf("OVERRUNS reads %0d after the deadline of line %0d's held block, expected 1", overruns, DEADLINE_LINE));
+    end
+
+    foreach (line_quiet[line]) line_quiet[line] = 1'b1;
+    ready_mode = READY_HIGH;
+    wait_tones();
+    for (int line = 0; line < line_count; line++) begin
+      if (counts[line] != 0 && symbol_whole[line][1] != (line == DEADLINE_LINE)) begin
+        fail($sformatf("line %0d: second tracking symbol %s", line, symbol_whole[line][1] ? "arrived whole although its block was taken" : "cut"));
+      end
+    end
+
+    // The one overrun, already checked, is cleared so that the common counter checks apply
+    check_read(ADDRESS_OVERRUNS, 1, "OVERRUNS after the tones drained");
+    write_register(ADDRESS_OVERRUNS, 32'h0);
+    write_register(ADDRESS_IRQ_STATUS, 32'h2);
+    check_counters();
+  endtask
+
   typedef logic [31:0] state_words_t [0:31][0:5];
 
   task automatic check_kept_state(input state_words_t kept, input logic [31:0] lines);
@@ -2068,8 +2142,8 @@ module rxfe_tb;
     case_name = "none";
     ahb_trace = $test$plusargs("ahb_trace");
     keep_going = $test$plusargs("keep_going");
-    if (!(test_name inside {"workload", "staggered", "slip", "back_to_back", "backpressure", "reset_core", "reset_ahb", "ahb",
-                            "held_blocks", "ahb_reset", "tap_update"})) begin
+    if (!(test_name inside {"workload", "staggered", "slip", "back_to_back", "backpressure", "deadline_take", "reset_core",
+                            "reset_ahb", "ahb", "held_blocks", "ahb_reset", "tap_update"})) begin
       fail({"unknown test ", test_name});
     end
     reset_dut();
@@ -2105,6 +2179,14 @@ module rxfe_tb;
     wait (test_go);
     if (test_name == "backpressure") begin
       test_backpressure();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "deadline_take") begin
+      test_deadline_take();
       pass();
     end
   end

@@ -79,20 +79,22 @@ like every other tone, and that RTL has been through synthesis only. Open, in th
   functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
   `scan_out` no functional budget.
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
-  in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent, and 29 (a
-  sample of the picked line in the last two cycles of a pick) is open: it differs only when that
-  sample brings the block to age 32, which no run reaches. The arguments are in *RXFE design
-  review*, section Mutant survivors. Mutant 2 (bit 15 of tone 0's saturated value 0x7fff inverted)
-  is now caught by the `slip` run, whose case has a line alternating between 32767 and -32768, so
-  that the FFT sees a full-scale Nyquist input. Mutants 13, 23 and 102 are caught by steps in
-  `tap_update` and `reset_core`.
+  in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent. The
+  arguments are in *RXFE design review*, section Mutant survivors. Mutant 2 (bit 15 of tone 0's
+  saturated value 0x7fff inverted) is now caught by the `slip` run, whose case has a line
+  alternating between 32767 and -32768, so that the FFT sees a full-scale Nyquist input. Mutants
+  13, 23 and 102 are caught by steps in `tap_update` and `reset_core`. Mutant 29 (a sample of the
+  picked line in the last cycles of a pick) is caught by the `deadline_take` run, in which a held
+  block's take is still being checked when the block's deadline sample arrives, so the block must
+  be dropped. With the mutant the takes run a scan ahead, and the block is taken before its
+  deadline.
 - The eleven bench runs take 43 to 52 s with the machine loaded (47 s at commit 431d58e), against
-  the 40 s that the sign-off command asks for; nothing more can be cut without cutting checked
-  stimulus.
+  the 40 s that the sign-off command asks for, and the twelfth, `deadline_take`, adds about 1.5 s.
+  Nothing more can be cut without cutting checked stimulus.
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
-  write-back. The bench step for case S7 depends on the scheduler's timing, and its waits must be
-  measured again when that changes.
+  write-back. The bench step for case S7 and the `deadline_take` run depend on the scheduler's
+  timing, and their waits and frames must be measured again when that changes.
 - CI takes about an hour against the 20 minutes aimed at, because global placement alone takes about
   50 minutes.
 
