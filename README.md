@@ -33,8 +33,8 @@ involves an SRAM is an estimate.
 |---|---|---|---|
 | throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
 | line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
-| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 431d58e (RTL of 6619f1f) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants`, commit 431d58e (RTL of 6619f1f) |
+| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 77b049f (RTL of 6619f1f) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, commit 77b049f (RTL of 6619f1f) |
 | line and branch coverage | 90% each | 99.0% lines, 98.4% branches | `signoff run --only coverage`, commit 431d58e (RTL of 6619f1f) |
 | netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
 | cells (planned size) | 37,000 | 50,353 at RTL freeze, 50,643 with tone 0 saturation | synthesis, run 023 and commit 6619f1f |
