@@ -42,9 +42,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# detailed routing and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed routing, the ECO on the routed database (flow/eco.tcl), and filler cells
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_ROOT)/flow/eco.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 

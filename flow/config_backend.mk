@@ -28,10 +28,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RXFE_ROOT)/flow/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Capacity that global routing leaves on met1 to met5. The south channels under the SRAM columns of the
-# first floorplans overflowed with 0.45 and 0.35 on met1 and met2, so those kept the stock 0.2, and the
-# upper layers give up only 0.1.
-export GRT_LAYER_ADJUSTMENTS = 0.2 0.2 0.1 0.1 0.1
+# Capacity that global routing leaves on met1 to met5. With the stock 0.2 on met1 and met2 the first
+# detailed-route round of run 025 left 51,846 violations, half of them met1 shorts, and fell by 8% a
+# round; 0.35 and 0.3 left 158 overflow at global route and a detailed route that converged (run 026).
+export GRT_LAYER_ADJUSTMENTS = 0.35 0.3 0.1 0.05 0.05
 
 # Setup repair at global route, with its parasitics (flow/route_pre.tcl keeps it to setup)
 export SKIP_INCREMENTAL_REPAIR = 0
@@ -41,11 +41,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# While global routing keeps overflow, detailed routing stops after four rounds (0 to 3), and antennas
-# are left for an ECO: the repair's incremental reroutes do not finish in a congested route. In the first
-# full run a round took about 18 minutes and the violations fell only from 62,851 to 39,790 in three.
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing: up to 40 rounds, then antenna repair with diodes and the router again, twice at most
+export DETAILED_ROUTE_END_ITERATION = 40
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # Fill, and a run-time copy of the platform's layer file that streams fill to the kit's fill layers.
 # The platform sets that file after the design's configuration, hence the override.
