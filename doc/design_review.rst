@@ -357,6 +357,19 @@ equivalent for every input that the interface allows.
        its deadline, and ``OVERRUNS`` reads 0. The step depends on the
        scheduler's timing, like the stops of ``reset_core``.
 
+Two weaknesses came up while that step was written, in scratch variants of
+the ``backpressure`` stimulus that are not part of the bench. Neither is
+explained yet, and both stay open.
+
+- With only lines 5 and 11 silent, or with line 12 silent but for one block
+  in frames 861 to 863, line 31's held block overruns in the RTL with no race
+  involved. When about 30 held blocks come due together the held-block rule
+  of the backpressure case (finding R4) has too little margin for the last
+  line.
+- Holding ``tone_ready`` low 224 to 232 cycles later than ``backpressure``
+  does made ``SYMBOLS_CUT`` read 50 where the bench expected 49. It is not
+  known whether the RTL or the bench's count is wrong.
+
 Review of the first layouts
 ---------------------------
 
