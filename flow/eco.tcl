@@ -32,9 +32,32 @@ proc gate_clock {inst} {
   return ""
 }
 
-# Arrivals are in ns. A gate whose enable is launched by another core clock sees the launch from that clock's flops, while
-# its own clock pin sits a buffer level ahead of its flops. Such a gate is delayed towards the launches,
-# by at most the gap less 0.3 ns, so that its flops stay within the tree's skew.
+# Latest clock arrival at the registers behind a gate, through any buffers after it
+proc gated_arrival {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      set latest [expr {max($latest, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
+    } elseif {[set output [$inst findITerm X]] ne "NULL" && [$output getNet] ne "NULL"} {
+      set latest [expr {max($latest, [gated_arrival [$output getNet]])}]
+    }
+  }
+  return $latest
+}
+
+# Latest arrival at the flops of each core clock, in ns (tree_arrivals gives seconds)
+foreach clock {clk_core clk_h clk_q} {
+  set tree_latest($clock) [expr {[tcl::mathfunc::max {*}[tree_arrivals $clock]] * 1e9}]
+}
+
+# Arrivals are in ns. A gate whose enable is launched by another core clock sees the launch from that
+# clock's flops, while its own clock pin sits a buffer level ahead of its flops. Such a gate is delayed
+# towards the launches, by the gap less 0.3 ns, but its registers must stay within the latest arrival of
+# their tree, so that the tree's skew does not grow.
 set gap_limit 0.45
 set gap_aim 0.3
 set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
@@ -62,17 +85,19 @@ foreach inst [$block getInsts] {
     set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
   }
   if {$latest ne "" && $latest - $gate_arrival > $gap_limit} {
-    lappend late_gates $inst [expr {$latest - $gate_arrival}]
+    set room [expr {$tree_latest($clock) - [gated_arrival [[$inst findITerm GCLK] getNet]]}]
+    lappend late_gates $inst [expr {$latest - $gate_arrival}] $room
   }
 }
-puts "ECO: [expr {[llength $late_gates] / 2}] clock gates take enables from another core clock over\
+puts "ECO: [expr {[llength $late_gates] / 3}] clock gates take enables from another core clock over\
   $gap_limit ns after their clock"
 
-# Each delay cell is sized on placement parasitics, against the gate's arrival on the same estimate
+# Each delay cell is sized on placement parasitics, against the gate's arrival on the same estimate: the
+# first that closes the gap to 0.3 ns, or else the largest that keeps the registers within their tree
 set new_cells {}
 set touched_nets {}
 global_route -start_incremental
-foreach {inst gap} $late_gates {
+foreach {inst gap room} $late_gates {
   set clock_pin [$inst findITerm CLK]
   set clock_net [$clock_pin getNet]
   estimate_parasitics -placement
@@ -80,18 +105,37 @@ foreach {inst gap} $late_gates {
   lassign [$inst getLocation] x y
   set cell [insert_clock_cell [lindex $delay_cells 0] [$inst getName]_eco_delay $clock_net [list $clock_pin] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]]
+  set chosen ""
   foreach master $delay_cells {
     if {[[$cell getMaster] getName] ne $master} {
       replace_cell [get_cells [$cell getName]] [get_lib_cells $master]
     }
     estimate_parasitics -placement
     set added [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $before}]
+    if {$added > $room} {
+      break
+    }
+    set chosen $master
+    set chosen_added $added
     if {$added >= $gap - $gap_aim} {
       break
     }
   }
-  puts [format "ECO: %s (%s) %.3f ns after its clock, %s adds %.3f ns" [$inst getName] [gate_clock $inst] \
-    $gap [[$cell getMaster] getName] $added]
+  if {$chosen eq ""} {
+    puts [format "ECO: %s (%s) %.3f ns after its clock, left, since its registers have %.3f ns of room" \
+      [$inst getName] [gate_clock $inst] $gap $room]
+    set output_net [[$cell findITerm X] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $clock_net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    continue
+  }
+  if {[[$cell getMaster] getName] ne $chosen} {
+    replace_cell [get_cells [$cell getName]] [get_lib_cells $chosen]
+  }
+  puts [format "ECO: %s (%s) %.3f ns after its clock, %s adds %.3f ns of %.3f ns of room" [$inst getName] \
+    [gate_clock $inst] $gap $chosen $chosen_added $room]
   lappend new_cells $cell
   lappend touched_nets $clock_net [[$cell findITerm X] getNet]
 }
@@ -113,7 +157,9 @@ foreach inst $locked {
 check_placement -verbose
 
 foreach net $touched_nets {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 global_route -end_incremental
 
