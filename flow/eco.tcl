@@ -163,15 +163,14 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 
-# The router with the flow's own arguments, then the antenna repair of the flow's detailed routing stage
+# The router with the flow's own arguments, then one more round of antenna repair where faults are left.
+# Each round of diodes sends the router through the whole block again (about 20 minutes in run 026).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_args
-  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
