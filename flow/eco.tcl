@@ -92,6 +92,12 @@ foreach inst [$block getInsts] {
 puts "ECO: [expr {[llength $late_gates] / 3}] clock gates take enables from another core clock over\
   $gap_limit ns after their clock"
 
+# Global routing as in flow/route_pre.tcl, for the incremental route of the touched nets
+foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal met1-met5 -clock met3-met5
+
 # Each delay cell is sized on placement parasitics, against the gate's arrival on the same estimate: the
 # first that closes the gap to 0.3 ns, or else the largest that keeps the registers within their tree
 set new_cells {}
