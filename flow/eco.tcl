@@ -1,6 +1,6 @@
 # ECO on the routed database (run with CORNERS=slow): delay cells ahead of clock gates that take their
-# enables from another core clock too early, then the detailed router again on the whole block, which
-# also works on the violations that the first route left
+# enables from another core clock too early and ahead of leaves that came out early, then the detailed
+# router again on the whole block, which also works on the violations that the first route left
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
@@ -49,20 +49,64 @@ proc gated_arrival {net} {
   return $latest
 }
 
-# Latest arrival at the flops of each core clock, in ns (tree_arrivals gives seconds)
+# Clock arrivals of each core tree's flops (ns), grouped by the cell that drives their clock pin: a leaf
+# buffer or a clock gate
 foreach clock {clk_core clk_h clk_q} {
-  set tree_latest($clock) [expr {[tcl::mathfunc::max {*}[tree_arrivals $clock]] * 1e9}]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[string match u_clkgen.divide_* [get_full_name $inst]] || [string match sky130_sram_* [get_name [$inst cell]]]} {
+      continue
+    }
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend leaves($clock) [[$driver getInst] getName] $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set tree_latest($clock) [lindex $arrivals end]
+  set tree_median($clock) [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "ECO: %s flops from %.3f to %.3f ns, median %.3f ns" $clock [lindex $arrivals 0] \
+    $tree_latest($clock) $tree_median($clock)]
+}
+
+# Delay cells with their added delay ahead of a leaf buffer or a gate at the slow corner, least and
+# most, measured on placement parasitics
+set delay_cells {
+  sky130_fd_sc_hd__clkbuf_1 0.15 0.22
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 0.39
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.47 0.53
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.82 0.88
+}
+
+# The cell whose delay comes nearest to what is wanted, and whose most keeps within the room
+proc delay_cell {want room} {
+  set best ""
+  foreach {master least most} $::delay_cells {
+    if {$most > $room} {
+      continue
+    }
+    set miss [expr {abs(($least + $most) / 2 - $want)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  return $best
 }
 
 # Arrivals are in ns. A gate whose enable is launched by another core clock sees the launch from that
 # clock's flops, while its own clock pin sits a buffer level ahead of its flops. Such a gate is delayed
-# towards the launches, by the gap less 0.3 ns, but its registers must stay within the latest arrival of
-# their tree, so that the tree's skew does not grow.
+# towards the launches, to within 0.3 ns, but its registers must stay within the latest arrival of their
+# tree, so that the tree's skew does not grow.
 set gap_limit 0.45
 set gap_aim 0.3
-set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
-  sky130_fd_sc_hd__clkdlybuf4s25_1}
-set late_gates {}
+set padded {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]} {
     continue
@@ -85,12 +129,40 @@ foreach inst [$block getInsts] {
     set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
   }
   if {$latest ne "" && $latest - $gate_arrival > $gap_limit} {
+    set gap [expr {$latest - $gate_arrival}]
     set room [expr {$tree_latest($clock) - [gated_arrival [[$inst findITerm GCLK] getNet]]}]
-    lappend late_gates $inst [expr {$latest - $gate_arrival}] $room
+    set master [delay_cell [expr {$gap - $gap_aim}] $room]
+    puts [format "ECO: gate %s (%s) %.3f ns after its clock, %.3f ns of room: %s" [$inst getName] $clock $gap \
+      $room [expr {$master eq "" ? "left" : $master}]]
+    if {$master ne ""} {
+      lappend padded $inst CLK $master
+    }
   }
 }
-puts "ECO: [expr {[llength $late_gates] / 3}] clock gates take enables from another core clock over\
-  $gap_limit ns after their clock"
+
+# Leaves that the routed wires made early: a leaf whose latest flop comes 0.2 ns or more before the
+# tree's median is delayed towards the median, again within the tree's latest arrival
+foreach clock {clk_core clk_h clk_q} {
+  dict for {name times} $leaves($clock) {
+    set inst [$block findInst $name]
+    if {$inst in $padded} {
+      continue
+    }
+    set pin [expr {[$inst findITerm A] ne "NULL" ? "A" : [$inst findITerm CLK] ne "NULL" ? "CLK" : ""}]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$pin eq "" || $latest > $tree_median($clock) - 0.2} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set master [delay_cell [expr {$tree_median($clock) - $mean}] [expr {$tree_latest($clock) - $latest}]]
+    puts [format "ECO: leaf %s (%s, %d flops) %.3f to %.3f ns: %s" $name $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] $latest [expr {$master eq "" ? "left" : $master}]]
+    if {$master ne ""} {
+      lappend padded $inst $pin $master
+    }
+  }
+}
+puts "ECO: [expr {[llength $padded] / 3}] delay cells"
 
 # Global routing as in flow/route_pre.tcl, for the incremental route of the touched nets
 foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -98,52 +170,16 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS
 }
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# Each delay cell is sized on placement parasitics, against the gate's arrival on the same estimate: the
-# first that closes the gap to 0.3 ns, or else the largest that keeps the registers within their tree
 set new_cells {}
 set touched_nets {}
 global_route -start_incremental
-foreach {inst gap room} $late_gates {
-  set clock_pin [$inst findITerm CLK]
-  set clock_net [$clock_pin getNet]
-  estimate_parasitics -placement
-  set before [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+foreach {inst pin master} $padded {
+  set input [$inst findITerm $pin]
+  set net [$input getNet]
   lassign [$inst getLocation] x y
-  set cell [insert_clock_cell [lindex $delay_cells 0] [$inst getName]_eco_delay $clock_net [list $clock_pin] \
+  lappend new_cells [insert_clock_cell $master [$inst getName]_eco_delay $net [list $input] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]]
-  set chosen ""
-  foreach master $delay_cells {
-    if {[[$cell getMaster] getName] ne $master} {
-      replace_cell [get_cells [$cell getName]] [get_lib_cells $master]
-    }
-    estimate_parasitics -placement
-    set added [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $before}]
-    if {$added > $room} {
-      break
-    }
-    set chosen $master
-    set chosen_added $added
-    if {$added >= $gap - $gap_aim} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    puts [format "ECO: %s (%s) %.3f ns after its clock, left, since its registers have %.3f ns of room" \
-      [$inst getName] [gate_clock $inst] $gap $room]
-    set output_net [[$cell findITerm X] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $clock_net
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
-    continue
-  }
-  if {[[$cell getMaster] getName] ne $chosen} {
-    replace_cell [get_cells [$cell getName]] [get_lib_cells $chosen]
-  }
-  puts [format "ECO: %s (%s) %.3f ns after its clock, %s adds %.3f ns of %.3f ns of room" [$inst getName] \
-    [gate_clock $inst] $gap $chosen $chosen_added $room]
-  lappend new_cells $cell
-  lappend touched_nets $clock_net [[$cell findITerm X] getNet]
+  lappend touched_nets $net [[[lindex $new_cells end] findITerm X] getNet]
 }
 
 # Only the new cells move in legalization
