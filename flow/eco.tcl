@@ -218,4 +218,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
