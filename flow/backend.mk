@@ -50,6 +50,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # DRT-1010 on a wire that the first route had left non-orthogonal at an SRAM pin. It writes 5_2_eco.odb.
 eco: $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract CORNERS=slow
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
 
 route: $(FLOW_RESULTS)/5_route.odb

@@ -15,11 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(RXFE_SDC)
 set_propagated_clock [all_clocks]
 
-# Arrivals on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# Arrivals on the routed wires, extracted by flow/eco_extract.tcl
+read_spef $::env(RESULTS_DIR)/5_2_drt.spef
 
 # Clock gates and the core clocks of their clock pins
 proc gate_clock {inst} {
@@ -170,9 +167,32 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS
 }
 set_routing_layers -signal met1-met5 -clock met3-met5
 
+# Nets that the first route took through an SRAM's obstructions, from its violation report. Global
+# routing crossed the SRAMs where it had no capacity left around them (run 026: one repair buffer's net
+# over u_sym0 had all 134 violations). Each is routed again from global routing.
+set blocked_nets {}
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach {- sources} [regexp -all -inline {srcs: ([^\n]*obstruction[^\n]*)} [read $report]] {
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $blocked_nets} {
+      lappend blocked_nets $name
+    }
+  }
+}
+close $report
+puts "ECO: [llength $blocked_nets] nets through SRAM obstructions: $blocked_nets"
+
 set new_cells {}
 set touched_nets {}
 global_route -start_incremental
+foreach name $blocked_nets {
+  set net [$block findNet $name]
+  set load [lindex [net_loads $net] 0]
+  # A load taken off and put back marks the net for the incremental route
+  $load disconnect
+  $load connect $net
+  lappend touched_nets $net
+}
 foreach {inst pin master} $padded {
   set input [$inst findITerm $pin]
   set net [$input getNet]
@@ -203,7 +223,7 @@ foreach net $touched_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The router with the flow's own arguments, then one more round of antenna repair where faults are left.
 # Each round of diodes sends the router through the whole block again (about 20 minutes in run 026).
