@@ -53,3 +53,13 @@ arrivals at global route (ss)::
     clk_h      363  4.057  4.234  4.464  0.406
     clk_q       25  4.064  4.199  4.296  0.232
     hclk       142  1.422  1.544  1.604  0.182
+
+Detailed routing
+----------------
+
+Detailed routing ran on 12 threads with up to ten rounds. The first round ended with 51,846
+violations, 27,976 of them met1 shorts and 7,164 met1 spacing, with 1.55 m of met1, and the second
+stood at about 47,800 when the machine was replaced and the run was lost with its databases. A fall of 8%
+a round does not converge, and the met1 figures said that global routing had given met1 far more
+capacity than the cells' own met1 leaves. Run 026 rebuilt the same database and took met1 and met2
+down in global routing.
