@@ -94,6 +94,8 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks {clk_core clk_h clk_q
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_core clk_h clk_q}]
 set_false_path -hold -from [get_clocks {clk_core clk_h clk_q}] -to [get_clocks hclk]
 
-# The scan ports carry no data in functional mode. Zero delays against clk_core keep their paths timed.
-set_input_delay -clock clk_core 0.0 [get_ports {scan_mode scan_en scan_in[*]}]
-set_output_delay -clock clk_core 0.0 [get_ports {scan_out[*]}]
+# The scan ports carry no data in functional mode. Zero delays against the mean clk_core arrival keep
+# their paths timed.
+set scan_clock [at_mean_arrival clk_core]
+set_input_delay {*}$scan_clock 0.0 [get_ports {scan_mode scan_en scan_in[*]}]
+set_output_delay {*}$scan_clock 0.0 [get_ports {scan_out[*]}]
