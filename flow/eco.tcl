@@ -167,6 +167,18 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS
 }
 set_routing_layers -signal met1-met5 -clock met3-met5
 
+# No capacity over the SRAMs below met5. The first route counted tracks there on met4 that the SRAMs'
+# own obstructions take, and took a net across u_sym0 (run 026).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach layer {met1 met2 met3 met4} {
+      set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer $layer -adjustment 1.0
+    }
+  }
+}
+
 # Nets that the first route took through an SRAM's obstructions, from its violation report. Global
 # routing crossed the SRAMs where it had no capacity left around them (run 026: one repair buffer's net
 # over u_sym0 had all 134 violations). Each is routed again from global routing.
@@ -230,8 +242,7 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
-if {[check_antennas]} {
-  repair_antennas
+if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
