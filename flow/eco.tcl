@@ -167,12 +167,13 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS
 }
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# No capacity over the SRAMs below met5. The first route counted tracks there on met4 that the SRAMs'
-# own obstructions take, and took a net across u_sym0 (run 026).
+# No capacity over the SRAMs for the nets routed again here. The first route counted tracks over them
+# on met4 that the SRAMs' own obstructions take, and took a net across u_sym0; with met1 to met4 closed
+# the incremental route took it across on met5, into the grid's straps (run 026).
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    foreach layer {met1 met2 met3 met4} {
+    foreach layer {met1 met2 met3 met4 met5} {
       set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer $layer -adjustment 1.0
     }
