@@ -95,7 +95,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_core clk_h clk
 set_false_path -hold -from [get_clocks {clk_core clk_h clk_q}] -to [get_clocks hclk]
 
 # The scan ports carry no data in functional mode. Zero delays against the mean clk_core arrival keep
-# their paths timed.
+# their paths timed. The maximum is 1 ps, because the mean that sign-off computes can differ from this
+# one in the last digits, and a maximum a hair under 0 fails its budget.
 set scan_clock [at_mean_arrival clk_core]
-set_input_delay {*}$scan_clock 0.0 [get_ports {scan_mode scan_en scan_in[*]}]
-set_output_delay {*}$scan_clock 0.0 [get_ports {scan_out[*]}]
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$scan_clock -max 0.001 $scan_inputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+set_output_delay {*}$scan_clock -max 0.001 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
