@@ -355,7 +355,10 @@ equivalent for every input that the interface allows.
        check, which first happens for line 25 in this run, one scan sooner.
        Its takes then run ahead, line 31's block is taken 46 cycles before
        its deadline, and ``OVERRUNS`` reads 0. The step depends on the
-       scheduler's timing, like the stops of ``reset_core``.
+       scheduler's timing, like the stops of ``reset_core``. On the
+       synthesized netlist (sign-off's netlist simulation, run 026) it fails
+       the same way with seeds 1 and 2 and with all-ones start values, which
+       is not explained yet.
 
 Two weaknesses came up while that step was written, in scratch variants of
 the ``backpressure`` stimulus that are not part of the bench. Neither is
@@ -392,40 +395,47 @@ were traced to six causes. Each is answered below with the run that shows where 
        and divider flops taken off ``clk_core`` first, cloned clock gates,
        padding of early leaves and balancing of ``clk_core`` against the
        divided trees; forwarded clocks on repeater chains.
-     - Run 024: skew 0.09 to 0.34 ns in every domain. Insertion is still over
-       its bars by 0.6 to 0.8 ns (``clk_core`` 4.33, ``clk_h`` 4.66 ns), so
-       the finding is open. Crossing arrivals: run 025.
+     - Run 026, routed and extracted: ``clk_core`` 4.44, ``clk_h`` 4.20,
+       ``clk_q`` 4.06 ns at ss, ``afe_clk`` 3.71 ns within its bar. The routed
+       ``clk_core`` tree has two groups of leaves 0.5 ns apart (skew 1.05 ns,
+       crossing window 0.93 ns at ss, 0.33 ns at ff); the ECO trial ``gE``
+       brought them to 0.93 and 0.535 ns. Open.
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
        the east strip stood empty (91.7% in the densest 50 um bin after the
        tree).
      - Channels A and B widened to 520 and 450 um from the east strip;
        placement at 0.42 in variant ``d42``; a local-density check of our own.
-     - Run 024: 50.9% at placement, 79.0% after the trees and hold buffers
-       (bar 60%, open).
+     - Run 026: 50.6% at placement, 69.8% after every repair (bar 60%,
+       open).
    * - L3
      - The router's met1 reached the SRAMs' own metal in the 0.62 um strip
        that their obstructions leave open (2,096 wires, 527 shorts).
      - A routing halo on met1 and met2 over each SRAM and 1 um round it.
-     - Layout and LVS of run 025.
+     - Run 026: LVS finds no wire at an SRAM's inner met1 but along one net
+       that global routing took across ``u_sym0`` itself (317 touches, one
+       short). Opens, ports and devices pass.
    * - L4
      - The false path on every ``SCD`` pin also took the bounds off the scan
        hops between ``clk_h`` and ``hclk``.
      - The false path is gone; the hclk bounds name all three core clocks.
-     - ``signoff run --early`` on the ``d42`` placement: constrained,
-       exceptions and sdc pass; the whole run on a layout is run 025.
+     - Run 026: constrained and exceptions pass on the layout, and every
+       crossing is listed.
    * - L5
      - Chain 7 ended on a divider flop, so ``scan_out[7]`` came from the short
        divider branch (port skew 7.29 ns).
      - The divider flops sit inside chain 0 behind lockup latches, and every
        chain ends in ``clk_core``. An ``hclk`` flop at ``scan_out[7]`` had
        also failed sign-off's crossing check on the first tree database.
-     - ``scan_chains.txt`` of variant ``d42``; port skew in run 025.
+     - Run 026: port skew passes in both modes.
    * - L6
      - Detailed routing started over 1,776 global-route overflow and did not
        converge.
      - Global routing is judged first. ``d42`` still kept 677 overflow, most of
        it over ``u_state`` from logic placed in the band under column 1, and
        its detailed route was stopped after one round (58,379 violations).
-       Stack channels of 120 um instead of 100 removed the overflow.
-     - Run 025: no overflow on any layer at the first global route.
+       Stack channels of 120 um instead of 100 removed the overflow, but the
+       router then met far more met1 than global routing had counted (run
+       025), so global routing now keeps 35% of met1 and 30% of met2.
+     - Run 026: 158 overflow at global route, and a detailed route that
+       ends at 134 violations, all on the net across ``u_sym0``.

@@ -9,12 +9,13 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Final layout of rxfe, run 022: ten SRAMs in three columns, logic in the channels](runs/pictures/022-layout.png)
+![Routed layout of rxfe, run 026: ten SRAMs in three columns, logic in the channels](runs/pictures/026-layout.png)
 
-*Cells of the final layout, run 022 (RTL of commit ab11e20, before RTL freeze): the ring, taps and
-state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT banks in the east
-one, and the logic in channel A, channel B and the south band. Its routing demand is in
-`runs/pictures/022-routing-demand.png`.*
+*Routed layout of run 026 (variant `gC`, flow of commit 070707c, RTL of commit 6619f1f): the ring,
+taps and state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT banks
+in the east one, and the logic in channel A, channel B and the stack channels. The white marks over
+`u_sym0` are the one net that global routing took across that SRAM. Its routing demand is in
+`runs/pictures/026-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -23,80 +24,90 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 022 is the first full pass to GDS, on the RTL of commit ab11e20 just before RTL freeze,
-with the flow of commit 9fa9a7e and the net names of commit 7bee3ee; its sign-off run is
-`signoff run signoff/rxfe.toml` on that layout. Function figures of the frozen RTL are from commit
-b8d5d1c. SRAM timing rests on the kit's typical-only views with a 10% derate, so every slack that
-involves an SRAM is an estimate.
+command. Run 026 is the latest full pass: the RTL of commit 6619f1f through the flow of commit
+070707c to GDS (variant `gC`), and `signoff run signoff/rxfe.toml -D variant=gC --record` on that
+layout with the sign-off configuration of commit f408c8f (`runs/signoff.csv`). SRAM timing rests on
+the kit's typical-only views with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | bench `workload`, commit b8d5d1c and run 022 |
-| line symbols missing in the 32-line workload | 0 | 0 | bench `workload`, commit b8d5d1c and run 022 |
-| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 77b049f (RTL of 6619f1f) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`, commit 77b049f (RTL of 6619f1f) |
-| line and branch coverage | 90% each | 99.0% lines, 98.4% branches | `signoff run --only coverage`, commit 431d58e (RTL of 6619f1f) |
-| netlist simulation (synthesized and final) | all runs pass | 16 of 16 | sign-off `gatesim`, run 022 |
-| cells (planned size) | 37,000 | 50,353 at RTL freeze, 50,643 with tone 0 saturation | synthesis, run 023 and commit 6619f1f |
-| starting utilization, aspect | 48%, 1.4:1 | 47.92%, 1.4000 (die 3,080.62 x 2,200.48 um) | floorplan, run 023 |
-| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.648 ns, TNS 0 | global placement, run 023 |
-| setup slack, `func`, after routing | 0 | -2.13 ns at ss, 72 endpoints, TNS -32.1 ns | sign-off, run 022 |
-| hold slack, `func`, after routing | 0 | -0.112 ns at ff, 13 endpoints | sign-off, run 022 |
-| setup and hold, `shift`, after routing | 0 | setup met; hold -12.4 ns and removal -12.5 ns at ss at the ports | sign-off, run 022 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 8.40, `clk_h` 9.44, `clk_q` 7.06, `afe_clk` 6.57, `tone_clk` 6.20 ns (FAIL) | own clock-tree check, run 022 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 2.00, `clk_h` 2.08, `clk_q` 0.36, `hclk` 0.78 ns (FAIL) | own clock-tree check, run 022 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 2.094 ns at ss, 0.669 ns at ff (FAIL) | own crossing report, run 022 |
-| scan shift through all 8 chains | PASS | PASS, 914 to 915 flops a chain | own scan check, run 022 |
-| four-state reset | no unknown control output | PASS | own check, commit b8d5d1c and run 022 |
-| utilization at the floorplan | 48% +- 0.5 | 47.85% | own check, run 022 |
-| global routing overflow | 0 | 1,776 | run 022 |
-| detailed routing violations | 0 | 14,936 after four rounds; 13,769 in sign-off's router check | run 022 |
-| LVS | clean | 527 shorts, 2,096 wires touching SRAM met1 at their edges; opens, ports and devices pass | sign-off, run 022 |
-| DRC | clean | 18 of 21 rules fail (m1.2 1,871, m2.2 875, m3.2 173 and others) | sign-off, run 022 |
-| antennas | clean | 807 nets (repair left for an ECO) | sign-off, run 022 |
-| static IR drop | 3% per rail | 1.20% VDD, 1.15% VSS at ss (estimate: SRAMs at 8 mW each) | sign-off, run 022 |
-| electrical (slew, capacitance) | within limits | 1,858 pins over the slew limit and 34 over capacitance at ss | sign-off, run 022 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 026 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 026 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 026 (commit f408c8f) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 026 |
+| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | sign-off `coverage`, run 026 |
+| netlist simulation (synthesized and final) | all runs pass | 11 of 24 items: the final netlist fails every run on a short first `afe_clk` low phase, the synthesized one fails `deadline_take` (FAIL) | sign-off `gatesim`, run 026 |
+| cells (planned size) | 37,000 | 50,643 (50,633 by sign-off's count) with tone 0 saturation | synthesis, commit 6619f1f and run 026 |
+| starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 026 |
+| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.930 ns, TNS 0 | global placement, run 026 |
+| setup slack, `func`, after routing | 0 | -0.279 ns at ss, 2 endpoints, TNS -0.456 ns (FAIL) | sign-off `slack`, run 026 |
+| hold slack, `func`, after routing | 0 | -2.60 ns at ss, -1.05 ns at ff on `scan_in` paths; -0.222 ns at ss and -0.157 ns at ff with the SDC of commit 83bd605 (FAIL) | sign-off `slack`, run 026, and `--only sdc,slack` on its layout |
+| setup and hold, `shift`, after routing | 0 | setup met; removal -1.04 ns and hold -0.335 ns at ss, hold -0.157 ns at ff (FAIL) | sign-off `slack`, run 026 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.44, `clk_h` 4.20, `clk_q` 4.06, `tone_clk` 4.01 ns; `afe_clk` 3.71 ns passes (FAIL) | own clock-tree check, run 026 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 1.05 (FAIL), `clk_h` 0.55, `clk_q` 0.38, `hclk` 0.17 ns; `clk_core` 0.93 ns in the ECO trial `gE` | own clock-tree check, run 026 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.932 ns at ss (86 paths over), 0.325 ns at ff (FAIL); 0.535 ns at ss in the ECO trial `gE` | own crossing report, run 026 |
+| clock-pin slew at tt | 150 ps | 280.5 ps, 706 of 7,460 pins over (FAIL) | sign-off `clocks`, run 026 |
+| port skew, both modes | sign-off's bound | PASS | sign-off `clocks`, run 026 |
+| scan shift through all 8 chains | PASS | PASS, 7,456 scan flops, 932 to 936 a chain | own scan check, run 026 |
+| four-state reset | no unknown control output | PASS | own check, run 026 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 026 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 69.8%, 16 bins over 60% (50.6% at placement) (FAIL) | own check, run 026 |
+| global routing overflow | 0 | 158 (met4 83, met2 48) (FAIL) | run 026 (variant `gC`) |
+| detailed routing violations | 0 | 134 in the router, 77 in sign-off's router check, all on one net across `u_sym0` (FAIL) | run 026 and sign-off `routing` |
+| LVS | clean | one short and 317 wires at `u_sym0`'s inner met1, all from that net; opens, ports and devices pass (FAIL) | sign-off `lvs`, run 026 |
+| DRC | clean | 5 rules fail (m1.2 86, m2.2 44, m1.7 34, m1.1 2, m3.2 2), all along that net (FAIL) | sign-off `drc`, run 026 |
+| antennas | clean | 26 nets on met4 into SRAM inputs (FAIL) | sign-off `antenna`, run 026 |
+| static IR drop | 3% per rail | 1.14% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 026 |
+| power at the workload | reported, no limit | 166 mW at ss | sign-off `power`, run 026 |
+| electrical (slew, capacitance) | within limits | 248 pins over the slew limit at ss, worst on the unbuffered `scan_mode` net (2.29 ns); capacitance and fanout pass (FAIL) | sign-off `electrical`, run 026 |
 
 ## Status
 
-The block is **not signed off**. The first full pass (run 022) reached GDS and a whole `signoff run`
-in both modes at ss, tt and ff (SIGNOFF FAIL: 19 checks pass, 11 fail), and every miss stands in
-`signoff/pending` with its figure. The RTL is
-frozen (commit b8d5d1c) after the fixes of the second review's cases (S1 to S7 in
-`doc/design_review.rst`), and the frozen RTL has been through global placement (run 023) but not yet
-through the back end. The freeze was lifted once since, at commit 6619f1f, so that tone 0 saturates
-like every other tone, and that RTL has been through synthesis only. Open, in the order we will take them:
+The block is **not signed off**. Run 026 took the RTL of commit 6619f1f through placement, our own
+clock trees, global and detailed routing, fill and GDS, and a whole `signoff run` in both modes at
+ss, tt and ff gave SIGNOFF FAIL with 18 checks passing (`runs/026-routed-and-signed.rst`). Every
+miss stands in `signoff/pending` with its figure. Open, in the order we will take them:
 
-- Clock trees: the tree builder delays the divided trees to `clk_core`'s latency, so every tree sits
-  near 8 ns at ss against 3.5 and 4.0 ns, with 2 ns of spread, and the crossing window and the port
-  skew fail. The divided trees need building apart from `clk_core`, and `clk_core` its own trunk.
-- Routing: global routing keeps 1,776 overflow at the SRAM edges of channel A, and detailed routing was
-  stopped after four rounds with 14,936 violations, mostly met1 shorts in channel A. The antenna check
-  fails, and antenna repair is left for an ECO.
-- Timing after routing: setup at ss -2.13 ns on clock-gate enables and SRAM reads, hold at ff
-  -0.112 ns on 13 endpoints, and shift-mode budgets broken by the clock insertion.
-- Sign-off configuration: the crossing entries are written but not yet checked on a layout, the
-  functional bound on the scan hops between `clk_h` and `hclk` is missing, and the limits give
-  `scan_out` no functional budget.
+- Routing: detailed routing converges now that global routing keeps 35% of met1 and 30% of met2 in
+  reserve, and every routing, DRC and LVS fault left is on one net. It carries `u_sym0`'s read
+  data from the SRAM's north edge, and global routing took it straight across the SRAM, where it
+  counted tracks on met4 that the SRAM's own obstructions take. In the ECO trials the incremental
+  route took it across again on met5 once met1 to met4 were closed over the SRAMs (`gF`); trial
+  `gG` closes met5 too. The fix belongs in the first global route.
+- Antennas: 26 nets on met4 into SRAM inputs are over the ratio after two rounds of diodes, 12
+  after a third.
+- Clock trees: insertion misses its bars at ss by 0.2 to 0.9 ns (pending after three attempts,
+  limited by the 2.1 mm from the `clk_h` mux to the tone bus), and the routed `clk_core` tree has
+  two groups of leaves 0.5 ns apart, so skew (1.05 ns) and the crossing window (0.93 ns at ss) miss.
+  The ECO of `flow/eco.tcl` (delay cells ahead of early leaves and of gates that take enables
+  across the core clocks) brought them to 0.93 ns and 0.535 ns in trial `gE`; it is not yet part of
+  `make signoff` (`make eco` runs it). Clock-pin slew at tt is 280 ps against 150 ps on the leaf
+  nets, and the divider flops hang on the `clk_core` port with no tree between, which sign-off
+  rejects.
+- Netlist simulation: the final netlist fails every run at 18.9 ns on a first `afe_clk` low phase
+  of one core period, and the synthesized netlist fails `deadline_take` with seeds 1 and 2 and with
+  all-ones start values, though RTL simulation passes it. Neither is explained yet.
+- Timing after routing: setup -0.279 ns at ss on one scheduler path, hold on scan hops into SCD
+  pins (-0.157 ns at ff) and the shift-mode AHB ports (removal -1.04 ns at ss), and 248 pins over
+  the slew limit on the unbuffered `scan_mode` net. None was repaired after detailed routing.
+- The scan description of the hand-off disagrees with the stitching report on one lockup latch of
+  chain 0 (clocked from the `clk_core` tree, where the report has the divider branch).
+- Local density reaches 69.8% in the densest 50 um bin after every repair (60% is our bar), at the
+  tone bus corner of channel B.
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
-  in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent. The
-  arguments are in *RXFE design review*, section Mutant survivors. Mutant 2 (bit 15 of tone 0's
-  saturated value 0x7fff inverted) is now caught by the `slip` run, whose case has a line
-  alternating between 32767 and -32768, so that the FFT sees a full-scale Nyquist input. Mutants
-  13, 23 and 102 are caught by steps in `tap_update` and `reset_core`. Mutant 29 (a sample of the
-  picked line in the last cycles of a pick) is caught by the `deadline_take` run, in which a held
-  block's take is still being checked when the block's deadline sample arrives, so the block must
-  be dropped. With the mutant the takes run a scan ahead, and the block is taken before its
-  deadline.
-- The eleven bench runs take 43 to 52 s with the machine loaded (47 s at commit 431d58e), against
-  the 40 s that the sign-off command asks for, and the twelfth, `deadline_take`, adds about 1.5 s.
-  Nothing more can be cut without cutting checked stimulus.
+  in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent in
+  *RXFE design review*, section Mutant survivors. Every other mutant is caught, 29 by the
+  `deadline_take` run, which depends on the scheduler's timing.
+- Two weaknesses seen in scratch variants of the `backpressure` stimulus are open (*RXFE design
+  review*, section Mutant survivors): an overrun of the last held block without a race, and a
+  `SYMBOLS_CUT` count one over the bench's.
+- The bench takes 45 s in sign-off with the machine loaded, against the 40 s that the sign-off
+  command asks for. Nothing more can be cut without cutting checked stimulus.
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
-  write-back. The bench step for case S7 and the `deadline_take` run depend on the scheduler's
-  timing, and their waits and frames must be measured again when that changes.
+  write-back.
 - CI takes about an hour against the 20 minutes aimed at, because global placement alone takes about
-  50 minutes.
+  25 minutes and the function checks run beside it.
 
 ## RTL freeze
 
@@ -110,7 +121,7 @@ is fixed in `flow/config_floorplan.mk` from now on: die 3,080.62 x 2,200.48 um (
 The freeze was lifted once, at commit 6619f1f, so that tone 0 saturates like every other tone
 instead of wrapping a full-scale Nyquist input to 0x8000. Its synthesis gives 50,643 cells and
 376,865 um2 of cells, with the same 7,456 flip-flops and the same SRAMs. The die and core stay as
-above, and the floorplan has not yet been run on this netlist.
+above, and run 026 took this netlist to GDS.
 
 ## Building and testing
 
@@ -130,7 +141,12 @@ utilization, scan shift, four-state reset). Other targets: `make bench`,
 `make place`, `make early`, `make check-floorplan`, `make picture-final`,
 `make cases` (regenerates `tests/cases/` from `model/gen_cases.py`), and `make handoff`, which
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
-results folder) and checks them; the integration notes are `doc/integration.rst`.
+results folder) and checks them; the integration notes are `doc/integration.rst`. `make eco`
+runs the ECO of `flow/eco.tcl` on a routed database into `5_2_eco.odb`, outside the flow for now.
+
+The layout of run 026 has the settings that `make signoff` uses for the variant `base`. It was
+built stage by stage under the variant name `gC`, with 8 threads through the clock trees and 7 for
+routing, so a rebuild at another thread count gives the same configuration but not the same wires.
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
