@@ -157,7 +157,10 @@ because the leaves that carry them also carry flops near the latest arrival. The
 route took the net across ``u_sym0`` again, now partly on met5. ``gF`` repeated ``gE`` with no
 global-routing capacity over the SRAMs on met1 to met4 for that route, and the net crossed on met5
 instead, into the grid's straps (35 router violations, all on it); ``gF`` was stopped in its
-antenna round. ``gG`` closes met5 over the SRAMs as well for the nets that the ECO routes again.
+antenna round. ``gG`` closed met5 over the SRAMs as well for the nets that the ECO routes again, and its route
+came out exactly as ``gE``'s (97 violations, all on that net, 12 antenna nets), so the region
+adjustments made no difference to the incremental route. The net needs its two buffers moved out to
+a corner of ``u_sym0``, or a first global route that sees the SRAMs' met4 as taken.
 None of the ECO variants had a sign-off run, and ``make signoff`` does not include the ECO yet
 (``make eco`` runs it).
 

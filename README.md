@@ -72,8 +72,9 @@ miss stands in `signoff/pending` with its figure. Open, in the order we will tak
   reserve, and every routing, DRC and LVS fault left is on one net. It carries `u_sym0`'s read
   data from the SRAM's north edge, and global routing took it straight across the SRAM, where it
   counted tracks on met4 that the SRAM's own obstructions take. In the ECO trials the incremental
-  route took it across again on met5 once met1 to met4 were closed over the SRAMs (`gF`); trial
-  `gG` closes met5 too. The fix belongs in the first global route.
+  route took it across again, on met5 once met1 to met4 were closed over the SRAMs (`gF`), and
+  closing met5 too changed nothing (`gG`). The net's two repair buffers have to move out to a
+  corner of the SRAM, or the first global route has to see the SRAMs' met4 as taken.
 - Antennas: 26 nets on met4 into SRAM inputs are over the ratio after two rounds of diodes, 12
   after a third.
 - Clock trees: insertion misses its bars at ss by 0.2 to 0.9 ns (pending after three attempts,
