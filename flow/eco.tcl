@@ -167,22 +167,9 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS
 }
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# No capacity over the SRAMs for the nets routed again here. The first route counted tracks over them
-# on met4 that the SRAMs' own obstructions take, and took a net across u_sym0; with met1 to met4 closed
-# the incremental route took it across on met5, into the grid's straps (run 026).
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    foreach layer {met1 met2 met3 met4 met5} {
-      set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer $layer -adjustment 1.0
-    }
-  }
-}
-
-# Nets that the first route took through an SRAM's obstructions, from its violation report. Global
-# routing crossed the SRAMs where it had no capacity left around them (run 026: one repair buffer's net
-# over u_sym0 had all 134 violations). Each is routed again from global routing.
+# Nets that the first route took through an SRAM's obstructions, from its violation report (run 026:
+# one repair buffer's net over u_sym0 had all 134 violations). Each is routed again from global
+# routing, which in the trials of run 026 still took it across the SRAM.
 set blocked_nets {}
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 foreach {- sources} [regexp -all -inline {srcs: ([^\n]*obstruction[^\n]*)} [read $report]] {
