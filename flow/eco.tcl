@@ -169,7 +169,7 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 
 # Nets that the first route took through an SRAM's obstructions, from its violation report (run 026:
 # one repair buffer's net over u_sym0 had all 134 violations). Each is routed again from global
-# routing, which in the trials of run 026 still took it across the SRAM.
+# routing, which in the trials of run 026 still took it across the SRAM while its cells stayed.
 set blocked_nets {}
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 foreach {- sources} [regexp -all -inline {srcs: ([^\n]*obstruction[^\n]*)} [read $report]] {
@@ -185,13 +185,45 @@ puts "ECO: [llength $blocked_nets] nets through SRAM obstructions: $blocked_nets
 set new_cells {}
 set touched_nets {}
 global_route -start_incremental
+# A net between two cells on either side of an SRAM has nowhere to go but across it, so both cells
+# move out beside the SRAM's nearer side edge, where the net runs down the channel
+set moved {}
 foreach name $blocked_nets {
   set net [$block findNet $name]
-  set load [lindex [net_loads $net] 0]
-  # A load taken off and put back marks the net for the incremental route
-  $load disconnect
-  $load connect $net
-  lappend touched_nets $net
+  set ends [list [[$net getFirstOutput] getInst]]
+  foreach load [net_loads $net] {
+    lappend ends [$load getInst]
+  }
+  if {[llength $ends] != 2 || [[[lindex $ends 0] getMaster] isBlock] || [[[lindex $ends 1] getMaster] isBlock]} {
+    puts "ECO: $name is left as it is, since it is not a net between two cells"
+    continue
+  }
+  lassign [[lindex $ends 0] getLocation] x0 y0
+  lassign [[lindex $ends 1] getLocation] x1 y1
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {min($x0, $x1) < [$box xMin] || max($x0, $x1) > [$box xMax] || min($y0, $y1) > [$box yMin] || max($y0, $y1) < [$box yMax]} {
+      continue
+    }
+    set west [expr {[$box xMin] - 12 * $dbu}]
+    set east [expr {[$box xMax] + 2 * $dbu}]
+    set x [expr {abs($x0 - [$box xMin]) < abs($x0 - [$box xMax]) ? $west : $east}]
+    foreach end $ends {
+      lassign [$end getLocation] - y
+      $end setLocation $x $y
+      $end setPlacementStatus PLACED
+      lappend moved $end
+      foreach iterm [$end getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched_nets [$iterm getNet]
+        }
+      }
+    }
+    puts [format "ECO: %s across %s, its cells moved to x = %.1f um" $name [$inst getName] [expr {$x / double($dbu)}]]
+  }
 }
 foreach {inst pin master} $padded {
   set input [$inst findITerm $pin]
@@ -205,7 +237,7 @@ foreach {inst pin master} $padded {
 # Only the new cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $new_cells && $inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
