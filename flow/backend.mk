@@ -3,7 +3,7 @@
 BACKEND_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk config_backend.mk tie_padding.tcl)
 BACKEND_LAYERS = $(FLOW_BUILD)/views/rxfe.lyt
 
-.PHONY: place-repair cts grt route eco gds signoff picture-final
+.PHONY: place-repair cts grt route gds signoff picture-final
 
 # Layer file for streaming: fill shapes go to the kit's fill layers (datatype 28), where the
 # stock file leaves them on layers of their own
@@ -42,16 +42,18 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# detailed routing and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed routing, the ECO on the routed database, and filler cells. The ECO (flow/eco.tcl) reads
+# parasitics extracted in a session of their own, pads early clock leaves and gates, moves the cells of
+# any net that the first route took across an SRAM, and routes again.
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# ECO on the routed database (flow/eco.tcl), not yet part of the flow: in run 026 its router stopped at
-# DRT-1010 on a wire that the first route had left non-orthogonal at an SRAM pin. It writes 5_2_eco.odb.
-eco: $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract CORNERS=slow
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
+	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 
