@@ -398,7 +398,7 @@ were traced to six causes. Each is answered below with the run that shows where 
      - Run 026, routed and extracted: ``clk_core`` 4.44, ``clk_h`` 4.20,
        ``clk_q`` 4.06 ns at ss, ``afe_clk`` 3.71 ns within its bar. The routed
        ``clk_core`` tree has two groups of leaves 0.5 ns apart (skew 1.05 ns,
-       crossing window 0.93 ns at ss, 0.33 ns at ff); the ECO trial ``gE``
+       crossing window 0.93 ns at ss, 0.33 ns at ff); the ECO of run 027
        brought them to 0.93 and 0.535 ns. Open.
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
@@ -412,9 +412,10 @@ were traced to six causes. Each is answered below with the run that shows where 
      - The router's met1 reached the SRAMs' own metal in the 0.62 um strip
        that their obstructions leave open (2,096 wires, 527 shorts).
      - A routing halo on met1 and met2 over each SRAM and 1 um round it.
-     - Run 026: LVS finds no wire at an SRAM's inner met1 but along one net
+     - Run 026: LVS found no wire at an SRAM's inner met1 but along one net
        that global routing took across ``u_sym0`` itself (317 touches, one
-       short). Opens, ports and devices pass.
+       short). Run 027, after the ECO moved that net's buffers beside the
+       SRAM: LVS and DRC clean.
    * - L4
      - The false path on every ``SCD`` pin also took the bounds off the scan
        hops between ``clk_h`` and ``hclk``.
@@ -438,4 +439,5 @@ were traced to six causes. Each is answered below with the run that shows where 
        router then met far more met1 than global routing had counted (run
        025), so global routing now keeps 35% of met1 and 30% of met2.
      - Run 026: 158 overflow at global route, and a detailed route that
-       ends at 134 violations, all on the net across ``u_sym0``.
+       ends at 134 violations, all on the net across ``u_sym0``. Run 027: no
+       violation after the ECO.

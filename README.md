@@ -9,13 +9,12 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Routed layout of rxfe, run 026: ten SRAMs in three columns, logic in the channels](runs/pictures/026-layout.png)
+![Routed layout of rxfe, run 027: ten SRAMs in three columns, logic in the channels](runs/pictures/027-layout.png)
 
-*Routed layout of run 026 (variant `gC`, flow of commit 070707c, RTL of commit 6619f1f): the ring,
-taps and state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT banks
-in the east one, and the logic in channel A, channel B and the stack channels. The white marks over
-`u_sym0` are the one net that global routing took across that SRAM. Its routing demand is in
-`runs/pictures/026-routing-demand.png`.*
+*Routed layout of run 027 (RTL of commit 6619f1f, variant `gH`): the ring, taps and state SRAMs in
+the west column, the four symbol SRAMs in the middle one, the two FFT banks in the east one, and
+the logic in channel A, channel B and the stack channels. Its routing demand is in
+`runs/pictures/027-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -24,73 +23,71 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 026 is the latest full pass: the RTL of commit 6619f1f through the flow of commit
-070707c to GDS (variant `gC`), and `signoff run signoff/rxfe.toml -D variant=gC --record` on that
-layout with the sign-off configuration of commit f408c8f (`runs/signoff.csv`). SRAM timing rests on
-the kit's typical-only views with a 10% derate, so every slack that involves an SRAM is an estimate.
+command. Run 027 is the latest full pass: the RTL of commit 6619f1f to GDS (variant `gH`), whose
+stages up to detailed routing are run 026's with the flow of commit 070707c and whose ECO stage is
+`flow/eco.tcl` of commit 57d275f, and `signoff run signoff/rxfe.toml -D variant=gH --record` on that
+layout with the sign-off configuration of commit 57d275f (`runs/signoff.csv`). Rows that name run
+026 come from its sign-off run before the ECO. SRAM timing rests on the kit's typical-only views
+with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 026 |
-| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 026 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 026 (commit f408c8f) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 026 |
-| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | sign-off `coverage`, run 026 |
-| netlist simulation (synthesized and final) | all runs pass | 11 of 24 items: the final netlist fails every run on a short first `afe_clk` low phase, the synthesized one fails `deadline_take` (FAIL) | sign-off `gatesim`, run 026 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 027 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 027 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 027 (commit 57d275f) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 027 |
+| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | sign-off `coverage`, run 027 |
+| netlist simulation (synthesized and final) | all runs pass | 22 of 24 items: `deadline_take` fails on both netlists (FAIL) | sign-off `gatesim`, run 027 |
 | cells (planned size) | 37,000 | 50,643 (50,633 by sign-off's count) with tone 0 saturation | synthesis, commit 6619f1f and run 026 |
 | starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 026 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.930 ns, TNS 0 | global placement, run 026 |
-| setup slack, `func`, after routing | 0 | -0.279 ns at ss, 2 endpoints, TNS -0.456 ns (FAIL) | sign-off `slack`, run 026 |
-| hold slack, `func`, after routing | 0 | -2.60 ns at ss, -1.05 ns at ff on `scan_in` paths; -0.222 ns at ss and -0.157 ns at ff with the SDC of commit 83bd605 (FAIL) | sign-off `slack`, run 026, and `--only sdc,slack` on its layout |
-| setup and hold, `shift`, after routing | 0 | setup met; removal -1.04 ns and hold -0.335 ns at ss, hold -0.157 ns at ff (FAIL) | sign-off `slack`, run 026 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.44, `clk_h` 4.20, `clk_q` 4.06, `tone_clk` 4.01 ns; `afe_clk` 3.71 ns passes (FAIL) | own clock-tree check, run 026 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 1.05 (FAIL), `clk_h` 0.55, `clk_q` 0.38, `hclk` 0.17 ns; `clk_core` 0.93 ns in the ECO trial `gE` | own clock-tree check, run 026 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.932 ns at ss (86 paths over), 0.325 ns at ff (FAIL); 0.535 ns at ss in the ECO trial `gE` | own crossing report, run 026 |
-| clock-pin slew at tt | 150 ps | 280.5 ps, 706 of 7,460 pins over (FAIL) | sign-off `clocks`, run 026 |
-| port skew, both modes | sign-off's bound | PASS | sign-off `clocks`, run 026 |
-| scan shift through all 8 chains | PASS | PASS, 7,456 scan flops, 932 to 936 a chain | own scan check, run 026 |
-| four-state reset | no unknown control output | PASS | own check, run 026 |
-| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 026 |
-| local density, densest 50 um bin after every repair | 60% (own bar) | 69.8%, 16 bins over 60% (50.6% at placement) (FAIL) | own check, run 026 |
-| global routing overflow | 0 | 158 (met4 83, met2 48) (FAIL) | run 026 (variant `gC`) |
-| detailed routing violations | 0 | 134 in the router, 77 in sign-off's router check, all on one net across `u_sym0` (FAIL) | run 026 and sign-off `routing` |
-| LVS | clean | one short and 317 wires at `u_sym0`'s inner met1, all from that net; opens, ports and devices pass (FAIL) | sign-off `lvs`, run 026 |
-| DRC | clean | 5 rules fail (m1.2 86, m2.2 44, m1.7 34, m1.1 2, m3.2 2), all along that net (FAIL) | sign-off `drc`, run 026 |
-| antennas | clean | 26 nets on met4 into SRAM inputs (FAIL) | sign-off `antenna`, run 026 |
-| static IR drop | 3% per rail | 1.14% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 026 |
-| power at the workload | reported, no limit | 166 mW at ss | sign-off `power`, run 026 |
-| electrical (slew, capacitance) | within limits | 248 pins over the slew limit at ss, worst on the unbuffered `scan_mode` net (2.29 ns); capacitance and fanout pass (FAIL) | sign-off `electrical`, run 026 |
+| setup slack, `func`, after routing | 0 | -0.279 ns at ss, 2 endpoints, TNS -0.456 ns (FAIL) | sign-off `slack`, run 027 |
+| hold slack, `func`, after routing | 0 | -0.042 ns at ff, 4 endpoints on `afe_data[8]` (FAIL; run 026: -1.05 ns) | sign-off `slack`, run 027 |
+| setup and hold, `shift`, after routing | 0 | setup met; removal -0.993 ns and hold -0.284 ns at ss at the AHB ports, hold -0.135 ns at ff (FAIL) | sign-off `slack`, run 027 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.44, `clk_h` 4.20, `clk_q` 4.06, `tone_clk` 4.00 ns; `afe_clk` 3.71 ns passes (FAIL) | own clock-tree check, run 027 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 0.93 (FAIL; run 026: 1.05), `clk_h` 0.34, `clk_q` 0.21, `hclk` 0.17 ns | own clock-tree check, run 027 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.535 ns at ss (16 paths over, at two `clk_h` gates), 0.298 ns at ff (FAIL; run 026: 0.932 ns) | own crossing report, run 027 |
+| clock-pin slew at tt | 150 ps | 280.6 ps, 711 of 7,460 pins over (FAIL) | sign-off `clocks`, run 027 |
+| port skew, both modes | sign-off's bound | PASS | sign-off `clocks`, runs 026 and 027 |
+| scan shift through all 8 chains | PASS | PASS, 7,456 scan flops, 932 to 936 a chain | own scan check, run 027 |
+| four-state reset | no unknown control output | PASS | own check, run 027 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 027 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 69.8%, 16 bins over 60% (50.6% at placement) (FAIL) | own check, run 027 |
+| global routing overflow | 0 | 158 (met4 83, met2 48) (FAIL) | run 026 (variant `gC`), the route under run 027 |
+| detailed routing violations | 0 | 0 after the ECO (run 026: 134, all on one net across `u_sym0`) | run 027 and sign-off `routing` |
+| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 027 |
+| DRC | clean | clean (density not checked by sign-off; run 026: 168 faults along one net across `u_sym0`) | sign-off `drc`, run 027 |
+| antennas | clean | 13 nets on met4 into SRAM inputs (FAIL) | sign-off `antenna`, run 027 |
+| static IR drop | 3% per rail | 1.15% VDD, 1.08% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 027 |
+| power at the workload | reported, no limit | 166.6 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 027 |
+| electrical (slew, capacitance) | within limits | 256 pins over the slew limit at ss, worst on the unbuffered `scan_mode` net (2.29 ns); capacitance and fanout pass (FAIL) | sign-off `electrical`, run 027 |
 
 ## Status
 
 The block is **not signed off**. Run 026 took the RTL of commit 6619f1f through placement, our own
-clock trees, global and detailed routing, fill and GDS, and a whole `signoff run` in both modes at
-ss, tt and ff gave SIGNOFF FAIL with 18 checks passing (`runs/026-routed-and-signed.rst`). Every
-miss stands in `signoff/pending` with its figure. Open, in the order we will take them:
+clock trees, global and detailed routing, fill and GDS, and run 027 put the ECO stage of
+`flow/eco.tcl` on that route; a whole `signoff run` in both modes at ss, tt and ff on each
+(`runs/026-routed-and-signed.rst`, `runs/027-eco-on-the-routed-block.rst`) gave SIGNOFF FAIL.
+In run 027 routing, DRC and LVS are clean, and 21 checks pass. Every miss stands in `signoff/pending` with its figure. Open,
+in the order we will take them:
 
-- Routing: detailed routing converges now that global routing keeps 35% of met1 and 30% of met2 in
-  reserve, and every routing, DRC and LVS fault left is on one net. It carries `u_sym0`'s read
-  data from the SRAM's north edge, and global routing took it straight across the SRAM, where it
-  counted tracks on met4 that the SRAM's own obstructions take. In the ECO trials the incremental
-  route took it across again, on met5 once met1 to met4 were closed over the SRAMs (`gF`), and
-  closing met5 too changed nothing (`gG`). The net's two repair buffers have to move out to a
-  corner of the SRAM, or the first global route has to see the SRAMs' met4 as taken.
-- Antennas: 26 nets on met4 into SRAM inputs are over the ratio after two rounds of diodes, 12
-  after a third.
+- Antennas: 13 nets on met4 into SRAM inputs are over the ratio after three rounds of diodes.
+  The SRAM inputs carry a gate area of 0.06 um2, so a long met4 wire into one breaks the rule
+  however many diodes the net gets elsewhere.
 - Clock trees: insertion misses its bars at ss by 0.2 to 0.9 ns (pending after three attempts,
   limited by the 2.1 mm from the `clk_h` mux to the tone bus), and the routed `clk_core` tree has
-  two groups of leaves 0.5 ns apart, so skew (1.05 ns) and the crossing window (0.93 ns at ss) miss.
-  The ECO of `flow/eco.tcl` (delay cells ahead of early leaves and of gates that take enables
-  across the core clocks) brought them to 0.93 ns and 0.535 ns in trial `gE`; it is not yet part of
-  `make signoff` (`make eco` runs it). Clock-pin slew at tt is 280 ps against 150 ps on the leaf
-  nets, and the divider flops hang on the `clk_core` port with no tree between, which sign-off
-  rejects.
-- Netlist simulation: the final netlist fails every run at 18.9 ns on a first `afe_clk` low phase
-  of one core period, and the synthesized netlist fails `deadline_take` with seeds 1 and 2 and with
-  all-ones start values, though RTL simulation passes it. Neither is explained yet.
-- Timing after routing: setup -0.279 ns at ss on one scheduler path, hold on scan hops into SCD
-  pins (-0.157 ns at ff) and the shift-mode AHB ports (removal -1.04 ns at ss), and 248 pins over
-  the slew limit on the unbuffered `scan_mode` net. None was repaired after detailed routing.
+  two groups of leaves 0.5 ns apart. The ECO's delay cells ahead of early leaves and of gates that
+  take enables across the core clocks brought skew from 1.05 to 0.93 ns and the crossing window at
+  ss from 0.93 to 0.535 ns (run 027); the rest wants the padding at the trees' own build. Clock-pin
+  slew at tt is 280 ps against 150 ps on the leaf nets, and the divider flops hang on the
+  `clk_core` port with no tree between, which sign-off rejects.
+- Netlist simulation: `deadline_take` fails on the synthesized and the final netlist with seeds 1
+  and 2 and with all-ones start values, though RTL simulation passes it. In run 026 the final
+  netlist also failed every run on a first `afe_clk` low phase of one core period; after the ECO,
+  which added cells to the clock trees and moved two buffers, that failure is gone. Neither is explained yet.
+- Timing after routing: setup -0.279 ns at ss on one scheduler path, hold -0.042 ns at ff on
+  `afe_data[8]`, the shift-mode AHB ports (removal -0.993 ns at ss), and 256 pins over the slew
+  limit on the unbuffered `scan_mode` net. None was repaired after detailed routing.
 - The scan description of the hand-off disagrees with the stitching report on one lockup latch of
   chain 0 (clocked from the `clk_core` tree, where the report has the divider branch).
 - Local density reaches 69.8% in the densest 50 um bin after every repair (60% is our bar), at the
@@ -136,18 +133,18 @@ simulation with its bad input, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and utilization checks with
 their bad inputs. `make signoff` rebuilds the design from a clean checkout to
 GDS (placement repair with scan stitching, clock trees, hold repair with the
-fast corner alone, routing, fill) and runs the whole `signoff run` and the
-project's own checks (`make own-checks`: crossing arrivals, clock trees,
-utilization, scan shift, four-state reset). Other targets: `make bench`,
+fast corner alone, routing, the ECO on the routed database, fill) and runs the
+whole `signoff run` and the project's own checks (`make own-checks`: crossing
+arrivals, clock trees, utilization, local density, scan shift, four-state reset). Other targets: `make bench`,
 `make place`, `make early`, `make check-floorplan`, `make picture-final`,
 `make cases` (regenerates `tests/cases/` from `model/gen_cases.py`), and `make handoff`, which
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
-results folder) and checks them; the integration notes are `doc/integration.rst`. `make eco`
-runs the ECO of `flow/eco.tcl` on a routed database into `5_2_eco.odb`, outside the flow for now.
+results folder) and checks them; the integration notes are `doc/integration.rst`.
 
-The layout of run 026 has the settings that `make signoff` uses for the variant `base`. It was
-built stage by stage under the variant name `gC`, with 8 threads through the clock trees and 7 for
-routing, so a rebuild at another thread count gives the same configuration but not the same wires.
+The layout of run 027 has the settings that `make signoff` uses for the variant `base`. It was
+built stage by stage under the variant names `gC` (to detailed routing) and `gH` (the ECO on), with
+8 threads through the clock trees, 7 for routing and 12 for the ECO, so a rebuild at another thread
+count gives the same configuration but not the same wires.
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
