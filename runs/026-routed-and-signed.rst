@@ -161,8 +161,8 @@ antenna round. ``gG`` closed met5 over the SRAMs as well for the nets that the E
 came out exactly as ``gE``'s (97 violations, all on that net, 12 antenna nets), so the region
 adjustments made no difference to the incremental route. The net needs its two buffers moved out to
 a corner of ``u_sym0``, or a first global route that sees the SRAMs' met4 as taken.
-None of the ECO variants had a sign-off run, and ``make signoff`` does not include the ECO yet
-(``make eco`` runs it).
+None of these variants had a sign-off run. Run 027 records the ECO that routed clean, which is
+part of ``make signoff`` from commit 9db945d.
 
 Hand-off
 --------
