@@ -68,8 +68,8 @@ The block is **not signed off**. Run 026 took the RTL of commit 6619f1f through 
 clock trees, global and detailed routing, fill and GDS, and run 027 put the ECO stage of
 `flow/eco.tcl` on that route; a whole `signoff run` in both modes at ss, tt and ff on each
 (`runs/026-routed-and-signed.rst`, `runs/027-eco-on-the-routed-block.rst`) gave SIGNOFF FAIL.
-In run 027 routing, DRC and LVS are clean, and 21 checks pass. Every miss stands in `signoff/pending` with its figure. Open,
-in the order we will take them:
+In run 027 routing, DRC and LVS are clean, and 21 checks pass. Every miss stands in
+`signoff/pending` with its figure. Open, in the order we will take them:
 
 - Antennas: 13 nets on met4 into SRAM inputs are over the ratio after three rounds of diodes.
   The SRAM inputs carry a gate area of 0.06 um2, so a long met4 wire into one breaks the rule
@@ -84,7 +84,8 @@ in the order we will take them:
 - Netlist simulation: `deadline_take` fails on the synthesized and the final netlist with seeds 1
   and 2 and with all-ones start values, though RTL simulation passes it. In run 026 the final
   netlist also failed every run on a first `afe_clk` low phase of one core period; after the ECO,
-  which added cells to the clock trees and moved two buffers, that failure is gone. Neither is explained yet.
+  which added cells to the clock trees and moved two buffers, that failure is gone. Neither is
+  explained yet.
 - Timing after routing: setup -0.279 ns at ss on one scheduler path, hold -0.042 ns at ff on
   `afe_data[8]`, the shift-mode AHB ports (removal -0.993 ns at ss), and 256 pins over the slew
   limit on the unbuffered `scan_mode` net. None was repaired after detailed routing.
@@ -99,7 +100,7 @@ in the order we will take them:
 - Two weaknesses seen in scratch variants of the `backpressure` stimulus are open (*RXFE design
   review*, section Mutant survivors): an overrun of the last held block without a race, and a
   `SYMBOLS_CUT` count one over the bench's.
-- The bench takes 45 s in sign-off with the machine loaded, against the 40 s that the sign-off
+- The bench takes 45 to 49 s in sign-off with the machine loaded, against the 40 s that the sign-off
   command asks for. Nothing more can be cut without cutting checked stimulus.
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
