@@ -1,25 +1,25 @@
 RXFE integration notes
 ======================
 
-RXFE is hardened as one flat block, top module ``rxfe``, and the chip places
-two instances of it, one for each group of 32 lines. This note is for the chip
-team. It says what we deliver, how the block meets the chip at its edge, and
-what the chip must do for each instance. What the block does at its ports is in
-*RXFE interface*, and its clocks, resets and floorplan are in *RXFE
-specification*.
+RXFE is hardened as one flat block, top module ``rxfe``, in sky130hd. The chip
+places two instances of it, one for each group of 32 lines, and reads each one
+through the views below without opening the block's database. What the block
+does at its ports is in *RXFE interface*, and its clocks, resets and floorplan
+are in *RXFE specification*.
 
-This is a draft. It holds the facts that the specification, the interface and
-the constraints fix. Every figure that depends on the layout is marked *to be
-filled from the final run*, and will be taken from the reports that ``make
-handoff`` writes on the final database.
+The facts here come from the specification, the interface, the constraints and
+the flow's floorplan and grid settings. Every figure that depends on the final
+layout is marked *to be filled from the final run*, and is taken from the files
+that ``make handoff`` writes on the final database.
 
 Views
 -----
 
-Every view is built from the final database of the block by one command,
-``make handoff``, which reads the final files of the flow as they stand and
-starts no flow step. The small views carry a first line saying that they are
-generated and by which command.
+Every view is built from the final database by one command, ``make handoff``,
+which reads the final files of the flow as they stand and starts no flow step.
+The small views carry a first line saying that they are generated and by which
+command. The large ones are listed in the release record with their size and
+SHA-256 checksum.
 
 ========================  ===============================  =======================================
 view                      file                             contents
@@ -30,136 +30,135 @@ timing                    ``rxfe_ss_100C_1v60.lib``,       functional mode, one 
                           ``rxfe_tt_025C_1v80.lib``,       from the routed block with parasitics
                           ``rxfe_ff_n40C_1v95.lib``        extracted at that corner
 netlist                   ``rxfe.v``, ``rxfe.pg.v``        final netlist without and with supply
-                                                           pins; taps and fill left out
+                                                           pins, taps and fill left out
 parasitics                ``ss_100C_1v60.spef`` and the    one SPEF per corner (maximum, nominal
                           other two corners                and minimum RC), extracted as sign-off
                                                            extracts them
 constraints               ``rxfe_func.sdc``,               what the chip reads for each instance
                           ``rxfe_shift.sdc``               in each mode
-scan                      ``rxfe_scan.txt``,               chains, lockup latches, clocks, scan
-                          ``rxfe_scan_chains.csv``         enables, cell order
+scan                      ``rxfe_scan.txt``,               chains, segments with their clock port
+                          ``rxfe_scan_chains.csv``         and edge, lockup latches, scan enables,
+                                                           cell order
 ========================  ===============================  =======================================
 
-The release record lists the size and SHA-256 checksum of the GDS, the netlists
-and the SPEF files (``make handoff-record``): *to be filled from the final
-run*.
+Sizes and checksums of the GDS, the netlists and the SPEF files (``make
+handoff-record``): *to be filled from the final run*.
 
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze: 3,080.62 x 2,200.48 um. The abstract
-obstructs met1 to met5 over the whole outline, because the block routes signals
-on all five layers and its grid uses met4 and met5. The chip routes nothing
-across the block.
+The outline was fixed at RTL freeze at 3,080.62 x 2,200.48 um. The core sits
+about 20 um inside the die edge on every side. The abstract obstructs met1 to
+met5 over the whole outline, because the block routes signals on all five
+layers and its grid uses met4 and met5, so the chip routes nothing across the
+block.
 
 Signal pins sit on the die edge, on met2 along the north and south edges and on
-met3 along the west and east edges. Each edge carries one interface, so the chip
-brings each neighbor's bus to one side.
+met3 along the west and east edges. Each edge carries one interface, and the
+pin constraints hold its pins to the stretch of edge beside the logic that
+serves them. Positions are measured along the edge from the die's south-west
+corner.
 
-=======  =====================================================  ======================  =================
-edge     ports                                                  neighbor                span (um)
-=======  =====================================================  ======================  =================
-north    ``clk_core``, ``rst_n``, ``scan_mode``, ``scan_en``,   chip clock, reset and   to be filled from
-         ``scan_in[7:0]``, ``scan_out[7:0]``                    test control            the final run
-west     ``afe_clk`` (out), ``afe_frame``, ``afe_valid``,       AFE interface block     to be filled from
-         ``afe_data[15:0]``                                                             the final run
-east     ``tone_clk`` (out), ``tone_valid``,                    FEQ                     to be filled from
-         ``tone_data[31:0]``, ``tone_index[5:0]``,                                      the final run
-         ``tone_line[4:0]``, ``tone_first``, ``tone_last``,
+=======  ====================================================  ====  =====  ==========================
+edge     ports                                                 pins  layer  pin region (um)
+=======  ====================================================  ====  =====  ==========================
+north    ``clk_core``, ``rst_n``, ``scan_mode``, ``scan_en``,    20  met2   863.42 to 1,383.68, over
+         ``scan_in[7:0]``, ``scan_out[7:0]``                                channel A, with
+                                                                            ``clk_core`` within
+                                                                            1,122.55 to 1,124.55
+west     ``afe_clk`` (out), ``afe_frame``, ``afe_valid``,        19  met3   1,165.64 to 2,118.72,
+         ``afe_data[15:0]``                                                 beside ``u_ring0`` and
+                                                                            ``u_ring1``
+east     ``tone_clk`` (out), ``tone_valid``,                     48  met3   642.74 to 1,557.74,
+         ``tone_data[31:0]``, ``tone_index[5:0]``,                          beside ``u_bank0`` and
+         ``tone_line[4:0]``, ``tone_first``, ``tone_last``,                 ``u_bank1``
          ``tone_ready`` (in)
-south    ``hclk``, ``hresetn``, ``hsel``, ``haddr[12:0]``,      AHB fabric              to be filled from
-         ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,                                   the final run
+south    ``hclk``, ``hresetn``, ``hsel``, ``haddr[12:0]``,       90  met2   863.42 to 1,383.68,
+         ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,                       under channel A
          ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``,
          ``hreadyout``, ``hresp``, ``irq``
-=======  =====================================================  ======================  =================
+=======  ====================================================  ====  =====  ==========================
 
-The position of every pin along its edge is in the pin map that the abstract's
-check writes (``make handoff-check-lef``). Note that the forwarded clock of
-each bus should leave the edge close to its bus, because the neighbor's capture
-margin includes the skew of the chip's wires between them.
+The north and south regions are the width of channel A. The west region spans
+the two ring SRAMs and the stack channel between them, and the east region the
+two FFT banks and the stack channel between them. The pin placer
+chooses each pin's position inside its region. Position of every pin (the pin
+map that ``make handoff-check-lef`` writes from the abstract): *to be filled from
+the final run*.
 
-Supply pins and grid
---------------------
-
-The block has one supply, ``VDD``, and one ground, ``VSS``, both at the core
-voltage of the corner. Each is a ring on met4 and met5 inside the die edge (5 um
-wide, 2 um apart, 2 um outside the core), and the ring itself is the supply pin.
-Its met4 sides reach the north and south edges and its met5 sides the west and
-east edges, so the chip can meet the block on all four sides. Inside, met4
-straps run north to south (1.6 um every 27.14 um) and met5 straps east to west
-(1.6 um every 27.2 um). The SRAMs' ``vccd1`` and ``vssd1`` pins are tied to
-``VDD`` and ``VSS`` inside the block.
-
-The specification allows 3% of static drop per rail for the block at ss, with
-each SRAM counted at 8 mW. Since the drops of the chip's grid and the block's
-grid add, the chip's share is what its own limit leaves after the block's
-figure. Block drop, measured by sign-off from the ring: *to be filled from the
-final run*.
-
-Keep-outs and halos
--------------------
-
-The margin of about 20 um between the die edge and the block's core holds only
-its supply ring and the pins' access, and no cell of the block is placed there. The chip must
-reach every pin from outside the outline on the pin's own layer, and connect its
-grid to the ring on all four sides. The block's SRAMs have their own keep-out
-and routing halo inside the block, which the abstract covers. A placement halo
-for the chip's cells around each instance is not fixed yet (see Open items).
+Note that each forwarded clock should leave the edge close to its bus, because
+the neighbor's capture margin includes the skew of the chip's wires between
+them. The pin constraints hold a forwarded clock only to its bus's region, so
+the distance between each clock pin and its bus is known only from the final
+pin map.
 
 Clocks
 ------
 
 ``clk_core`` (79.488 MHz) enters on the north edge and ``hclk`` (50 MHz,
-asynchronous to it) on the south edge. Inside, the block divides ``clk_core`` by
-2 (``clk_h``) and by 4 (``clk_q``). It forwards ``clk_q`` to the AFE interface
-block as ``afe_clk`` and ``clk_h`` to the FEQ as ``tone_clk``, and both
-neighbors time their side of the bus against that clock at its pin. The
-forwarded clocks stop low while ``rst_n`` is low.
+asynchronous to it) on the south edge. Inside, two divider flops on a short
+branch next to the ``clk_core`` pin divide it by 2 (``clk_h``) and by 4
+(``clk_q``). Every ``clk_q`` rising edge is also a ``clk_h`` and a
+``clk_core`` rising edge. The block forwards both divided clocks to its
+neighbors, which time their side of each bus against that clock at its pin.
+
+==========  ====  ==========================  =================  ==========  ==================
+clock       side  source                      from ``clk_core``  frequency   neighbor
+==========  ====  ==========================  =================  ==========  ==================
+afe_clk     west  ``clk_q`` through the       divided by 4       19.872 MHz  AFE interface
+                  bypass mux ``u_mux_q``                                     block
+tone_clk    east  ``clk_h`` through the       divided by 2       39.744 MHz  FEQ
+                  bypass mux ``u_mux_h``
+==========  ====  ==========================  =================  ==========  ==================
+
+Both forwarded clocks stop low while ``rst_n`` is low, after a full last high
+phase, and are low from the fourth ``clk_core`` rising edge after ``rst_n``
+falls. In ``scan_mode`` the bypass muxes pass ``clk_core``, so both carry the
+shift clock.
 
 The timing views give each forwarded clock as an arc from ``clk_core``, which
-carries the block's divider and clock tree. The chip defines each as a
+carries the divider and the block's clock tree. The chip defines each as a
 generated clock on the instance's output pin, divided by 4 or 2 from the clock
 at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 
-=============================================  ======================  ==========================
-figure at ss                                   specification's limit   measured
-=============================================  ======================  ==========================
-insertion delay to ``clk_core`` registers      3.5 ns                  to be filled from the
-                                                                       final run
-insertion delay to ``clk_h``, ``clk_q``        4.0 ns                  to be filled from the
-registers and to the forwarded clock pins                              final run
-``afe_clk`` and ``tone_clk`` after                                     to be filled from the
-``clk_core`` at the pins                                               final run
-clock insertion that the views give for                                to be filled from the
-``clk_core`` and ``hclk`` (least and most)                             final run
-=============================================  ======================  ==========================
+==================================================================  =====================  =================================
+figure at ss                                                        specification's limit  measured
+==================================================================  =====================  =================================
+insertion delay to ``clk_core`` registers                           3.5 ns                 *to be filled from the final run*
+insertion delay to ``clk_h`` and ``clk_q`` registers                4.0 ns                 *to be filled from the final run*
+insertion delay to the ``afe_clk`` and ``tone_clk`` pins            4.0 ns                 *to be filled from the final run*
+``afe_clk`` and ``tone_clk`` after ``clk_core`` at the pins                                *to be filled from the final run*
+clock insertion of ``clk_core`` and ``hclk`` in the views, range                           *to be filled from the final run*
+==================================================================  =====================  =================================
 
 Interface budgets
 -----------------
 
-The block is signed off against these budgets with every port driven by a
-``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF (50 fF on ``afe_clk`` and
-``tone_clk``). The chip's side of each interface must fit in what the budget
-leaves. Minimum delays are 0 ns.
+The block is signed off against these budgets with every input driven by a
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF (50 fF on
+``afe_clk`` and ``tone_clk``). Minimum delays are 0 ns. The chip's side of each
+interface must fit in what the budget leaves.
 
-==================  =================================  ==================  ======================  ===========
-interface           ports                              reference           input (ns)              output (ns)
-==================  =================================  ==================  ======================  ===========
-AFE sample bus      ``afe_frame``, ``afe_valid``,      ``afe_clk`` at its  22.0
-                    ``afe_data``                       pin
-tone bus            ``tone_valid``, ``tone_data``,     ``tone_clk`` at     10.0 (``tone_ready``)   12.5
-                    ``tone_index``, ``tone_line``,     its pin
+==================  ===============================  ====================  =====================  ==========
+interface           ports                            reference             input delay (ns)       output
+                                                                                                  delay (ns)
+==================  ===============================  ====================  =====================  ==========
+AFE sample bus      ``afe_frame``, ``afe_valid``,    ``afe_clk`` at its    22.0
+                    ``afe_data``                     pin
+tone bus            ``tone_valid``, ``tone_data``,   ``tone_clk`` at its   10.0 (``tone_ready``)  12.5
+                    ``tone_index``, ``tone_line``,   pin
                     ``tone_first``, ``tone_last``,
                     ``tone_ready``
-AHB-Lite            ``hsel`` to ``hready`` in,         mean ``hclk``       8.0                     9.0
-                    ``hrdata`` to ``irq`` out          arrival at the
-                                                       block's registers
-scan, functional    ``scan_in``, ``scan_en``,          ``clk_core``        0.0                     0.0
-mode                ``scan_mode``, ``scan_out``
-scan shift          every port                         mean ``clk_core``   15.0                    15.0
-                                                       arrival at the
-                                                       block's registers
-==================  =================================  ==================  ======================  ===========
+AHB-Lite            ``hsel`` to ``hready`` in,       mean ``hclk``         8.0                    9.0
+                    ``hrdata`` to ``irq`` out        arrival at the
+                                                     block's registers
+scan ports in func  ``scan_mode``, ``scan_en``,      mean ``clk_core``     0.001                  0.001
+                    ``scan_in``, ``scan_out``        arrival at the
+                                                     block's registers
+scan shift          every input, ``scan_out``, the   mean ``clk_core``     15.0                   15.0
+                    tone bus and AHB outputs         arrival at the
+                                                     block's registers
+==================  ===============================  ====================  =====================  ==========
 
 For example, an AFE sample launched on a rising edge of ``afe_clk`` at the pin
 must reach ``afe_data`` no later than 22 ns after that edge, and the block takes
@@ -168,6 +167,24 @@ so the budget at the pin is the one above shifted by the mean ``hclk`` latency
 to the block's registers, which the views carry: *to be filled from the final
 run*.
 
+``rst_n`` and ``hresetn`` assert asynchronously and carry no hold check. The
+block bounds each from its pin to every register at 12.5 ns, one core period,
+and ``rxfe_func.sdc`` gives the chip's path to each pin the same bound.
+
+The clocks are signed off with these setup uncertainties, and 50 ps of hold
+uncertainty on every clock. Cells and nets are derated by 5% for on-chip
+variation, and the SRAMs, whose views are typical only, by 10%.
+
+=============================  ===========  =========================
+clock                          period (ns)  setup uncertainty (ns)
+=============================  ===========  =========================
+``clk_core``                   12.5805      0.3774
+``clk_h``, ``tone_clk``        25.161       0.7548
+``clk_q``, ``afe_clk``         50.322       1.5097
+``hclk``                       20.0         0.600
+``clk_core`` in scan shift     50.0         1.5
+=============================  ===========  =========================
+
 The views give, for every input, its setup and hold time against the clock at
 its pin and, for every output, its delay from that clock. At ss and ff: *to be
 filled from the final run* (``make handoff-check-models`` lists them).
@@ -175,11 +192,17 @@ filled from the final run* (``make handoff-check-models`` lists them).
 Timing views and chip constraints
 ---------------------------------
 
-The Liberty views are of the functional mode, one corner each, and were written
-each in a session with only that corner's libraries and parasitics loaded. They
-carry no derate and no clock uncertainty, so the chip applies its own, and were
-written from the functional constraints without driving cells, since a driving
-cell on the clock port would be counted into every arc.
+The Liberty views are of the functional mode, one corner each. Each is written
+in an OpenROAD session of its own, with only that corner's cell library and
+parasitics loaded, because a session with several corners gives the fast view
+the slow corner's clock-to-output delays and so hides hold misses at the chip.
+The session stops if any other corner's library is loaded. The SRAMs have only
+a typical view in the kit, which every corner's session reads, so any arc that
+passes through an SRAM is an estimate.
+
+The views carry no derate and no clock uncertainty, so the chip applies its
+own. They are written from the functional constraints without driving cells,
+since a driving cell on the clock port would be counted into every arc.
 
 Every port of the views is related to ``clk_core`` or ``hclk``, the clocks that
 enter on a pin. The ports on the divided clocks (the AFE and tone buses and the
@@ -198,13 +221,13 @@ Here ``core_clk`` stands for the chip's clock at the two ``clk_core`` pins.
 Clocks that the file makes take the instance's name as a prefix (for example
 ``u_rxfe0_afe_clk``).
 
-The views are checked against the flat block at every corner: each input's
+The views are checked against the flat block at every corner. Each input's
 setup and hold figure and each output's latest and earliest delay must lie
 within 50 ps of the same figure of the routed block with its parasitics. The
-check's own bad input is a slow view with one arc 20% slower, which it must
-reject. Note that the views do not carry the release of ``rst_n`` into the
-``clk_h`` and ``clk_q`` reset synchronizers; ``rst_n`` is asynchronous, and the
-chip bounds it as ``rxfe_func.sdc`` says.
+check must also reject its own bad input, a slow view with one arc 20% slower.
+Note that the views do not carry the release of ``rst_n`` into the ``clk_h``
+and ``clk_q`` reset synchronizers. ``rst_n`` is asynchronous, and the chip
+bounds it as ``rxfe_func.sdc`` says.
 
 In scan shift the chip reads each instance flat, as its final netlist with the
 SPEF of the corner read under the instance's path, and sources
@@ -218,8 +241,9 @@ Reset sequence
 ``hresetn`` the AHB bus state machine. Both may be asserted at any time,
 asynchronously. ``rst_n`` is released into each clock domain through a
 two-flop synchronizer, so the chip needs no synchronizer of its own for it.
-``clk_core`` must run while ``rst_n`` is low, so that the forwarded clocks stop
-after a full high phase and the dividers restart in step.
+``clk_core`` must run while ``rst_n`` is low and for a few cycles after it
+rises, because the dividers stop and restart on ``clk_core`` edges and not on
+the reset itself.
 
 ===============================================  =================================================
 event                                            result
@@ -231,12 +255,14 @@ event                                            result
                                                  samples are ignored, and the AHB slave answers
                                                  core registers and windows with ERROR. SRAM
                                                  contents are kept.
-``rst_n`` rises                                  the dividers restart on the third core edge after
-                                                 the core reset releases. AHB accesses to core
-                                                 registers get ERROR up to the fourth ``hclk``
-                                                 edge at which ``rst_n`` is high, and are served
-                                                 from the fifth. No AFE slot is taken before the
-                                                 first ``afe_frame``.
+``rst_n`` rises                                  the dividers and the phase counter restart
+                                                 together on the third core edge after the core
+                                                 reset releases. AHB accesses to core registers
+                                                 and windows get ERROR if their address phase is
+                                                 at the first to fourth ``hclk`` edge at which
+                                                 ``rst_n`` is high, and are served from the fifth.
+                                                 No AFE slot is taken before the first
+                                                 ``afe_frame``.
 ``hresetn`` low, ``rst_n`` high                  only the AHB bus state machine is reset.
                                                  Processing and configuration go on, and an access
                                                  already passed to the core is completed there.
@@ -247,50 +273,134 @@ event                                            result
 After both resets, software enables lines and commits taps as *RXFE
 interface* describes.
 
+Supply pins and grid
+--------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, both at the core
+voltage of the corner (1.60, 1.80 and 1.95 V). Each is a ring on met4 and met5
+around the core, 5 um wide, the two rings 2 um apart and the inner one 2 um
+outside the core. The rings are extended to the die edge, and their shapes are
+the block's supply pins. The met4 sides reach the north and south edges and the
+met5 sides the west and east edges, so the chip can meet the block on all four
+sides.
+
+=============  ======  ==========  =========  ======================================
+layer          nets    width (um)  pitch      use
+=============  ======  ==========  =========  ======================================
+met1           both    0.48        row        cell rails
+met4           both    1.6         27.14 um   straps north to south, vias to met1
+met5           both    1.6         27.2 um    straps east to west, vias to met4
+met4 and met5  both    5.0         none       ring, the block's supply pins
+=============  ======  ==========  =========  ======================================
+
+The SRAMs' ``vccd1`` and ``vssd1`` pins are tied to ``VDD`` and ``VSS``
+inside the block, where the met5 straps cross their met4 supply pins. The chip
+connects its grid to the ring on met4 at the north and south edges and on met5
+at the west and east edges of each instance.
+
+The specification allows 3% of static drop per rail for the block at ss, with
+each SRAM counted at 8 mW. Because the drops of the chip's grid and the block's
+grid add, the chip's share is what its own limit leaves after the block's
+figure. Block drop, measured by sign-off from the ring: *to be filled from the
+final run*.
+
+Keep-outs and halos
+-------------------
+
+The band of about 20 um between the die edge and the core holds only the supply
+ring and the pins' access, and no cell of the block is placed there. The chip
+reaches every pin from outside the outline on the pin's own layer. Inside the
+block, the SRAMs carry keep-outs of their own, which the abstract's full
+obstruction already covers, so the chip sees none of them.
+
+=====================================  ==========================================================
+keep-out or halo                       extent
+=====================================  ==========================================================
+die edge to core                       about 20 um on every side, ring and pin access only
+cells around each SRAM                 10 um, no standard-cell rows
+routing around each SRAM               1 um on met1 and met2
+channels between stacked SRAMs         soft placement blockage, pin wires and buffers only
+=====================================  ==========================================================
+
+The chip must not place its own cells or route inside the outline. A placement
+halo for the chip's cells around each instance, and the spacing between the two
+instances, are not fixed yet (see Open items).
+
 Scan hook-up
 ------------
 
 Each instance has 8 scan chains of about equal length, from ``scan_in[k]`` to
 ``scan_out[k]`` on its north edge. Every register is a scan flop, and every
 clock gate is a ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
-``scan_en``. ``scan_mode`` sets the clock bypass muxes, which put the ``clk_h``,
-``clk_q`` and ``hclk`` registers on ``clk_core``, and the reset bypass muxes,
-which take the resets from the pins. A chain that moves from one clock tree to
-another does so through a lockup latch.
+``scan_en``. ``scan_mode`` drives the clock bypass muxes, which put the
+``clk_h``, ``clk_q`` and ``hclk`` registers on ``clk_core``, the reset bypass
+muxes, which take the resets from the pins, and the divider stop, which it
+holds off.
 
-Shift runs at 20 MHz on ``clk_core`` with ``scan_mode`` and ``scan_en`` high.
-The tester must hold ``rst_n`` and ``hresetn`` high throughout, because in
-``scan_mode`` they reach the registers directly.
+==============  ========================================================================
+port            use
+==============  ========================================================================
+scan_mode       high for the whole test, in shift and capture
+scan_en         high in shift, low in capture. Every scan flop takes its scan input and
+                every clock gate is open while it is high
+scan_in         chain inputs, one for each chain
+scan_out        chain outputs, each driven through a buffer from a ``clk_core`` flop
+clk_core        the only clock of the test, 20 MHz in shift
+rst_n, hresetn  held high for the whole test, because in ``scan_mode`` they reach the
+                registers directly
+==============  ========================================================================
+
+In test every scan flop takes its input on the rising edge of ``clk_core`` at
+the pin. A chain that moves from one clock tree to another does so through a
+lockup latch (``sky130_fd_sc_hd__dlxtn``), which is open while ``clk_core`` is
+low. While the clock is high the latch holds the previous bit, so the first
+flop of the later tree takes that bit on its rising edge even if its tree lags
+by up to half a cycle. The new bit passes in the low phase, so the latch adds no
+shift cycle. ``rxfe_scan.txt`` gives each chain's segments with the tree, the
+clock port and the edge of their flops, and each lockup latch with its tree and
+the phase in which it is open.
 
 The chip can bring out each instance's chains to chip pins, 16 chains in all,
 or join chain ``k`` of the first instance to chain ``k`` of the second, 8
 chains of twice the length. In the second case ``scan_out[k]`` of one instance
 feeds ``scan_in[k]`` of the other across two clock trees, so the chip must put
-a lockup latch (``sky130_fd_sc_hd__dlxtn``, open while the first instance's
-clock is low) between them, unless shift-mode timing shows that the hop holds
-without it.
+a lockup latch (``sky130_fd_sc_hd__dlxtn``, clocked from the first instance's
+``clk_core`` and open while it is low) between them, unless shift-mode timing
+shows that the hop holds without it.
 
-=======================================  ========================================================
-figure                                   value
-=======================================  ========================================================
-chains and their lengths                 to be filled from the final run (``rxfe_scan.txt``)
-lockup latches and the clock of each     to be filled from the final run (``rxfe_scan.txt``)
-chain segment
-clock of the last flop of each chain     to be filled from the final run (``rxfe_scan.txt``)
-clock gates with their test enable on    to be filled from the final run (``rxfe_scan.txt``)
-``scan_en``
-=======================================  ========================================================
+====================================================================  =================================
+figure (``rxfe_scan.txt``)                                            value
+====================================================================  =================================
+chains and their lengths                                              *to be filled from the final run*
+segments, lockup latches, and the clock port and edge of each         *to be filled from the final run*
+tree of the first and last flop of each chain                         *to be filled from the final run*
+clock gates with their test enable on ``scan_en``                     *to be filled from the final run*
+====================================================================  =================================
 
 The cell order of every chain, from ``scan_in`` to ``scan_out``, is in
 ``rxfe_scan_chains.csv``, with the netlist's cell names. The description is
-traced from the final database and held to the report that scan stitching
-writes, chain by chain.
+traced from the final database through the scan inputs of its cells, and each
+cell's clock is traced back to its port. It is held to the report that scan
+stitching writes, chain by chain, with every cell on the same clock.
 
 Open items
 ----------
 
-- The block is not signed off yet. The views will be rebuilt from the final
-  run, and the figures above filled from it.
+The block is not signed off yet. The views will be rebuilt from the final run,
+and every figure above filled from it. What sign-off leaves open on that run is
+listed here with its figure.
+
+=================================================================  =================================
+item                                                               figure
+=================================================================  =================================
+setup and hold slack in both modes                                 *to be filled from the final run*
+clock insertion and skew against the specification's limits        *to be filled from the final run*
+crossing arrivals between ``clk_core`` and the divided clocks      *to be filled from the final run*
+static drop of the block against the specification's 3% a rail     *to be filled from the final run*
+=================================================================  =================================
+
+The other open items do not depend on the layout.
+
 - The views are of the functional mode. A chip that signs off scan shift on
   views rather than flat needs shift-mode views, which are not written yet.
 - A placement halo for the chip's cells around each instance, and the spacing

@@ -22,7 +22,7 @@ HANDOFF_SMALL = $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_LIBERTY) $(HANDOFF_VIEWS)/rx
   $(HANDOFF_VIEWS)/rxfe_shift.sdc $(HANDOFF_VIEWS)/rxfe_scan.txt $(HANDOFF_VIEWS)/rxfe_scan_chains.csv
 HANDOFF_LARGE = $(HANDOFF_RELEASE)/rxfe.gds $(HANDOFF_RELEASE)/rxfe.v $(HANDOFF_RELEASE)/rxfe.pg.v $(HANDOFF_SPEF)
 
-HANDOFF_OPENROAD = openroad -no_splash -threads 1 -exit
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_PYTHON = openroad -python -no_splash -exit
 
 .PRECIOUS: $(HANDOFF_WORK)/%/flat.tsv $(HANDOFF_RELEASE)/parasitics/%.spef
@@ -114,7 +114,8 @@ handoff-check-scan: $(HANDOFF_WORK)/scan_chains.json
 	  status=$$?; tail -n 1 $(HANDOFF_CHECKS)/scan.txt; exit $$status
 
 # Each check must fail on a spoiled input: the slow view with one arc 20% slower, the abstract with a
-# south pin moved to met3 and no obstruction on met4, and a stitching report with two flops swapped
+# south pin moved to met3 and no obstruction on met4, and stitching reports with two flops swapped or with
+# the lockup latch after the divider flops on the tree that it feeds
 HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 
 handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.lef $(HANDOFF_WORK)/scan_chains.json
@@ -131,8 +132,13 @@ handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.
 	grep "^FAIL" $(HANDOFF_BAD)/lef.txt
 	grep -q "^      hsel (met3" $(HANDOFF_BAD)/lef.txt
 	grep -q "^FAIL  obstruction .*none on met4" $(HANDOFF_BAD)/lef.txt
-	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_chains.txt 3
+	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_chains.txt 3 flops
 	! python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $(HANDOFF_WORK)/scan_chains.json \
 	  $(HANDOFF_BAD)/scan_chains.txt > $(HANDOFF_BAD)/scan.txt
 	grep "^chain 3: FAIL" $(HANDOFF_BAD)/scan.txt
 	test $$(grep -c FAIL $(HANDOFF_BAD)/scan.txt) = 2
+	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_lockup.txt 0 lockup
+	! python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $(HANDOFF_WORK)/scan_chains.json \
+	  $(HANDOFF_BAD)/scan_lockup.txt > $(HANDOFF_BAD)/scan_lockup_check.txt
+	grep "^chain 0: FAIL.*'lockup', 'clk_core') traced" $(HANDOFF_BAD)/scan_lockup_check.txt
+	test $$(grep -c FAIL $(HANDOFF_BAD)/scan_lockup_check.txt) = 2

@@ -8,6 +8,10 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
   read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 }
+set cell_libraries [lmap library [get_libs sky130_fd_sc_hd__*] {get_name $library}]
+if {$cell_libraries ne [list sky130_fd_sc_hd__$corner]} {
+  error "the $corner view must be written with that corner alone, not with $cell_libraries"
+}
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)

@@ -27,6 +27,8 @@ def driver(net):
     return drivers[0] if len(drivers) == 1 else None
 
 
+# The divider flops hang on the clk_core port net, or on a clock buffer of their own ahead of the balanced
+# tree, and a lockup latch beside them may be on either. All of them come out as clk_core.
 def clock_of(net, cache):
     """Functional clock at a clock net: the port or clock mux at the root, through buffers and gates."""
     if net.getName() in cache:
@@ -47,6 +49,62 @@ def clock_of(net, cache):
     return clock
 
 
+def selected_in_shift(inst):
+    """The input that a clock mux passes in shift, where scan_mode is high, or None."""
+    select = inst.findITerm("S")
+    if select is None or select.getNet() is None:
+        return None
+    net, source = follow_buffers(select.getNet())
+    if source is not None or not any(bterm.getName() == "scan_mode" for bterm in net.getBTerms()):
+        return None
+    return inst.findITerm("A1")
+
+
+def shift_clock_of(net, cache):
+    """Port that clocks a clock net in shift, and whether the path from it inverts."""
+    if net.getName() in cache:
+        return cache[net.getName()]
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    source = driver(net)
+    if ports:
+        clock = (ports[0], False)
+    elif source is None:
+        clock = ("undriven", False)
+    else:
+        inst = source.getInst()
+        if inst.findITerm("S") is not None:
+            following = selected_in_shift(inst)
+        else:
+            following = next((inst.findITerm(name) for name in CLOCK_INPUTS if inst.findITerm(name) is not None), None)
+        if following is None or following.getNet() is None:
+            clock = ("unknown", False)
+        else:
+            port, inverted = shift_clock_of(following.getNet(), cache)
+            master = inst.getMaster().getName()
+            clock = (port, inverted != ("__inv" in master or "__clkinv" in master))
+    cache[net.getName()] = clock
+    return clock
+
+
+def clock_pin(inst):
+    """Clock pin of a flop or latch, and whether the cell acts on the low phase or falling edge of it."""
+    for pin, low in (("CLK", False), ("CLK_N", True), ("GATE", False), ("GATE_N", True)):
+        iterm = inst.findITerm(pin)
+        if iterm is not None:
+            return iterm, low
+    return None, False
+
+
+def shift_edge(inst, kind, cache):
+    """Shift clock port of a cell, and the edge (flop) or phase (latch) of that port that it acts on."""
+    iterm, low = clock_pin(inst)
+    port, inverted = shift_clock_of(iterm.getNet(), cache)
+    low = low != inverted
+    if kind == "flop":
+        return port, "fall" if low else "rise"
+    return port, "low" if low else "high"
+
+
 def follow_buffers(net):
     """The net and the cells between it and the cell that drives it through buffers only."""
     while True:
@@ -60,8 +118,9 @@ def follow_buffers(net):
         return net, source
 
 
-def trace(block, chain, cache, limit):
+def trace(block, chain, caches, limit):
     """Cells of one chain from scan_in to scan_out, or the reason the trace stopped."""
+    trees, ports = caches
     net = block.findBTerm(f"scan_out[{chain}]").getNet()
     cells, inverted = [], False
     while True:
@@ -75,18 +134,18 @@ def trace(block, chain, cache, limit):
         if source.getMTerm().getName() == "Q_N":
             inverted = not inverted
         if inst.findITerm("SCD") is not None:
-            clock = clock_of(inst.findITerm("CLK").getNet(), cache)
-            cells.append({"cell": name(inst), "kind": "flop", "master": master, "clock": clock})
-            following = inst.findITerm("SCD")
+            kind, following = "flop", inst.findITerm("SCD")
         elif "__dlx" in master:
-            clock = clock_of(inst.findITerm("GATE_N").getNet(), cache)
-            cells.append({"cell": name(inst), "kind": "lockup", "master": master, "clock": clock})
-            following = inst.findITerm("D")
+            kind, following = "lockup", inst.findITerm("D")
         elif "__inv" in master:
             inverted = not inverted
-            following = inst.findITerm("A")
+            kind, following = None, inst.findITerm("A")
         else:
             return list(reversed(cells)), inverted, f"{inst.getName()} ({master}) is no scan cell"
+        if kind:
+            port, edge = shift_edge(inst, kind, ports)
+            cells.append({"cell": name(inst), "kind": kind, "master": master,
+                          "clock": clock_of(clock_pin(inst)[0].getNet(), trees), "shift_clock": port, "edge": edge})
         if following.getNet() is None:
             return list(reversed(cells)), inverted, f"{inst.getName()}/{following.getMTerm().getName()} is open"
         if len(cells) > limit:
@@ -122,16 +181,38 @@ def kind_of(master, pin):
 
 
 def segments(cells):
-    """Runs of flops on one clock, with the lockup latch that ends each run."""
+    """Runs of flops on one tree, shift clock and edge, with the lockup latch that ends each run."""
     runs = []
     for cell in cells:
-        if cell["kind"] == "lockup":
-            runs[-1]["lockup"] = cell["cell"]
-        elif not runs or runs[-1]["clock"] != cell["clock"] or "lockup" in runs[-1]:
-            runs.append({"clock": cell["clock"], "flops": 1})
+        clock = (cell["clock"], cell["shift_clock"], cell["edge"])
+        if cell["kind"] == "lockup" and runs and "lockup" not in runs[-1]:
+            runs[-1]["lockup"] = cell
+        elif cell["kind"] == "lockup":
+            runs.append({"clock": None, "flops": 0, "lockup": cell})
+        elif not runs or runs[-1]["clock"] != clock or "lockup" in runs[-1]:
+            runs.append({"clock": clock, "flops": 1})
         else:
             runs[-1]["flops"] += 1
     return runs
+
+
+def segment_faults(chain, runs):
+    """Tree changes without a lockup latch, and lockups that do not open opposite the launching edge."""
+    faults = []
+    for before, after in zip(runs, runs[1:]):
+        if before["clock"] is None or after["clock"] is None:
+            faults.append(f"chain {chain}: a lockup latch without a flop on one side")
+        elif "lockup" not in before and before["clock"][0] != after["clock"][0]:
+            faults.append(f"chain {chain}: {before['clock'][0]} to {after['clock'][0]} without a lockup latch")
+    for run in runs:
+        lockup = run.get("lockup")
+        if lockup and run["clock"]:
+            tree, port, edge = run["clock"]
+            opening = "low" if edge == "rise" else "high"
+            if (lockup["shift_clock"], lockup["edge"]) != (port, opening):
+                faults.append(f"chain {chain}: {lockup['cell']} is open while {lockup['shift_clock']} is "
+                              f"{lockup['edge']}, after flops on the {edge} edge of {port}")
+    return faults
 
 
 def main():
@@ -139,38 +220,54 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
-    cache = {}
+    caches = ({}, {})
     scan_flops = sum(1 for inst in block.getInsts() if inst.findITerm("SCD") is not None)
 
     chains, faults = [], []
     for chain in range(CHAINS):
-        cells, inverted, fault = trace(block, chain, cache, 2 * scan_flops)
+        cells, inverted, fault = trace(block, chain, caches, 2 * scan_flops)
         chains.append({"chain": chain, "scan_in": f"scan_in[{chain}]", "scan_out": f"scan_out[{chain}]",
                        "cells": cells, "inverted": inverted, "fault": fault})
         if fault:
             faults.append(f"chain {chain}: {fault}")
+        faults += segment_faults(chain, segments(cells))
     chained = sum(1 for chain in chains for cell in chain["cells"] if cell["kind"] == "flop")
     if chained != scan_flops:
         faults.append(f"{chained} of {scan_flops} scan flops are on the chains")
+    shift_clocks = Counter(cell["shift_clock"] for chain in chains for cell in chain["cells"])
+    faults += [f"{count} cells shift on {port}, which is no input port" for port, count in shift_clocks.items()
+               if block.findBTerm(port) is None]
 
     gates = [inst for inst in block.getInsts() if "dlclkp" in inst.getMaster().getName()]
     enable_loads = loads(block, "scan_en")
     gated_by_scan = {cell for cell, master, pin in enable_loads if "sdlclkp" in master}
     gates_apart = [inst.getName() for inst in gates if inst.getName() not in gated_by_scan]
 
-    text = [GENERATED, "# RXFE scan chains, shifted on clk_core with scan_mode and scan_en high. Cell names are the",
-            "# netlist's, cell order and clocks are in rxfe_scan_chains.csv.", ""]
-    text.append(f"{'chain':6s} {'scan in':12s} {'scan out':12s} {'flops':>6s} {'lockups':>8s}  clocks from scan in to scan out")
+    text = [GENERATED, "# RXFE scan chains, shifted with scan_mode and scan_en high. Cell names are the netlist's,",
+            "# and the cell order of every chain is in rxfe_scan_chains.csv.", ""]
+    text.append(f"{'chain':6s} {'scan in':12s} {'scan out':12s} {'flops':>6s} {'lockups':>8s}  inverting")
     for chain in chains:
         flops = sum(1 for cell in chain["cells"] if cell["kind"] == "flop")
-        lockups = [cell for cell in chain["cells"] if cell["kind"] == "lockup"]
-        runs = "; ".join(f"{run['clock']} {run['flops']}" + (f", lockup {run['lockup']}" if "lockup" in run else "")
-                         for run in segments(chain["cells"]))
-        text.append(f"{chain['chain']:<6d} {chain['scan_in']:12s} {chain['scan_out']:12s} {flops:6d} {len(lockups):8d}  {runs}"
-                    + ("  (inverting)" if chain["inverted"] else ""))
+        lockups = sum(1 for cell in chain["cells"] if cell["kind"] == "lockup")
+        text.append(f"{chain['chain']:<6d} {chain['scan_in']:12s} {chain['scan_out']:12s} {flops:6d} {lockups:8d}  "
+                    + ("yes" if chain["inverted"] else "no"))
     text.append(f"{chained} scan flops on the chains, {scan_flops} in the design")
-    text += ["", "Each lockup latch is open while the clock of the flop before it is low, and holds the bit for the",
-             "next flop, which is on a later clock tree.", ""]
+    text += ["",
+             "Segments from scan in to scan out. Tree is the functional clock tree of the segment's flops, shift",
+             "clock the port that clocks them in shift, and edge the edge of that port on which they take their",
+             "scan input. Where a chain moves to another tree, a lockup latch ends the segment. It is open while",
+             "its shift clock is in the phase given, so the bit that the last flop of the segment launches is",
+             "taken by the next flop on the following edge even if the next tree lags by up to half a cycle.", ""]
+    text.append(f"{'chain':6s} {'segment':>7s} {'flops':>6s}  {'tree':9s} {'shift clock':12s} {'edge':5s} "
+                f"{'lockup':18s} {'lockup tree':12s} open while")
+    for chain in chains:
+        for index, run in enumerate(segments(chain["cells"])):
+            tree, port, edge = run["clock"] or ("-", "-", "-")
+            lockup = run.get("lockup")
+            closing = (f"{lockup['cell']:18s} {lockup['clock']:12s} {lockup['shift_clock']} {lockup['edge']}"
+                       if lockup else "-")
+            text.append(f"{chain['chain']:<6d} {index:7d} {run['flops']:6d}  {tree:9s} {port:12s} {edge:5s} {closing}")
+    text.append("")
     for port in ("scan_mode", "scan_en"):
         reached = loads(block, port)
         counts = Counter(kind_of(master, pin) for cell, master, pin in reached)
@@ -183,11 +280,13 @@ def main():
     text += [f"FAULT {fault}" for fault in faults]
     Path(description).write_text("\n".join(text) + "\n")
 
-    rows = [GENERATED, "# Position 0 is next to scan_in; clock is the cell's functional clock tree.",
-            "chain,position,cell,kind,master,clock"]
+    rows = [GENERATED, "# Position 0 is next to scan_in. Tree is the cell's functional clock tree, shift_clock the port",
+            "# that clocks it in shift, and edge the edge (flop) or open phase (lockup latch) of that port.",
+            "chain,position,cell,kind,master,tree,shift_clock,edge"]
     for chain in chains:
         for position, cell in enumerate(chain["cells"]):
-            rows.append(f"{chain['chain']},{position},{cell['cell']},{cell['kind']},{cell['master']},{cell['clock']}")
+            rows.append(f"{chain['chain']},{position},{cell['cell']},{cell['kind']},{cell['master']},{cell['clock']},"
+                        f"{cell['shift_clock']},{cell['edge']}")
     Path(order).write_text("\n".join(rows) + "\n")
     Path(dump).write_text(json.dumps(chains))
 

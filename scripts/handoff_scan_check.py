@@ -2,13 +2,21 @@
 
 python3 scripts/handoff_scan_check.py CHAINS.json scan_chains.txt
 
-Both must give every chain the same cells in the same order, with the lockup latches in the same places.
-The report names the divider flops' tree 'divider', which is a branch of clk_core.
+Both must give every chain the same cells in the same order, with the lockup latches in the same places
+and every cell on the same clock.
 """
 import json
 import re
 import sys
 from pathlib import Path
+
+
+# Stitching names the trees before the clock tree is built, and gives each lockup latch the tree of the
+# flop before it. Its 'divider' is the divider flops' short branch of clk_core and no clock of its own, and
+# the tree builder may move the latch after those flops onto the balanced clk_core tree, so both count as
+# clk_core.
+def clock_of(tree):
+    return "clk_core" if tree == "divider" else tree
 
 
 def stitched(path):
@@ -24,10 +32,9 @@ def stitched(path):
         lockup = re.match(r"\s+lockup (\S+) (\S+) to (\S+)", line)
         cell = re.match(r"\s+(\S+) (\S+)$", line)
         if lockup:
-            current.append((lockup.group(1).replace("\\", ""), "lockup", lockup.group(2)))
+            current.append((lockup.group(1).replace("\\", ""), "lockup", clock_of(lockup.group(2))))
         elif cell:
-            clock = "clk_core" if cell.group(2) == "divider" else cell.group(2)
-            current.append((cell.group(1).replace("\\", ""), "flop", clock))
+            current.append((cell.group(1).replace("\\", ""), "flop", clock_of(cell.group(2))))
     return chains
 
 
