@@ -355,10 +355,20 @@ equivalent for every input that the interface allows.
        check, which first happens for line 25 in this run, one scan sooner.
        Its takes then run ahead, line 31's block is taken 46 cycles before
        its deadline, and ``OVERRUNS`` reads 0. The step depends on the
-       scheduler's timing, like the stops of ``reset_core``. On the
-       synthesized netlist (sign-off's netlist simulation, run 026) it fails
-       the same way with seeds 1 and 2 and with all-ones start values, which
-       is not explained yet.
+       scheduler's timing, like the stops of ``reset_core``. On both
+       netlists it failed the same way with seeds 1 and 2 and with all-ones
+       start values (runs 026 and 027). The cause was the bench: the dividers
+       have no reset, so whether ``afe_clk`` gives one pulse early in the
+       first reset depends on their start values, which the specification
+       allows (section Clocks and resets). The bench's AFE model counted that
+       pulse as a slot, and every run's stimulus then started four core
+       cycles later or earlier. The bench now restarts the slot count when
+       ``rst_n`` is released, and ``deadline_take`` passes on RTL and on both
+       netlists from every start value. The expected ``OVERRUNS`` of 1 still
+       rests on a cycle of the scheduler that the specification does not
+       fix, so a change of the scheduler's or the FFT's timing can move it.
+       Only this check catches mutant 29, because the mutant's run still
+       gives overruns and cuts that add up to the held lines.
 
 Two weaknesses came up while that step was written, in scratch variants of
 the ``backpressure`` stimulus that are not part of the bench. Neither is

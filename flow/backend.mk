@@ -42,17 +42,59 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# detailed routing, the ECO on the routed database, and filler cells. The ECO (flow/eco.tcl) reads
-# parasitics extracted in a session of their own, pads early clock leaves and gates, moves the cells of
-# any net that the first route took across an SRAM, and routes again.
+# detailed routing, then the ECO sessions on the routed database, each on parasitics extracted in a session
+# of its own, and filler cells. Each session saves its database and reruns when its scripts change.
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_extract.tcl
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract CORNERS=slow
+ECO_COMMON = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl cts_common.tcl eco_extract.tcl eco_antenna.tcl)
+ECO_EXTRACT = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl CORNERS=slow ECO_RC=max
+
+# clock tree: the divider flops' buffer, split gates, nets across SRAMs moved aside
+$(FLOW_STAMPS)/eco_clock.sha: flow-force | $(FLOW_RESULTS)/5_2_drt.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/grt.sha $(FLOW_ROOT)/flow/eco_clock.tcl $(ECO_COMMON)
+
+$(FLOW_RESULTS)/5_2_eco_clock.odb: $(FLOW_STAMPS)/eco_clock.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_drt.odb RUN_LOG_NAME_STEM=5_2_eco_clock_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow
+
+# delay cells ahead of early leaves and of gates that take enables across the core clocks
+$(FLOW_STAMPS)/eco.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_clock.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_clock.sha $(FLOW_ROOT)/flow/eco.tcl
+
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_clock.odb RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
-	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+
+# buffers at SRAM inputs, slew and setup repair at the slow corner
+$(FLOW_STAMPS)/eco_repair.sha: flow-force | $(FLOW_RESULTS)/5_2_eco.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco.sha $(FLOW_ROOT)/flow/eco_repair.tcl
+
+$(FLOW_RESULTS)/5_2_eco_repair.odb: $(FLOW_STAMPS)/eco_repair.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco.odb RUN_LOG_NAME_STEM=5_2_eco_repair_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair CORNERS=slow
+
+# functional hold at the fast corner
+$(FLOW_STAMPS)/eco_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_repair.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_repair.sha $(FLOW_ROOT)/flow/eco_hold.tcl
+
+$(FLOW_RESULTS)/5_2_eco_hold.odb: $(FLOW_STAMPS)/eco_hold.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_repair.odb RUN_LOG_NAME_STEM=5_2_eco_hold_extract ECO_RC=min
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=fast
+
+# shift-mode hold at both corners
+$(FLOW_STAMPS)/eco_shift.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_hold.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_hold.sha $(FLOW_ROOT)/flow/eco_shift.tcl $(FLOW_ROOT)/constraints/rxfe_shift.sdc
+
+$(FLOW_RESULTS)/5_2_eco_shift.odb: $(FLOW_STAMPS)/eco_shift.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_hold.odb RUN_LOG_NAME_STEM=5_2_eco_shift_extract ECO_RC="max min"
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
+
+# antenna repair on the last database
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_shift.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
+	cp $(FLOW_RESULTS)/5_2_eco_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb

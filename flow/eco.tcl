@@ -2,21 +2,15 @@
 # enables from another core clock too early and ahead of leaves that came out early, then the detailed
 # router again on the whole block, which also works on the violations that the first route left
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
 source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
+source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
+eco_load 5_2_eco_clock.odb $::env(RXFE_SDC)
 
 if {$::env(CORNERS) ne "slow"} {
   error "the ECO measures clock arrivals with the slow corner alone, found CORNERS = $::env(CORNERS)"
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-set ::clock_tree_built 1
-read_sdc $::env(RXFE_SDC)
-set_propagated_clock [all_clocks]
-
-# Arrivals on the routed wires, extracted by flow/eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_2_drt.spef
 
 # Clock gates and the core clocks of their clock pins
 proc gate_clock {inst} {
@@ -161,112 +155,14 @@ foreach clock {clk_core clk_h clk_q} {
 }
 puts "ECO: [expr {[llength $padded] / 3}] delay cells"
 
-# Global routing as in flow/route_pre.tcl, for the incremental route of the touched nets
-foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal met1-met5 -clock met3-met5
-
-# Nets that the first route took through an SRAM's obstructions, from its violation report (run 026:
-# one repair buffer's net over u_sym0 had all 134 violations). Each is routed again from global
-# routing, which in the trials of run 026 still took it across the SRAM while its cells stayed.
-set blocked_nets {}
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach {- sources} [regexp -all -inline {srcs: ([^\n]*obstruction[^\n]*)} [read $report]] {
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $blocked_nets} {
-      lappend blocked_nets $name
-    }
-  }
-}
-close $report
-puts "ECO: [llength $blocked_nets] nets through SRAM obstructions: $blocked_nets"
-
-set new_cells {}
-set touched_nets {}
+set snapshot [eco_snapshot]
+eco_routing_layers
 global_route -start_incremental
-# A net between two cells on either side of an SRAM has nowhere to go but across it, so both cells
-# move out beside the SRAM's nearer side edge, where the net runs down the channel
-set moved {}
-foreach name $blocked_nets {
-  set net [$block findNet $name]
-  set ends [list [[$net getFirstOutput] getInst]]
-  foreach load [net_loads $net] {
-    lappend ends [$load getInst]
-  }
-  if {[llength $ends] != 2 || [[[lindex $ends 0] getMaster] isBlock] || [[[lindex $ends 1] getMaster] isBlock]} {
-    puts "ECO: $name is left as it is, since it is not a net between two cells"
-    continue
-  }
-  lassign [[lindex $ends 0] getLocation] x0 y0
-  lassign [[lindex $ends 1] getLocation] x1 y1
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {min($x0, $x1) < [$box xMin] || max($x0, $x1) > [$box xMax] || min($y0, $y1) > [$box yMin] || max($y0, $y1) < [$box yMax]} {
-      continue
-    }
-    set west [expr {[$box xMin] - 12 * $dbu}]
-    set east [expr {[$box xMax] + 2 * $dbu}]
-    set x [expr {abs($x0 - [$box xMin]) < abs($x0 - [$box xMax]) ? $west : $east}]
-    foreach end $ends {
-      lassign [$end getLocation] - y
-      $end setLocation $x $y
-      $end setPlacementStatus PLACED
-      lappend moved $end
-      foreach iterm [$end getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend touched_nets [$iterm getNet]
-        }
-      }
-    }
-    puts [format "ECO: %s across %s, its cells moved to x = %.1f um" $name [$inst getName] [expr {$x / double($dbu)}]]
-  }
-}
 foreach {inst pin master} $padded {
   set input [$inst findITerm $pin]
   set net [$input getNet]
   lassign [$inst getLocation] x y
-  lappend new_cells [insert_clock_cell $master [$inst getName]_eco_delay $net [list $input] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]]
-  lappend touched_nets $net [[[lindex $new_cells end] findITerm X] getNet]
+  insert_clock_cell $master [$inst getName]_eco_delay $net [list $input] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]
 }
-
-# Only the new cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_cells && $inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# The diodes of antenna repair stand without the flow's padding, which the placement check would fail
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-foreach net $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# The router with the flow's own arguments, then one more round of antenna repair where faults are left.
-# Each round of diodes sends the router through the whole block again (about 20 minutes in run 026).
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+eco_route $snapshot 5_2_eco

@@ -1,0 +1,18 @@
+# Antenna repair after the last ECO session, in a session of its own. In an ECO's session the router
+# refused the guides that antenna repair left (DRT-0352, trial of run 028).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_shift.odb 5_1_grt.sdc
+source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
+puts "ECO: [renumber_diodes] diodes numbered again"
+eco_routing_layers
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_2_eco_antenna_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antenna_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_antenna.odb

@@ -1,0 +1,272 @@
+# Shared steps of the ECO sessions on the routed database
+
+# Placement and connections of every instance, to find afterwards what an edit touched
+proc eco_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [inst_nets $inst]]
+  }
+  return $snapshot
+}
+
+# Instances that are new, resized or moved since the snapshot, and with reconnect set, those whose pins
+# changed nets as well
+proc eco_changed_insts {snapshot {reconnect 0}} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $snapshot $name] master location orient nets
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]
+        || ($reconnect && $nets ne [inst_nets $inst])} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc inst_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# Signal nets whose pins changed or moved since the snapshot: every net of a new, resized or moved
+# instance, the old and new nets of a reconnected pin, and the nets that a removed instance was on
+proc eco_touched_nets {snapshot} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [eco_changed_insts $snapshot 1] {
+    set now [inst_nets $inst]
+    if {![dict exists $snapshot [$inst getName]]} {
+      lappend names {*}[dict values $now]
+      continue
+    }
+    lassign [dict get $snapshot [$inst getName]] master location orient before
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend names {*}[dict values $now] {*}[dict values $before]
+      continue
+    }
+    dict for {pin net} $now {
+      if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
+        lappend names $net
+      }
+    }
+    dict for {pin net} $before {
+      if {![dict exists $now $pin] || [dict get $now $pin] ne $net} {
+        lappend names $net
+      }
+    }
+  }
+  dict for {name entry} $snapshot {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend names {*}[dict values [lindex $entry 3]]
+    }
+  }
+  set touched {}
+  foreach name [lsort -unique $names] {
+    if {[set net [$block findNet $name]] ne "NULL"} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+# Legalize the changed cells with the others held, drop the wires of every touched net and route them
+# again. Antenna repair follows the last ECO session, in a session of its own (flow/eco_antenna.tcl).
+proc eco_route {snapshot stem} {
+  set locked {}
+  set changed [eco_changed_insts $snapshot]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # The diodes of antenna repair stand without the flow's padding, which the placement check would fail
+  set_placement_padding -global -left 0 -right 0
+  set wanted [lmap inst $changed {$inst getLocation}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moves [lsort -real -decreasing -index 1 [lmap inst $changed location $wanted {
+    list [$inst getName] [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) +
+      abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }]]
+  puts "ECO: largest moves in legalization (um): [lrange $moves 0 4]"
+  check_placement -verbose
+  global_connect
+
+  set touched [eco_touched_nets $snapshot]
+  puts "ECO: [llength $changed] cells changed, [llength $touched] nets routed again"
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  detailed_route {*}$route_args
+  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+}
+
+# Global routing as in flow/route_pre.tcl, for the incremental route of the touched nets
+proc eco_routing_layers {} {
+  foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal met1-met5 -clock met3-met5
+}
+
+# Worst slew at the loads of a net, in ns, at the loaded corner
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc is_diode {inst} {
+  return [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]
+}
+
+# Antenna diodes of a net go before the first global routing command, since the router keeps the
+# instances that it saw, and repair_antennas crashed on a diode removed after that. Antenna repair places
+# them again where the new wires need them.
+proc remove_diodes {net} {
+  foreach iterm [net_loads $net] {
+    if {[is_diode [$iterm getInst]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+}
+
+# repair_antennas numbers its diodes on from the count of those in place, and crashed where a removed
+# diode had left a gap below the highest number (signal 11, run 028). The highest fill the gaps.
+proc renumber_diodes {} {
+  set block [ord::get_db_block]
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[is_diode $inst] && [regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set numbers [lsort -integer $numbers]
+  set count [llength $numbers]
+  set renamed 0
+  set gap 1
+  foreach number [lreverse $numbers] {
+    if {$number <= $count} {
+      break
+    }
+    while {[$block findInst ANTENNA_$gap] ne "NULL"} {
+      incr gap
+    }
+    [$block findInst ANTENNA_$number] rename ANTENNA_$gap
+    incr renamed
+  }
+  return $renamed
+}
+
+# A point for a new cell: out of any macro, beside its nearest edge. The legalizer moves a cell placed
+# over an SRAM to wherever it finds room, hundreds of microns away in a trial of run 028.
+proc free_point {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - 12 * $dbu}] }
+      1 { set x [expr {[$box xMax] + 4 * $dbu}] }
+      2 { set y [expr {[$box yMin] - 6 * $dbu}] }
+      3 { set y [expr {[$box yMax] + 4 * $dbu}] }
+    }
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# The routed database of the previous session with its extracted parasitics, timed with the trees built
+# in the mode of the SDC given. The parasitics come first, because the SDC sets the port budgets from
+# the mean clock arrival of this layout.
+proc eco_load {odb sdc} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    set rules [dict get {slow max fast min} $corner]
+    read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $odb]_$rules.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_eco_timing {title} {
+  puts [format "ECO %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f), %d slew, %d capacitance misses" $title \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# A chain of repeaters for a long net: while some loads lie further than reach (um) from the driver,
+# a repeater goes reach um towards their centre and takes them over, and the chain goes on from it
+proc repeat_towards_far_loads {net master reach prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  while {[$net getFirstOutput] ne "NULL"} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] xd yd
+    set far {}
+    set xs 0
+    set ys 0
+    foreach iterm [net_loads $net] {
+      lassign [[$iterm getInst] getLocation] xl yl
+      if {![is_diode [$iterm getInst]] && abs($xl - $xd) + abs($yl - $yd) > $reach * $dbu} {
+        lappend far $iterm
+        incr xs $xl
+        incr ys $yl
+      }
+    }
+    if {![llength $far]} {
+      break
+    }
+    set xc [expr {$xs / [llength $far]}]
+    set yc [expr {$ys / [llength $far]}]
+    set step [expr {min(1.0, $reach * $dbu / double(abs($xc - $xd) + abs($yc - $yd)))}]
+    set name ${prefix}_[incr count]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $out
+    $repeater setLocation {*}[free_point [expr {$xd + ($xc - $xd) * $step}] [expr {$yd + ($yc - $yd) * $step}]]
+    $repeater setPlacementStatus PLACED
+    set net $out
+  }
+  return $count
+}

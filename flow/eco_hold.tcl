@@ -1,0 +1,19 @@
+# Functional hold repair on the routed database, with the fast corner alone (run with CORNERS=fast): with
+# both corners loaded the divided clocks take the slow corner's latency up to their divider at the fast
+# corner too, and the repair would chase misses that sign-off does not see
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
+source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
+if {$::env(CORNERS) ne "fast"} {
+  error "hold repair needs a session with the fast corner alone, found CORNERS = $::env(CORNERS)"
+}
+eco_load 5_2_eco_repair.odb $::env(RXFE_SDC)
+report_eco_timing before
+
+eco_routing_layers
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.08 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_eco_timing "after repair_timing"
+
+eco_route $snapshot 5_2_eco_hold

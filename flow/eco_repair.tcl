@@ -1,0 +1,90 @@
+# Electrical and setup repair on the routed database (run with CORNERS=slow): a buffer beside each SRAM
+# input whose net breaks the antenna rule or carries a row of diodes, then the resizer's slew and setup
+# repair on extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
+source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
+eco_load 5_2_eco.odb $::env(RXFE_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+report_eco_timing before
+
+set snapshot [eco_snapshot]
+
+# SRAM inputs. Their gate area is 0.06 um2, so a long wire into one breaks the antenna rule whatever
+# diodes it gets (run 027: 13 nets on met4 after three rounds of repair, some with 33 diodes, whose load
+# then broke the slew limit). A buf_8 beside the pin takes the long wire on a gate area of 0.74 um2.
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_repair_antennas.log
+set violations {}
+set report [open $::env(REPORTS_DIR)/5_2_eco_repair_antennas.log]
+foreach {- net pin} [regexp -all -inline {Net: (\S+)\s+Pin: +(\S+)} [read $report]] {
+  lappend violations $pin
+}
+close $report
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set diodes [lmap load [net_loads $net] {expr {[is_diode [$load getInst]] ? [$load getInst] : [continue]}}]
+    if {"[$inst getName]/[[$iterm getMTerm] getName]" in $violations || [llength $diodes] >= 4} {
+      remove_diodes $net
+      lappend sram_inputs $iterm
+    }
+  }
+}
+
+eco_routing_layers
+global_route -start_incremental
+foreach iterm $sram_inputs {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set net [$iterm getNet]
+  # beside the pin, outside the SRAM's nearer edge
+  lassign [$iterm getAvgXY] - x y
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set x [lindex [list [expr {[$box xMin] - 8 * $dbu}] [expr {[$box xMax] + 2 * $dbu}] $x $x] $edge]
+  set y [lindex [list $y $y [expr {[$box yMin] - 6 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]] $edge]
+  set name [string map {/ _ . _ [ _ ] _} "[$inst getName]/[[$iterm getMTerm] getName]"]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "ECO: [llength $sram_inputs] SRAM inputs buffered"
+
+# Slew and capacitance, then setup, on the extracted wires of every net that no edit touched
+repair_design -slew_margin 10 -cap_margin 10
+report_eco_timing "after repair_design"
+
+# Nets that repair_design leaves over 0.45 ns at a load get a chain of repeaters. It leaves scan_mode,
+# which is constant in this mode, and whose buffer at the pin drove 2 mm of wire (2.29 ns in run 027).
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$pin eq "" || [get_property $pin slew_max] < 0.3} {
+    continue
+  }
+  if {[set slew [net_load_slew $net]] > 0.45} {
+    set prefix [string map {\\ "" [ _ ] _ . _} [$net getName]]_repeat
+    set count [repeat_towards_far_loads $net sky130_fd_sc_hd__buf_8 500 $prefix]
+    puts [format "ECO: net %s %.3f ns at a load, %d repeaters" [$net getName] $slew $count]
+  }
+}
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_eco_timing "after repair_timing"
+
+eco_route $snapshot 5_2_eco_repair

@@ -1,0 +1,17 @@
+# Shift-mode hold and removal repair on the routed database (run with CORNERS="slow fast"). In shift mode
+# the AHB registers take clk_core through the AHB clock mux, 0.6 ns after the mean clk_core arrival that
+# the tester's ports are timed against, so the AHB inputs need delay that functional mode does not see.
+# Shift mode has no divided clock, so both corners can share the session.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
+source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
+eco_load 5_2_eco_hold.odb [file join $::env(RXFE_ROOT) constraints rxfe_shift.sdc]
+report_eco_timing before
+
+eco_routing_layers
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.08 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_eco_timing "after repair_timing"
+
+eco_route $snapshot 5_2_eco_shift
