@@ -8,7 +8,8 @@ eco_routing_layers
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_2_eco_antenna_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-if {[repair_antennas]} {
+# Up to three rounds: one round left two nets into buf_2 inputs over the ratio (run 028)
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antenna_antennas.log

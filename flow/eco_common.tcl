@@ -92,6 +92,13 @@ proc eco_route {snapshot stem} {
   }
   # The diodes of antenna repair stand without the flow's padding, which the placement check would fail
   set_placement_padding -global -left 0 -right 0
+  # Repair buffers that the resizer put over an SRAM go beside it, where the legalizer would otherwise
+  # have taken them up to 135 um away and left their wires long (trial of run 028)
+  foreach inst $changed {
+    if {![[$inst getMaster] isBlock]} {
+      $inst setLocation {*}[free_point {*}[$inst getLocation]]
+    }
+  }
   set wanted [lmap inst $changed {$inst getLocation}]
   detailed_placement
   foreach inst $locked {
@@ -189,20 +196,26 @@ proc renumber_diodes {} {
 # over an SRAM to wherever it finds room, hundreds of microns away in a trial of run 028.
 proc free_point {x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
       continue
     }
-    set box [$inst getBBox]
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
     switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr {[$box xMin] - 12 * $dbu}] }
-      1 { set x [expr {[$box xMax] + 4 * $dbu}] }
-      2 { set y [expr {[$box yMin] - 6 * $dbu}] }
-      3 { set y [expr {[$box yMax] + 4 * $dbu}] }
+      0 { set x [expr {$x0 - 12 * $dbu}] }
+      1 { set x [expr {$x1 + 4 * $dbu}] }
+      2 { set y [expr {$y0 - 6 * $dbu}] }
+      3 { set y [expr {$y1 + 4 * $dbu}] }
     }
   }
   return [list [expr {round($x)}] [expr {round($y)}]]

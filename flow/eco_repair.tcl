@@ -84,7 +84,7 @@ foreach net [[ord::get_db_block] getNets] {
     puts [format "ECO: net %s %.3f ns at a load, %d repeaters" [$net getName] $slew $count]
   }
 }
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_eco_timing "after repair_timing"
 
 eco_route $snapshot 5_2_eco_repair
