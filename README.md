@@ -134,7 +134,7 @@ simulation with its bad input, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and utilization checks with
 their bad inputs. `make signoff` rebuilds the design from a clean checkout to
 GDS (placement repair with scan stitching, clock trees, hold repair with the
-fast corner alone, routing, the ECO on the routed database, fill) and runs the
+fast corner alone, routing, the ECO sessions on the routed database, fill) and runs the
 whole `signoff run` and the project's own checks (`make own-checks`: crossing
 arrivals, clock trees, utilization, local density, scan shift, four-state reset). Other targets: `make bench`,
 `make place`, `make early`, `make check-floorplan`, `make picture-final`,
