@@ -235,6 +235,9 @@ proc eco_load {odb sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  # The flow's stage scripts set these themselves. Without them repair_design took a probec_p_8, whose
+  # supply pins the grid does not reach (sign-off 'grid', run 028).
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc report_eco_timing {title} {
