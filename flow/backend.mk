@@ -3,7 +3,7 @@
 BACKEND_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,config.mk config_backend.mk tie_padding.tcl)
 BACKEND_LAYERS = $(FLOW_BUILD)/views/rxfe.lyt
 
-.PHONY: place-repair cts grt route gds signoff picture-final
+.PHONY: place-repair cts grt route gds signoff picture-final picture-gds
 
 # Layer file for streaming: fill shapes go to the kit's fill layers (datatype 28), where the
 # stock file leaves them on layers of their own
@@ -109,6 +109,10 @@ gds: $(FLOW_RESULTS)/6_final.gds
 picture-final: $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl PICTURE_ODB=6_final.odb \
 	  PICTURE_RESOLUTION=4.0 RUN_LOG_NAME_STEM=6_picture OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)"
+
+# the final GDS as KLayout draws it, fill included
+picture-gds: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/gds_picture.py $< $(FLOW_BUILD)/reports/sky130hd/rxfe/$(FLOW_VARIANT)/6_final.gds.png
 
 # The whole flow from a clean checkout to GDS, sign-off in both modes at both corners, and the project's
 # own checks. signoff/rxfe.toml names the files of the base variant.
