@@ -91,8 +91,16 @@ $(FLOW_RESULTS)/5_2_eco_shift.odb: $(FLOW_STAMPS)/eco_shift.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_hold.odb RUN_LOG_NAME_STEM=5_2_eco_shift_extract ECO_RC="max min"
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
 
+# setup at the slow corner again, after the hold sessions
+$(FLOW_STAMPS)/eco_setup.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_shift.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_shift.sha $(FLOW_ROOT)/flow/eco_setup.tcl
+
+$(FLOW_RESULTS)/5_2_eco_setup.odb: $(FLOW_STAMPS)/eco_setup.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_shift.odb RUN_LOG_NAME_STEM=5_2_eco_setup_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow
+
 # antenna repair on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_shift.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_setup.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
 	cp $(FLOW_RESULTS)/5_2_eco_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

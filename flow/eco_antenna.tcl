@@ -1,7 +1,7 @@
 # Antenna repair after the last ECO session, in a session of its own. In an ECO's session the router
 # refused the guides that antenna repair left (DRT-0352, trial of run 028).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco_shift.odb 5_1_grt.sdc
+load_design 5_2_eco_setup.odb 5_1_grt.sdc
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
 puts "ECO: [renumber_diodes] diodes numbered again"
 eco_routing_layers

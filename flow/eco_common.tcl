@@ -221,6 +221,58 @@ proc free_point {x y} {
   return [list [expr {round($x)}] [expr {round($y)}]]
 }
 
+# New cells over an SRAM go beside it at once, so that the rest of the session times them there, and a
+# moved buffer takes the size that its longer wires need. repair_design sized its long-wire repeaters
+# for points over the SRAMs, and a buf_1 moved beside one drove 950 um (317 fF against 81 fF at ss,
+# sign-off 'electrical', run 028).
+proc move_new_cells_off_macros {snapshot} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $snapshot [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set point [free_point {*}$location]
+    if {$point ne $location} {
+      $inst setLocation {*}$point
+      lappend moved $inst
+    }
+  }
+  set resized 0
+  foreach inst $moved {
+    if {![regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} [[$inst getMaster] getName] -> size]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set span 0
+    foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+      lassign [[$iterm getInst] getLocation] xl yl
+      set span [expr {max($span, (abs($xl - $x) + abs($yl - $y)) / double($dbu))}]
+    }
+    set want [expr {$span > 400 ? 8 : $span > 200 ? 4 : $size}]
+    if {$want > $size} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$want]
+      incr resized
+    }
+    # a new buffer that drives the moved one now drives the longer wire too
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $snapshot [[$driver getInst] getName]]
+        && [regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> driver_size]} {
+      lassign [[$driver getInst] getLocation] xd yd
+      set reach [expr {(abs($xd - $x) + abs($yd - $y)) / double($dbu)}]
+      set want [expr {$reach > 400 ? 8 : $reach > 200 ? 4 : $driver_size}]
+      if {$want > $driver_size} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$want]
+        incr resized
+      }
+    }
+  }
+  puts "ECO: [llength $moved] new cells moved off the SRAMs, $resized buffers sized up"
+  return [llength $moved]
+}
+
 # The routed database of the previous session with its extracted parasitics, timed with the trees built
 # in the mode of the SDC given. The parasitics come first, because the SDC sets the port budgets from
 # the mean clock arrival of this layout.

@@ -67,6 +67,13 @@ puts "ECO: [llength $sram_inputs] SRAM inputs buffered"
 repair_design -slew_margin 10 -cap_margin 10
 report_eco_timing "after repair_design"
 
+# Cells that repair_design put over an SRAM move beside it, and repair_design runs again on their
+# longer wires, in up to three rounds
+for {set round 0} {$round < 3 && [move_new_cells_off_macros $snapshot]} {incr round} {
+  repair_design -slew_margin 10 -cap_margin 10
+  report_eco_timing "after repair_design round [expr {$round + 2}]"
+}
+
 # Nets that repair_design leaves over 0.45 ns at a load get a chain of repeaters. It leaves scan_mode,
 # which is constant in this mode, and whose buffer at the pin drove 2 mm of wire (2.29 ns in run 027).
 foreach net [[ord::get_db_block] getNets] {
@@ -85,6 +92,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+move_new_cells_off_macros $snapshot
 report_eco_timing "after repair_timing"
 
 eco_route $snapshot 5_2_eco_repair
