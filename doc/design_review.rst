@@ -359,8 +359,8 @@ equivalent for every input that the interface allows.
        netlists it failed the same way with seeds 1 and 2 and with all-ones
        start values (runs 026 and 027). The cause was the bench: the dividers
        have no reset, so whether ``afe_clk`` gives one pulse early in the
-       first reset depends on their start values, which the specification
-       allows (section Clocks and resets). The bench's AFE model counted that
+       first reset depends on their start values, of which the specification
+       says nothing (section Clocks and resets). The bench's AFE model counted that
        pulse as a slot, and every run's stimulus then started four core
        cycles later or earlier. The bench now restarts the slot count when
        ``rst_n`` is released, and ``deadline_take`` passes on RTL and on both
@@ -382,6 +382,30 @@ explained yet, and both stay open.
 - Holding ``tone_ready`` low 224 to 232 cycles later than ``backpressure``
   does made ``SYMBOLS_CUT`` read 50 where the bench expected 49. It is not
   known whether the RTL or the bench's count is wrong.
+
+Forwarded clocks in the first reset
+-----------------------------------
+
+Sign-off's netlist simulation failed every bench run of the final netlists of runs 026 and 028 on
+an ``afe_clk`` low phase of 12.58 ns (one core period, ending at 18.87 ns), inside the first reset.
+Run 027 and the synthesized netlists passed. Sign-off gives each flop a random start value drawn
+from the seed and the flop's position in the netlist, so every new netlist draws anew. It also folds
+buffers into the nets they drive, so the divider flops' own clock buffer plays no part.
+
+The cause is the stop synchronizer of the dividers (``u_stop_sync`` in ``rxfe_clkgen``), which has
+no reset. If it starts with its output at 1 and its first stage at 0 while ``rst_n`` is already low,
+``stop`` reads 1, 0 and then 1 on the first three core edges, and the dividers run for one cycle
+between two stops. With ``divide_q`` at 1 and ``divide_h`` at 0 at the start, ``clk_q`` then falls
+at the first edge and rises at the second. A scratch simulation of ``rxfe_clkgen`` alone (Icarus and
+Verilator with sign-off's start-value options, not part of the repository) ran all 16 start values
+of the four flops: only that one gives a short phase, and it gives exactly the failure above.
+``tone_clk`` cannot show a short phase this way. From a running state the same happens only after an
+``rst_n`` pulse that covers no ``clk_core`` rising edge. The clocks are still low from the fourth
+edge and their last pulse is full, as the specification says, but the bench's rule that every phase
+is nominal from the first fall of ``rst_n`` is broken, and so is the intent that the dividers finish
+their high phase and then hold. This stays open. A fix wants the RTL to hold the stop for one more
+edge once the synchronizer has read a reset, so that a start pattern of 1, 0, 1 cannot restart the
+dividers, with the specification's restart edge moved to match.
 
 Review of the first layouts
 ---------------------------

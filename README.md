@@ -87,11 +87,12 @@ divider flops, the antennas and `deadline_take` now pass, and every miss stands 
   slew misses at ss. Long-wire repair near the SRAMs must be left out or sized for the moved cell.
 - Setup: -0.388 ns at ss on 8 scheduler endpoints. The ECO's setup repair read +0.124 ns before its
   route, and the hold sessions and the long-wire repeaters came after it.
-- Netlist simulation: the final netlist fails every run from seed 1 on a first `afe_clk` low phase
-  of one core period inside the first reset, since the divider flops sit behind their own buffer.
-  Run 026 failed the same way with the flops on the port, run 027 did not. The synthesized netlist
-  passes every run, `deadline_take` included, since the bench restarts its AFE slot count when
-  `rst_n` is released. Not explained.
+- Netlist simulation: the final netlist fails every run from seed 1 on an `afe_clk` low phase of
+  one core period inside the first reset. The stop synchronizer of the dividers has no reset, and
+  one of its start values runs the dividers for a cycle between two stops (*RXFE design review*,
+  section Forwarded clocks in the first reset). Each netlist draws its start values anew, so runs
+  026 and 028 failed and run 027 passed. The fix wants an RTL change, which this layout does not
+  have. The synthesized netlist passes every run.
 - Clock trees: clock-pin slew at tt is 275 ps against 150 ps on the leaf nets of clock gates;
   splitting the slow gates in the ECO detoured their rerouted nets (trial of run 028), so the
   leaves want sizing at the trees' own build. Insertion misses its bars at ss by 0.2 to 1.0 ns
