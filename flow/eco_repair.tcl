@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
 eco_load 5_2_eco.odb $::env(RXFE_SDC)
+# Nets that an edit changes get placement estimates, and the others keep their extracted wires. With
+# no source set, new nets had no wire at all, so repair_design sized its long-wire repeaters for pin
+# loads alone (a clkbuf_2 on 289 fF, 28 capacitance misses in run 029's first pass), and setup repair
+# stopped on RSZ-0074.
+est::set_parasitics_src placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 report_eco_timing before

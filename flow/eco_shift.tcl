@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
 eco_load 5_2_eco_hold.odb [file join $::env(RXFE_ROOT) constraints rxfe_shift.sdc]
+# Nets that an edit changes get placement estimates, and the others keep their extracted wires. With
+# no source set, new nets had no wire at all, so repair_design sized its long-wire repeaters for pin
+# loads alone (a clkbuf_2 on 289 fF, 28 capacitance misses in run 029's first pass), and setup repair
+# stopped on RSZ-0074.
+est::set_parasitics_src placement
 report_eco_timing before
 
 eco_routing_layers
