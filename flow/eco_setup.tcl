@@ -18,7 +18,9 @@ report_eco_timing before
 eco_routing_layers
 set snapshot [eco_snapshot]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Sizing alone: rebuffering here stopped on RSZ-0074 (a net whose global route reached one of its
+# three pins) in both passes of run 029
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 move_new_cells_off_macros $snapshot
 report_eco_timing "after repair_timing"
 
