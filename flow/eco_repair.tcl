@@ -44,29 +44,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buf_8 beside each pin, outside the SRAM's nearer edge
+proc buffer_sram_inputs {iterms} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] - x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set x [lindex [list [expr {[$box xMin] - 8 * $dbu}] [expr {[$box xMax] + 2 * $dbu}] $x $x] $edge]
+    set y [lindex [list $y $y [expr {[$box yMin] - 6 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]] $edge]
+    set name [string map {/ _ . _ [ _ ] _} "[$inst getName]/[[$iterm getMTerm] getName]"]_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "ECO: [llength $iterms] SRAM inputs buffered"
+}
+
 eco_routing_layers
 global_route -start_incremental
-foreach iterm $sram_inputs {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set net [$iterm getNet]
-  # beside the pin, outside the SRAM's nearer edge
-  lassign [$iterm getAvgXY] - x y
-  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-  set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
-  set x [lindex [list [expr {[$box xMin] - 8 * $dbu}] [expr {[$box xMax] + 2 * $dbu}] $x $x] $edge]
-  set y [lindex [list $y $y [expr {[$box yMin] - 6 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]] $edge]
-  set name [string map {/ _ . _ [ _ ] _} "[$inst getName]/[[$iterm getMTerm] getName]"]_buffer
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
-  set out [odb::dbNet_create $block ${name}_out]
-  $iterm disconnect
-  $iterm connect $out
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-puts "ECO: [llength $sram_inputs] SRAM inputs buffered"
+buffer_sram_inputs $sram_inputs
 
 # Slew and capacitance, then setup, on the extracted wires of every net that no edit touched
 repair_design -slew_margin 10 -cap_margin 10
@@ -78,6 +84,28 @@ for {set round 0} {$round < 3 && [move_new_cells_off_macros $snapshot]} {incr ro
   repair_design -slew_margin 10 -cap_margin 10
   report_eco_timing "after repair_design round [expr {$round + 2}]"
 }
+
+# SRAM inputs that repair_design gave a new driver far from the pin. One such net into u_sym3's din0[8]
+# broke the antenna rule after three rounds of diodes (run 029).
+set late_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [set driver [$net getFirstOutput]] eq "NULL" || [dict exists $snapshot [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lassign [[$driver getInst] getLocation] xd yd
+    if {abs($x - $xd) + abs($y - $yd) > 100 * $dbu} {
+      lappend late_inputs $iterm
+    }
+  }
+}
+buffer_sram_inputs $late_inputs
 
 # Nets that repair_design leaves over 0.45 ns at a load get a chain of repeaters. It leaves scan_mode,
 # which is constant in this mode, and whose buffer at the pin drove 2 mm of wire (2.29 ns in run 027).
@@ -96,6 +124,11 @@ foreach net [[ord::get_db_block] getNets] {
     puts [format "ECO: net %s %.3f ns at a load, %d repeaters" [$net getName] $slew $count]
   }
 }
+# the weak drivers that the repeater chains left at the start of their first segment
+repair_design -slew_margin 10 -cap_margin 10
+move_new_cells_off_macros $snapshot
+report_eco_timing "after repair_design on the chains"
+
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 move_new_cells_off_macros $snapshot
 report_eco_timing "after repair_timing"
