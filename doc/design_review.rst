@@ -386,11 +386,13 @@ explained yet, and both stay open.
 Forwarded clocks in the first reset
 -----------------------------------
 
-Sign-off's netlist simulation failed every bench run of the final netlists of runs 026 and 028 on
-an ``afe_clk`` low phase of 12.58 ns (one core period, ending at 18.87 ns), inside the first reset.
-Run 027 and the synthesized netlists passed. Sign-off gives each flop a random start value drawn
-from the seed and the flop's position in the netlist, so every new netlist draws anew. It also folds
-buffers into the nets they drive, so the divider flops' own clock buffer plays no part.
+Sign-off's netlist simulation failed every bench run of the final netlists of runs 026 and 028 on an
+``afe_clk`` low phase of 12.58 ns (one core period, ending at 18.87 ns), inside the first reset. Run
+027 and the synthesized netlists passed. In run 029 the netlist of the second ECO pass passed every
+seed, and that of the third pass failed every run of seed 3. Sign-off gives each flop a random start
+value drawn from the seed and the flop's position in the netlist, so every new netlist draws anew.
+It also folds buffers into the nets they drive, so the divider flops' own clock buffer plays no
+part.
 
 The cause is the stop synchronizer of the dividers (``u_stop_sync`` in ``rxfe_clkgen``), which has
 no reset. If it starts with its output at 1 and its first stage at 0 while ``rst_n`` is already low,
