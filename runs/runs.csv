@@ -16,3 +16,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 026,frozen rtl with tone 0 saturation,sign-off (variant gC; SIGNOFF FAIL),-0.279,-0.456,-1.048,158,168,671819,50.78,026-routed-and-signed.rst
 027,frozen rtl with tone 0 saturation,sign-off (variant gH: ECO on run 026's route; SIGNOFF FAIL),-0.279,-0.456,-0.042,158,0,673735,50.80,027-eco-on-the-routed-block.rst
 028,frozen rtl with tone 0 saturation,sign-off cut off in DRC (variant gI: ECO sessions on run 026's route),-0.388,-2.716,0.051,158,0,,50.80,028-eco-sessions.rst
+029,frozen rtl with tone 0 saturation,sign-off (rebuilt from an empty build; SIGNOFF OPEN),0.173,0,0.052,158,0,676006,51.78,029-rebuild-with-estimated-repairs.rst
