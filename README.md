@@ -82,7 +82,7 @@ at ss. Open, in the order we will take them:
   gate, with the padding ahead of it cut by the buffer's delay, is next.
 - Electrical: 65 pins over the slew limit at ss, on the inputs of a few SRAM input buffers, on the
   clock trunks and on some long nets. Run 028 had 310 and 28 capacitance misses, which came from
-  repair cells sized in the ECO without any wire (*runs/029*).
+  repair cells sized in the ECO without any wire (`runs/029-rebuild-with-estimated-repairs.rst`).
 - Clock trees: insertion misses its bars at ss by 0.2 to 1.0 ns (pending after three attempts),
   `clk_core` skew is 0.94 ns, and the crossing window at ss is 0.584 ns at the tone bus handshake.
 - Local density reaches 70.8% in the densest 50 um bin after every repair (60% is our bar), at the
