@@ -256,7 +256,7 @@ event                                            result
                                                  core registers and windows with ERROR. SRAM
                                                  contents are kept.
 ``rst_n`` rises                                  the dividers and the phase counter restart
-                                                 together on the third core edge after the core
+                                                 together on the fourth core edge after the core
                                                  reset releases. AHB accesses to core registers
                                                  and windows get ERROR if their address phase is
                                                  at the first to fourth ``hclk`` edge at which

@@ -81,9 +81,14 @@ of a ``tone_clk`` or ``afe_clk`` high phase and the neighbours would then see a
 runt pulse. The core reset is synchronized to ``clk_core`` by two more flops,
 and each divider then finishes its high phase and holds low. Both forwarded
 clocks are low from the fourth ``clk_core`` rising edge after ``rst_n`` falls,
-and their last pulse has its full width. The phase counter is held at 3 by the
-same signal, and the dividers and the counter restart together on the third
-core edge after the core reset releases.
+and their last pulse has its full width. The two synchronizer flops have no
+reset, so at power-up they can read 1, then 0, then 1 while ``rst_n`` is
+already low. A hold flop on ``clk_core`` therefore keeps the stop once the
+synchronizer has read it, for as long as the core reset is low, and for one
+edge after the synchronizer lets go: the stop rises only once in a reset, and
+the dividers never run between two stops, whatever their start values. The
+phase counter is held at 3 by the same signal, and the dividers and the counter
+restart together on the fourth core edge after the core reset releases.
 
 On ``hclk`` we keep a copy of ``rst_n`` from the same kind of synchronizer. It
 resets nothing directly. The AHB logic reads it, and ``hresetn`` too, only

@@ -1,6 +1,7 @@
 // Clock generator: clk_core divided by 2 and 4, scan bypass muxes, reset synchronizers and the phase counter.
 // The divider flops sit on a short branch of clk_core next to its pin and feed only themselves and the muxes.
-// They stop on the synchronized reset, after their high phase, rather than being cleared at once.
+// They stop on the synchronized reset, after their high phase, rather than being cleared at once, and
+// restart one edge after the synchronizer releases its stop.
 // Both dividers toggle on the same clk_core edges, so the rising edges of clk_h and clk_q coincide.
 // The phase counter runs in the balanced clk_core tree and reads 0 during the core cycle that begins at a clk_q rising edge.
 module rxfe_clkgen (
@@ -20,6 +21,7 @@ module rxfe_clkgen (
   logic divide_h;
   logic divide_q;
   logic reset_seen;
+  logic stop_hold;
   logic stop;
 
   // Divider stop. The core reset asserts at any moment, so it is synchronized to clk_core first, and each
@@ -32,7 +34,18 @@ module rxfe_clkgen (
     .data_out (reset_seen)
   );
 
-  assign stop = reset_seen & ~scan_mode;
+  // Stop hold. Neither synchronizer stage has a reset, so at power-up the synchronizer can read 1, 0 and
+  // then 1 while rst_n is already low, which would run the dividers for one cycle between two stops and
+  // give a forwarded clock a short phase. stop_hold keeps every 1 that the synchronizer has read for as long
+  // as the core reset is low, so the stop only rises during a reset, and it drops one edge after the
+  // synchronizer's output once the core reset has released. Before a reset both its inputs read 0, so the
+  // reset's asynchronous fall does not move its data input; only a new fall within one core cycle of a
+  // release can, and the synchronizer's second read then sets it again.
+  always_ff @(posedge clk_core) begin
+    stop_hold <= reset_seen | (stop_hold & ~rst_core_n);
+  end
+
+  assign stop = (reset_seen | stop_hold) & ~scan_mode;
 
   // dividers
   always_ff @(posedge clk_core) begin

@@ -938,9 +938,10 @@ module rxfe_tb;
     repeat (5) @(posedge clk_core);
     #2.1;
     rst_n = 1'b1;
-    // The AFE slot count starts again here, because whether the dividers finish a pulse early in the
-    // first reset depends on their start values (RXFE specification, Clocks and resets). Slot 1 comes
-    // first, the phase on which the stops of reset_core and the take of deadline_take were timed.
+    // The AFE slot count starts again here, because the dividers' start values decide whether they
+    // finish a pulse in the first reset before they stop, so the slot count before the release depends
+    // on the draw. Slot 1 comes first, the phase on which the stops of reset_core and the take of
+    // deadline_take were timed.
     afe_slot = 1;
     reset_shadow();
     reset_expectations();
