@@ -23,7 +23,7 @@ place-repair: $(FLOW_RESULTS)/3_place.odb
 # clock trees, balancing and repair
 $(FLOW_STAMPS)/cts.sha: flow-force | $(FLOW_RESULTS)/3_place.odb
 	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/place_repair.sha $(FLOW_ROOT)/constraints/rxfe_func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,cts_post.tcl cts_common.tcl hold_repair.tcl)
+	  $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_trunk.tcl cts_post.tcl cts_common.tcl hold_repair.tcl)
 
 # hold repair in a session with the fast corner alone, after the trees are built and balanced
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha

@@ -13,6 +13,10 @@ export RXFE_SDC = $(RXFE_ROOT)/constraints/rxfe_func.sdc
 export CTS_BYPASS_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
 export CTS_GATE_FANOUT = 8
 export CTS_GATE_SPAN = 200
+# Slew limits at ss, placement estimates, for a buffer behind a clock gate and for trunk repair
+# (flow/cts_trunk.tcl): 0.18 ns at ss keeps a leaf under about 110 ps at tt
+export CTS_GATE_SLEW = 0.18
+export CTS_TRUNK_SLEW = 0.34
 export CTS_LEAF_SPAN = 100
 export CTS_LEAF_FANOUT = 20
 export CTS_BRANCH_FANOUT = 8

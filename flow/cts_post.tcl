@@ -57,8 +57,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_arrivals "after the tree builder"
 
-# Padding: early leaves of each tree are delayed towards the latest leaf of the same tree
 source [file join $::env(RXFE_ROOT) flow cts_trunk.tcl]
+
+# Slow clock-gate leaves and trunk nets, before padding measures the leaves (limits in ns at ss)
+buffer_slow_gates $::env(CTS_GATE_SLEW)
+estimate_parasitics -placement
+repair_trunk_slew $::env(CTS_TRUNK_SLEW) 3
+report_tree_arrivals "after the slew repairs"
+
+# Padding: early leaves of each tree are delayed towards the latest leaf of the same tree
 foreach prefix {clk_core_tree clk_h_tree clk_q_tree hclk_tree} {
   pad_leaves $prefix 3
 }

@@ -145,16 +145,22 @@ proc leaf_drivers {prefix} {
     set arrivals {}
     foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        set pin [$iterm getName]
+        set pins [list [$iterm getName]]
         # A buffer to a forwarded clock port counts at its output, the port's arrival
         set load [$iterm getInst]
         set load_output [$load findITerm X]
         if {$load_output ne "NULL" && [$load_output getNet] ne "NULL" && [llength [[$load_output getNet] getBTerms]]} {
-          set pin [$load getName]/X
+          set pins [list [$load getName]/X]
         }
-        set arrival [get_property [sta::find_pin $pin] arrival_max_rise]
-        if {$arrival ne "" && $arrival > -1e9} {
-          lappend arrivals $arrival
+        # A clock gate's buffer (buffer_slow_gates) counts at the flops it drives
+        if {[string match *_gclk_buffer [$load getName]]} {
+          set pins [lmap behind [net_loads [$load_output getNet]] {$behind getName}]
+        }
+        foreach pin $pins {
+          set arrival [get_property [sta::find_pin $pin] arrival_max_rise]
+          if {$arrival ne "" && $arrival > -1e9} {
+            lappend arrivals $arrival
+          }
         }
       }
     }
@@ -194,4 +200,123 @@ proc pad_leaves {prefix passes} {
       break
     }
   }
+}
+
+# Worst slew (ns, the slowest corner loaded) at the inputs that a net drives
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# A clock gate drives its flops from the middle of a group that may span 200 um, and an sdlclkp_4 with
+# eight flops and 60 fF of wire gave 240 ps at tt (150 allowed) at placement and 275 ps routed. Where a
+# gate's leaf net is slower than limit (ns at ss, which reads about 1.65 times tt), a clkbuf_16 beside the
+# flops takes the leaf and the gate drives that buffer alone. The gate then sees a fraction of its load, so
+# the branch arrives about as before, and padding (pad_leaves) measures the leaf behind the buffer.
+proc buffer_slow_gates {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] < 2 || [net_load_slew $net] <= $limit} {
+      continue
+    }
+    set items [lmap iterm $loads {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+    lassign [group_centre $items] x y
+    insert_clock_cell sky130_fd_sc_hd__clkbuf_16 [$inst getName]_gclk_buffer $net $loads [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu) + 2.72}]
+    incr count
+  }
+  puts "$count clock gates buffered at their flops"
+  return $count
+}
+
+# Trunk nets slower than the limit (slew in ns at ss at placement; in run 029 six trunk nets reached
+# 0.58 to 0.95 ns at sign-off against 0.5 allowed, and sign-off's extraction read them up to 1.3 times the
+# flow's own). Each pass takes the slow nets of the trees, roots and drive buffers once:
+# - a tree net with several loads gets a second driver of the same master beside the first, on the same
+#   input, which takes the half of the loads on the far side. That adds no stage and no wire above.
+# - a root or drive net with several loads, whose driver balancing delays as a whole (delay_tree), gets a
+#   repeater for its far half, a third of the way towards it.
+# - a net with one load gets a repeater halfway, unless its driver is a repeater already. Repeated on their
+#   own nets, repeaters chained three deep on clk_h in a trial and made it 0.6 ns later.
+# Padding and balancing, which follow, absorb the repeaters' delay.
+proc repair_trunk_slew {limit passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set slow {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [net_loads $net]] == 0} {
+        continue
+      }
+      set name [[$driver getInst] getName]
+      if {![regexp {^clk_([hq]_drive_[0-9]+|core_root_[0-9]+|[a-z]+_tree_level[0-9]+_[0-9a-z_]+)$} $name]} {
+        continue
+      }
+      if {[llength [net_loads $net]] == 1 && [string match *_repeater $name]} {
+        continue
+      }
+      if {[net_load_slew $net] > $limit} {
+        lappend slow $net
+      }
+    }
+    foreach net $slow {
+      set driver [[$net getFirstOutput] getInst]
+      set name [$driver getName]
+      set master [[$driver getMaster] getName]
+      set loads [net_loads $net]
+      lassign [$driver getLocation] driver_x driver_y
+      if {[llength $loads] == 1} {
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        insert_clock_cell $master ${name}_${count}_repeater $net $loads \
+          [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]
+        incr count
+        continue
+      }
+      set items [lmap iterm $loads {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+      set groups [split_sinks $items [expr {([llength $items] + 1) / 2}]]
+      # the group whose centre lies farther from the driver is taken off
+      set far {}
+      set far_distance -1
+      foreach group $groups {
+        lassign [group_centre $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_distance} {
+          set far $group
+          set far_distance $distance
+        }
+      }
+      set far_loads [lmap item $far {lindex $item 0}]
+      if {[string match clk_*_tree_level* $name]} {
+        set twin [insert_clock_cell $master ${name}_twin_$count "NULL" $far_loads [expr {$driver_x / double($dbu)}] \
+          [expr {$driver_y / double($dbu) + 2.72}]]
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+      } else {
+        lassign [group_centre $far] x y
+        insert_clock_cell $master ${name}_${count}_repeater $net $far_loads \
+          [expr {($driver_x + ($x - $driver_x) / 3.0) / $dbu}] [expr {($driver_y + ($y - $driver_y) / 3.0) / $dbu}]
+      }
+      incr count
+    }
+    estimate_parasitics -placement
+    puts "trunk slew pass $pass: [llength $slow] tree nets over [format %.2f $limit] ns"
+    if {![llength $slow]} {
+      break
+    }
+  }
+  return $count
 }
