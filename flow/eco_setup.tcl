@@ -1,4 +1,4 @@
-# Setup repair at the slow corner after the hold sessions (run with CORNERS=slow). The hold and shift
+# Slew and setup repair at the slow corner after the hold sessions (run with CORNERS=slow), by sizing. The hold and shift
 # sessions see only the fast corner or shift mode, and their buffers took 0.4 ns of setup at ss after the
 # repair session had met it (run 028).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,6 +18,43 @@ report_eco_timing before
 eco_routing_layers
 set snapshot [eco_snapshot]
 global_route -start_incremental
+
+# Drivers of nets that still read over the limit (ns at ss) at a load on their extracted wires take the
+# strongest cell of their kind. In run 029 sign-off found the inputs of three SRAM input buffers at 0.78
+# to 1.08 ns, on nets that run round an SRAM from a far driver, after the repair session had read them
+# on placement estimates. A larger cell of the same kind keeps the net's wires; the legalization of
+# eco_route makes room for it.
+proc upsize_slow_drivers {limit} {
+  set db [ord::get_db]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [net_load_slew $net] <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size] || [string match *sdlclkp* $kind]
+        || [string match *conb* $kind] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach candidate {16 12 8 6 4 2} {
+      if {$candidate <= $size} {
+        break
+      }
+      set stronger [$db findMaster ${kind}_$candidate]
+      if {$stronger ne "NULL"} {
+        puts [format "ECO: %s at %.3f ns: %s from %s to %s" [$net getName] [net_load_slew $net] [$inst getName] $master [$stronger getName]]
+        $inst swapMaster $stronger
+        incr count
+        break
+      }
+    }
+  }
+  puts "ECO: $count drivers of slow nets upsized"
+}
+upsize_slow_drivers 0.4
+report_eco_timing "after upsizing the drivers of slow nets"
 # Sizing alone: rebuffering here stopped on RSZ-0074 (a net whose global route reached one of its
 # three pins) in both passes of run 029
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
