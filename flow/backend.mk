@@ -45,11 +45,11 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 # detailed routing, then the ECO sessions on the routed database, each on parasitics extracted in a session
 # of its own, and filler cells. Each session saves its database and reruns when its scripts change.
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route
+	$(ROUTE_ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 ECO_COMMON = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl cts_common.tcl eco_extract.tcl eco_antenna.tcl)
-ECO_EXTRACT = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl CORNERS=slow ECO_RC=max
+ECO_EXTRACT = $(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl CORNERS=slow ECO_RC=max
 
 # clock tree: the divider flops' buffer, split gates, nets across SRAMs moved aside
 $(FLOW_STAMPS)/eco_clock.sha: flow-force | $(FLOW_RESULTS)/5_2_drt.odb
@@ -57,7 +57,7 @@ $(FLOW_STAMPS)/eco_clock.sha: flow-force | $(FLOW_RESULTS)/5_2_drt.odb
 
 $(FLOW_RESULTS)/5_2_eco_clock.odb: $(FLOW_STAMPS)/eco_clock.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_drt.odb RUN_LOG_NAME_STEM=5_2_eco_clock_extract
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock CORNERS=slow
 
 # delay cells ahead of early leaves and of gates that take enables across the core clocks
 $(FLOW_STAMPS)/eco.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_clock.odb
@@ -65,7 +65,7 @@ $(FLOW_STAMPS)/eco.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_clock.odb
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_clock.odb RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco CORNERS=slow
 
 # buffers at SRAM inputs, slew and setup repair at the slow corner
 $(FLOW_STAMPS)/eco_repair.sha: flow-force | $(FLOW_RESULTS)/5_2_eco.odb
@@ -73,7 +73,7 @@ $(FLOW_STAMPS)/eco_repair.sha: flow-force | $(FLOW_RESULTS)/5_2_eco.odb
 
 $(FLOW_RESULTS)/5_2_eco_repair.odb: $(FLOW_STAMPS)/eco_repair.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco.odb RUN_LOG_NAME_STEM=5_2_eco_repair_extract
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair CORNERS=slow
 
 # functional hold at the fast corner
 $(FLOW_STAMPS)/eco_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_repair.odb
@@ -81,7 +81,7 @@ $(FLOW_STAMPS)/eco_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_repair.odb
 
 $(FLOW_RESULTS)/5_2_eco_hold.odb: $(FLOW_STAMPS)/eco_hold.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_repair.odb RUN_LOG_NAME_STEM=5_2_eco_hold_extract ECO_RC=min
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=fast
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=fast
 
 # shift-mode hold at both corners
 $(FLOW_STAMPS)/eco_shift.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_hold.odb
@@ -89,7 +89,7 @@ $(FLOW_STAMPS)/eco_shift.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_hold.odb
 
 $(FLOW_RESULTS)/5_2_eco_shift.odb: $(FLOW_STAMPS)/eco_shift.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_hold.odb RUN_LOG_NAME_STEM=5_2_eco_shift_extract ECO_RC="max min"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
 
 # setup at the slow corner again, after the hold sessions
 $(FLOW_STAMPS)/eco_setup.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_shift.odb
@@ -97,19 +97,19 @@ $(FLOW_STAMPS)/eco_setup.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_shift.odb
 
 $(FLOW_RESULTS)/5_2_eco_setup.odb: $(FLOW_STAMPS)/eco_setup.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_shift.odb RUN_LOG_NAME_STEM=5_2_eco_setup_extract
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow
 
 # antenna repair on the last database
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_setup.odb
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
 	cp $(FLOW_RESULTS)/5_2_eco_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
-	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
 
 # metal fill, final database and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(BACKEND_LAYERS)
-	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 gds: $(FLOW_RESULTS)/6_final.gds
 

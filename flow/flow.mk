@@ -5,7 +5,10 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
-FLOW_CORES ?= 4
+# Thread counts are pinned, since the placer and the router repeat a result exactly only at a fixed count:
+# 8 up to global routing, 12 for detailed routing, the ECO sessions and the final stages
+FLOW_CORES ?= 8
+ROUTE_CORES ?= 12
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_RESULTS = $(FLOW_BUILD)/results/sky130hd/rxfe/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
@@ -15,9 +18,11 @@ FLOW_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FLOW_VIEWS = $(foreach macro,$(FLOW_SRAMS),$(FLOW_BUILD)/views/$(macro).lib $(FLOW_BUILD)/views/$(macro).lef)
 
-FLOW_ORFS = OMP_NUM_THREADS=$(FLOW_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS_AT = OMP_NUM_THREADS=$(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_RTL)"
+  NUM_CORES=$(1) VERILOG_FILES="$(FLOW_RTL)"
+FLOW_ORFS = $(call FLOW_ORFS_AT,$(FLOW_CORES))
+ROUTE_ORFS = $(call FLOW_ORFS_AT,$(ROUTE_CORES))
 
 .PHONY: synth floorplan place early check-floorplan check-floorplan-bad congestion picture flow-force
 
