@@ -19,41 +19,66 @@ eco_routing_layers
 set snapshot [eco_snapshot]
 global_route -start_incremental
 
-# Drivers of nets that still read over the limit (ns at ss) at a load on their extracted wires take the
-# strongest cell of their kind. In run 029 sign-off found the inputs of three SRAM input buffers at 0.78
-# to 1.08 ns, on nets that run round an SRAM from a far driver, after the repair session had read them
-# on placement estimates. A larger cell of the same kind keeps the net's wires; the legalization of
-# eco_route makes room for it.
+# Drivers of nets that still read over the limit (ns at ss) at a load on their extracted wires take a
+# larger cell of their kind. In run 029 sign-off found the inputs of three SRAM input buffers at 0.78 to
+# 1.08 ns, on nets that run round an SRAM from a far driver, after the repair session had read them on
+# placement estimates. A larger cell keeps the net's wires, and the legalization of eco_route makes room
+# for it. The smallest size that brings the net under the limit is taken, and none that puts a net into
+# the driver over the limit: the strongest size of every driver over 0.4 ns took 624 cells in a trial of
+# run 030 and raised the misses from 81 to 105, on the nets into the larger cells.
+proc input_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set worst [expr {max($worst, [net_load_slew [$iterm getNet]])}]
+    }
+  }
+  return $worst
+}
+
 proc upsize_slow_drivers {limit} {
   set db [ord::get_db]
   set count 0
+  set left 0
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [net_load_slew $net] <= $limit} {
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [set slew [net_load_slew $net]] <= $limit} {
       continue
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size] || [string match *sdlclkp* $kind]
         || [string match *conb* $kind] || [$inst isDoNotTouch]} {
+      incr left
       continue
     }
-    foreach candidate {16 12 8 6 4 2} {
-      if {$candidate <= $size} {
+    set upstream [input_net_slew $inst]
+    set chosen ""
+    foreach candidate {2 4 6 8 12 16} {
+      if {$candidate <= $size || [set stronger [$db findMaster ${kind}_$candidate]] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $stronger
+      if {[input_net_slew $inst] > max($limit, $upstream)} {
         break
       }
-      set stronger [$db findMaster ${kind}_$candidate]
-      if {$stronger ne "NULL"} {
-        puts [format "ECO: %s at %.3f ns: %s from %s to %s" [$net getName] [net_load_slew $net] [$inst getName] $master [$stronger getName]]
-        $inst swapMaster $stronger
-        incr count
+      set chosen $stronger
+      if {[net_load_slew $net] <= $limit} {
         break
       }
     }
+    $inst swapMaster [expr {$chosen eq "" ? [$db findMaster $master] : $chosen}]
+    if {$chosen eq ""} {
+      incr left
+      continue
+    }
+    puts [format "ECO: %s from %.3f to %.3f ns: %s from %s to %s" [$net getName] $slew [net_load_slew $net] [$inst getName] \
+      $master [$chosen getName]]
+    incr count
   }
-  puts "ECO: $count drivers of slow nets upsized"
+  puts "ECO: $count drivers of slow nets upsized, $left slow nets left"
 }
-upsize_slow_drivers 0.4
+upsize_slow_drivers 0.45
 report_eco_timing "after upsizing the drivers of slow nets"
 # Sizing alone: rebuffering here stopped on RSZ-0074 (a net whose global route reached one of its
 # three pins) in both passes of run 029
