@@ -405,9 +405,19 @@ of the four flops: only that one gives a short phase, and it gives exactly the f
 ``rst_n`` pulse that covers no ``clk_core`` rising edge. The clocks are still low from the fourth
 edge and their last pulse is full, as the specification says, but the bench's rule that every phase
 is nominal from the first fall of ``rst_n`` is broken, and so is the intent that the dividers finish
-their high phase and then hold. This stays open. A fix wants the RTL to hold the stop for one more
-edge once the synchronizer has read a reset, so that a start pattern of 1, 0, 1 cannot restart the
-dividers, with the specification's restart edge moved to match.
+their high phase and then hold.
+
+The RTL now has a stop hold flop on ``clk_core`` (commit 6921dcb): it keeps every 1 that the
+synchronizer has read while the core reset is low, and drops one edge after the synchronizer once the
+reset has released. The stop is the OR of the two, so during a reset it can only rise, whatever the
+start values of the synchronizer, the hold and the dividers. The dividers and the phase counter now
+restart on the fourth core edge after the core reset releases instead of the third (*RXFE
+specification*, Clocks and resets). The start-value unit test (``make clkgen-unit``) runs
+``rxfe_clkgen`` from all 32 start values of its five unreset flops with ``rst_n`` low, checks every
+phase of ``clk_h`` and ``clk_q``, the stop from the fourth edge, the restart edge and the phase
+counter, and passes. On the RTL without the hold (``tests/own/stop_hold_removed.patch``) it fails at
+starts 10010 and 10110 with a one-cycle low phase of ``clk_q``, the failure of run 029's netlist. The
+bench passed 16 of 16 items on the new RTL. Run 030 is the first layout with it.
 
 Review of the first layouts
 ---------------------------

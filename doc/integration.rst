@@ -8,9 +8,11 @@ does at its ports is in *RXFE interface*, and its clocks, resets and floorplan
 are in *RXFE specification*.
 
 The facts here come from the specification, the interface, the constraints and
-the flow's floorplan and grid settings. Every figure that depends on the final
-layout is marked *to be filled from the final run*, and is taken from the files
-that ``make handoff`` writes on the final database.
+the flow's floorplan and grid settings. Every figure that depends on the layout
+is taken from the files that ``make handoff`` writes on the final database, and
+names its run. The figures below are of run 030, which is not signed off
+(``signoff`` gives SIGNOFF OPEN on its electrical row), so they show where the
+block stands and will be taken again from the signed-off layout.
 
 Views
 -----
@@ -42,7 +44,8 @@ scan                      ``rxfe_scan.txt``,               chains, segments with
 ========================  ===============================  =======================================
 
 Sizes and checksums of the GDS, the netlists and the SPEF files (``make
-handoff-record``): *to be filled from the final run*.
+handoff-record``) of run 030 are in that run's record; the release record will
+list those of the signed-off layout.
 
 Outline and pins
 ----------------
@@ -83,8 +86,33 @@ The north and south regions are the width of channel A. The west region spans
 the two ring SRAMs and the stack channel between them, and the east region the
 two FFT banks and the stack channel between them. The pin placer
 chooses each pin's position inside its region. Position of every pin (the pin
-map that ``make handoff-check-lef`` writes from the abstract): *to be filled from
-the final run*.
+map that ``make handoff-check-lef`` writes from the abstract), run 030:
+
+=====  =====  ===========================================================================
+edge   layer  pins, position along the edge in um (from the west end, or the south end)
+=====  =====  ===========================================================================
+north  met2   ``clk_core`` 1,124.40; ``rst_n`` 1,158.44; ``scan_out[7:0]`` 1,177.76 to
+              1,382.92; ``scan_mode`` 1,315.76; ``scan_in[7:0]`` 1,374.64 to 1,381.08;
+              ``scan_en`` 1,382.00
+west   met3   ``afe_data[15:0]`` 1,165.71 to 1,230.99; ``afe_frame`` 1,167.07;
+              ``afe_valid`` 1,172.51; ``afe_clk`` 1,225.55
+east   met3   ``tone_clk`` 643.47; ``tone_ready`` 1,304.43; ``tone_valid`` 1,305.79;
+              ``tone_index[5:0]`` 1,315.31 to 1,338.43; ``tone_last`` 1,322.11;
+              ``tone_first`` 1,330.27; ``tone_data[31:0]`` 1,350.67 to 1,496.19;
+              ``tone_line[4:0]`` 1,463.55 to 1,486.67
+south  met2   ``htrans[1:0]`` 864.04 to 899.00; ``haddr[12:0]`` 879.68 to 935.80;
+              ``hresetn`` 886.12; ``hreadyout`` 889.80; ``hresp`` 890.72; ``hrdata[31:0]``
+              893.48 to 1,141.88; ``hready`` 896.24; ``hsel`` 897.16; ``hsize[2:0]`` 898.08
+              to 901.76; ``hwrite`` 904.52; ``hwdata[31:0]`` 954.20 to 1,348.88; ``hclk``
+              1,012.16; ``irq`` 1,027.80
+=====  =====  ===========================================================================
+
+In run 030 ``tone_clk`` leaves the east edge about 660 um south of the tone bus,
+whose pins lie between 1,304 and 1,496 um. The pin placer put it at the south
+end of the bus's region. The chip's wires from that pin and from the bus to
+the FEQ neighbor then differ by about that length, which the neighbor's capture
+margin has to carry; this is open, and the next layout should hold
+``tone_clk`` inside the bus's stretch.
 
 Note that each forwarded clock should leave the edge close to its bus, because
 the neighbor's capture margin includes the skew of the chip's wires between
@@ -122,13 +150,13 @@ generated clock on the instance's output pin, divided by 4 or 2 from the clock
 at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 
 ==================================================================  =====================  =================================
-figure at ss                                                        specification's limit  measured
+figure at ss                                                        specification's limit  run 030, own clock-tree check
 ==================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                           3.5 ns                 *to be filled from the final run*
-insertion delay to ``clk_h`` and ``clk_q`` registers                4.0 ns                 *to be filled from the final run*
-insertion delay to the ``afe_clk`` and ``tone_clk`` pins            4.0 ns                 *to be filled from the final run*
-``afe_clk`` and ``tone_clk`` after ``clk_core`` at the pins                                *to be filled from the final run*
-clock insertion of ``clk_core`` and ``hclk`` in the views, range                           *to be filled from the final run*
+insertion delay to ``clk_core`` registers                           3.5 ns                 4.17 to 4.91 ns (over)
+insertion delay to ``clk_h`` and ``clk_q`` registers                4.0 ns                 4.35 to 4.94 ns (over)
+insertion delay to the ``afe_clk`` and ``tone_clk`` pins            4.0 ns                 4.35 and 4.33 ns (over)
+``afe_clk`` and ``tone_clk`` after ``clk_core`` at the pins                                +0.06 and +0.04 ns after the mean
+clock insertion of ``clk_core`` and ``hclk`` in the views, range                           0.17 to 4.60 ns; 1.43 to 1.66 ns
 ==================================================================  =====================  =================================
 
 Interface budgets
@@ -164,8 +192,8 @@ For example, an AFE sample launched on a rising edge of ``afe_clk`` at the pin
 must reach ``afe_data`` no later than 22 ns after that edge, and the block takes
 it 50.322 ns after it. For the AHB ports the reference lies inside the block,
 so the budget at the pin is the one above shifted by the mean ``hclk`` latency
-to the block's registers, which the views carry: *to be filled from the final
-run*.
+to the block's registers, which the views carry: in run 030's ss view, 1.43 to
+1.66 ns from the ``hclk`` pin.
 
 ``rst_n`` and ``hresetn`` assert asynchronously and carry no hold check. The
 block bounds each from its pin to every register at 12.5 ns, one core period,
@@ -301,8 +329,8 @@ at the west and east edges of each instance.
 The specification allows 3% of static drop per rail for the block at ss, with
 each SRAM counted at 8 mW. Because the drops of the chip's grid and the block's
 grid add, the chip's share is what its own limit leaves after the block's
-figure. Block drop, measured by sign-off from the ring: *to be filled from the
-final run*.
+figure. Block drop, measured by sign-off from the ring in run 030: 1.16% on VDD
+and 1.09% on VSS (18.5 mV at ``u_ring1``), with each SRAM at 8 mW.
 
 Keep-outs and halos
 -------------------
@@ -371,10 +399,10 @@ shows that the hop holds without it.
 ====================================================================  =================================
 figure (``rxfe_scan.txt``)                                            value
 ====================================================================  =================================
-chains and their lengths                                              *to be filled from the final run*
-segments, lockup latches, and the clock port and edge of each         *to be filled from the final run*
-tree of the first and last flop of each chain                         *to be filled from the final run*
-clock gates with their test enable on ``scan_en``                     *to be filled from the final run*
+chains and their lengths                                              run 030: 8 chains, 932 flops each and 933 on chain 7; 7,457 scan flops of 7,457
+segments, lockup latches, and the clock port and edge of each         run 030: chain 0 runs clk_q (25), the two divider flops (clk_core), hclk (142), clk_h (363) and clk_core (400) flops with a lockup latch after each of the first four; chains 1 to 7 are all clk_core; every flop takes its scan input on the rising edge of clk_core
+tree of the first and last flop of each chain                         run 030: clk_q first on chain 0, clk_core first on the others, clk_core last on all eight
+clock gates with their test enable on ``scan_en``                     run 030: 606 of 606
 ====================================================================  =================================
 
 The cell order of every chain, from ``scan_in`` to ``scan_out``, is in
@@ -386,17 +414,19 @@ stitching writes, chain by chain, with every cell on the same clock.
 Open items
 ----------
 
-The block is not signed off yet. The views will be rebuilt from the final run,
-and every figure above filled from it. What sign-off leaves open on that run is
+The block is not signed off yet. The views will be rebuilt from the signed-off
+run, and every figure above taken again from it. What run 030 leaves open is
 listed here with its figure.
 
 =================================================================  =================================
 item                                                               figure
 =================================================================  =================================
-setup and hold slack in both modes                                 *to be filled from the final run*
-clock insertion and skew against the specification's limits        *to be filled from the final run*
-crossing arrivals between ``clk_core`` and the divided clocks      *to be filled from the final run*
-static drop of the block against the specification's 3% a rail     *to be filled from the final run*
+setup and hold slack in both modes                                 met: setup +0.168 ns at ss, hold +0.057 ns (``shift``, ff)
+clock insertion and skew against the specification's limits        over: insertion 4.33 to 4.94 ns at ss, ``clk_core`` skew 0.74 ns
+crossing arrivals between ``clk_core`` and the divided clocks      over: 0.702 ns at ss (0.5 allowed), 0.222 ns at ff
+static drop of the block against the specification's 3% a rail     met: 1.16% VDD, 1.09% VSS
+electrical: slew and capacitance within the cells' limits            over: 45 pins over 0.5 ns at ss, one capacitance miss
+``tone_clk`` beside the tone bus on the east edge                  660 um away from it
 =================================================================  =================================
 
 The other open items do not depend on the layout.

@@ -9,12 +9,12 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Routed layout of rxfe, run 029: ten SRAMs in three columns, logic in the channels](runs/pictures/029-layout.png)
+![Routed layout of rxfe, run 030: ten SRAMs in three columns, logic in the channels](runs/pictures/030-layout.png)
 
-*GDS of run 029 (RTL of commit 6619f1f), as KLayout draws it with fill (`make picture-gds`): the
+*GDS of run 030 (RTL of commit 6921dcb), as KLayout draws it with fill (`make picture-gds`): the
 ring, taps and state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT
 banks in the east one, and the logic in channel A, channel B and the stack channels. Its routing
-demand, from the flow's final report, is in `runs/pictures/029-routing-demand.png`.*
+demand, from `make picture-final`, is in `runs/pictures/030-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -23,71 +23,69 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 029 is the latest full pass (`runs/029-rebuild-with-estimated-repairs.rst`): the RTL of
-commit 6619f1f rebuilt from an empty `build/` on a new machine with the flow of commit c40e029, and
-`signoff run signoff/rxfe.toml --record` on that layout with the sign-off configuration of commit
-619e86e (`runs/signoff.csv`, `runs/excerpts/029-signoff.txt`). SRAM timing rests on the kit's
+command. Run 030 is the latest full pass (`runs/030-clock-slew-repairs-and-stop-hold.rst`): the RTL
+of commit 6921dcb through the flow of commit e72b965, and `signoff run signoff/rxfe.toml --record`
+on that layout with the sign-off configuration of the commit that records the run
+(`runs/signoff.csv`, `runs/excerpts/030-signoff.txt`). Function figures come from that sign-off run
+too. SRAM timing rests on the kit's
 typical-only views with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 029 |
-| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 029 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 029 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 029 |
-| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | sign-off `coverage`, run 029 |
-| netlist simulation (synthesized and final) | all runs pass | synthesized 12 of 12; final fails every run of seed 3 on an `afe_clk` low phase of one core period in the first reset (OPEN) | sign-off `gatesim`, run 029 |
-| cells (planned size) | 37,000 | 50,643 (50,633 by sign-off's count) with tone 0 saturation | synthesis, commit 6619f1f |
-| starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 029 |
-| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.930 ns, TNS 0 | global placement, run 029 |
-| setup slack, `func`, after routing | 0 | +0.173 ns at ss | sign-off `slack`, run 029 |
-| hold slack, `func`, after routing | 0 | +0.064 ns at ff, +0.112 ns at tt, +0.217 ns at ss | sign-off `slack`, run 029 |
-| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.052 ns at tt, removal +0.064 ns at ss | sign-off `slack`, run 029 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.47, `clk_h` 4.50, `clk_q` 4.30, `tone_clk` 4.19 ns; `afe_clk` 3.92 ns passes (FAIL) | own clock-tree check, run 029 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 0.94 (FAIL), `clk_h` 0.34, `clk_q` 0.21, `hclk` 0.17 ns | own clock-tree check, run 029 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.584 ns at ss (7 paths over, at the tone bus handshake), 0.177 ns at ff (FAIL) | own crossing report, run 029 |
-| clock-pin slew at tt | 150 ps | 274.9 ps, 695 of 7,460 pins over, on the leaf nets of clock gates (OPEN) | sign-off `clocks`, run 029 |
-| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 029 |
-| port skew, both modes | sign-off's bound | PASS | sign-off `clocks`, run 029 |
-| scan shift through all 8 chains | PASS | PASS, 7,456 scan flops, 932 to 936 a chain | own scan check, run 029 |
-| four-state reset | no unknown control output | PASS | own check, run 029 |
-| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 029 |
-| local density, densest 50 um bin after every repair | 60% (own bar) | 70.8%, 19 bins over 60% (50.6% at placement) (FAIL) | own check, run 029 |
-| global routing overflow | 0 | 158 (met4 83, met2 48) (FAIL) | global route, run 029 |
-| detailed routing violations | 0 | 0 after the ECO (134 after the first route, all on one net across `u_sym0`) | ECO logs and sign-off `routing`, run 029 |
-| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 029 |
-| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 029 |
-| antennas | clean | clean | sign-off `antenna`, run 029 |
-| static IR drop | 3% per rail | 1.15% VDD, 1.08% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 029 |
-| power at the workload | reported, no limit | 166.7 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 029 |
-| electrical (slew, capacitance) | within limits | 65 pins over the 0.5 ns slew limit at ss, 9 at tt, 2 at ff, worst at the inputs of SRAM input buffers of `u_sym2` (1.08 ns) and on the clock trunks; capacitance and fanout pass (OPEN) | sign-off `electrical`, run 029 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 030 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 030 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 030 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 030 |
+| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 030 |
+| clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb |
+| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 030 |
+| cells (planned size) | 37,000 | 50,697 by sign-off's count (50,707 in synthesis) | sign-off `size`, run 030 |
+| starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 030 |
+| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.610 ns, TNS 0 | global placement, run 030 |
+| setup slack, `func`, after routing | 0 | +0.168 ns at ss | sign-off `slack`, run 030 |
+| hold slack, `func`, after routing | 0 | +0.064 ns at ff, +0.124 ns at tt, +0.258 ns at ss | sign-off `slack`, run 030 |
+| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.057 ns at ff | sign-off `slack`, run 030 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.91, `clk_h` 4.94, `clk_q` 4.68, `afe_clk` 4.35, `tone_clk` 4.33 ns (FAIL) | own clock-tree check, run 030 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 0.74 (FAIL), `clk_h` 0.37, `clk_q` 0.34, `hclk` 0.24 ns | own clock-tree check, run 030 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.702 ns at ss (27 paths over, at the tone bus handshake, the intake and `u_symsync.in_d`), 0.222 ns at ff (FAIL) | own crossing report, run 030 |
+| clock-pin slew at tt | 150 ps | 124.5 ps | sign-off `clocks`, run 030 |
+| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 030 |
+| port skew, both modes | sign-off's bound | PASS (0.478 ns) | sign-off `clocks`, run 030 |
+| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check and `make handoff`, run 030 |
+| four-state reset | no unknown control output | PASS | own check, run 030 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 030 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 81.0%, 52 bins over 60% (FAIL) | own check, run 030 |
+| global routing overflow | 0 | 314 (met4 197, met2 92) (FAIL) | global route, run 030 |
+| detailed routing violations | 0 | 0 after the clock ECO (92 after the first route, on two nets across `u_state`) | ECO logs and sign-off `routing`, run 030 |
+| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 030 |
+| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 030 |
+| antennas | clean | clean | sign-off `antenna`, run 030 |
+| static IR drop | 3% per rail | 1.16% VDD, 1.09% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 030 |
+| power at the workload | reported, no limit | 168.1 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 030 |
+| electrical (slew, capacitance) | within limits | 45 pins over the 0.5 ns slew limit at ss, 6 at tt, 2 at ff, worst on a detoured short net in `u_sched` (1.73 ns, and 74.6 fF, the one capacitance miss); clock trunks up to 0.54 ns (OPEN) | sign-off `electrical`, run 030 |
 
 ## Status
 
-The block is **not signed off**. Run 029 rebuilt it from an empty `build/` with the committed flow
-and gave **SIGNOFF OPEN**: 26 checks pass, among them setup and hold in both modes at ss, tt and ff,
-routing, antennas, DRC, LVS, grid and IR drop, and the three that do not (`gatesim`, `clocks`,
-`electrical`) stand in `signoff/pending` with their figures. Three of the project's own checks fail
+The block is **not signed off**. Run 030 gave **SIGNOFF OPEN**: 28 checks pass, among them the
+netlist simulation, the clock checks (clock-pin slew 124.5 ps at tt), setup and hold in both modes
+at ss, tt and ff, routing, antennas, DRC, LVS, grid and IR drop, and the one that does not
+(`electrical`) stands in `signoff/pending` with its figures. Three of the project's own checks fail
 at ss. Open, in the order we will take them:
 
-- Netlist simulation: the final netlist fails every run of seed 3 on an `afe_clk` low phase of one
-  core period inside the first reset. The stop synchronizer of the dividers has no reset, and one of
-  its start values runs the dividers for a cycle between two stops (*RXFE design review*, section
-  Forwarded clocks in the first reset). Sign-off draws each flop's start value from its position in
-  the netlist, so each netlist passes or fails by its draw (the second ECO pass of run 029 passed,
-  the third failed). The fix is an RTL change, with the specification's restart edge moved to match.
-- Clock-pin slew at tt is 275 ps against 150 ps, on the leaf nets of clock gates: an sdlclkp_4 with
-  eight flops gives 240 ps already with placement wires. Smaller gate groups at the trees' build
-  (trial `gS` of run 029) cleared it but made `clk_core` 0.28 ns later. A buffer after each slow
-  gate, with the padding ahead of it cut by the buffer's delay, is next.
-- Electrical: 65 pins over the slew limit at ss, on the inputs of a few SRAM input buffers, on the
-  clock trunks and on some long nets. Run 028 had 310 and 28 capacitance misses, which came from
-  repair cells sized in the ECO without any wire (`runs/029-rebuild-with-estimated-repairs.rst`).
-- Clock trees: insertion misses its bars at ss by 0.2 to 1.0 ns (pending after three attempts),
-  `clk_core` skew is 0.94 ns, and the crossing window at ss is 0.584 ns at the tone bus handshake.
-- Local density reaches 70.8% in the densest 50 um bin after every repair (60% is our bar), at the
-  tone bus corner of channel B, and global routing keeps 158 overflow that the detailed router
-  resolves.
+- Electrical: 45 pins over the slew limit at ss and one capacitance miss. The worst are short nets
+  that the router took round the congested `u_sched` part of channel A (a nand3_1 driving 74.6 fF
+  into a cell 11 um away, 1.73 ns), which the setup session's upsizing did not see because the
+  detours came after its reading; the next step is a slew session on the wires of the last route.
+  Clock trunk nets still reach 0.51 to 0.54 ns, because sign-off's extraction reads them above the
+  flow's placement estimate that the trunk repair at the trees uses.
+- Clock trees: insertion misses its bars at ss by 0.3 to 1.4 ns (pending after three attempts, and
+  run 030's slew repairs added about 0.4 ns), `clk_core` skew is 0.74 ns, and the crossing window at
+  ss is 0.702 ns at the tone bus handshake, the intake and `u_symsync.in_d`.
+- Local density reaches 81.0% in the densest 50 um bin after every repair (60% is our bar), and
+  global routing keeps 314 overflow that the detailed router resolves. Both grew with run 030's
+  clock cells.
+- `tone_clk` leaves the east edge about 660 um from the tone bus (*RXFE integration notes*, Outline
+  and pins): the pin constraints should hold it inside the bus's stretch.
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
   in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent in
   *RXFE design review*, section Mutant survivors. Every other mutant is caught, 29 by the
@@ -99,14 +97,21 @@ at ss. Open, in the order we will take them:
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back.
-- `make handoff` ran on run 029's layout and its checks passed (LEF abstract, Liberty views within
-  50 ps of the flat block at ss, tt and ff, scan description 8 of 8 chains), and each check failed
-  on its spoiled input. The views are not committed and there is no release, since the layout is
-  not signed off.
-- `make signoff` itself was not run in one go: run 029 ran its stages as `make grt`, `make gds`,
-  `make own-checks` and `signoff run --record`, from the same checkout.
+- `make handoff` ran on run 030's layout and its checks passed (LEF abstract, Liberty views within
+  50 ps of the flat block at ss, tt and ff, scan description 8 of 8 chains). The views are not
+  committed and there is no release, since the layout is not signed off; the integration notes
+  carry run 030's figures.
+- `make signoff` itself was not run in one go: run 030 ran its stages as `make place`,
+  `make place-repair`, `make grt`, `make gds`, `make own-checks` and `signoff run --record`, from one
+  checkout. The thread counts are now pinned in the makefiles (8 through global routing, 12 after),
+  so `make signoff` uses the counts that run 030 used.
 - CI takes about an hour against the 20 minutes aimed at, because global placement alone takes about
-  25 minutes and the function checks run beside it.
+  28 minutes and the function checks run beside it.
+
+The stop synchronizer of the dividers, which had no reset and let one start value run the dividers
+for a cycle between two stops (run 029's netlist simulation), now has a stop hold in the RTL
+(*RXFE design review*, Forwarded clocks in the first reset), and the restart moved to the fourth
+core edge after the release (*RXFE specification*, Clocks and resets).
 
 ## RTL freeze
 
@@ -128,7 +133,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's tests, the FFT unit test against the model, `signoff run
+It runs the model's tests, the FFT unit test against the model, the clock generator's start-value
+test with its bad input, `signoff run
 --only lock,design,bench`, the mutant and coverage checks, the four-state reset
 simulation with its bad input, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and utilization checks with
@@ -142,10 +148,11 @@ arrivals, clock trees, utilization, local density, scan shift, four-state reset)
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
 results folder) and checks them; the integration notes are `doc/integration.rst`.
 
-The layout of run 029 has the settings that `make signoff` uses for the variant `base`. It was
-built with 8 threads through global routing and 12 from detailed routing on, so a rebuild at another
-thread count gives the same configuration but not the same wires. Its picture comes from
-`make picture-gds` (`flow/gds_picture.py` on the final GDS).
+The layout of run 030 has the settings that `make signoff` uses for the variant `base`. It was
+built with 8 threads through global routing and 12 from detailed routing on, the counts that the
+makefiles now pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same
+configuration but not the same wires. Its picture comes from `make picture-gds`
+(`flow/gds_picture.py` on the final GDS).
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
@@ -166,6 +173,7 @@ everything from its own files and the installed tools.
 | `model/` | bit-exact Python model, case generator and its tests |
 | `tests/cases/` | bench inputs and expected tones, generated by `model/gen_cases.py` |
 | `tests/unit/fft/` | FFT engine unit test against the model |
+| `tests/unit/clkgen/` | start-value test of the clock generator (`make clkgen-unit`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks |
