@@ -124,9 +124,13 @@ from ``rst_n`` to ``u_clkgen.u_reset_h.first_stage`` (+0.057 ns).
 The electrical misses: the net from ``_83950_`` (nand3_1) to ``_83951_`` 11 um away reads 1.73 ns and
 74.6 fF, and the nets of ``_67901_`` and ``place36915`` 1.09 and 1.28 ns. These are short
 connections with long routes, in the congested ``u_sched`` area of channel A (x 1,000 to 1,060 um,
-y 680 to 1,020 um). Whether the setup session's reroute or the antenna session's made the detours
-was not traced; the setup session's upsizing, which reads the wires before its own reroute, did not
-list them. Clock trunk nets still reach 0.51 to 0.54 ns at a few inputs
+y 680 to 1,020 um). The detours were there before the setup session: the net of ``_83950_`` has
+262 um of wire in the hold sessions' database and 247 um after the setup session. A scratch session
+on that database (the setup session's loading, not committed) read ``_83951_/B2`` at 1.92 ns,
+``_49518_/B`` at 1.32 ns and ``place30593/A`` at 1.10 ns on the extracted wires, with and without
+placement estimates as the parasitics source, and 81 pins over the limit. So the setup session saw
+these nets, and its rule refused them: every larger size of their drivers would have put a net into
+the driver over the limit. They need a repeater or a new route, not a size. Clock trunk nets still reach 0.51 to 0.54 ns at a few inputs
 (``clk_core_tree_level2_27_twin_2``, ``clk_core_tree_level3_6_twin_14``), against 0.6 to 0.95 ns in
 run 029; sign-off's extraction reads them above the flow's estimate, which the 0.34 ns limit of the
 trunk repair did not fully cover. The rest are long data nets at 0.5 to 0.73 ns with antenna

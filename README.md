@@ -74,8 +74,9 @@ at ss. Open, in the order we will take them:
 
 - Electrical: 45 pins over the slew limit at ss and one capacitance miss. The worst are short nets
   that the router took round the congested `u_sched` part of channel A (a nand3_1 driving 74.6 fF
-  into a cell 11 um away, 1.73 ns), which the setup session's upsizing did not see because the
-  detours came after its reading; the next step is a slew session on the wires of the last route.
+  into a cell 11 um away, 1.73 ns). The setup session saw them but could not size their drivers
+  without overloading the nets into them; they need a repeater or a new route, in a slew session on
+  the wires of the last route.
   Clock trunk nets still reach 0.51 to 0.54 ns, because sign-off's extraction reads them above the
   flow's placement estimate that the trunk repair at the trees uses.
 - Clock trees: insertion misses its bars at ss by 0.3 to 1.4 ns (pending after three attempts, and
