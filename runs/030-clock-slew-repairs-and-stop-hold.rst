@@ -146,3 +146,16 @@ y 1,272 um); scan shift PASS; four-state reset PASS.
 What the slew repairs cost: the trees are about 0.4 ns later at ss than in run 029 and the densest
 bin is ten points denser, the crossing window at ss grew from 0.584 to 0.702 ns, and global-route
 overflow doubled. ``clk_core`` skew fell from 0.944 to 0.736 ns.
+
+Trial of a slew session on the last route
+-----------------------------------------
+
+Variant ``s30`` took the antenna session's database of this run, extracted it with the ECO
+sessions' rules (which read 45 pins over the limit and setup +0.168 ns at ss, sign-off's figures),
+and put a buf_8 beside the driver of each of the 45 slow nets, driving all their loads (a scratch
+script, not committed). On placement estimates for the new nets this read 20 misses. After the
+incremental route (0 violations) and a new extraction it read 67: the buffered nets kept their
+detours, several of the new buffers' outputs read 0.61 to 0.77 ns, the route moved neighbouring nets
+(``_62459_`` went from 0.52 to 0.88 ns), setup fell to +0.134 ns, and 5 nets broke the antenna rule.
+It was not taken into the flow. The detoured nets want a route that avoids the congestion, or room
+in the ``u_sched`` area at placement, not another cell on the same wire.
