@@ -453,7 +453,10 @@ were traced to six causes. Each is answered below with the run that shows where 
      - Channels A and B widened to 520 and 450 um from the east strip;
        placement at 0.42 in variant ``d42``; a local-density check of our own.
      - Run 026: 50.6% at placement, 69.8% after every repair (bar 60%,
-       open).
+       open). Run 030: 81.0% after its clock slew repairs, 314 overflow in
+       channel A. Trial 031 widened channel A to 590 from the west strip and
+       channel B (110 and 430): 113 overflow at global route, density not
+       measured, not routed.
    * - L3
      - The router's met1 reached the SRAMs' own metal in the 0.62 um strip
        that their obstructions leave open (2,096 wires, 527 shorts).

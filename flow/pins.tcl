@@ -41,6 +41,13 @@ set_io_pin_constraint -region left:[span $ring_bottom $ring_top] \
 set bank_reach [expr {$bank_height + $::env(MACRO_STACK_CHANNEL) / 2.0}]
 set_io_pin_constraint -region right:[span [expr {$core_middle - $bank_reach}] [expr {$core_middle + $bank_reach}]] \
   -pin_names [port_names {tone_clk tone_valid tone_data[*] tone_index[*] tone_line[*] tone_first tone_last tone_ready}]
+# The forwarded tone_clk stands in the middle of the tone bus: as a member of the region alone it went to
+# the region's south end, 660 um from the bus (run 030). The bus is one ordered group, clock in the middle.
+set tone_bus [concat [port_names {tone_valid tone_first tone_last tone_ready tone_index[*] tone_line[*]}] \
+  [lsort -dictionary [port_names {tone_data[*]}]]]
+set tone_half [expr {[llength $tone_bus] / 2}]
+set_io_pin_constraint -group -order \
+  -pin_names [concat [lrange $tone_bus 0 [expr {$tone_half - 1}]] tone_clk [lrange $tone_bus $tone_half end]]
 
 # south, under channel A
 set_io_pin_constraint -region bottom:[span $channel_west $channel_east] \

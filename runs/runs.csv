@@ -18,3 +18,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 028,frozen rtl with tone 0 saturation,sign-off cut off in DRC (variant gI: ECO sessions on run 026's route),-0.388,-2.716,0.051,158,0,,50.80,028-eco-sessions.rst
 029,frozen rtl with tone 0 saturation,sign-off (rebuilt from an empty build; SIGNOFF OPEN),0.173,0,0.052,158,0,676006,51.78,029-rebuild-with-estimated-repairs.rst
 030,stop hold in the clock generator,sign-off (clock-gate and trunk slew repairs; SIGNOFF OPEN on electrical),0.168,0,0.057,314,0,685253,51.92,030-clock-slew-repairs-and-stop-hold.rst
+031,channel A widened (trial),global route (not routed further),0.013,0,,113,,,,031-wider-channel-a-trial.rst

@@ -27,7 +27,10 @@ command. Run 030 is the latest full pass (`runs/030-clock-slew-repairs-and-stop-
 of commit 6921dcb through the flow of commit e72b965, and `signoff run signoff/rxfe.toml --record`
 on that layout with the sign-off configuration of the commit that records the run
 (`runs/signoff.csv`, `runs/excerpts/030-signoff.txt`). Function figures come from that sign-off run
-too. SRAM timing rests on the kit's
+too. Trial 031 (`runs/031-wider-channel-a-trial.rst`) widened channel A
+and grouped `tone_clk` with the tone bus, and was judged at global route only (overflow 113 against
+314, setup +0.013 ns at ss after repair); that floorplan is in the flow from the commit that records
+it, so the flow at the head no longer rebuilds run 030's layout, and no routed layout of it exists yet. SRAM timing rests on the kit's
 typical-only views with a 10% derate, so every slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
@@ -84,9 +87,11 @@ at ss. Open, in the order we will take them:
   ss is 0.702 ns at the tone bus handshake, the intake and `u_symsync.in_d`.
 - Local density reaches 81.0% in the densest 50 um bin after every repair (60% is our bar), and
   global routing keeps 314 overflow that the detailed router resolves. Both grew with run 030's
-  clock cells.
-- `tone_clk` leaves the east edge about 660 um from the tone bus (*RXFE integration notes*, Outline
-  and pins): the pin constraints should hold it inside the bus's stretch.
+  clock cells. Trial 031's wider channel A took global-route overflow to 113 (met4 62,
+  met3 33, met2 17), most of it over the SRAM columns; its local density was not measured.
+- In run 030's layout `tone_clk` leaves the east edge about 660 um from the tone bus (*RXFE
+  integration notes*, Outline and pins). The flow now places it in the middle of the bus as one
+  ordered pin group (trial 031: 1,490.75 um, bus 1,459 to 1,523 um); no routed layout has it yet.
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
   in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent in
   *RXFE design review*, section Mutant survivors. Every other mutant is caught, 29 by the
@@ -149,8 +154,9 @@ arrivals, clock trees, utilization, local density, scan shift, four-state reset)
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
 results folder) and checks them; the integration notes are `doc/integration.rst`.
 
-The layout of run 030 has the settings that `make signoff` uses for the variant `base`. It was
-built with 8 threads through global routing and 12 from detailed routing on, the counts that the
+The layout of run 030 has the settings of commit e72b965's flow; the flow at the head differs from
+it in the floorplan of trial 031 (`flow/plan.tcl`, `flow/pins.tcl`), so `make signoff` at the head
+builds that floorplan. Run 030 was built with 8 threads through global routing and 12 from detailed routing on, the counts that the
 makefiles now pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same
 configuration but not the same wires. Its picture comes from `make picture-gds`
 (`flow/gds_picture.py` on the final GDS).
