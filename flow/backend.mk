@@ -99,10 +99,19 @@ $(FLOW_RESULTS)/5_2_eco_setup.odb: $(FLOW_STAMPS)/eco_setup.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_shift.odb RUN_LOG_NAME_STEM=5_2_eco_setup_extract
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup CORNERS=slow
 
-# antenna repair on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_setup.odb
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
-	cp $(FLOW_RESULTS)/5_2_eco_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+# antenna repair, slew and setup repair on the repaired database's extracted wires, antenna repair again
+$(FLOW_STAMPS)/eco_slew.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_setup.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_setup.sha $(addprefix $(FLOW_ROOT)/flow/,eco_antenna.tcl eco_slew.tcl)
+
+$(FLOW_RESULTS)/5_2_eco_slew_antenna.odb: $(FLOW_STAMPS)/eco_slew.sha
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_setup.odb RUN_LOG_NAME_STEM=5_2_eco_antenna CORNERS=slow
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_slew_extract
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_slew.odb RUN_LOG_NAME_STEM=5_2_eco_slew_antenna CORNERS=slow
+
+# filler cells on the last database
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb

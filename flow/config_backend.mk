@@ -14,9 +14,12 @@ export CTS_BYPASS_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
 export CTS_GATE_FANOUT = 8
 export CTS_GATE_SPAN = 200
 # Slew limits at ss, placement estimates, for a buffer behind a clock gate and for trunk repair
-# (flow/cts_trunk.tcl): 0.18 ns at ss keeps a leaf under about 110 ps at tt
+# (flow/cts_trunk.tcl): 0.18 ns at ss keeps a leaf under about 110 ps at tt. The trunk limit is 0.30 ns
+# with four passes, since sign-off's extraction read trunk nets repaired to 0.34 ns at up to 0.54 ns
+# (run 030) and six nets were still over the limit after the third pass (trial 031)
 export CTS_GATE_SLEW = 0.18
-export CTS_TRUNK_SLEW = 0.34
+export CTS_TRUNK_SLEW = 0.30
+export CTS_TRUNK_PASSES = 4
 export CTS_LEAF_SPAN = 100
 export CTS_LEAF_FANOUT = 20
 export CTS_BRANCH_FANOUT = 8

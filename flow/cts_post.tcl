@@ -62,7 +62,7 @@ source [file join $::env(RXFE_ROOT) flow cts_trunk.tcl]
 # Slow clock-gate leaves and trunk nets, before padding measures the leaves (limits in ns at ss)
 buffer_slow_gates $::env(CTS_GATE_SLEW)
 estimate_parasitics -placement
-repair_trunk_slew $::env(CTS_TRUNK_SLEW) 3
+repair_trunk_slew $::env(CTS_TRUNK_SLEW) $::env(CTS_TRUNK_PASSES)
 report_tree_arrivals "after the slew repairs"
 
 # Padding: early leaves of each tree are delayed towards the latest leaf of the same tree

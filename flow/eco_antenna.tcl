@@ -1,19 +1,20 @@
-# Antenna repair after the last ECO session, in a session of its own. In an ECO's session the router
-# refused the guides that antenna repair left (DRT-0352, trial of run 028).
+# Antenna repair after an ECO session, in a session of its own, on ECO_ODB; the result is named after the
+# session's log stem. In an ECO's session the router refused the guides that antenna repair left
+# (DRT-0352, trial of run 028). It runs after the setup session and again after the slew session.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco_setup.odb 5_1_grt.sdc
+load_design $::env(ECO_ODB) 5_1_grt.sdc
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
 puts "ECO: [renumber_diodes] diodes numbered again"
 eco_routing_layers
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_2_eco_antenna_maze.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 # Up to three rounds: one round left two nets into buf_2 inputs over the ratio (run 028)
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antenna_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco_antenna.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM).odb

@@ -338,3 +338,152 @@ proc repeat_towards_far_loads {net master reach prefix} {
   }
   return $count
 }
+
+# Sizing of the drivers of slow nets (flow/eco_setup.tcl and flow/eco_slew.tcl). The worst slew of the
+# nets into a cell, at its loads
+proc input_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set worst [expr {max($worst, [net_load_slew [$iterm getNet]])}]
+    }
+  }
+  return $worst
+}
+
+# Cells of the library's sized kinds, other than clock gates and tie cells
+proc sizeable {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^sky130_fd_sc_hd__[a-z0-9]+_[0-9]+$} $master] && ![string match *sdlclkp* $master]
+    && ![string match *conb* $master] && ![$inst isDoNotTouch]}]
+}
+
+# The smallest larger size of a driver that brings its net under the limit, none that puts a net into
+# the driver over the limit or over the slew it read before (the largest size that keeps that, where none
+# brings the net under). The driver keeps its new size; the size is returned, or "" where it stays.
+proc upsize_for_net {inst net limit} {
+  set db [ord::get_db]
+  set master [[$inst getMaster] getName]
+  regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size
+  set upstream [input_net_slew $inst]
+  set chosen ""
+  foreach candidate {2 4 6 8 12 16} {
+    if {$candidate <= $size || [set stronger [$db findMaster ${kind}_$candidate]] eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $stronger
+    if {[input_net_slew $inst] > max($limit, $upstream)} {
+      break
+    }
+    set chosen $stronger
+    if {[net_load_slew $net] <= $limit} {
+      break
+    }
+  }
+  $inst swapMaster [expr {$chosen eq "" ? [$db findMaster $master] : $chosen}]
+  return $chosen
+}
+
+# Input nets of a driver whose slew is over the limit and over what they read before (a dict of net and
+# slew), with the cells that drive them
+proc overloaded_inputs {inst limit before} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slew [net_load_slew $net]
+    if {$slew > max($limit, [dict get $before [$net getName]])} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc input_slews {inst} {
+  set slews {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set slews [$net getName] [net_load_slew $net]
+    }
+  }
+  return $slews
+}
+
+# A slow net's driver is sized up as above. Where every larger size would put one of the driver's input
+# nets over the limit, the drivers of those nets are sized up first by the same rule, one level back, and
+# the size stands only if the input nets then keep the limit: in run 030 the worst nets (1.1 to 1.7 ns,
+# nand3_1 and a2111oi_0 on detoured wires) were left because a larger driver overloaded its inputs.
+proc upsize_slow_drivers {limit} {
+  set db [ord::get_db]
+  set count 0
+  set cascaded 0
+  set left 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [set slew [net_load_slew $net]] <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![sizeable $inst]} {
+      incr left
+      continue
+    }
+    set chosen [upsize_for_net $inst $net $limit]
+    if {[net_load_slew $net] > $limit} {
+      # one level back: the driver at its next larger size, with the drivers of its overloaded inputs sized up
+      set before [input_slews $inst]
+      regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind size
+      set sizes {}
+      foreach candidate {2 4 6 8 12 16} {
+        if {$candidate > $size && [$db findMaster ${kind}_$candidate] ne "NULL"} {
+          lappend sizes $candidate
+        }
+      }
+      set kept [$inst getMaster]
+      foreach candidate $sizes {
+        $inst swapMaster [$db findMaster ${kind}_$candidate]
+        set swapped {}
+        set ok 1
+        foreach input [overloaded_inputs $inst $limit $before] {
+          set source [$input getFirstOutput]
+          # registers are left as they are, since the hold sessions have read their clock-to-output delays
+          if {$source eq "NULL" || ![sizeable [$source getInst]] || [[[$source getInst] getMaster] isSequential]} {
+            set ok 0
+            break
+          }
+          set old [[$source getInst] getMaster]
+          if {[upsize_for_net [$source getInst] $input $limit] ne ""} {
+            lappend swapped [$source getInst] $old
+          }
+        }
+        if {$ok && [llength [overloaded_inputs $inst $limit $before]] == 0} {
+          set kept [$inst getMaster]
+          incr cascaded [expr {[llength $swapped] / 2}]
+          if {[net_load_slew $net] <= $limit} {
+            break
+          }
+          set before [input_slews $inst]
+          continue
+        }
+        for {set i [expr {[llength $swapped] - 2}]} {$i >= 0} {incr i -2} {
+          [lindex $swapped $i] swapMaster [lindex $swapped [expr {$i + 1}]]
+        }
+        break
+      }
+      $inst swapMaster $kept
+      set chosen [expr {[$kept getName] eq $master ? "" : $kept}]
+    }
+    if {$chosen eq ""} {
+      incr left
+      continue
+    }
+    puts [format "ECO: %s from %.3f to %.3f ns: %s from %s to %s" [$net getName] $slew [net_load_slew $net] [$inst getName] \
+      $master [$chosen getName]]
+    incr count
+  }
+  puts "ECO: $count drivers of slow nets upsized, $cascaded drivers of their inputs upsized, $left slow nets left"
+}

@@ -129,6 +129,77 @@ repair_design -slew_margin 10 -cap_margin 10
 move_new_cells_off_macros $snapshot
 report_eco_timing "after repair_design on the chains"
 
+# An SRAM whose reads leave little setup slack gets its clock earlier, where its own inputs have room: the
+# padding of the tree stage delays each SRAM's leaf towards the tree's latest leaf, which no SRAM needs,
+# and in run 032 a read of u_sym0 on the falling edge, through 2 mm of wire to u_tone.capture, missed by
+# 0.059 ns at ss behind a clkdlybuf4s50 of 0.8 ns. A pad delay cell between the leaf and the tree steps
+# down to the next smaller one while the reads stay under the margin and the inputs keep it. Hold at the
+# reads' capture flops is repaired by the hold session that follows.
+set pad_steps {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+}
+proc pin_slack {inst direction} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne $direction || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"
+        || [string match clk* [$mterm getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[$mterm getName]] slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+# The pad cells in a row ahead of the leaf that clocks this SRAM alone, nearest the leaf first
+proc sram_clock_pads {sram} {
+  set pads {}
+  foreach iterm [$sram getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if {[lsort -unique [lmap load [net_loads $net] {[$load getInst] getName}]] ne [list [$sram getName]]} {
+      continue
+    }
+    set cell $leaf
+    while {[set input [$cell findITerm A]] ne "NULL" && [set driver [[$input getNet] getFirstOutput]] ne "NULL"
+           && [llength [net_loads [$input getNet]]] == 1 && [dict exists $::pad_steps [[[$driver getInst] getMaster] getName]]} {
+      set cell [$driver getInst]
+      if {$cell ni $pads} {
+        lappend pads $cell
+      }
+    }
+  }
+  return $pads
+}
+proc advance_sram_clocks {margin} {
+  set db [ord::get_db]
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    foreach pad [sram_clock_pads $sram] {
+      while {[pin_slack $sram OUTPUT] < $margin && [dict exists $::pad_steps [set master [[$pad getMaster] getName]]]} {
+        set reads [pin_slack $sram OUTPUT]
+        $pad swapMaster [$db findMaster [dict get $::pad_steps $master]]
+        if {[pin_slack $sram INPUT] < $margin || [pin_slack $sram OUTPUT] <= $reads} {
+          $pad swapMaster [$db findMaster $master]
+          break
+        }
+        puts [format "ECO: %s clock pad %s from %s to %s: reads %.3f to %.3f ns, inputs %.3f ns" [$sram getName] \
+          [$pad getName] $master [[$pad getMaster] getName] $reads [pin_slack $sram OUTPUT] [pin_slack $sram INPUT]]
+      }
+    }
+  }
+}
+advance_sram_clocks 0.15
+report_eco_timing "after the SRAM clock pads"
+
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 move_new_cells_off_macros $snapshot
 report_eco_timing "after repair_timing"

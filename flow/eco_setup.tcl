@@ -25,59 +25,8 @@ global_route -start_incremental
 # placement estimates. A larger cell keeps the net's wires, and the legalization of eco_route makes room
 # for it. The smallest size that brings the net under the limit is taken, and none that puts a net into
 # the driver over the limit: the strongest size of every driver over 0.4 ns took 624 cells in a trial of
-# run 030 and raised the misses from 81 to 105, on the nets into the larger cells.
-proc input_net_slew {inst} {
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      set worst [expr {max($worst, [net_load_slew [$iterm getNet]])}]
-    }
-  }
-  return $worst
-}
-
-proc upsize_slow_drivers {limit} {
-  set db [ord::get_db]
-  set count 0
-  set left 0
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [set slew [net_load_slew $net]] <= $limit} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> kind size] || [string match *sdlclkp* $kind]
-        || [string match *conb* $kind] || [$inst isDoNotTouch]} {
-      incr left
-      continue
-    }
-    set upstream [input_net_slew $inst]
-    set chosen ""
-    foreach candidate {2 4 6 8 12 16} {
-      if {$candidate <= $size || [set stronger [$db findMaster ${kind}_$candidate]] eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $stronger
-      if {[input_net_slew $inst] > max($limit, $upstream)} {
-        break
-      }
-      set chosen $stronger
-      if {[net_load_slew $net] <= $limit} {
-        break
-      }
-    }
-    $inst swapMaster [expr {$chosen eq "" ? [$db findMaster $master] : $chosen}]
-    if {$chosen eq ""} {
-      incr left
-      continue
-    }
-    puts [format "ECO: %s from %.3f to %.3f ns: %s from %s to %s" [$net getName] $slew [net_load_slew $net] [$inst getName] \
-      $master [$chosen getName]]
-    incr count
-  }
-  puts "ECO: $count drivers of slow nets upsized, $left slow nets left"
-}
+# run 030 and raised the misses from 81 to 105, on the nets into the larger cells. The procedures are in
+# flow/eco_common.tcl, since the slew session after antenna repair (flow/eco_slew.tcl) sizes the same way.
 upsize_slow_drivers 0.45
 report_eco_timing "after upsizing the drivers of slow nets"
 # Sizing alone: rebuffering here stopped on RSZ-0074 (a net whose global route reached one of its

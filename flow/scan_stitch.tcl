@@ -78,6 +78,12 @@ foreach inst [$block getInsts] {
 # clk_core. An hclk flop at scan_out crosses to the clk_core budget of that port in func. The divider
 # flops sit inside the first chain, behind a lockup latch on each side, because a port register on their
 # short clock branch would break the port skew of scan_in or scan_out.
+# A synchronizer's first stage may not end a chain, because scan_out would then load it, nor a clock
+# tree's part of the sequence, because a lockup latch would
+proc is_first_stage {inst} {
+  return [string match {*.first_stage$*} [$inst getName]]
+}
+
 set sequence {}
 foreach tree {clk_q divider hclk clk_h clk_core} {
   if {![dict exists $flops_of_tree $tree]} {
@@ -87,21 +93,32 @@ foreach tree {clk_q divider hclk clk_h clk_core} {
     lassign $entry inst strip y
     dict lappend strips $strip [list $inst $y]
   }
+  set tree_sequence {}
   foreach strip [lsort -integer [dict keys $strips]] {
     set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
     foreach entry [lsort -integer $direction -index 1 [dict get $strips $strip]] {
-      lappend sequence [list [lindex $entry 0] $tree]
+      lappend tree_sequence [list [lindex $entry 0] $tree]
     }
   }
   unset strips
+  # The last flop of a tree feeds a lockup latch where the chain moves on to the next tree, so a
+  # synchronizer's first stage there would feed a second cell (sign-off 'crossings' failed on
+  # u_clkgen.u_reset_q.first_stage ahead of scan_lockup_0_0 in run 032): it changes places with the
+  # nearest flop before it that is not a first stage
+  set last [expr {[llength $tree_sequence] - 1}]
+  if {[is_first_stage [lindex $tree_sequence $last 0]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0 && [is_first_stage [lindex $tree_sequence $index 0]]} {incr index -1} {}
+    if {$index < 0} {
+      error "every $tree flop is a synchronizer's first stage"
+    }
+    set moved [lindex $tree_sequence $last]
+    lset tree_sequence $last [lindex $tree_sequence $index]
+    lset tree_sequence $index $moved
+  }
+  lappend sequence {*}$tree_sequence
   dict set flop_count $tree [llength [dict get $flops_of_tree $tree]]
 }
 puts "Scan flops by clock tree: $flop_count"
-
-# A synchronizer's first stage may not end a chain, because scan_out would then load it
-proc is_first_stage {inst} {
-  return [string match {*.first_stage$*} [$inst getName]]
-}
 
 set total [llength $sequence]
 set starts {}

@@ -19,3 +19,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 029,frozen rtl with tone 0 saturation,sign-off (rebuilt from an empty build; SIGNOFF OPEN),0.173,0,0.052,158,0,676006,51.78,029-rebuild-with-estimated-repairs.rst
 030,stop hold in the clock generator,sign-off (clock-gate and trunk slew repairs; SIGNOFF OPEN on electrical),0.168,0,0.057,314,0,685253,51.92,030-clock-slew-repairs-and-stop-hold.rst
 031,channel A widened (trial),global route (not routed further),0.013,0,,113,,,,031-wider-channel-a-trial.rst
+032,wider channel A and trunk repair at 0.30 ns,sign-off (SIGNOFF FAIL: crossings on a scan hop from a synchronizer first stage; setup -0.059 ns on an SRAM read; electrical 49 slew pins),-0.059,-0.059,0.077,121,0,669009,,032-head-floorplan-first-pass.rst
