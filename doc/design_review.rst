@@ -455,8 +455,10 @@ were traced to six causes. Each is answered below with the run that shows where 
      - Run 026: 50.6% at placement, 69.8% after every repair (bar 60%,
        open). Run 030: 81.0% after its clock slew repairs, 314 overflow in
        channel A. Trial 031 widened channel A to 590 from the west strip and
-       channel B (110 and 430): 113 overflow at global route, density not
-       measured, not routed.
+       channel B (110 and 430): 113 overflow at global route. Runs 032 to 034
+       routed it: 121 and 131 overflow at global route, 0 violations after the
+       clock session, 73.5% and 71.4% in the densest bin (still open), and
+       run 030's detoured nets in ``u_sched`` (1.1 to 1.7 ns) gone.
    * - L3
      - The router's met1 reached the SRAMs' own metal in the 0.62 um strip
        that their obstructions leave open (2,096 wires, 527 shorts).
@@ -477,7 +479,11 @@ were traced to six causes. Each is answered below with the run that shows where 
      - The divider flops sit inside chain 0 behind lockup latches, and every
        chain ends in ``clk_core``. An ``hclk`` flop at ``scan_out[7]`` had
        also failed sign-off's crossing check on the first tree database.
-     - Run 026: port skew passes in both modes.
+     - Run 026: port skew passes in both modes. Run 032: ordered by location,
+       the ``clk_q`` reset synchronizer's first stage ended the ``clk_q`` part
+       of chain 0 and fed the lockup latch ahead of the divider flops
+       (sign-off ``crossings`` failed); the stitching now keeps a first stage
+       off a tree's last place, and ``crossings`` passes on runs 033 and 034.
    * - L6
      - Detailed routing started over 1,776 global-route overflow and did not
        converge.

@@ -109,9 +109,18 @@ $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb: $(FLOW_STAMPS)/eco_slew.sha
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew CORNERS=slow
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_slew.odb RUN_LOG_NAME_STEM=5_2_eco_slew_antenna CORNERS=slow
 
+# last edits (SRAM inputs that antenna repair could not mend, long clock repeater wires), antenna repair again
+$(FLOW_STAMPS)/eco_final.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_slew.sha $(FLOW_ROOT)/flow/eco_final.tcl
+
+$(FLOW_RESULTS)/5_2_eco_final_antenna.odb: $(FLOW_STAMPS)/eco_final.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_slew_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_final_extract
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_final.odb RUN_LOG_NAME_STEM=5_2_eco_final_antenna CORNERS=slow
+
 # filler cells on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb
-	cp $(FLOW_RESULTS)/5_2_eco_slew_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_final_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_final_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb

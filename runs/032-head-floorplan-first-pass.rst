@@ -51,7 +51,7 @@ Sign-off
 --------
 
 ``signoff run signoff/rxfe.toml --record --out build/signoff/full32 -j 12`` gave **SIGNOFF FAIL**:
-26 checks pass, and three do not.
+26 checks pass (DRC and LVS among them), and three do not.
 
 - ``crossings``: the scan stitching put ``u_clkgen.u_reset_q.first_stage``, the first stage of the
   ``clk_q`` reset synchronizer, at the end of the ``clk_q`` flops of chain 0, so that it fed the lockup

@@ -20,3 +20,5 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 030,stop hold in the clock generator,sign-off (clock-gate and trunk slew repairs; SIGNOFF OPEN on electrical),0.168,0,0.057,314,0,685253,51.92,030-clock-slew-repairs-and-stop-hold.rst
 031,channel A widened (trial),global route (not routed further),0.013,0,,113,,,,031-wider-channel-a-trial.rst
 032,wider channel A and trunk repair at 0.30 ns,sign-off (SIGNOFF FAIL: crossings on a scan hop from a synchronizer first stage; setup -0.059 ns on an SRAM read; electrical 49 slew pins),-0.059,-0.059,0.077,121,0,669009,,032-head-floorplan-first-pass.rst
+033,SRAM clock steps and slew session,sign-off (SIGNOFF FAIL: antenna on one SRAM input; electrical open on one clock pin at 0.502 ns),0.167,0,0.057,131,0,666500,,033-slew-session-and-sram-clock-steps.rst
+034,last edits (SRAM input buffer and clock repeater move),sign-off (SIGNOFF PASS; own checks open: clock trees, crossing window at ss, local density),0.167,0,0.057,131,0,666375,,034-last-edits-signed.rst

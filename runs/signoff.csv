@@ -1,17 +1,17 @@
 name,figure,value
 rxfe,bench_fft_symbol_cycles,231
 rxfe,bench_symbols_missing,0
-rxfe,cell_area_um2,685253
+rxfe,cell_area_um2,666375
 rxfe,core_area_um2,6.55746e+06
 rxfe,die_area_um2,6.77884e+06
 rxfe,die_aspect,1.39998
-rxfe,excepted_endpoints,284
+rxfe,excepted_endpoints,280
 rxfe,exceptions,11
-rxfe,hold_slack_ns,0.057334
+rxfe,hold_slack_ns,0.057422
 rxfe,max_delays_ns,12.5
 rxfe,period_ns,12.5805
-rxfe,power_mw,168.096
-rxfe,setup_slack_ns,0.1678
+rxfe,power_mw,164.559
+rxfe,setup_slack_ns,0.166571
 rxfe,synth_cells,50697
-rxfe,timed_endpoints,36909
-rxfe,wire_length_um,3.9762e+06
+rxfe,timed_endpoints,36811
+rxfe,wire_length_um,3.71029e+06

@@ -9,12 +9,13 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Routed layout of rxfe, run 030: ten SRAMs in three columns, logic in the channels](runs/pictures/030-layout.png)
+![Routed layout of rxfe, run 034: ten SRAMs in three columns, logic in the channels](runs/pictures/034-layout.png)
 
-*GDS of run 030 (RTL of commit 6921dcb), as KLayout draws it with fill (`make picture-gds`): the
-ring, taps and state SRAMs in the west column, the four symbol SRAMs in the middle one, the two FFT
-banks in the east one, and the logic in channel A, channel B and the stack channels. Its routing
-demand, from `make picture-final`, is in `runs/pictures/030-routing-demand.png`.*
+*GDS of run 034 (RTL of commit 6921dcb, flow of the commit that records run 034), as KLayout draws it
+with fill (`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol
+SRAMs in the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
+channel B and the stack channels. No routing-demand picture was made of this layout; run 030's is in
+`runs/pictures/030-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -23,75 +24,70 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 030 is the latest full pass (`runs/030-clock-slew-repairs-and-stop-hold.rst`): the RTL
-of commit 6921dcb through the flow of commit e72b965, and `signoff run signoff/rxfe.toml --record`
-on that layout with the sign-off configuration of the commit that records the run
-(`runs/signoff.csv`, `runs/excerpts/030-signoff.txt`). Function figures come from that sign-off run
-too. Trial 031 (`runs/031-wider-channel-a-trial.rst`) widened channel A
-and grouped `tone_clk` with the tone bus, and was judged at global route only (overflow 113 against
-314, setup +0.013 ns at ss after repair); that floorplan is in the flow from the commit that records
-it, so the flow at the head no longer rebuilds run 030's layout, and no routed layout of it exists yet. SRAM timing rests on the kit's
-typical-only views with a 10% derate, so every slack that involves an SRAM is an estimate.
+command. Run 034 is the latest full pass (`runs/034-last-edits-signed.rst`): the RTL of commit
+6921dcb through the flow of the commit that adds that record, built from an empty build folder as
+runs 032 and 033 (`runs/032-head-floorplan-first-pass.rst`, `runs/033-slew-session-and-sram-clock-steps.rst`)
+and finished by the session of last edits, and `signoff run signoff/rxfe.toml --record` on that
+layout (`runs/signoff.csv`, `runs/excerpts/034-signoff.txt`). Function figures come from that
+sign-off run too. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
+slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 030 |
-| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 030 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 030 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 030 |
-| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 030 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 034 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 034 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 034 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 034 |
+| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 034 |
 | clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb |
-| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 030 |
-| cells (planned size) | 37,000 | 50,697 by sign-off's count (50,707 in synthesis) | sign-off `size`, run 030 |
-| starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 030 |
-| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.610 ns, TNS 0 | global placement, run 030 |
-| setup slack, `func`, after routing | 0 | +0.168 ns at ss | sign-off `slack`, run 030 |
-| hold slack, `func`, after routing | 0 | +0.064 ns at ff, +0.124 ns at tt, +0.258 ns at ss | sign-off `slack`, run 030 |
-| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.057 ns at ff | sign-off `slack`, run 030 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.91, `clk_h` 4.94, `clk_q` 4.68, `afe_clk` 4.35, `tone_clk` 4.33 ns (FAIL) | own clock-tree check, run 030 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 0.74 (FAIL), `clk_h` 0.37, `clk_q` 0.34, `hclk` 0.24 ns | own clock-tree check, run 030 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.702 ns at ss (27 paths over, at the tone bus handshake, the intake and `u_symsync.in_d`), 0.222 ns at ff (FAIL) | own crossing report, run 030 |
-| clock-pin slew at tt | 150 ps | 124.5 ps | sign-off `clocks`, run 030 |
-| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 030 |
-| port skew, both modes | sign-off's bound | PASS (0.478 ns) | sign-off `clocks`, run 030 |
-| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check and `make handoff`, run 030 |
-| four-state reset | no unknown control output | PASS | own check, run 030 |
-| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 030 |
-| local density, densest 50 um bin after every repair | 60% (own bar) | 81.0%, 52 bins over 60% (FAIL) | own check, run 030 |
-| global routing overflow | 0 | 314 (met4 197, met2 92) (FAIL) | global route, run 030 |
-| detailed routing violations | 0 | 0 after the clock ECO (92 after the first route, on two nets across `u_state`) | ECO logs and sign-off `routing`, run 030 |
-| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 030 |
-| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 030 |
-| antennas | clean | clean | sign-off `antenna`, run 030 |
-| static IR drop | 3% per rail | 1.16% VDD, 1.09% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 030 |
-| power at the workload | reported, no limit | 168.1 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 030 |
-| electrical (slew, capacitance) | within limits | 45 pins over the 0.5 ns slew limit at ss, 6 at tt, 2 at ff, worst on a detoured short net in `u_sched` (1.73 ns, and 74.6 fF, the one capacitance miss); clock trunks up to 0.54 ns (OPEN) | sign-off `electrical`, run 030 |
+| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 034 |
+| cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 034 |
+| starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 034 |
+| setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.830 ns, TNS 0 | global placement, run 032 (shared by runs 033 and 034) |
+| setup slack, `func`, after routing | 0 | +0.167 ns at ss | sign-off `slack`, run 034 |
+| hold slack, `func`, after routing | 0 | +0.057 ns at ff, +0.132 ns at tt, +0.178 ns at ss | sign-off `slack`, run 034 |
+| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.070 ns at ff | sign-off `slack`, run 034 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 5.02, `clk_h` 4.78, `clk_q` 4.47, `afe_clk` 4.17, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 034 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 0.85 (FAIL), `clk_h` 0.29, `clk_q` 0.10, `hclk` 0.25 ns | own clock-tree check, run 034 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.542 ns at ss (9 paths over, at the clock gates `_85401_` of the tone bus handshake and `_85352_`), 0.228 ns at ff (FAIL, pending) | own crossing report, run 034 |
+| clock-pin slew at tt | 150 ps | 133.0 ps | sign-off `clocks`, run 034 |
+| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 034 |
+| port skew, both modes | sign-off's bound | PASS (0.672 ns) | sign-off `clocks`, run 034 |
+| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 034 |
+| four-state reset | no unknown control output | PASS | own check, run 034 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 034 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 034 |
+| global routing overflow | 0 | 131 (met4 91, met2 19, met3 18, met1 3) (FAIL) | global route, run 033 (shared by run 034) |
+| detailed routing violations | 0 | 0 after the clock ECO (365 after the first route) | ECO logs, run 033, and sign-off `routing`, run 034 |
+| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 034 |
+| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 034 |
+| antennas | clean | clean | sign-off `antenna`, run 034 |
+| static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 034 |
+| power at the workload | reported, no limit | 164.6 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 034 |
+| electrical (slew, capacitance) | within limits | none over at any corner in either mode | sign-off `electrical`, run 034 |
 
 ## Status
 
-The block is **not signed off**. Run 030 gave **SIGNOFF OPEN**: 28 checks pass, among them the
-netlist simulation, the clock checks (clock-pin slew 124.5 ps at tt), setup and hold in both modes
-at ss, tt and ff, routing, antennas, DRC, LVS, grid and IR drop, and the one that does not
-(`electrical`) stands in `signoff/pending` with its figures. Three of the project's own checks fail
-at ss. Open, in the order we will take them:
+The block is **signed off**: run 034 gave **SIGNOFF PASS** (29 checks pass; `signoff run
+signoff/rxfe.toml --record --out build/signoff/full34 -j 12`, excerpts in
+`runs/excerpts/034-signoff.txt`): setup +0.167 ns at ss, hold met in both modes at every corner,
+no slew or capacitance miss, clock checks, netlist simulation, routing, antennas, DRC, LVS, grid and
+IR drop. Release 1.0 and the hand-off views on this layout are not made yet.
 
-- Electrical: 45 pins over the slew limit at ss and one capacitance miss. The worst are short nets
-  that the router took round the congested `u_sched` part of channel A (a nand3_1 driving 74.6 fF
-  into a cell 11 um away, 1.73 ns). The setup session saw them but could not size their drivers
-  without overloading the nets into them; they need a repeater or a new route, in a slew session on
-  the wires of the last route.
-  Clock trunk nets still reach 0.51 to 0.54 ns, because sign-off's extraction reads them above the
-  flow's placement estimate that the trunk repair at the trees uses.
-- Clock trees: insertion misses its bars at ss by 0.3 to 1.4 ns (pending after three attempts, and
-  run 030's slew repairs added about 0.4 ns), `clk_core` skew is 0.74 ns, and the crossing window at
-  ss is 0.702 ns at the tone bus handshake, the intake and `u_symsync.in_d`.
-- Local density reaches 81.0% in the densest 50 um bin after every repair (60% is our bar), and
-  global routing keeps 314 overflow that the detailed router resolves. Both grew with run 030's
-  clock cells. Trial 031's wider channel A took global-route overflow to 113 (met4 62,
-  met3 33, met2 17), most of it over the SRAM columns; its local density was not measured.
-- In run 030's layout `tone_clk` leaves the east edge about 660 um from the tone bus (*RXFE
-  integration notes*, Outline and pins). The flow now places it in the middle of the bus as one
-  ordered pin group (trial 031: 1,490.75 um, bus 1,459 to 1,523 um); no routed layout has it yet.
+The project's own checks still fail at ss on three items, each a pending row in `signoff/pending`:
+
+- Clock trees: insertion misses its bars at ss by 0.2 to 1.5 ns (pending after three attempts; the
+  slew repairs of the trees cost about 0.4 ns), and `clk_core` skew is 0.85 ns at ss, its latest sink
+  in `u_fft.u_post`. At ff both pass.
+- Crossing window: 0.542 ns at ss (0.5 allowed) on 9 paths at two clock gates, `_85401_` at the tone
+  bus handshake and `_85352_`; the delay-cell session leaves them 0.07 to 0.32 ns of room under its
+  rule that a gate's registers stay within their tree's latest arrival. 0.228 ns at ff passes.
+- Local density reaches 71.4% in the densest 50 um bin after every repair (60% is our bar), in
+  channel B; global routing leaves 131 overflow (met4 91), which the detailed router and the clock
+  session resolve (0 violations).
+- `tone_clk` now leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
+  1,490.9 um, bus pins 1,459.6 to 1,523.5 um, read from the final database). The integration notes
+  still give run 030's pin map.
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
   in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent in
   *RXFE design review*, section Mutant survivors. Every other mutant is caught, 29 by the
@@ -104,15 +100,14 @@ at ss. Open, in the order we will take them:
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back.
 - `make handoff` ran on run 030's layout and its checks passed (LEF abstract, Liberty views within
-  50 ps of the flat block at ss, tt and ff, scan description 8 of 8 chains). The views are not
-  committed and there is no release, since the layout is not signed off; the integration notes
-  carry run 030's figures.
-- `make signoff` itself was not run in one go: run 030 ran its stages as `make place`,
-  `make place-repair`, `make grt`, `make gds`, `make own-checks` and `signoff run --record`, from one
-  checkout. The thread counts are now pinned in the makefiles (8 through global routing, 12 after),
-  so `make signoff` uses the counts that run 030 used.
-- CI takes about an hour against the 20 minutes aimed at, because global placement alone takes about
-  28 minutes and the function checks run beside it.
+  50 ps of the flat block at ss, tt and ff, scan description 8 of 8 chains). It was not run on run
+  034's layout, no views are committed and there is no release yet; the integration notes carry run
+  030's figures.
+- `make signoff` itself was not run in one go: runs 032 to 034 ran `make gds` (each from the stages
+  whose inputs had changed), `make own-checks` and `signoff run --record`, from one checkout, at the
+  pinned thread counts (8 through global routing, 12 after).
+- CI takes about 20 to 25 minutes (1,394 s at the last landing) and runs the flow only through global
+  placement.
 
 The stop synchronizer of the dividers, which had no reset and let one start value run the dividers
 for a cycle between two stops (run 029's netlist simulation), now has a stop hold in the RTL
@@ -154,12 +149,10 @@ arrivals, clock trees, utilization, local density, scan shift, four-state reset)
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
 results folder) and checks them; the integration notes are `doc/integration.rst`.
 
-The layout of run 030 has the settings of commit e72b965's flow; the flow at the head differs from
-it in the floorplan of trial 031 (`flow/plan.tcl`, `flow/pins.tcl`), so `make signoff` at the head
-builds that floorplan. Run 030 was built with 8 threads through global routing and 12 from detailed routing on, the counts that the
-makefiles now pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same
-configuration but not the same wires. Its picture comes from `make picture-gds`
-(`flow/gds_picture.py` on the final GDS).
+The layout of run 034 has the settings of the flow of the commit that records it. Runs 032 to 034 were
+built with 8 threads through global routing and 12 from detailed routing on, the counts that the
+makefiles pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same configuration but
+not the same wires. Its picture comes from `make picture-gds` (`flow/gds_picture.py` on the final GDS).
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
