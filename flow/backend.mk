@@ -140,7 +140,11 @@ picture-final: $(FLOW_RESULTS)/6_final.gds
 picture-gds: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/gds_picture.py $< $(FLOW_BUILD)/reports/sky130hd/rxfe/$(FLOW_VARIANT)/6_final.gds.png
 
-# The whole flow from a clean checkout to GDS, sign-off in both modes at both corners, and the project's
-# own checks. signoff/rxfe.toml names the files of the base variant.
-signoff: $(FLOW_RESULTS)/6_final.gds own-checks
-	signoff run signoff/rxfe.toml --out build/signoff/full -j $(FLOW_CORES)
+# The whole flow from a clean checkout to GDS, the project's own checks, and the sign-off run of record
+# (both modes, every corner; its figures go to runs/signoff.csv). signoff/rxfe.toml names the files of
+# the base variant. A failing own check does not hold back the sign-off run; either failing fails the
+# target.
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; $(MAKE) -k own-checks || status=1; \
+	  signoff run signoff/rxfe.toml --record --out build/signoff/full -j $(FLOW_CORES) || status=1; \
+	  exit $$status
