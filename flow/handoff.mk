@@ -28,12 +28,12 @@ HANDOFF_PYTHON = openroad -python -no_splash -exit
 .PRECIOUS: $(HANDOFF_WORK)/%/flat.tsv $(HANDOFF_RELEASE)/parasitics/%.spef
 
 .PHONY: handoff handoff-views handoff-record handoff-check handoff-check-lef handoff-check-models
-.PHONY: handoff-check-scan handoff-check-bad handoff-force
+.PHONY: handoff-check-scan handoff-check-bad handoff-force handoff-match handoff-update
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-record
-	$(MAKE) -k handoff-check
+	$(MAKE) -k handoff-check handoff-match
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
@@ -87,6 +87,21 @@ $(HANDOFF_VIEWS)/rxfe_scan.txt $(HANDOFF_VIEWS)/rxfe_scan_chains.csv $(HANDOFF_W
 	  $(HANDOFF_VIEWS)/rxfe_scan_chains.csv $(HANDOFF_WORK)/scan_chains.json > $(HANDOFF_WORK)/scan.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/scan.log; exit 1; }
 
+# The small views are committed in handoff/ with the release. handoff-match holds them to the ones just
+# built, byte for byte; handoff-update copies the built ones over them.
+HANDOFF_COMMITTED = $(FLOW_ROOT)/handoff
+HANDOFF_SMALL_NAMES = $(notdir $(HANDOFF_SMALL))
+
+handoff-match: $(HANDOFF_SMALL)
+	@status=0; for view in $(HANDOFF_SMALL_NAMES); do \
+	  if cmp -s $(HANDOFF_COMMITTED)/$$view $(HANDOFF_VIEWS)/$$view; then echo "PASS  $$view matches the committed view"; \
+	  else echo "FAIL  $$view differs from the committed view (or either is missing)"; status=1; fi; \
+	done; exit $$status
+
+handoff-update: $(HANDOFF_SMALL)
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_SMALL) $(HANDOFF_COMMITTED)/
+
 # sizes and checksums of the large views for the release record
 handoff-record: $(HANDOFF_LARGE)
 	python3 $(FLOW_ROOT)/scripts/handoff_record.py $(HANDOFF_LARGE) | tee $(HANDOFF_OUT)/release.txt
@@ -132,6 +147,11 @@ handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.
 	grep "^FAIL" $(HANDOFF_BAD)/lef.txt
 	grep -q "^      hsel (met3" $(HANDOFF_BAD)/lef.txt
 	grep -q "^FAIL  obstruction .*none on met4" $(HANDOFF_BAD)/lef.txt
+	rm -rf $(HANDOFF_BAD)/committed && cp -r $(HANDOFF_COMMITTED) $(HANDOFF_BAD)/committed
+	echo '# spoiled' >> $(HANDOFF_BAD)/committed/rxfe.lef
+	! $(MAKE) --no-print-directory handoff-match HANDOFF_COMMITTED=$(HANDOFF_BAD)/committed > $(HANDOFF_BAD)/match.txt
+	grep -q "^FAIL  rxfe.lef differs" $(HANDOFF_BAD)/match.txt
+	test $$(grep -c "^FAIL" $(HANDOFF_BAD)/match.txt) = 1
 	python3 $(FLOW_ROOT)/tests/own/spoil_scan_report.py $(HANDOFF_WORK)/scan_chains.json $(HANDOFF_BAD)/scan_chains.txt 3 flops
 	! python3 $(FLOW_ROOT)/scripts/handoff_scan_check.py $(HANDOFF_WORK)/scan_chains.json \
 	  $(HANDOFF_BAD)/scan_chains.txt > $(HANDOFF_BAD)/scan.txt

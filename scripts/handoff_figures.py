@@ -56,5 +56,9 @@ def read_figures(path):
             port, kind, edge, clock, text = line.rstrip("\n").split("\t")
             checks = json.loads(text)["checks"]
             if checks:
-                figures[port, kind, edge, clock] = figure(port, kind, edge, clock, checks[0], periods)
+                # One path, or one to each endpoint of a bound that ignores clock latency: the model's
+                # figure is the largest setup, hold and latest delay and the smallest earliest delay.
+                found = [figure(port, kind, edge, clock, check, periods) for check in checks]
+                pick = min if kind == "earliest" else max
+                figures[port, kind, edge, clock] = pick(found, key=lambda each: each.value)
     return figures
