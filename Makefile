@@ -6,6 +6,7 @@ THREADS ?= 4
 include flow/flow.mk
 include tests/unit/fft/fft.mk
 include tests/unit/clkgen/clkgen.mk
+include tests/unit/intake/intake.mk
 include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
@@ -41,7 +42,7 @@ test:
 	$(MAKE) -j 2 test-function test-flow
 	$(MAKE) test-placed
 
-test-function: model-test fft-unit clkgen-unit clkgen-unit-bad bench mutants coverage reset-4state reset-4state-bad
+test-function: model-test fft-unit clkgen-unit clkgen-unit-bad intake-unit intake-unit-bad bench mutants coverage reset-4state reset-4state-bad
 
 test-flow:
 	$(MAKE) place FLOW_CORES=8

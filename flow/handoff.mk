@@ -28,12 +28,12 @@ HANDOFF_PYTHON = openroad -python -no_splash -exit
 .PRECIOUS: $(HANDOFF_WORK)/%/flat.tsv $(HANDOFF_RELEASE)/parasitics/%.spef
 
 .PHONY: handoff handoff-views handoff-record handoff-check handoff-check-lef handoff-check-models
-.PHONY: handoff-check-scan handoff-check-bad handoff-force handoff-match handoff-update
+.PHONY: handoff-check-scan handoff-check-bad handoff-force handoff-match handoff-update handoff-timings
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-record
-	$(MAKE) -k handoff-check handoff-match
+	$(MAKE) -k handoff-check handoff-match handoff-timings
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
@@ -101,6 +101,20 @@ handoff-match: $(HANDOFF_SMALL)
 handoff-update: $(HANDOFF_SMALL)
 	mkdir -p $(HANDOFF_COMMITTED)
 	cp $(HANDOFF_SMALL) $(HANDOFF_COMMITTED)/
+
+# The architecture's two fixed timings at ss on the final database (TEQ accumulator in one core cycle;
+# intake capture to ring write), and hold on the crossings between clk_core and the divided clocks at ff,
+# reports for the integration notes
+handoff-timings: $(HANDOFF_RELEASE)/parasitics/ss_100C_1v60.spef $(HANDOFF_RELEASE)/parasitics/ff_n40C_1v95.spef
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	CHECK_CORNER=ss CHECK_ODB=$(HANDOFF_ODB) CHECK_SPEF=$(word 1,$^) CHECK_OUT=$(HANDOFF_CHECKS)/fixed_timings_ss.txt \
+	  openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/scripts/fixed_timings.tcl > $(HANDOFF_WORK)/fixed_timings_ss.log 2>&1 \
+	  || status=1; \
+	CHECK_CORNER=ff CHECK_ODB=$(HANDOFF_ODB) CHECK_SPEF=$(word 2,$^) CHECK_OUT=$(HANDOFF_CHECKS)/crossing_hold_ff.txt \
+	  openroad -no_splash -threads 1 -exit $(FLOW_ROOT)/scripts/crossing_hold.tcl > $(HANDOFF_WORK)/crossing_hold_ff.log 2>&1 \
+	  || status=1; \
+	cat $(HANDOFF_CHECKS)/fixed_timings_ss.txt $(HANDOFF_CHECKS)/crossing_hold_ff.txt; exit $$status
 
 # sizes and checksums of the large views for the release record
 handoff-record: $(HANDOFF_LARGE)
