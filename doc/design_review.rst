@@ -445,7 +445,16 @@ were traced to six causes. Each is answered below with the run that shows where 
        ``clk_q`` 4.06 ns at ss, ``afe_clk`` 3.71 ns within its bar. The routed
        ``clk_core`` tree has two groups of leaves 0.5 ns apart (skew 1.05 ns,
        crossing window 0.93 ns at ss, 0.33 ns at ff); the ECO of run 027
-       brought them to 0.93 and 0.535 ns. Open.
+       brought them to 0.93 and 0.535 ns. Run 034 (signed off): insertion
+       4.17 to 5.02 ns at ss, crossing window 0.542 ns at ss (9 paths at two
+       clock gates) and 0.228 ns at ff, ``clk_core`` skew 0.85 ns at ss. Read
+       on run 034's database: the earliest ``clk_core`` sinks are SRAM clock
+       pins (4.17 to 4.27 ns), which the repair session steps forward for
+       their reads, and the latest 71 gated registers of ``u_fft.u_post``
+       (4.98 to 5.02 ns), whose gates hang on a leaf buffer at 4.37 ns behind
+       a two-stage run of about 750 um from channel A, while other gates sit
+       behind padding at 4.0 to 4.1 ns; the other registers arrive at 4.28 to
+       4.86 ns. Open (pending rows ``clock-trees``, ``crossing-arrivals``).
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
        the east strip stood empty (91.7% in the densest 50 um bin after the

@@ -9,10 +9,11 @@ are in *RXFE specification*.
 
 The facts here come from the specification, the interface, the constraints and
 the flow's floorplan and grid settings. Every figure that depends on the layout
-is taken from the files that ``make handoff`` writes on the final database, and
-names its run. The figures below are of run 030, which is not signed off
-(``signoff`` gives SIGNOFF OPEN on its electrical row), so they show where the
-block stands and will be taken again from the signed-off layout.
+is taken from the files that ``make handoff`` and the project's own checks write
+on the final database, or from the sign-off run, and names its run. The figures
+below are of run 034, the layout that ``signoff run signoff/rxfe.toml --record``
+signs off (SIGNOFF PASS, *RXFE release 1.0*). The views in ``handoff/`` were
+built from it.
 
 Views
 -----
@@ -43,9 +44,10 @@ scan                      ``rxfe_scan.txt``,               chains, segments with
                                                            cell order
 ========================  ===============================  =======================================
 
-Sizes and checksums of the GDS, the netlists and the SPEF files (``make
-handoff-record``) of run 030 are in that run's record; the release record will
-list those of the signed-off layout.
+The small views are committed in ``handoff/``, and ``make handoff`` fails if the
+ones that it builds differ from them by a byte (``make handoff-match``). Sizes
+and checksums of the GDS, the netlists and the SPEF files (``make
+handoff-record``) are in *RXFE release 1.0*.
 
 Outline and pins
 ----------------
@@ -85,40 +87,35 @@ south    ``hclk``, ``hresetn``, ``hsel``, ``haddr[12:0]``,       90  met2   863.
 The north and south regions are the width of channel A. The west region spans
 the two ring SRAMs and the stack channel between them, and the east region the
 two FFT banks and the stack channel between them. The pin placer
-chooses each pin's position inside its region. Position of every pin (the pin
-map that ``make handoff-check-lef`` writes from the abstract), run 030:
+chooses each pin's position inside its region, and places ``tone_clk`` with the
+tone bus as one ordered group. Position of every pin (the pin map that ``make
+handoff-check-lef`` writes from the abstract), run 034:
 
 =====  =====  ===========================================================================
 edge   layer  pins, position along the edge in um (from the west end, or the south end)
 =====  =====  ===========================================================================
-north  met2   ``clk_core`` 1,124.40; ``rst_n`` 1,158.44; ``scan_out[7:0]`` 1,177.76 to
-              1,382.92; ``scan_mode`` 1,315.76; ``scan_in[7:0]`` 1,374.64 to 1,381.08;
-              ``scan_en`` 1,382.00
-west   met3   ``afe_data[15:0]`` 1,165.71 to 1,230.99; ``afe_frame`` 1,167.07;
-              ``afe_valid`` 1,172.51; ``afe_clk`` 1,225.55
-east   met3   ``tone_clk`` 643.47; ``tone_ready`` 1,304.43; ``tone_valid`` 1,305.79;
-              ``tone_index[5:0]`` 1,315.31 to 1,338.43; ``tone_last`` 1,322.11;
-              ``tone_first`` 1,330.27; ``tone_data[31:0]`` 1,350.67 to 1,496.19;
-              ``tone_line[4:0]`` 1,463.55 to 1,486.67
-south  met2   ``htrans[1:0]`` 864.04 to 899.00; ``haddr[12:0]`` 879.68 to 935.80;
-              ``hresetn`` 886.12; ``hreadyout`` 889.80; ``hresp`` 890.72; ``hrdata[31:0]``
-              893.48 to 1,141.88; ``hready`` 896.24; ``hsel`` 897.16; ``hsize[2:0]`` 898.08
-              to 901.76; ``hwrite`` 904.52; ``hwdata[31:0]`` 954.20 to 1,348.88; ``hclk``
-              1,012.16; ``irq`` 1,027.80
+north  met2   ``scan_out[7:0]`` 850.24 to 1,050.80; ``clk_core`` 1,108.76; ``rst_n``
+              1,152.00; ``scan_mode`` 1,170.40; ``scan_in[7:0]`` 1,395.80 to 1,402.24;
+              ``scan_en`` 1,403.16
+west   met3   ``afe_data[15:0]`` 1,165.71 to 1,202.43; ``afe_frame`` 1,177.95;
+              ``afe_valid`` 1,180.67; ``afe_clk`` 1,199.71
+east   met3   ``tone_valid`` 1,459.47; ``tone_first`` 1,460.83; ``tone_last`` 1,462.19;
+              ``tone_ready`` 1,463.55; ``tone_index[5:0]`` 1,464.91 to 1,471.71;
+              ``tone_line[4:0]`` 1,473.07 to 1,478.51; ``tone_data[31:0]`` 1,479.87 to
+              1,523.39; ``tone_clk`` 1,490.75
+south  met2   ``htrans[1:0]`` 813.44 to 895.32; ``haddr[12:0]`` 841.04 to 1,081.16;
+              ``hwrite`` 841.96; ``hresetn`` 847.48; ``hsize[2:0]`` 874.16 to 877.84;
+              ``hresp`` 890.72; ``hready`` 893.48; ``hsel`` 894.40; ``hreadyout`` 899.00;
+              ``hrdata[31:0]`` 960.64 to 1,370.04; ``hwdata[31:0]`` 1,059.08 to
+              1,369.12; ``hclk`` 1,120.72; ``irq`` 1,129.00
 =====  =====  ===========================================================================
 
-In run 030 ``tone_clk`` leaves the east edge about 660 um south of the tone bus,
-whose pins lie between 1,304 and 1,496 um. The pin placer put it at the south
-end of the bus's region. The chip's wires from that pin and from the bus to
-the FEQ neighbor then differ by about that length, which the neighbor's capture
-margin has to carry; this is open, and the next layout should hold
-``tone_clk`` inside the bus's stretch.
-
-Note that each forwarded clock should leave the edge close to its bus, because
-the neighbor's capture margin includes the skew of the chip's wires between
-them. The pin constraints hold a forwarded clock only to its bus's region, so
-the distance between each clock pin and its bus is known only from the final
-pin map.
+Each forwarded clock leaves the edge among the pins of its bus: ``afe_clk`` at
+1,199.71 um inside the AFE bus's 1,165.71 to 1,202.43 um, and ``tone_clk`` at
+1,490.75 um inside the tone bus's 1,459.47 to 1,523.39 um, so the chip's wires
+from the clock pin and from the bus pins to the neighbor can be matched. In
+run 030 ``tone_clk`` left the edge about 660 um south of its bus; the pin
+constraints now hold it in the bus's group.
 
 Clocks
 ------
@@ -149,15 +146,133 @@ carries the divider and the block's clock tree. The chip defines each as a
 generated clock on the instance's output pin, divided by 4 or 2 from the clock
 at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 
-==================================================================  =====================  =================================
-figure at ss                                                        specification's limit  run 030, own clock-tree check
-==================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                           3.5 ns                 4.17 to 4.91 ns (over)
-insertion delay to ``clk_h`` and ``clk_q`` registers                4.0 ns                 4.35 to 4.94 ns (over)
-insertion delay to the ``afe_clk`` and ``tone_clk`` pins            4.0 ns                 4.35 and 4.33 ns (over)
-``afe_clk`` and ``tone_clk`` after ``clk_core`` at the pins                                +0.06 and +0.04 ns after the mean
-clock insertion of ``clk_core`` and ``hclk`` in the views, range                           0.17 to 4.60 ns; 1.43 to 1.66 ns
-==================================================================  =====================  =================================
+Clock trees
+~~~~~~~~~~~
+
+The trees of run 034, counted in its final database:
+
+- ``clk_core``: the pin on the north edge (1,108.76 um) drives four cells
+  beside it: the divider branch's buffer (``clk_core_divider``), the two
+  delay buffers of the scan bypass paths (``clk_bypass_h``, ``clk_bypass_q``)
+  and the first of a delay chain of four cells (``clk_core_delay_3`` to
+  ``_0``, about 1.2 ns at ss) that holds the ``clk_core`` tree back by what the
+  dividers and bypass muxes add to the divided trees. Six root buffers at the
+  north edge drive four levels of ``clkbuf_16`` into the channels (17, 17, 56
+  and 176 at levels 4 to 1) and 429 leaf buffers; 1,054 small buffers and
+  delay cells pad the early branches. The 558 clock gates (``sdlclkp_4``,
+  cloned next to their registers) hang on the lower levels; 291 ``clkbuf_16``
+  behind gates drive their registers, and 25 delay cells ahead of gates keep
+  the gated registers of the crossings in the window.
+- Divider branch: ``clk_core_divider`` (``clkbuf_8``) clocks the two divider
+  flops (``u_clkgen.divide_h``, ``u_clkgen.divide_q``) beside the pin, ahead
+  of the delay chain. Each divided clock leaves through its scan bypass mux
+  (``u_mux_h``, ``u_mux_q``), whose other input is the bypass delay buffer, and
+  drive buffers at the north edge.
+- ``clk_h``: 147 cells, across channel A and east to the tone bus.
+- ``clk_q``: 26 cells, along the north edge to the west strip (intake).
+- ``afe_clk`` and ``tone_clk`` each leave through a ``clkbuf_8`` beside their
+  pin, on the west and east edges, fed from the ``clk_q`` and ``clk_h`` trees.
+- ``hclk``: 15 cells from the south pin into the AHB logic under channel A. In
+  ``scan_mode`` its mux (``u_mux_ahb``) takes a level-2 ``clk_core`` buffer.
+
+Insertion and skew at ss and ff (own clock-tree check, ``make clock-report``,
+run 034, extracted parasitics):
+
+=====================  ======================  ======================  =====================
+clock                  ss insertion (ns)       ff insertion (ns)       skew ss / ff (ns)
+=====================  ======================  ======================  =====================
+``clk_core``           4.17 to 5.02            1.59 to 1.93            0.85 / 0.34
+``clk_h``              4.49 to 4.78            1.66 to 1.79            0.29 / 0.12
+``clk_q``              4.38 to 4.47            1.60 to 1.66            0.10 / 0.06
+``hclk``               1.36 to 1.61            0.50 to 0.59            0.25 / 0.10
+``afe_clk`` pin        4.17                    1.53
+``tone_clk`` pin       4.22                    1.55
+=====================  ======================  ======================  =====================
+
+The specification allows 3.5 ns to the ``clk_core`` registers and 4.0 ns to
+the divided ones and the forwarded clock pins at ss, and 0.6 ns of skew in each
+domain. The insertion limits are missed by 0.2 to 1.5 ns at ss and ``clk_core``
+skew by 0.25 ns (see Open items). At ss the earliest ``clk_core`` sinks are the
+SRAMs (4.17 to 4.27 ns), whose clocks the flow steps forward where their reads
+lack slack, and the latest are 71 registers of the FFT's odd buffer
+(``u_fft.u_post``, 4.98 to 5.02 ns), whose gates hang on a leaf buffer that sits
+behind a two-stage run of about 750 um from channel A; the registers between
+arrive at 4.28 to 4.86 ns. The views carry these figures: the chip's tree for
+``clk_core`` sees the block as its ``clk_core`` pin with these latencies inside
+the arcs.
+
+=================================================================  =====================  =================================
+figure at ss                                                       specification's limit  run 034, own clock-tree check
+=================================================================  =====================  =================================
+insertion delay to ``clk_core`` registers                          3.5 ns                 4.17 to 5.02 ns (over)
+insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.78 ns (over)
+insertion delay to the ``afe_clk`` and ``tone_clk`` pins           4.0 ns                 4.17 and 4.22 ns (over)
+forwarded clocks at the pins after ``clk_core`` at its pin, rise                          3.89 and 3.97 ns (the views' arcs)
+=================================================================  =====================  =================================
+
+The forwarded clocks' arcs in the views (``afe_clk`` and ``tone_clk`` from
+``clk_core``, rising edge) are 3.89 and 3.97 ns at ss and 1.39 and 1.41 ns at
+ff. The own check reads 4.17 and 4.22 ns at ss because it times the block with
+its sign-off constraints, which drive ``clk_core`` through a
+``sky130_fd_sc_hd__buf_4``; the views are written without driving cells, since
+the chip brings its own (read on run 034's database at ss: 4.17 ns to
+``afe_clk`` with the driving cell, 3.83 ns without).
+
+Crossings and fixed timings
+---------------------------
+
+Registers on ``clk_core`` and on the divided clocks exchange data directly,
+since every ``clk_q`` and ``clk_h`` rising edge is also a ``clk_core`` rising
+edge. The requirements bound the difference between launch and capture
+arrivals on every such path at 0.5 ns. The own crossing report (``make
+crossing-report``, run 034) lists every ``clk_core`` to ``clk_h`` and
+``clk_core`` to ``clk_q`` path in both directions at ss and ff, with each
+capture register's arrival, its launching registers' earliest and latest
+arrivals and the farthest launch:
+
+======  =====  =========================  =====================================================
+corner  paths  worst difference (ns)      over 0.5 ns
+======  =====  =========================  =====================================================
+ss      4,169  0.542                      9 paths, at the clock gates ``_85401_`` (tone bus
+                                          handshake, taking ``u_tone.u_bus.stage_taken`` from
+                                          ``clk_h``) and ``_85352_`` (taking
+                                          ``u_ahb.u_regs.sync_threshold`` from ``clk_core``)
+ff      4,169  0.228                      none
+======  =====  =========================  =====================================================
+
+Hold on these crossings at ff is the requirements' known risk, since it sees
+the whole difference between the trees. Worst hold slack of each direction at
+ff in functional mode (``make handoff-timings``, run 034, extracted as sign-off
+extracts; scan data pins are left out, since ``scan_en`` is held low in
+``func`` and sign-off times the chains in ``shift``):
+
+======================  =====  ==========  ================================================================
+crossing                paths  hold (ns)   path
+======================  =====  ==========  ================================================================
+``clk_core`` to clk_h     226  +0.057      ``u_symwr.sync_y[10]`` to ``u_symsync.in_y[10]``
+``clk_h`` to clk_core      58  +0.269      ``u_symsync.snap_status[1]`` to ``u_sched.switch_wait[2]``
+``clk_core`` to clk_q       0              no register path
+``clk_q`` to clk_core     423  +0.235      ``u_intake.capture_data[4]`` to ``u_intake.ring_wdata0[20]``
+======================  =====  ==========  ================================================================
+
+The block's worst functional hold at ff (+0.057 ns in sign-off) is on this
+crossing.
+
+The architecture fixes two timings, which the same target reports at ss on the
+final database (functional constraints, sign-off's extraction):
+
+- The TEQ adds the lane sum into its 40-bit accumulator in one core cycle:
+  the 40 register-to-register paths into ``u_teq.accumulator`` have at least
+  2.290 ns of setup slack at ss (worst from ``u_teq.sum_clear`` to bit 36;
+  data arrives 13.75 ns after the launching edge, 16.04 ns required).
+- A sample reaches the ring two core cycles after its ``clk_q`` capture edge
+  (four allowed): the capture register to the ring write register (one core
+  cycle, 16 endpoints) has 8.559 ns of slack at ss, and the ring write register
+  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.882 ns. The
+  intake latency test (``make intake-unit``, *RXFE specification*, Intake)
+  checks the cycle count on the RTL: 307 samples, each written 2 core cycles
+  after its capture edge, and it fails on RTL with three more register stages
+  ahead of the write (5 cycles).
 
 Interface budgets
 -----------------
@@ -192,8 +307,8 @@ For example, an AFE sample launched on a rising edge of ``afe_clk`` at the pin
 must reach ``afe_data`` no later than 22 ns after that edge, and the block takes
 it 50.322 ns after it. For the AHB ports the reference lies inside the block,
 so the budget at the pin is the one above shifted by the mean ``hclk`` latency
-to the block's registers, which the views carry: in run 030's ss view, 1.43 to
-1.66 ns from the ``hclk`` pin.
+to the block's registers: in run 034, 1.41 ns at ss, 0.76 ns at tt and 0.50 ns
+at ff from the ``hclk`` pin (sign-off's clock figures).
 
 ``rst_n`` and ``hresetn`` assert asynchronously and carry no hold check. The
 block bounds each from its pin to every register at 12.5 ns, one core period,
@@ -214,8 +329,32 @@ clock                          period (ns)  setup uncertainty (ns)
 =============================  ===========  =========================
 
 The views give, for every input, its setup and hold time against the clock at
-its pin and, for every output, its delay from that clock. At ss and ff: *to be
-filled from the final run* (``make handoff-check-models`` lists them).
+its pin and, for every output, its delay from that clock (``make
+handoff-check-models`` lists every figure). The ports of the AFE and tone
+buses are related to ``clk_core`` in the views; the table gives them also
+against the forwarded clock at its pin, which is the view's figure less (for
+inputs) or minus (for outputs) the forwarded clock's rising arc above. Run 034,
+worst figure of each group:
+
+======================================  =================  =================  ==================
+figure                                  reference          ss                 ff
+======================================  =================  =================  ==================
+AFE inputs, setup                       ``afe_clk`` pin    1.85 ns            0.57 ns
+AFE inputs, hold                        ``afe_clk`` pin    -1.15 ns           -0.39 ns
+``tone_ready``, setup                   ``tone_clk`` pin   2.15 ns            0.77 ns
+``tone_ready``, hold                    ``tone_clk`` pin   -1.17 ns           -0.39 ns
+tone bus outputs, delay                 ``tone_clk`` pin   2.27 to 2.88 ns    0.76 to 0.95 ns
+AHB inputs, setup                       ``hclk`` pin       up to 5.29 ns      up to 1.52 ns
+                                                           (``haddr[12]``)
+AHB inputs, hold                        ``hclk`` pin       up to 0.08 ns      up to 0.09 ns
+                                                           (``hready``)       (``hsel``)
+AHB outputs, delay                      ``hclk`` pin       2.22 to 2.75 ns    0.76 to 0.95 ns
+``hresetn`` to the AHB registers        ``hclk`` pin       2.03 ns            0.78 ns
+======================================  =================  =================  ==================
+
+A positive setup or hold is what the chip's path must leave at the pin; a
+negative hold means that the data may change that much before the clock edge
+at the pin.
 
 Timing views and chip constraints
 ---------------------------------
@@ -329,8 +468,16 @@ at the west and east edges of each instance.
 The specification allows 3% of static drop per rail for the block at ss, with
 each SRAM counted at 8 mW. Because the drops of the chip's grid and the block's
 grid add, the chip's share is what its own limit leaves after the block's
-figure. Block drop, measured by sign-off from the ring in run 030: 1.16% on VDD
-and 1.09% on VSS (18.5 mV at ``u_ring1``), with each SRAM at 8 mW.
+figure. Block drop, measured by sign-off from the ring in run 034: 1.15% on VDD
+and 1.07% on VSS (18.5 mV and 17.1 mV, both at ``u_ring1``), with each SRAM at
+8 mW.
+
+Power at the workload, from sign-off's power check on run 034 (ss, functional
+mode, activity of the 32-line workload run of the bench, 2.53 ms): 164.6 mW,
+of which 121.4 mW are the SRAMs (as their views give them and at 8 mW of
+standby each), 21.7 mW the clock network, 12.3 mW the registers, 9.2 mW the
+logic and 0.6 mW leakage. The SRAM figures are estimates: the kit gives the
+SRAMs a typical view only.
 
 Keep-outs and halos
 -------------------
@@ -399,10 +546,10 @@ shows that the hop holds without it.
 ====================================================================  =================================
 figure (``rxfe_scan.txt``)                                            value
 ====================================================================  =================================
-chains and their lengths                                              run 030: 8 chains, 932 flops each and 933 on chain 7; 7,457 scan flops of 7,457
-segments, lockup latches, and the clock port and edge of each         run 030: chain 0 runs clk_q (25), the two divider flops (clk_core), hclk (142), clk_h (363) and clk_core (400) flops with a lockup latch after each of the first four; chains 1 to 7 are all clk_core; every flop takes its scan input on the rising edge of clk_core
-tree of the first and last flop of each chain                         run 030: clk_q first on chain 0, clk_core first on the others, clk_core last on all eight
-clock gates with their test enable on ``scan_en``                     run 030: 606 of 606
+chains and their lengths                                              run 034: 8 chains, 932 flops each and 933 on chain 7; 7,457 scan flops of 7,457
+segments, lockup latches, and the clock port and edge of each         run 034: chain 0 runs clk_q (25), the two divider flops (clk_core), hclk (142), clk_h (363) and clk_core (400) flops with a lockup latch after each of the first four; chains 1 to 7 are all clk_core; every flop takes its scan input on the rising edge of clk_core
+tree of the first and last flop of each chain                         run 034: clk_q first on chain 0, clk_core first on the others, clk_core last on all eight
+clock gates with their test enable on ``scan_en``                     run 034: 558 of 558
 ====================================================================  =================================
 
 The cell order of every chain, from ``scan_in`` to ``scan_out``, is in
@@ -414,19 +561,16 @@ stitching writes, chain by chain, with every cell on the same clock.
 Open items
 ----------
 
-The block is not signed off yet. The views will be rebuilt from the signed-off
-run, and every figure above taken again from it. What run 030 leaves open is
-listed here with its figure.
+The block is signed off (run 034, SIGNOFF PASS). What the project's own checks
+leave open at ss is listed here with its figure; each is a pending row in
+``signoff/pending``.
 
 =================================================================  =================================
-item                                                               figure
+item                                                               figure, run 034
 =================================================================  =================================
-setup and hold slack in both modes                                 met: setup +0.168 ns at ss, hold +0.057 ns (``shift``, ff)
-clock insertion and skew against the specification's limits        over: insertion 4.33 to 4.94 ns at ss, ``clk_core`` skew 0.74 ns
-crossing arrivals between ``clk_core`` and the divided clocks      over: 0.702 ns at ss (0.5 allowed), 0.222 ns at ff
-static drop of the block against the specification's 3% a rail     met: 1.16% VDD, 1.09% VSS
-electrical: slew and capacitance within the cells' limits            over: 45 pins over 0.5 ns at ss, one capacitance miss
-``tone_clk`` beside the tone bus on the east edge                  660 um away from it
+clock insertion against the specification's limits at ss          over: 4.17 to 5.02 ns (3.5 and 4.0 allowed); met at ff
+``clk_core`` skew at ss                                            over: 0.85 ns (0.6 allowed), SRAMs early at 4.17 ns, ``u_fft.u_post`` gated registers late at 5.02 ns; 0.34 ns at ff
+crossing arrivals between ``clk_core`` and the divided clocks      over at ss: 0.542 ns (0.5 allowed) on 9 paths; 0.228 ns at ff
 =================================================================  =================================
 
 The other open items do not depend on the layout.
@@ -441,3 +585,12 @@ The other open items do not depend on the layout.
   lockup latch between them, is the chip's choice.
 - The views give ``VDD`` and ``VSS`` as plain pins, as the timing-model writer
   does, without supply groups.
+- The shift simulation of the final netlist (``make scan-shift``, 8 of 8
+  chains, and it fails on a broken chain) runs with the kit's functional
+  models and 1 ns from clock to output, not with the layout's delays. A trial
+  with OpenSTA's SDF of the routed block at ss under Icarus Verilog 13
+  (``$sdf_annotate``, the kit's timing models, 35 MB of SDF) reported
+  interconnect entries that it could not resolve and had not finished after
+  23 minutes, so it was stopped; no SDF view is delivered. Shift with the
+  layout's delays rests on sign-off's shift-mode timing (hold +0.070 ns at
+  ff, setup met at every corner).

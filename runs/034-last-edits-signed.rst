@@ -33,5 +33,7 @@ Own checks (``make -k own-checks``) on this layout:
 - utilization 47.93% PASS, scan shift PASS (8 chains, 7,457 flops), four-state reset PASS.
 
 These three stay as pending rows with the figures above. The layout picture is
-``pictures/034-layout.png`` (``make picture-gds``); no routing-demand picture was made of this
-layout. Excerpts are in ``excerpts/034-signoff.txt``.
+``pictures/034-layout.png`` (``make picture-gds``). The routing-demand picture,
+``pictures/034-routing-demand.png``, was made later from the same database (``make
+picture-final``; RUDY counts the supply grid and the SRAMs' obstructions, so the SRAMs read as full).
+Excerpts are in ``excerpts/034-signoff.txt``.

@@ -14,8 +14,8 @@ carries two of them.
 *GDS of run 034 (RTL of commit 6921dcb, flow of the commit that records run 034), as KLayout draws it
 with fill (`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol
 SRAMs in the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
-channel B and the stack channels. No routing-demand picture was made of this layout; run 030's is in
-`runs/pictures/030-routing-demand.png`.*
+channel B and the stack channels. The routing demand of the same database (`make picture-final`, RUDY, in
+which the SRAMs and the supply grid read as full) is `runs/pictures/034-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
