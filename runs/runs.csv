@@ -22,3 +22,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 032,wider channel A and trunk repair at 0.30 ns,sign-off (SIGNOFF FAIL: crossings on a scan hop from a synchronizer first stage; setup -0.059 ns on an SRAM read; electrical 49 slew pins),-0.059,-0.059,0.077,121,0,669009,,032-head-floorplan-first-pass.rst
 033,SRAM clock steps and slew session,sign-off (SIGNOFF FAIL: antenna on one SRAM input; electrical open on one clock pin at 0.502 ns),0.167,0,0.057,131,0,666500,,033-slew-session-and-sram-clock-steps.rst
 034,last edits (SRAM input buffer and clock repeater move),sign-off (SIGNOFF PASS; own checks open: clock trees, crossing window at ss, local density),0.167,0,0.057,131,0,666375,,034-last-edits-signed.rst
+035,make signoff from a clean checkout of e098d42,sign-off (SIGNOFF PASS; same database as run 034; own checks open: clock trees, crossing window at ss, local density),0.167,0,0.057,131,0,666375,,035-clean-checkout-rebuild.rst

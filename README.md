@@ -29,7 +29,8 @@ command. Run 034 is the latest full pass (`runs/034-last-edits-signed.rst`): the
 runs 032 and 033 (`runs/032-head-floorplan-first-pass.rst`, `runs/033-slew-session-and-sram-clock-steps.rst`)
 and finished by the session of last edits, and `signoff run signoff/rxfe.toml --record` on that
 layout (`runs/signoff.csv`, `runs/excerpts/034-signoff.txt`). Function figures come from that
-sign-off run too. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
+sign-off run too. Run 035 rebuilt the same database with `make signoff` from a clean checkout of
+commit e098d42 (`runs/035-clean-checkout-rebuild.rst`), so every figure of run 034 is also run 035's. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
 slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
@@ -65,29 +66,37 @@ slack that involves an SRAM is an estimate.
 | static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 034 |
 | power at the workload | reported, no limit | 164.6 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 034 |
 | electrical (slew, capacitance) | within limits | none over at any corner in either mode | sign-off `electrical`, run 034 |
+| TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.290 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 035's layout |
+| sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.559 and +8.882 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 035's layout |
+| hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.057 ns (`clk_core` to `clk_h`), +0.235 (`clk_q` to `clk_core`), +0.269 (`clk_h` to `clk_core`) | `make handoff-timings`, run 035's layout |
+| timing views against the flat block | within 50 ps (own bar) | 684 of 684 figures at ss, tt and ff | `make handoff-check-models`, run 035's layout |
 
 ## Status
 
-The block is **signed off**: run 034 gave **SIGNOFF PASS** (29 checks pass; `signoff run
-signoff/rxfe.toml --record --out build/signoff/full34 -j 12`, excerpts in
-`runs/excerpts/034-signoff.txt`): setup +0.167 ns at ss, hold met in both modes at every corner,
-no slew or capacitance miss, clock checks, netlist simulation, routing, antennas, DRC, LVS, grid and
-IR drop. Release 1.0 and the hand-off views on this layout are not made yet.
+The block is **signed off** and released as **release 1.0** (`doc/release-1.0.rst`). Run 034 gave
+**SIGNOFF PASS** (29 checks pass; `signoff run signoff/rxfe.toml --record --out
+build/signoff/full34 -j 12`, excerpts in `runs/excerpts/034-signoff.txt`): setup +0.167 ns at ss,
+hold met in both modes at every corner, no slew or capacitance miss, clock checks, netlist
+simulation, routing, antennas, DRC, LVS, grid and IR drop. Run 035 (`runs/035-clean-checkout-rebuild.rst`)
+ran `make signoff` from a clean checkout of commit e098d42 and rebuilt the same database byte for byte;
+its sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
+workspace). The runs at the release commit, with the lock compared, are in the release record.
 
 The project's own checks still fail at ss on three items, each a pending row in `signoff/pending`:
 
 - Clock trees: insertion misses its bars at ss by 0.2 to 1.5 ns (pending after three attempts; the
-  slew repairs of the trees cost about 0.4 ns), and `clk_core` skew is 0.85 ns at ss, its latest sink
-  in `u_fft.u_post`. At ff both pass.
+  slew repairs of the trees cost about 0.4 ns), and `clk_core` skew is 0.85 ns at ss: from the SRAM
+  clock pins (4.17 ns), which the repair session steps forward for their reads, to 71 gated registers
+  of `u_fft.u_post` (5.02 ns) behind a leaf buffer at the end of a 750 um run from channel A. At ff
+  both pass.
 - Crossing window: 0.542 ns at ss (0.5 allowed) on 9 paths at two clock gates, `_85401_` at the tone
   bus handshake and `_85352_`; the delay-cell session leaves them 0.07 to 0.32 ns of room under its
   rule that a gate's registers stay within their tree's latest arrival. 0.228 ns at ff passes.
 - Local density reaches 71.4% in the densest 50 um bin after every repair (60% is our bar), in
   channel B; global routing leaves 131 overflow (met4 91), which the detailed router and the clock
   session resolve (0 violations).
-- `tone_clk` now leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
-  1,490.9 um, bus pins 1,459.6 to 1,523.5 um, read from the final database). The integration notes
-  still give run 030's pin map.
+- `tone_clk` leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
+  1,490.75 um, bus pins 1,459.47 to 1,523.39 um, from the abstract's pin map).
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
   in the first cycle of an ERROR response, which AHB-Lite forbids) are argued equivalent in
   *RXFE design review*, section Mutant survivors. Every other mutant is caught, 29 by the
@@ -99,13 +108,17 @@ The project's own checks still fail at ss on three items, each a pending row in 
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back.
-- `make handoff` ran on run 030's layout and its checks passed (LEF abstract, Liberty views within
-  50 ps of the flat block at ss, tt and ff, scan description 8 of 8 chains). It was not run on run
-  034's layout, no views are committed and there is no release yet; the integration notes carry run
-  030's figures.
-- `make signoff` itself was not run in one go: runs 032 to 034 ran `make gds` (each from the stages
-  whose inputs had changed), `make own-checks` and `signoff run --record`, from one checkout, at the
-  pinned thread counts (8 through global routing, 12 after).
+- The hand-off views are committed in `handoff/`, built by `make handoff` on run 035's layout (byte
+  for byte run 034's database): LEF abstract PASS, Liberty views within 50 ps of the flat block on
+  684 of 684 figures at ss, tt and ff, scan description 8 of 8 chains, and every committed view equal
+  to the built one. The views are of the functional mode only; no shift-mode views are written.
+- The shift simulation of the final netlist runs with the kit's functional models and 1 ns from clock
+  to output, not with the layout's delays: a trial with OpenSTA's SDF under Icarus Verilog 13 did
+  not resolve the interconnect entries and had not finished after 23 minutes, and was stopped. Shift
+  with the layout's delays rests on sign-off's shift-mode timing.
+- The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
+  so their checksums in the release record are of that build; run 035's GDS differs from run 034's
+  only in those records.
 - CI takes about 20 to 25 minutes (1,394 s at the last landing) and runs the flow only through global
   placement.
 
@@ -135,19 +148,25 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's tests, the FFT unit test against the model, the clock generator's start-value
-test with its bad input, `signoff run
+test with its bad input, the intake latency test with its bad input, `signoff run
 --only lock,design,bench`, the mutant and coverage checks, the four-state reset
 simulation with its bad input, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and utilization checks with
 their bad inputs. `make signoff` rebuilds the design from a clean checkout to
 GDS (placement repair with scan stitching, clock trees, hold repair with the
-fast corner alone, routing, the ECO sessions on the routed database, fill) and runs the
-whole `signoff run` and the project's own checks (`make own-checks`: crossing
-arrivals, clock trees, utilization, local density, scan shift, four-state reset). Other targets: `make bench`,
+fast corner alone, routing, the ECO sessions on the routed database, fill), runs the
+project's own checks (`make own-checks`: crossing arrivals, clock trees, utilization, local
+density, scan shift, four-state reset) and then the sign-off run of record (`signoff run
+signoff/rxfe.toml --record`, which writes `runs/signoff.csv`); a failing own check does not hold
+back the sign-off run, and either failing fails the target. Other targets: `make bench`,
 `make place`, `make early`, `make check-floorplan`, `make picture-final`,
 `make cases` (regenerates `tests/cases/` from `model/gen_cases.py`), and `make handoff`, which
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
-results folder) and checks them; the integration notes are `doc/integration.rst`.
+results folder), checks them (abstract, timing views against the flat block, scan description, each
+check with its bad input in `make handoff-check-bad`), holds them to the committed ones in `handoff/`
+(`make handoff-match`; `make handoff-update` copies them there) and writes the reports of the fixed
+timings and of hold on the crossings (`make handoff-timings`); the integration notes are
+`doc/integration.rst` and the release record `doc/release-1.0.rst`.
 
 The layout of run 034 has the settings of the flow of the commit that records it. Runs 032 to 034 were
 built with 8 threads through global routing and 12 from detailed routing on, the counts that the
@@ -174,9 +193,11 @@ everything from its own files and the installed tools.
 | `tests/cases/` | bench inputs and expected tones, generated by `model/gen_cases.py` |
 | `tests/unit/fft/` | FFT engine unit test against the model |
 | `tests/unit/clkgen/` | start-value test of the clock generator (`make clkgen-unit`) |
+| `tests/unit/intake/` | intake latency test, capture to ring write (`make intake-unit`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `handoff/` | the small hand-off views (LEF, Liberty, SDC, scan description), generated by `make handoff` |
