@@ -12,8 +12,9 @@ the flow's floorplan and grid settings. Every figure that depends on the layout
 is taken from the files that ``make handoff`` and the project's own checks write
 on the final database, or from the sign-off run, and names its run. The figures
 below are of run 034, the layout that ``signoff run signoff/rxfe.toml --record``
-signs off (SIGNOFF PASS, *RXFE release 1.0*). The views in ``handoff/`` were
-built from it.
+signs off (SIGNOFF PASS, *RXFE release 1.0*). Run 035 rebuilt the same
+database from a clean checkout, and the views in ``handoff/`` are built from
+it.
 
 Views
 -----
@@ -565,13 +566,13 @@ The block is signed off (run 034, SIGNOFF PASS). What the project's own checks
 leave open at ss is listed here with its figure; each is a pending row in
 ``signoff/pending``.
 
-=================================================================  =================================
-item                                                               figure, run 034
-=================================================================  =================================
-clock insertion against the specification's limits at ss          over: 4.17 to 5.02 ns (3.5 and 4.0 allowed); met at ff
-``clk_core`` skew at ss                                            over: 0.85 ns (0.6 allowed), SRAMs early at 4.17 ns, ``u_fft.u_post`` gated registers late at 5.02 ns; 0.34 ns at ff
-crossing arrivals between ``clk_core`` and the divided clocks      over at ss: 0.542 ns (0.5 allowed) on 9 paths; 0.228 ns at ff
-=================================================================  =================================
+=============================================================  ====================================================================================================================
+item                                                           figure, run 034
+=============================================================  ====================================================================================================================
+clock insertion against the specification's limits at ss       over: 4.17 to 5.02 ns (3.5 and 4.0 allowed); met at ff
+``clk_core`` skew at ss                                        over: 0.85 ns (0.6 allowed), SRAMs early at 4.17 ns, ``u_fft.u_post`` gated registers late at 5.02 ns; 0.34 ns at ff
+crossing arrivals between ``clk_core`` and the divided clocks  over at ss: 0.542 ns (0.5 allowed) on 9 paths; 0.228 ns at ff
+=============================================================  ====================================================================================================================
 
 The other open items do not depend on the layout.
 

@@ -80,7 +80,9 @@ hold met in both modes at every corner, no slew or capacitance miss, clock check
 simulation, routing, antennas, DRC, LVS, grid and IR drop. Run 035 (`runs/035-clean-checkout-rebuild.rst`)
 ran `make signoff` from a clean checkout of commit e098d42 and rebuilt the same database byte for byte;
 its sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
-workspace). The runs at the release commit, with the lock compared, are in the release record.
+workspace). At commit a900540, on run 035's layout files, `signoff run --record` gave SIGNOFF PASS
+(29 checks, lock compared, `runs/signoff.csv` unchanged) and `signoff run --release` gave SIGNOFF
+PASS (30 checks under the release bars); release 1.0 is the commit that adds `doc/release-1.0.rst`.
 
 The project's own checks still fail at ss on three items, each a pending row in `signoff/pending`:
 
@@ -119,7 +121,7 @@ The project's own checks still fail at ss on three items, each a pending row in 
 - The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
   so their checksums in the release record are of that build; run 035's GDS differs from run 034's
   only in those records.
-- CI takes about 20 to 25 minutes (1,394 s at the last landing) and runs the flow only through global
+- CI takes about 20 to 25 minutes (1,409 s at the last landing) and runs the flow only through global
   placement.
 
 The stop synchronizer of the dividers, which had no reset and let one start value run the dividers
