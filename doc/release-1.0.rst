@@ -15,8 +15,9 @@ layout                      e098d42: ``make signoff`` from a clean checkout of i
                             of the release (run 035)
 runs of record              a900540: ``signoff run --record`` and ``signoff run --release`` ran
                             in a checkout of it, on run 035's layout files
-release                     the commit that adds this record; it changes only this record and
-                            the README against a900540
+release                     the commit that adds this record; against a900540 it changes only
+                            documents (this record, the README, the integration notes, run
+                            035's excerpts)
 ==========================  =====================================================================
 
 Between e098d42 and a900540 no file that the flow reads changed (``git diff --name-only``: the
