@@ -82,7 +82,8 @@ ran `make signoff` from a clean checkout of commit e098d42 and rebuilt the same 
 its sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
 workspace). At commit a900540, on run 035's layout files, `signoff run --record` gave SIGNOFF PASS
 (29 checks, lock compared, `runs/signoff.csv` unchanged) and `signoff run --release` gave SIGNOFF
-PASS (30 checks under the release bars); release 1.0 is the commit that adds `doc/release-1.0.rst`.
+PASS (30 checks under the release bars); release 1.0 is commit 655174c, which adds `doc/release-1.0.rst`
+(later commits change documents only).
 
 The project's own checks still fail at ss on three items, each a pending row in `signoff/pending`:
 
