@@ -118,9 +118,19 @@ $(FLOW_RESULTS)/5_2_eco_final_antenna.odb: $(FLOW_STAMPS)/eco_final.sha
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final CORNERS=slow
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_final.odb RUN_LOG_NAME_STEM=5_2_eco_final_antenna CORNERS=slow
 
+# clock skew and crossing window: launches, delay cells, gate-only buffers and gate delays (flow/eco_skew.tcl),
+# antenna repair again
+$(FLOW_STAMPS)/eco_skew.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_final_antenna.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_final.sha $(FLOW_ROOT)/flow/eco_skew.tcl
+
+$(FLOW_RESULTS)/5_2_eco_skew_antenna.odb: $(FLOW_STAMPS)/eco_skew.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_final_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_skew_extract
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_2_eco_skew CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_skew.odb RUN_LOG_NAME_STEM=5_2_eco_skew_antenna CORNERS=slow
+
 # filler cells on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_final_antenna.odb
-	cp $(FLOW_RESULTS)/5_2_eco_final_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
