@@ -29,11 +29,12 @@ HANDOFF_PYTHON = openroad -python -no_splash -exit
 
 .PHONY: handoff handoff-views handoff-record handoff-check handoff-check-lef handoff-check-models
 .PHONY: handoff-check-scan handoff-check-bad handoff-force handoff-match handoff-update handoff-timings
+.PHONY: handoff-shift handoff-shift-ss handoff-shift-ff handoff-shift-bad
 
 handoff:
 	$(MAKE) handoff-views
 	$(MAKE) handoff-record
-	$(MAKE) -k handoff-check handoff-match handoff-timings
+	$(MAKE) -k handoff-check handoff-match handoff-timings handoff-shift
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
@@ -176,3 +177,25 @@ handoff-check-bad: $(HANDOFF_VIEWS)/rxfe_ss_100C_1v60.lib $(HANDOFF_VIEWS)/rxfe.
 	  $(HANDOFF_BAD)/scan_lockup.txt > $(HANDOFF_BAD)/scan_lockup_check.txt
 	grep "^chain 0: FAIL.*'lockup', 'clk_core') traced" $(HANDOFF_BAD)/scan_lockup_check.txt
 	test $$(grep -c FAIL $(HANDOFF_BAD)/scan_lockup_check.txt) = 2
+
+# Shift simulation of the final netlist through every chain with the layout's delays: the SDF that OpenSTA
+# writes from the database and each corner's parasitics, annotated in Icarus (scripts/scan_shift_sdf.sh).
+# About 16 minutes a corner, on one thread each. The bad input gives the first scan flop 60 ns from clock
+# to output, more than the shift period: its chain, and only its chain, must break.
+HANDOFF_SHIFT = $(HANDOFF_CHECKS)/shift
+
+handoff-shift: handoff-shift-ss handoff-shift-ff
+
+handoff-shift-ss: $(HANDOFF_RELEASE)/parasitics/ss_100C_1v60.spef $(HANDOFF_STAMP)
+	$(FLOW_ROOT)/scripts/scan_shift_sdf.sh $(HANDOFF_ODB) $< ss $(HANDOFF_SHIFT)/ss
+
+handoff-shift-ff: $(HANDOFF_RELEASE)/parasitics/ff_n40C_1v95.spef $(HANDOFF_STAMP)
+	$(FLOW_ROOT)/scripts/scan_shift_sdf.sh $(HANDOFF_ODB) $< ff $(HANDOFF_SHIFT)/ff
+
+handoff-shift-bad: $(HANDOFF_RELEASE)/parasitics/ff_n40C_1v95.spef $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_SHIFT)
+	! $(FLOW_ROOT)/scripts/scan_shift_sdf.sh $(HANDOFF_ODB) $< ff $(HANDOFF_SHIFT)/bad \
+	  $(FLOW_ROOT)/tests/own/slow_scan_hop.py > $(HANDOFF_SHIFT)/bad.log 2>&1
+	grep "slow_scan_hop\|^chain" $(HANDOFF_SHIFT)/bad.log
+	test $$(grep -c "^chain .*BROKEN" $(HANDOFF_SHIFT)/bad.log) = 1
+	test $$(grep -c "^chain .*pass$$" $(HANDOFF_SHIFT)/bad.log) = 7

@@ -50,6 +50,18 @@ module scan_shift_tb;
   // tester's shift clock, 20 MHz
   always #25 clk_core = ~clk_core;
 
+`ifdef SCAN_SDF
+  // the layout's delays, written by scripts/shift_sdf.tcl (scripts/scan_shift_sdf.sh)
+  initial begin
+    string sdf;
+    if (!$value$plusargs("sdf=%s", sdf)) begin
+      $fatal(1, "scan shift: no +sdf=FILE given");
+    end
+    $sdf_annotate(sdf, dut);
+    $display("scan shift: delays from %s", sdf);
+  end
+`endif
+
   int length [CHAINS];
   bit pattern [CHAINS][CYCLES];
   int checked [CHAINS];
