@@ -454,7 +454,15 @@ were traced to six causes. Each is answered below with the run that shows where 
        (4.98 to 5.02 ns), whose gates hang on a leaf buffer at 4.37 ns behind
        a two-stage run of about 750 um from channel A, while other gates sit
        behind padding at 4.0 to 4.1 ns; the other registers arrive at 4.28 to
-       4.86 ns. Open (pending rows ``clock-trees``, ``crossing-arrivals``).
+       4.86 ns. Run 036 added the skew ECO (``flow/eco_skew.tcl``): that
+       leaf buffer taken out, padding and delay cells stepped down on late
+       branches, the tone-bus enable launch on a padding cell of its own and
+       a ``clkbuf_1`` ahead of the ``clk_h`` gate ``_85352_``. Skew 0.57 ns
+       in ``clk_core`` and 0.45 ns in ``clk_h`` at ss, crossing window 0.450
+       ns at ss and 0.197 ns at ff (own checks, run 036), SIGNOFF PASS with
+       hold down to +0.017 ns at ff behind ``_85352_``. Skew and the crossing
+       window are closed; insertion (4.17 to 4.74 ns for ``clk_core``, 4.93
+       ns for ``clk_h``) stays open (pending row ``clock-trees``).
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
        the east strip stood empty (91.7% in the densest 50 um bin after the

@@ -11,10 +11,13 @@ The facts here come from the specification, the interface, the constraints and
 the flow's floorplan and grid settings. Every figure that depends on the layout
 is taken from the files that ``make handoff`` and the project's own checks write
 on the final database, or from the sign-off run, and names its run. The figures
-below are of run 034, the layout that ``signoff run signoff/rxfe.toml --record``
-signs off (SIGNOFF PASS, *RXFE release 1.0*). Run 035 rebuilt the same
-database from a clean checkout, and the views in ``handoff/`` are built from
-it.
+below are of run 036, the layout of *RXFE release 1.1*: run 035's database
+(*RXFE release 1.0*) through the clock skew and crossing-window ECO of the flow,
+which changed 18 clock cells and connections and nothing else. Figures that the
+ECO cannot change (pin map, grid, scan description) were read on run 034's
+database, which run 035 rebuilt byte for byte, and name that run; they were
+read again on run 036's files where the text says so. The views in
+``handoff/`` are built from run 036's database.
 
 Views
 -----
@@ -150,7 +153,7 @@ at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 Clock trees
 ~~~~~~~~~~~
 
-The trees of run 034, counted in its final database:
+The trees of run 036, counted in its final database:
 
 - ``clk_core``: the pin on the north edge (1,108.76 um) drives four cells
   beside it: the divider branch's buffer (``clk_core_divider``), the two
@@ -159,17 +162,22 @@ The trees of run 034, counted in its final database:
   ``_0``, about 1.2 ns at ss) that holds the ``clk_core`` tree back by what the
   dividers and bypass muxes add to the divided trees. Six root buffers at the
   north edge drive four levels of ``clkbuf_16`` into the channels (17, 17, 56
-  and 176 at levels 4 to 1) and 429 leaf buffers; 1,054 small buffers and
+  and 175 at levels 4 to 1) and 429 leaf buffers; 1,050 small buffers and
   delay cells pad the early branches. The 558 clock gates (``sdlclkp_4``,
   cloned next to their registers) hang on the lower levels; 291 ``clkbuf_16``
-  behind gates drive their registers, and 25 delay cells ahead of gates keep
-  the gated registers of the crossings in the window.
+  behind gates drive their registers, and 19 delay cells ahead of gates keep
+  the gated registers of the crossings in the window. The eight gates of the
+  FFT's odd buffer (``u_fft.u_post``) hang on a level-2 repeater's net, since
+  the skew ECO took out the level-1 buffer that fed only them.
 - Divider branch: ``clk_core_divider`` (``clkbuf_8``) clocks the two divider
   flops (``u_clkgen.divide_h``, ``u_clkgen.divide_q``) beside the pin, ahead
   of the delay chain. Each divided clock leaves through its scan bypass mux
   (``u_mux_h``, ``u_mux_q``), whose other input is the bypass delay buffer, and
   drive buffers at the north edge.
-- ``clk_h``: 147 cells, across channel A and east to the tone bus.
+- ``clk_h``: 148 cells, across channel A and east to the tone bus; the
+  register that launches the tone bus handshake (``u_tone.u_bus.stage_taken``)
+  has a padding cell of its own, a twin of the one ahead of its former leaf,
+  and the gate ``_85352_`` a ``clkbuf_1`` ahead of its clock pin.
 - ``clk_q``: 26 cells, along the north edge to the west strip (intake).
 - ``afe_clk`` and ``tone_clk`` each leave through a ``clkbuf_8`` beside their
   pin, on the west and east edges, fed from the ``clk_q`` and ``clk_h`` trees.
@@ -177,13 +185,13 @@ The trees of run 034, counted in its final database:
   ``scan_mode`` its mux (``u_mux_ahb``) takes a level-2 ``clk_core`` buffer.
 
 Insertion and skew at ss and ff (own clock-tree check, ``make clock-report``,
-run 034, extracted parasitics):
+run 036, extracted parasitics):
 
 =====================  ======================  ======================  =====================
 clock                  ss insertion (ns)       ff insertion (ns)       skew ss / ff (ns)
 =====================  ======================  ======================  =====================
-``clk_core``           4.17 to 5.02            1.59 to 1.93            0.85 / 0.34
-``clk_h``              4.49 to 4.78            1.66 to 1.79            0.29 / 0.12
+``clk_core``           4.17 to 4.74            1.59 to 1.85            0.57 / 0.26
+``clk_h``              4.48 to 4.93            1.65 to 1.82            0.45 / 0.17
 ``clk_q``              4.38 to 4.47            1.60 to 1.66            0.10 / 0.06
 ``hclk``               1.36 to 1.61            0.50 to 0.59            0.25 / 0.10
 ``afe_clk`` pin        4.17                    1.53
@@ -192,21 +200,20 @@ clock                  ss insertion (ns)       ff insertion (ns)       skew ss /
 
 The specification allows 3.5 ns to the ``clk_core`` registers and 4.0 ns to
 the divided ones and the forwarded clock pins at ss, and 0.6 ns of skew in each
-domain. The insertion limits are missed by 0.2 to 1.5 ns at ss and ``clk_core``
-skew by 0.25 ns (see Open items). At ss the earliest ``clk_core`` sinks are the
-SRAMs (4.17 to 4.27 ns), whose clocks the flow steps forward where their reads
-lack slack, and the latest are 71 registers of the FFT's odd buffer
-(``u_fft.u_post``, 4.98 to 5.02 ns), whose gates hang on a leaf buffer that sits
-behind a two-stage run of about 750 um from channel A; the registers between
-arrive at 4.28 to 4.86 ns. The views carry these figures: the chip's tree for
-``clk_core`` sees the block as its ``clk_core`` pin with these latencies inside
-the arcs.
+domain. The insertion limits are missed by 0.2 to 1.2 ns at ss (see Open
+items); skew is within its limit in every domain. At ss the earliest
+``clk_core`` sinks are a lockup latch and the SRAMs' read clocks (4.17 to 4.27
+ns), whose clocks the flow steps forward where their reads lack slack, and the
+latest are leaf registers of the tone block at 4.74 ns. In run 034, before the
+skew ECO, the 71 registers of the FFT's odd buffer arrived at 5.02 ns (skew 0.85
+ns). The views carry these figures: the chip's tree for ``clk_core`` sees the
+block as its ``clk_core`` pin with these latencies inside the arcs.
 
 =================================================================  =====================  =================================
-figure at ss                                                       specification's limit  run 034, own clock-tree check
+figure at ss                                                       specification's limit  run 036, own clock-tree check
 =================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                          3.5 ns                 4.17 to 5.02 ns (over)
-insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.78 ns (over)
+insertion delay to ``clk_core`` registers                          3.5 ns                 4.17 to 4.74 ns (over)
+insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.93 ns (over)
 insertion delay to the ``afe_clk`` and ``tone_clk`` pins           4.0 ns                 4.17 and 4.22 ns (over)
 forwarded clocks at the pins after ``clk_core`` at its pin, rise                          3.89 and 3.97 ns (the views' arcs)
 =================================================================  =====================  =================================
@@ -226,7 +233,7 @@ Registers on ``clk_core`` and on the divided clocks exchange data directly,
 since every ``clk_q`` and ``clk_h`` rising edge is also a ``clk_core`` rising
 edge. The requirements bound the difference between launch and capture
 arrivals on every such path at 0.5 ns. The own crossing report (``make
-crossing-report``, run 034) lists every ``clk_core`` to ``clk_h`` and
+crossing-report``, run 036) lists every ``clk_core`` to ``clk_h`` and
 ``clk_core`` to ``clk_q`` path in both directions at ss and ff, with each
 capture register's arrival, its launching registers' earliest and latest
 arrivals and the farthest launch:
@@ -234,30 +241,33 @@ arrivals and the farthest launch:
 ======  =====  =========================  =====================================================
 corner  paths  worst difference (ns)      over 0.5 ns
 ======  =====  =========================  =====================================================
-ss      4,169  0.542                      9 paths, at the clock gates ``_85401_`` (tone bus
-                                          handshake, taking ``u_tone.u_bus.stage_taken`` from
-                                          ``clk_h``) and ``_85352_`` (taking
-                                          ``u_ahb.u_regs.sync_threshold`` from ``clk_core``)
-ff      4,169  0.228                      none
+ss      4,169  0.450                      none (worst: the ``clk_q`` to ``clk_core`` gate
+                                          ``_85399__clone_2``; run 034: 0.542 ns, 9 paths
+                                          over, at the gates ``_85401_`` and ``_85352_``)
+ff      4,169  0.197                      none
 ======  =====  =========================  =====================================================
 
 Hold on these crossings at ff is the requirements' known risk, since it sees
 the whole difference between the trees. Worst hold slack of each direction at
-ff in functional mode (``make handoff-timings``, run 034, extracted as sign-off
+ff in functional mode (``make handoff-timings``, run 036, extracted as sign-off
 extracts; scan data pins are left out, since ``scan_en`` is held low in
 ``func`` and sign-off times the chains in ``shift``):
 
 ======================  =====  ==========  ================================================================
 crossing                paths  hold (ns)   path
 ======================  =====  ==========  ================================================================
-``clk_core`` to clk_h     226  +0.057      ``u_symwr.sync_y[10]`` to ``u_symsync.in_y[10]``
-``clk_h`` to clk_core      58  +0.269      ``u_symsync.snap_status[1]`` to ``u_sched.switch_wait[2]``
+``clk_core`` to clk_h     226  +0.021      ``u_sched.load_timing[8]`` to ``u_symsync.symbol_phase[0]``
+``clk_h`` to clk_core      58  +0.253      ``u_tone.u_bus.stage_taken`` to ``u_tone.stage_valid``
 ``clk_core`` to clk_q       0              no register path
 ``clk_q`` to clk_core     423  +0.235      ``u_intake.capture_data[4]`` to ``u_intake.ring_wdata0[20]``
 ======================  =====  ==========  ================================================================
 
-The block's worst functional hold at ff (+0.057 ns in sign-off) is on this
-crossing.
+The ``clk_core`` to ``clk_h`` figure was +0.057 ns in run 035: the skew ECO
+put a ``clkbuf_1`` ahead of the ``clk_h`` gate ``_85352_`` to bring it into the
+crossing window, and its registers, ``u_symsync.symbol_phase``, now take their
+clock about 0.24 ns later at ss. The block's worst hold at ff in sign-off
+(+0.017 ns, with 50 ps of hold uncertainty) is the scan hop into
+``u_symsync.symbol_phase[0]``, behind the same gate.
 
 The architecture fixes two timings, which the same target reports at ss on the
 final database (functional constraints, sign-off's extraction):
@@ -268,7 +278,7 @@ final database (functional constraints, sign-off's extraction):
   data arrives 13.75 ns after the launching edge, 16.04 ns required).
 - A sample reaches the ring two core cycles after its ``clk_q`` capture edge
   (four allowed): the capture register to the ring write register (one core
-  cycle, 16 endpoints) has 8.559 ns of slack at ss, and the ring write register
+  cycle, 16 endpoints) has 8.431 ns of slack at ss, and the ring write register
   to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.882 ns. The
   intake latency test (``make intake-unit``, *RXFE specification*, Intake)
   checks the cycle count on the RTL: 307 samples, each written 2 core cycles
@@ -335,7 +345,11 @@ handoff-check-models`` lists every figure). The ports of the AFE and tone
 buses are related to ``clk_core`` in the views; the table gives them also
 against the forwarded clock at its pin, which is the view's figure less (for
 inputs) or minus (for outputs) the forwarded clock's rising arc above. Run 034,
-worst figure of each group:
+worst figure of each group; in run 036's views only the ``tone_ready`` hold
+moved (by 0.08 ns at ss and 0.03 ns at ff), with the clock of
+``u_tone.u_bus.stage_taken``; ``tone_valid`` moved as much, inside the tone bus
+range, and the other figures of the table are unchanged at the precision
+given:
 
 ======================================  =================  =================  ==================
 figure                                  reference          ss                 ff
@@ -343,7 +357,7 @@ figure                                  reference          ss                 ff
 AFE inputs, setup                       ``afe_clk`` pin    1.85 ns            0.57 ns
 AFE inputs, hold                        ``afe_clk`` pin    -1.15 ns           -0.39 ns
 ``tone_ready``, setup                   ``tone_clk`` pin   2.15 ns            0.77 ns
-``tone_ready``, hold                    ``tone_clk`` pin   -1.17 ns           -0.39 ns
+``tone_ready``, hold                    ``tone_clk`` pin   -1.09 ns           -0.36 ns
 tone bus outputs, delay                 ``tone_clk`` pin   2.27 to 2.88 ns    0.76 to 0.95 ns
 AHB inputs, setup                       ``hclk`` pin       up to 5.29 ns      up to 1.52 ns
                                                            (``haddr[12]``)
@@ -469,12 +483,12 @@ at the west and east edges of each instance.
 The specification allows 3% of static drop per rail for the block at ss, with
 each SRAM counted at 8 mW. Because the drops of the chip's grid and the block's
 grid add, the chip's share is what its own limit leaves after the block's
-figure. Block drop, measured by sign-off from the ring in run 034: 1.15% on VDD
+figure. Block drop, measured by sign-off from the ring in run 036: 1.15% on VDD
 and 1.07% on VSS (18.5 mV and 17.1 mV, both at ``u_ring1``), with each SRAM at
 8 mW.
 
-Power at the workload, from sign-off's power check on run 034 (ss, functional
-mode, activity of the 32-line workload run of the bench, 2.53 ms): 164.6 mW,
+Power at the workload, from sign-off's power check on run 036 (ss, functional
+mode, activity of the 32-line workload run of the bench, 2.53 ms): 164.5 mW,
 of which 121.4 mW are the SRAMs (as their views give them and at 8 mW of
 standby each), 21.7 mW the clock network, 12.3 mW the registers, 9.2 mW the
 logic and 0.6 mW leakage. The SRAM figures are estimates: the kit gives the
@@ -553,6 +567,20 @@ tree of the first and last flop of each chain                         run 034: c
 clock gates with their test enable on ``scan_en``                     run 034: 558 of 558
 ====================================================================  =================================
 
+The chains were shifted in simulation with the layout's delays (``make
+handoff-shift``, run 036): OpenSTA writes the SDF of the final database with
+each corner's parasitics, and Icarus Verilog annotates it on the kit's cell
+models with their timing paths. 128 bits went through each of the 8 chains at
+20 MHz at ss and at ff. Every cell's delays are annotated; of the wire delays,
+those into the clock network, the scan path, and the scan-enable and
+scan-mode nets (19,172 at ss), since the functional wires, which the scan muxes
+deselect in shift, do not reach a shifted bit and Icarus annotates wires
+slowly. The SRAMs' delays are left out, since their models have no timing
+paths and no SRAM is on a chain. The same target with one scan flop given 60
+ns from clock to output (``make handoff-shift-bad``) breaks that flop's chain
+and only that one. Sign-off times shift at every corner: worst hold +0.017 ns
+at ff.
+
 The cell order of every chain, from ``scan_in`` to ``scan_out``, is in
 ``rxfe_scan_chains.csv``, with the netlist's cell names. The description is
 traced from the final database through the scan inputs of its cells, and each
@@ -562,17 +590,21 @@ stitching writes, chain by chain, with every cell on the same clock.
 Open items
 ----------
 
-The block is signed off (run 034, SIGNOFF PASS). What the project's own checks
+The block is signed off (run 036, SIGNOFF PASS). What the project's own checks
 leave open at ss is listed here with its figure; each is a pending row in
 ``signoff/pending``.
 
-=============================================================  ====================================================================================================================
-item                                                           figure, run 034
-=============================================================  ====================================================================================================================
-clock insertion against the specification's limits at ss       over: 4.17 to 5.02 ns (3.5 and 4.0 allowed); met at ff
-``clk_core`` skew at ss                                        over: 0.85 ns (0.6 allowed), SRAMs early at 4.17 ns, ``u_fft.u_post`` gated registers late at 5.02 ns; 0.34 ns at ff
-crossing arrivals between ``clk_core`` and the divided clocks  over at ss: 0.542 ns (0.5 allowed) on 9 paths; 0.228 ns at ff
-=============================================================  ====================================================================================================================
+=============================================================  =================================================================================================================================================
+item                                                           figure, run 036
+=============================================================  =================================================================================================================================================
+clock insertion against the specification's limits at ss       over: ``clk_core`` 4.17 to 4.74 ns (3.5 allowed), ``clk_h`` 4.93, ``clk_q`` 4.47, ``afe_clk`` 4.17, ``tone_clk`` 4.22 ns (4.0 allowed); met at ff
+local density after every repair                               over: 71.4% in the densest 50 um bin (60% is the project's bar), in channel B
+=============================================================  =================================================================================================================================================
+
+Skew (``clk_core`` 0.57 ns at ss) and the crossing window (0.450 ns at ss) met
+their limits in run 036, after the skew ECO; in run 034 they read 0.85 and
+0.542 ns. The ECO left the block's worst hold at +0.017 ns at ff, behind the
+``clk_h`` gate that it delayed.
 
 The other open items do not depend on the layout.
 
@@ -586,12 +618,3 @@ The other open items do not depend on the layout.
   lockup latch between them, is the chip's choice.
 - The views give ``VDD`` and ``VSS`` as plain pins, as the timing-model writer
   does, without supply groups.
-- The shift simulation of the final netlist (``make scan-shift``, 8 of 8
-  chains, and it fails on a broken chain) runs with the kit's functional
-  models and 1 ns from clock to output, not with the layout's delays. A trial
-  with OpenSTA's SDF of the routed block at ss under Icarus Verilog 13
-  (``$sdf_annotate``, the kit's timing models, 35 MB of SDF) reported
-  interconnect entries that it could not resolve and had not finished after
-  23 minutes, so it was stopped; no SDF view is delivered. Shift with the
-  layout's delays rests on sign-off's shift-mode timing (hold +0.070 ns at
-  ff, setup met at every corner).

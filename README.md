@@ -9,13 +9,13 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Routed layout of rxfe, run 034: ten SRAMs in three columns, logic in the channels](runs/pictures/034-layout.png)
+![Routed layout of rxfe, run 036: ten SRAMs in three columns, logic in the channels](runs/pictures/036-layout.png)
 
-*GDS of run 034 (RTL of commit 6921dcb, flow of the commit that records run 034), as KLayout draws it
-with fill (`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol
-SRAMs in the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
-channel B and the stack channels. The routing demand of the same database (`make picture-final`, RUDY, in
-which the SRAMs and the supply grid read as full) is `runs/pictures/034-routing-demand.png`.*
+*GDS of run 036 (RTL of commit 6921dcb, flow of commit e791e02), as KLayout draws it with fill
+(`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol SRAMs in
+the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
+channel B and the stack channels. The routing demand of the same database (`make picture-final`,
+RUDY, in which the SRAMs and the supply grid read as full) is `runs/pictures/036-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -24,80 +24,78 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 034 is the latest full pass (`runs/034-last-edits-signed.rst`): the RTL of commit
-6921dcb through the flow of the commit that adds that record, built from an empty build folder as
-runs 032 and 033 (`runs/032-head-floorplan-first-pass.rst`, `runs/033-slew-session-and-sram-clock-steps.rst`)
-and finished by the session of last edits, and `signoff run signoff/rxfe.toml --record` on that
-layout (`runs/signoff.csv`, `runs/excerpts/034-signoff.txt`). Function figures come from that
-sign-off run too. Run 035 rebuilt the same database with `make signoff` from a clean checkout of
-commit e098d42 (`runs/035-clean-checkout-rebuild.rst`), so every figure of run 034 is also run 035's. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
-slack that involves an SRAM is an estimate.
+command. Run 036 is the latest layout (`runs/036-skew-and-crossing-eco.rst`): run 035's database
+(the flow of commit e098d42, built by `make signoff` from a clean checkout, `runs/035-clean-checkout-rebuild.rst`)
+through the clock skew and crossing-window ECO that commit e791e02 adds after the session of last
+edits, and `signoff run signoff/rxfe.toml` on it (`runs/excerpts/036-signoff.txt`). Function figures
+come from that sign-off run too. Figures that the ECO cannot change name the run that measured
+them. SRAM timing rests on the kit's typical-only views with a 10% derate, so every slack that
+involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 034 |
-| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 034 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 034 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 034 |
-| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 034 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 036 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 036 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 036 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 036 |
+| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 036 |
 | clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb |
-| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 034 |
-| cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 034 |
+| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 036 |
+| cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 036 |
 | starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 034 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.830 ns, TNS 0 | global placement, run 032 (shared by runs 033 and 034) |
-| setup slack, `func`, after routing | 0 | +0.167 ns at ss | sign-off `slack`, run 034 |
-| hold slack, `func`, after routing | 0 | +0.057 ns at ff, +0.132 ns at tt, +0.178 ns at ss | sign-off `slack`, run 034 |
-| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.070 ns at ff | sign-off `slack`, run 034 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 5.02, `clk_h` 4.78, `clk_q` 4.47, `afe_clk` 4.17, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 034 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 0.85 (FAIL), `clk_h` 0.29, `clk_q` 0.10, `hclk` 0.25 ns | own clock-tree check, run 034 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.542 ns at ss (9 paths over, at the clock gates `_85401_` of the tone bus handshake and `_85352_`), 0.228 ns at ff (FAIL, pending) | own crossing report, run 034 |
-| clock-pin slew at tt | 150 ps | 133.0 ps | sign-off `clocks`, run 034 |
-| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 034 |
-| port skew, both modes | sign-off's bound | PASS (0.672 ns) | sign-off `clocks`, run 034 |
-| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 034 |
+| setup slack, `func`, after routing | 0 | +0.168 ns at ss | sign-off `slack`, run 036 |
+| hold slack, `func`, after routing | 0 | +0.017 ns at ff, +0.071 ns at tt, +0.167 ns at ss, all at the `u_symsync.symbol_phase` registers that the skew ECO clocks later (run 034: +0.057 ns at ff) | sign-off `slack`, run 036 |
+| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`) | sign-off `slack`, run 036 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.74, `clk_h` 4.93, `clk_q` 4.47, `afe_clk` 4.17, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 036 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 0.57, `clk_h` 0.45, `clk_q` 0.10, `hclk` 0.25 ns (run 034: `clk_core` 0.85) | own clock-tree check, run 036 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.450 ns at ss, 0.197 ns at ff (run 034: 0.542 ns at ss) | own crossing report, run 036 |
+| clock-pin slew at tt | 150 ps | 133.0 ps | sign-off `clocks`, run 036 |
+| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 036 |
+| port skew, both modes | sign-off's bound | PASS (0.668 ns) | sign-off `clocks`, run 036 |
+| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 036 |
 | four-state reset | no unknown control output | PASS | own check, run 034 |
 | utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 034 |
-| local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 034 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 036 |
 | global routing overflow | 0 | 131 (met4 91, met2 19, met3 18, met1 3) (FAIL) | global route, run 033 (shared by run 034) |
-| detailed routing violations | 0 | 0 after the clock ECO (365 after the first route) | ECO logs, run 033, and sign-off `routing`, run 034 |
-| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 034 |
-| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 034 |
-| antennas | clean | clean | sign-off `antenna`, run 034 |
-| static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 034 |
-| power at the workload | reported, no limit | 164.6 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 034 |
-| electrical (slew, capacitance) | within limits | none over at any corner in either mode | sign-off `electrical`, run 034 |
-| TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.290 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 035's layout |
-| sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.559 and +8.882 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 035's layout |
-| hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.057 ns (`clk_core` to `clk_h`), +0.235 (`clk_q` to `clk_core`), +0.269 (`clk_h` to `clk_core`) | `make handoff-timings`, run 035's layout |
-| timing views against the flat block | within 50 ps (own bar) | 684 of 684 figures at ss, tt and ff | `make handoff-check-models`, run 035's layout |
+| detailed routing violations | 0 | 0 after the clock ECO (365 after the first route) | ECO logs, run 033, and sign-off `routing`, run 036 |
+| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 036 |
+| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 036 |
+| antennas | clean | clean | sign-off `antenna`, run 036 |
+| static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 036 |
+| power at the workload | reported, no limit | 164.5 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 036 |
+| electrical (slew, capacitance) | within limits | none over at any corner in either mode | sign-off `electrical`, run 036 |
+| TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.290 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 036's layout |
+| sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.431 and +8.882 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 036's layout |
+| hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.021 ns (`clk_core` to `clk_h`, into `u_symsync.symbol_phase[0]`; run 035: +0.057), +0.235 (`clk_q` to `clk_core`), +0.253 (`clk_h` to `clk_core`) | `make handoff-timings`, run 036's layout |
+| timing views against the flat block | within 50 ps (own bar) | 684 of 684 figures at ss, tt and ff | `make handoff-check-models`, run 036's layout |
+| scan shift with the layout's delays (written SDF) | all 8 chains at ss and ff | PASS at ss and ff, 128 bits through each chain | `make handoff-shift`, run 036's layout |
 
 ## Status
 
-The block is **signed off** and released as **release 1.0** (`doc/release-1.0.rst`). Run 034 gave
-**SIGNOFF PASS** (29 checks pass; `signoff run signoff/rxfe.toml --record --out
-build/signoff/full34 -j 12`, excerpts in `runs/excerpts/034-signoff.txt`): setup +0.167 ns at ss,
-hold met in both modes at every corner, no slew or capacitance miss, clock checks, netlist
-simulation, routing, antennas, DRC, LVS, grid and IR drop. Run 035 (`runs/035-clean-checkout-rebuild.rst`)
-ran `make signoff` from a clean checkout of commit e098d42 and rebuilt the same database byte for byte;
-its sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
-workspace). At commit a900540, on run 035's layout files, `signoff run --record` gave SIGNOFF PASS
-(29 checks, lock compared, `runs/signoff.csv` unchanged) and `signoff run --release` gave SIGNOFF
-PASS (30 checks under the release bars); release 1.0 is commit 655174c, which adds `doc/release-1.0.rst`
-(later commits change documents only).
+The block is **signed off**. Release 1.0 (`doc/release-1.0.rst`, commit 655174c) is run 035's
+layout: `make signoff` from a clean checkout of commit e098d42 rebuilt run 034's database byte for
+byte, and at commit a900540, on that layout, `signoff run --record` gave SIGNOFF PASS (29 checks,
+lock compared) and `signoff run --release` SIGNOFF PASS (30 checks). Run 036 adds the skew ECO to
+the flow (commit e791e02) and gives **SIGNOFF PASS** (30 checks with the lock, `signoff run
+signoff/rxfe.toml --out build/signoff/run036 -j 8`, excerpts in `runs/excerpts/036-signoff.txt`):
+setup +0.168 ns at ss, hold met in both modes at every corner (+0.017 ns at ff), no slew or
+capacitance miss, clock checks, netlist simulation, routing, antennas, DRC, LVS, grid and IR drop.
+Run 036 is not yet rebuilt from a clean checkout; release 1.0 stays the release of record until it is.
 
-The project's own checks still fail at ss on three items, each a pending row in `signoff/pending`:
+The project's own checks still fail at ss on two items, each a pending row in `signoff/pending`:
 
-- Clock trees: insertion misses its bars at ss by 0.2 to 1.5 ns (pending after three attempts; the
-  slew repairs of the trees cost about 0.4 ns), and `clk_core` skew is 0.85 ns at ss: from the SRAM
-  clock pins (4.17 ns), which the repair session steps forward for their reads, to 71 gated registers
-  of `u_fft.u_post` (5.02 ns) behind a leaf buffer at the end of a 750 um run from channel A. At ff
-  both pass.
-- Crossing window: 0.542 ns at ss (0.5 allowed) on 9 paths at two clock gates, `_85401_` at the tone
-  bus handshake and `_85352_`; the delay-cell session leaves them 0.07 to 0.32 ns of room under its
-  rule that a gate's registers stay within their tree's latest arrival. 0.228 ns at ff passes.
+- Clock trees: insertion misses its bars at ss by 0.2 to 1.2 ns (`clk_core` 4.74, `clk_h` 4.93 ns;
+  pending after three attempts; the slew repairs of the trees cost about 0.4 ns, and the skew ECO
+  put 0.15 ns onto `clk_h` to close the crossing window). Skew is within 0.6 ns in every domain
+  since the skew ECO of run 036 (`clk_core` 0.85 to 0.57 ns), and the crossing window within
+  0.5 ns (0.542 to 0.450 ns at ss). At ff everything passes.
 - Local density reaches 71.4% in the densest 50 um bin after every repair (60% is our bar), in
   channel B; global routing leaves 131 overflow (met4 91), which the detailed router and the clock
   session resolve (0 violations).
+- The skew ECO cost hold margin behind the `clk_h` gate `_85352_`: the block's worst hold is now
+  +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`, sign-off's 50 ps of hold
+  uncertainty included), and the `clk_core` to `clk_h` crossing +0.021 ns at ff, down from +0.057.
 - `tone_clk` leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
   1,490.75 um, bus pins 1,459.47 to 1,523.39 um, from the abstract's pin map).
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
@@ -111,14 +109,21 @@ The project's own checks still fail at ss on three items, each a pending row in 
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back.
-- The hand-off views are committed in `handoff/`, built by `make handoff` on run 035's layout (byte
-  for byte run 034's database): LEF abstract PASS, Liberty views within 50 ps of the flat block on
-  684 of 684 figures at ss, tt and ff, scan description 8 of 8 chains, and every committed view equal
-  to the built one. The views are of the functional mode only; no shift-mode views are written.
-- The shift simulation of the final netlist runs with the kit's functional models and 1 ns from clock
-  to output, not with the layout's delays: a trial with OpenSTA's SDF under Icarus Verilog 13 did
-  not resolve the interconnect entries and had not finished after 23 minutes, and was stopped. Shift
-  with the layout's delays rests on sign-off's shift-mode timing.
+- The hand-off views are committed in `handoff/`, built by `make handoff` on run 036's layout: LEF
+  abstract PASS, Liberty views within 50 ps of the flat block on 684 of 684 figures at ss, tt and ff,
+  scan description 8 of 8 chains, and every committed view equal to the built one. Against release
+  1.0's views only the Liberty views changed (the skew ECO moved `tone_ready`, `tone_valid`,
+  `scan_in[6]` and the `clk_core` pin's figures by up to 0.25 ns at ss). The views are of the
+  functional mode only; no shift-mode views are written.
+- The shift simulation with the layout's delays (`make handoff-shift`, `scripts/scan_shift_sdf.sh`)
+  annotates OpenSTA's SDF of the final database at ss and at ff in Icarus Verilog 13 on the kit's
+  timing models and shifts 128 bits through each of the 8 chains at 20 MHz: PASS at both corners on
+  run 036's layout, about 25 minutes a corner. Every cell's delays are annotated, but of the wire
+  delays only those into the clock network, the scan path and the scan-enable and scan-mode nets
+  (19,172 at ss, 17,572 at ff): Icarus took about 16 ms an entry once 80,000 were loaded, and the
+  functional wires, which the scan muxes deselect in shift, do not reach a shifted bit. The SRAMs'
+  cells are left out (their simulation models have no timing paths, and they are on no chain). Its
+  bad input (`make handoff-shift-bad`) gives one scan flop 60 ns from clock to output.
 - The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
   so their checksums in the release record are of that build; run 035's GDS differs from run 034's
   only in those records.
@@ -167,14 +172,16 @@ back the sign-off run, and either failing fails the target. Other targets: `make
 builds the views for the chip from a final database (`HANDOFF_RESULTS`, by default the variant's
 results folder), checks them (abstract, timing views against the flat block, scan description, each
 check with its bad input in `make handoff-check-bad`), holds them to the committed ones in `handoff/`
-(`make handoff-match`; `make handoff-update` copies them there) and writes the reports of the fixed
-timings and of hold on the crossings (`make handoff-timings`); the integration notes are
-`doc/integration.rst` and the release record `doc/release-1.0.rst`.
+(`make handoff-match`; `make handoff-update` copies them there), writes the reports of the fixed
+timings and of hold on the crossings (`make handoff-timings`) and shifts the chains with the
+layout's delays at ss and ff (`make handoff-shift`, about 25 minutes a corner; its bad input is
+`make handoff-shift-bad`); the integration notes are `doc/integration.rst` and the release records
+`doc/release-1.0.rst`.
 
-The layout of run 034 has the settings of the flow of the commit that records it. Runs 032 to 034 were
-built with 8 threads through global routing and 12 from detailed routing on, the counts that the
-makefiles pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same configuration but
-not the same wires. Its picture comes from `make picture-gds` (`flow/gds_picture.py` on the final GDS).
+The layout of run 036 has the settings of the flow of commit e791e02. Runs 032 to 036 were built
+with 8 threads through global routing and 12 from detailed routing on, the counts that the makefiles
+pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same configuration but not
+the same wires. Its picture comes from `make picture-gds` (`flow/gds_picture.py` on the final GDS).
 
 Tools the project needs, all found on `PATH`: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD with
