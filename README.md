@@ -123,7 +123,9 @@ The project's own checks still fail at ss on two items, each a pending row in `s
   (19,172 at ss, 17,572 at ff): Icarus took about 16 ms an entry once 80,000 were loaded, and the
   functional wires, which the scan muxes deselect in shift, do not reach a shifted bit. The SRAMs'
   cells are left out (their simulation models have no timing paths, and they are on no chain). Its
-  bad input (`make handoff-shift-bad`) gives one scan flop 60 ns from clock to output.
+  bad input (`make handoff-shift-bad`) gives one scan flop 60 ns from clock to output: on run 036's
+  layout at ff that flop's chain (4) broke and the other seven passed. Logs are in
+  `runs/excerpts/036-shift-sdf.txt`.
 - The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
   so their checksums in the release record are of that build; run 035's GDS differs from run 034's
   only in those records.
