@@ -24,3 +24,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 034,last edits (SRAM input buffer and clock repeater move),sign-off (SIGNOFF PASS; own checks open: clock trees, crossing window at ss, local density),0.167,0,0.057,131,0,666375,,034-last-edits-signed.rst
 035,make signoff from a clean checkout of e098d42,sign-off (SIGNOFF PASS; same database as run 034; own checks open: clock trees, crossing window at ss, local density),0.167,0,0.057,131,0,666375,,035-clean-checkout-rebuild.rst
 036,skew and crossing-window ECO on run 035's layout,sign-off (SIGNOFF PASS; own checks open: clock-tree insertion and local density),0.168,0,0.017,131,0,666290,,036-skew-and-crossing-eco.rst
+037,make signoff from a clean checkout of e791e02,sign-off (SIGNOFF PASS; same database as run 036; own checks open: clock-tree insertion and local density),0.168,0,0.017,131,0,666289,,037-clean-checkout-rebuild.rst

@@ -54,10 +54,10 @@ involves an SRAM is an estimate.
 | clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 036 |
 | port skew, both modes | sign-off's bound | PASS (0.668 ns) | sign-off `clocks`, run 036 |
 | scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 036 |
-| four-state reset | no unknown control output | PASS | own check, run 034 |
-| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 034 |
+| four-state reset | no unknown control output | PASS | own check, run 037 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 037 |
 | local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 036 |
-| global routing overflow | 0 | 131 (met4 91, met2 19, met3 18, met1 3) (FAIL) | global route, run 033 (shared by run 034) |
+| global routing overflow | 0 | 131 (met4 91, met2 19, met3 18, met1 3) (FAIL) | global route, run 037 (as runs 033 to 036) |
 | detailed routing violations | 0 | 0 after the clock ECO (365 after the first route) | ECO logs, run 033, and sign-off `routing`, run 036 |
 | LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 036 |
 | DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 036 |
@@ -81,7 +81,14 @@ the flow (commit e791e02) and gives **SIGNOFF PASS** (30 checks with the lock, `
 signoff/rxfe.toml --out build/signoff/run036 -j 8`, excerpts in `runs/excerpts/036-signoff.txt`):
 setup +0.168 ns at ss, hold met in both modes at every corner (+0.017 ns at ff), no slew or
 capacitance miss, clock checks, netlist simulation, routing, antennas, DRC, LVS, grid and IR drop.
-Run 036 is not yet rebuilt from a clean checkout; release 1.0 stays the release of record until it is.
+Run 037 (`runs/037-clean-checkout-rebuild.rst`) ran `make signoff` from a clean checkout of commit
+e791e02 and rebuilt run 036's database byte for byte (GDS equal but for its header dates); its
+sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
+workspace). At commit e784af5, on run 036's layout files, `signoff run --record`
+gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`) and `signoff run
+--release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**
+(`doc/release-1.1.rst`), the commit that adds that record; release 1.0 (commit 655174c) is
+superseded.
 
 The project's own checks still fail at ss on two items, each a pending row in `signoff/pending`:
 
@@ -129,8 +136,8 @@ The project's own checks still fail at ss on two items, each a pending row in `s
 - The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
   so their checksums in the release record are of that build; run 035's GDS differs from run 034's
   only in those records.
-- CI takes about 20 to 25 minutes (1,409 s at the last landing) and runs the flow only through global
-  placement.
+- CI takes about 20 to 30 minutes (1,710 s for `.ci/run` in a clean clone of commit 4e9ff5e, with
+  other runs on the machine) and runs the flow only through global placement.
 
 The stop synchronizer of the dividers, which had no reset and let one start value run the dividers
 for a cycle between two stops (run 029's netlist simulation), now has a stop hold in the RTL
@@ -178,7 +185,7 @@ check with its bad input in `make handoff-check-bad`), holds them to the committ
 timings and of hold on the crossings (`make handoff-timings`) and shifts the chains with the
 layout's delays at ss and ff (`make handoff-shift`, about 25 minutes a corner; its bad input is
 `make handoff-shift-bad`); the integration notes are `doc/integration.rst` and the release records
-`doc/release-1.0.rst`.
+`doc/release-1.0.rst` and `doc/release-1.1.rst`.
 
 The layout of run 036 has the settings of the flow of commit e791e02. Runs 032 to 036 were built
 with 8 threads through global routing and 12 from detailed routing on, the counts that the makefiles
