@@ -86,9 +86,9 @@ e791e02 and rebuilt run 036's database byte for byte (GDS equal but for its head
 sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
 workspace). At commit e784af5, on run 036's layout files, `signoff run --record`
 gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`) and `signoff run
---release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**
-(`doc/release-1.1.rst`), the commit that adds that record; release 1.0 (commit 655174c) is
-superseded.
+--release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**:
+commit ffd64ab, which adds `doc/release-1.1.rst` (later commits change documents only). Release 1.0
+(commit 655174c) is superseded.
 
 The project's own checks still fail at ss on two items, each a pending row in `signoff/pending`:
 
