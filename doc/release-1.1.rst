@@ -89,7 +89,7 @@ layout: LEF abstract PASS; timing views within 50 ps of the flat block on 684 of
 ss, tt and ff; scan description equal to the stitching report on 8 of 8 chains; every committed
 view equal to the built one. Reports: the TEQ accumulator paths have +2.290 ns of setup slack at
 ss, the intake hops +8.431 and +8.882 ns; worst hold on the crossings at ff +0.021 ns
-(``clk_core`` to ``clk_h``). Shift with the layout's delays: PASS at ss and at ff, 8 of 8 chains with 128 bits each (``make handoff-shift``; the bad input, one scan flop at 60 ns from clock to output, broke that flop's chain alone in run 036). The intake latency test
+(``clk_core`` to ``clk_h``). Shift with the layout's delays: PASS at ss and at ff, 8 of 8 chains with 128 bits each (``make handoff-shift``; its bad input, one scan flop at 60 ns from clock to output, broke that flop's chain alone, ``make handoff-shift-bad`` in the same clone, and every other check rejected its bad input, ``make handoff-check-bad``). The intake latency test
 passes (2 core cycles from capture to ring, 4 allowed; ``make test`` at commit 4e9ff5e).
 
 Views

@@ -60,5 +60,8 @@ byte to the one committed in ``handoff/`` (built from run 036's database); fixed
 crossing hold as in run 036; the shift simulation with the layout's delays PASS at ss and ff on 8
 of 8 chains. The netlists' checksums equal those of the hand-off build on run 036; the GDS's and
 the SPEF files' differ, since the GDS carries its build's dates and each SPEF its ``*DATE``.
+``make -k handoff-check-bad handoff-shift-bad`` in the same clone then passed: each check rejected
+its spoiled input, and with one scan flop (``_85404_``) at 60 ns from clock to output the shift
+simulation broke chain 4, that flop's chain, and passed the other seven.
 
 Excerpts are in ``excerpts/037-signoff.txt``.
