@@ -81,7 +81,7 @@ $(FLOW_STAMPS)/eco_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_repair.odb
 
 $(FLOW_RESULTS)/5_2_eco_hold.odb: $(FLOW_STAMPS)/eco_hold.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_repair.odb RUN_LOG_NAME_STEM=5_2_eco_hold_extract ECO_RC=min
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=fast
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl ECO_ODB=5_2_eco_repair.odb RUN_LOG_NAME_STEM=5_2_eco_hold CORNERS=fast
 
 # shift-mode hold at both corners
 $(FLOW_STAMPS)/eco_shift.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_hold.odb
@@ -89,7 +89,7 @@ $(FLOW_STAMPS)/eco_shift.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_hold.odb
 
 $(FLOW_RESULTS)/5_2_eco_shift.odb: $(FLOW_STAMPS)/eco_shift.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_hold.odb RUN_LOG_NAME_STEM=5_2_eco_shift_extract ECO_RC="max min"
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl ECO_ODB=5_2_eco_hold.odb RUN_LOG_NAME_STEM=5_2_eco_shift CORNERS="slow fast"
 
 # setup at the slow corner again, after the hold sessions
 $(FLOW_STAMPS)/eco_setup.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_shift.odb
@@ -128,9 +128,23 @@ $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb: $(FLOW_STAMPS)/eco_skew.sha
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_2_eco_skew CORNERS=slow
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_skew.odb RUN_LOG_NAME_STEM=5_2_eco_skew_antenna CORNERS=slow
 
+# hold after the skew ECO, which moves clock pins later: functional hold at the fast corner alone, shift-mode
+# hold at both corners (the scripts of the hold sessions above), antenna repair again. Run 036, without
+# these sessions, ended at +0.017 ns of hold at ff behind the clk_h gate that the skew ECO delayed.
+$(FLOW_STAMPS)/eco_skew_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_skew.sha $(addprefix $(FLOW_ROOT)/flow/,eco_hold.tcl eco_shift.tcl) \
+	  $(FLOW_ROOT)/constraints/rxfe_shift.sdc
+
+$(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb: $(FLOW_STAMPS)/eco_skew_hold.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold_extract ECO_RC=min
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl ECO_ODB=5_2_eco_skew_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold CORNERS=fast
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_extract ECO_RC="max min"
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift CORNERS="slow fast"
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_skew_shift.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_antenna CORNERS=slow
+
 # filler cells on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb
-	cp $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb

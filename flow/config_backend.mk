@@ -43,9 +43,14 @@ export GRT_LAYER_ADJUSTMENTS = 0.35 0.3 0.1 0.05 0.05
 # Setup repair at global route, with its parasitics (flow/route_pre.tcl keeps it to setup)
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Overflow stops falling after about ten rounds. A route that keeps some still goes on to detailed
-# routing, so that its DRC count shows.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Rounds of rip-up and reroute against overflow. With 5, runs 033 to 037 kept 131 overflow: 183 of the
+# 206 congested cells of the stage's last report lay over the SRAMs, on three two-pin nets from the read
+# pins on the top edges of u_sym0 and u_ring0 (and of u_sym3 behind its repeaters) to their loads on the
+# far side, which no vertical track crosses, and the rest at the mouth of channel A next to u_taps. The
+# router's search box grows each round, and the detour round an SRAM needs more than 5: with 30 the first
+# route of run 035's trees had none left after 14 rounds (+0.4% wire), and the stage none at its end
+# (trial of run 038). A route that keeps some still goes on to detailed routing, so that its DRC count shows.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Detailed routing: up to 40 rounds, then antenna repair with diodes and the router again, twice at most
