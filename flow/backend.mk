@@ -142,9 +142,18 @@ $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb: $(FLOW_STAMPS)/eco_skew_hold.sha
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift CORNERS="slow fast"
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_skew_shift.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_antenna CORNERS=slow
 
+# last slew touch-up: drivers of nets that the later antenna diodes put over the limit, antenna check again
+$(FLOW_STAMPS)/eco_slew_last.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_skew_hold.sha $(FLOW_ROOT)/flow/eco_slew_last.tcl
+
+$(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb: $(FLOW_STAMPS)/eco_slew_last.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_shift_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_slew_last_extract
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_slew_last.tcl ECO_ODB=5_2_eco_skew_shift_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_slew_last CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_slew_last.odb RUN_LOG_NAME_STEM=5_2_eco_slew_last_antenna CORNERS=slow
+
 # filler cells on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb
-	cp $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
