@@ -512,4 +512,9 @@ were traced to six causes. Each is answered below with the run that shows where 
        025), so global routing now keeps 35% of met1 and 30% of met2.
      - Run 026: 158 overflow at global route, and a detailed route that
        ends at 134 violations, all on the net across ``u_sym0``. Run 027: no
-       violation after the ECO.
+       violation after the ECO. Runs 033 to 037 kept 131 overflow; most of it
+       lay over SRAMs, on two-pin nets between repeaters on both sides of an
+       SRAM, whose detour the global router did not reach in 5 rounds. Run
+       038 (30 rounds): no overflow at the end of global routing, and the
+       first detailed-route pass at 0 violations after 9 rounds (run 037:
+       161 after 40).
