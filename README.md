@@ -9,13 +9,13 @@ neighbor. It is one flat block, `rxfe`, in sky130hd (sky130A,
 sky130_fd_sc_hd, sky130_sram_macros) at 79.488 MHz with ten SRAMs. The chip
 carries two of them.
 
-![Routed layout of rxfe, run 036: ten SRAMs in three columns, logic in the channels](runs/pictures/036-layout.png)
+![Routed layout of rxfe, run 040: ten SRAMs in three columns, logic in the channels](runs/pictures/040-layout.png)
 
-*GDS of run 036 (RTL of commit 6921dcb, flow of commit e791e02), as KLayout draws it with fill
+*GDS of run 040 (RTL of commit 6921dcb, flow of commit 13ce3cb), as KLayout draws it with fill
 (`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol SRAMs in
 the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
 channel B and the stack channels. The routing demand of the same database (`make picture-final`,
-RUDY, in which the SRAMs and the supply grid read as full) is `runs/pictures/036-routing-demand.png`.*
+RUDY, in which the SRAMs and the supply grid read as full) is `runs/pictures/040-routing-demand.png`.*
 
 The specification is `doc/specification.rst`, the ports, registers and windows
 are in `doc/interface.rst`, and the plan review with the test that covers each
@@ -24,47 +24,50 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 036 is the latest layout (`runs/036-skew-and-crossing-eco.rst`): run 035's database
-(the flow of commit e098d42, built by `make signoff` from a clean checkout, `runs/035-clean-checkout-rebuild.rst`)
-through the clock skew and crossing-window ECO that commit e791e02 adds after the session of last
-edits, and `signoff run signoff/rxfe.toml` on it (`runs/excerpts/036-signoff.txt`). Function figures
-come from that sign-off run too. Figures that the ECO cannot change name the run that measured
-them. SRAM timing rests on the kit's typical-only views with a 10% derate, so every slack that
-involves an SRAM is an estimate.
+command. Run 040 is the latest layout (`runs/040-last-slew-session-signed.rst`): `make signoff` from a
+clean checkout of commit 5c0bcf5 (run 038, `runs/038-global-route-without-overflow.rst`: 30 rounds of
+global routing against overflow, hold sessions after the skew ECO), then, in that clone after `git
+pull` to commit 13ce3cb, `make signoff` again, which reran the last slew session that commits 43b8dcf
+to 13ce3cb add (run 039 was its first trial), fill, GDS, the own checks and the sign-off run.
+`signoff run signoff/rxfe.toml --record` on it in the workspace is in `runs/excerpts/040-signoff.txt`.
+Function figures come from that sign-off run too. The hand-off figures (views, fixed timings,
+crossing hold, shift with the layout's delays) are of run 036's layout, release 1.1; `make handoff`
+has not been run on run 040. SRAM timing rests on the kit's typical-only views with a 10% derate, so
+every slack that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 036 |
-| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 036 |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 036 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 036 |
-| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 036 |
+| throughput, FFT cycles per line symbol (backlogged) | at most 286 | 231 | sign-off `bench` (`workload`), run 040 |
+| line symbols missing in the 32-line workload | 0 | 0 | sign-off `bench` (`workload`), run 040 |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 040 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 040 |
+| line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 040 |
 | clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb |
-| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 036 |
-| cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 036 |
+| netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 040 |
+| cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 040 |
 | starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 034 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.830 ns, TNS 0 | global placement, run 032 (shared by runs 033 and 034) |
-| setup slack, `func`, after routing | 0 | +0.168 ns at ss | sign-off `slack`, run 036 |
-| hold slack, `func`, after routing | 0 | +0.017 ns at ff, +0.071 ns at tt, +0.167 ns at ss, all at the `u_symsync.symbol_phase` registers that the skew ECO clocks later (run 034: +0.057 ns at ff) | sign-off `slack`, run 036 |
-| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`) | sign-off `slack`, run 036 |
-| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.74, `clk_h` 4.93, `clk_q` 4.47, `afe_clk` 4.17, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 036 |
-| skew within each domain at ss | 0.6 ns | `clk_core` 0.57, `clk_h` 0.45, `clk_q` 0.10, `hclk` 0.25 ns (run 034: `clk_core` 0.85) | own clock-tree check, run 036 |
-| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.450 ns at ss, 0.197 ns at ff (run 034: 0.542 ns at ss) | own crossing report, run 036 |
-| clock-pin slew at tt | 150 ps | 133.0 ps | sign-off `clocks`, run 036 |
-| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 036 |
-| port skew, both modes | sign-off's bound | PASS (0.668 ns) | sign-off `clocks`, run 036 |
-| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 036 |
-| four-state reset | no unknown control output | PASS | own check, run 037 |
-| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 037 |
-| local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 036 |
-| global routing overflow | 0 | 131 (met4 91, met2 19, met3 18, met1 3) (FAIL) | global route, run 037 (as runs 033 to 036) |
-| detailed routing violations | 0 | 0 after the clock ECO (365 after the first route) | ECO logs, run 033, and sign-off `routing`, run 036 |
-| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 036 |
-| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 036 |
-| antennas | clean | clean | sign-off `antenna`, run 036 |
-| static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 036 |
-| power at the workload | reported, no limit | 164.5 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 036 |
-| electrical (slew, capacitance) | within limits | none over at any corner in either mode | sign-off `electrical`, run 036 |
+| setup slack, `func`, after routing | 0 | +0.148 ns at ss (run 036: +0.168) | sign-off `slack`, run 040 |
+| hold slack, `func`, after routing | 0 | +0.066 ns at ff (`u_teq.shadow_tap[0][29]` into `u_teq.tap[1][13]`), +0.137 ns at tt, +0.225 ns at ss (run 036: +0.017 ns at ff behind the `clk_h` gate that the skew ECO delays) | sign-off `slack`, run 040 |
+| setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.066 ns at ff | sign-off `slack`, run 040 |
+| insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.75, `clk_h` 4.96, `clk_q` 4.50, `afe_clk` 4.18, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 040 |
+| skew within each domain at ss | 0.6 ns | `clk_core` 0.57, `clk_h` 0.49, `clk_q` 0.12, `hclk` 0.23 ns (run 034: `clk_core` 0.85) | own clock-tree check, run 040 |
+| crossing arrivals, `clk_core` to `clk_h` and `clk_q` | within 0.5 ns | 0.470 ns at ss, 0.201 ns at ff (run 034: 0.542 ns at ss) | own crossing report, run 040 |
+| clock-pin slew at tt | 150 ps | 128.0 ps | sign-off `clocks`, run 040 |
+| clock trees built to every register | sign-off's rule | PASS | sign-off `clocks`, run 040 |
+| port skew, both modes | sign-off's bound | PASS (0.678 ns, `shift` `clk_core`) | sign-off `clocks`, run 040 |
+| scan shift through all 8 chains | PASS | PASS, 7,457 scan flops, 932 or 933 a chain | own scan check, run 040 |
+| four-state reset | no unknown control output | PASS | own check, run 040 |
+| utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 040 |
+| local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 040 |
+| global routing overflow | 0 | 0 (runs 033 to 037: 131) | global route, run 038 (the database that run 040 continues) |
+| detailed routing violations | 0 | 0 after round 9 of the first pass, 0 after every ECO session | route and ECO logs, run 038, and sign-off `routing`, run 040 |
+| LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 040 |
+| DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 040 |
+| antennas | clean | clean | sign-off `antenna`, run 040 |
+| static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 040 |
+| power at the workload | reported, no limit | 164.5 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 040 |
+| electrical (slew, capacitance) | within limits | none over at any corner in either mode (run 038: 6 pins at 0.503 to 0.513 ns at ss) | sign-off `electrical`, run 040 |
 | TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.290 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 036's layout |
 | sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.431 and +8.882 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 036's layout |
 | hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.021 ns (`clk_core` to `clk_h`, into `u_symsync.symbol_phase[0]`; run 035: +0.057), +0.235 (`clk_q` to `clk_core`), +0.253 (`clk_h` to `clk_core`) | `make handoff-timings`, run 036's layout |
@@ -87,22 +90,40 @@ sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clon
 workspace). At commit e784af5, on run 036's layout files, `signoff run --record`
 gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`) and `signoff run
 --release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**:
-commit ffd64ab, which adds `doc/release-1.1.rst` (later commits change documents only). Release 1.0
-(commit 655174c) is superseded.
+commit ffd64ab, which adds `doc/release-1.1.rst`. Release 1.0 (commit 655174c) is superseded.
+
+Run 040 is the latest layout and is also **SIGNOFF PASS**, but it is not a release: `make handoff`
+has not been run on it, and its flow has not been rebuilt from an empty clone of its own commit
+(13ce3cb). Runs 038 to 040 (`runs/038-global-route-without-overflow.rst`,
+`runs/039-last-slew-session-trial.rst`, `runs/040-last-slew-session-signed.rst`):
+
+- Global routing with 30 rounds of rip-up and reroute instead of 5 leaves no overflow (131 in runs
+  033 to 037, most of it over SRAMs on two-pin nets whose detour the router had not reached), and the
+  first detailed-route pass ends at 0 violations after 9 rounds (38 minutes).
+- The hold sessions run again after the skew ECO: worst hold +0.066 ns at ff in both modes (release
+  1.1: +0.017 ns).
+- `make signoff` from a clean checkout of commit 5c0bcf5 (run 038) failed sign-off on 6 slew pins on
+  two nets at 0.503 to 0.513 ns at ss; a last slew session (commits 43b8dcf to 13ce3cb) mends them.
+  Its first trial (run 039) left a diode across `u_sym1`, and the router detoured a `clk_core` trunk
+  net to 0.6145 ns; with the slow nets' diodes taken off first, run 040 passes: `make signoff` in
+  run 038's clone after `git pull` to 13ce3cb (28 checks, lock not applicable in the clone), and
+  `signoff run --record` in the workspace on the same files, SIGNOFF PASS with 29 checks and the lock
+  compared (`runs/excerpts/040-signoff.txt`; it wrote `runs/signoff.csv`).
 
 The project's own checks still fail at ss on two items, each a pending row in `signoff/pending`:
 
-- Clock trees: insertion misses its bars at ss by 0.2 to 1.2 ns (`clk_core` 4.74, `clk_h` 4.93 ns;
-  pending after three attempts; the slew repairs of the trees cost about 0.4 ns, and the skew ECO
-  put 0.15 ns onto `clk_h` to close the crossing window). Skew is within 0.6 ns in every domain
-  since the skew ECO of run 036 (`clk_core` 0.85 to 0.57 ns), and the crossing window within
-  0.5 ns (0.542 to 0.450 ns at ss). At ff everything passes.
+- Clock trees: insertion misses its bars at ss by 0.2 to 1.2 ns (run 040: `clk_core` 4.75, `clk_h`
+  4.96 ns; pending after three attempts; the slew repairs of the trees cost about 0.4 ns, and the
+  skew ECO put 0.15 ns onto `clk_h` to close the crossing window). Skew is within 0.6 ns in every
+  domain since the skew ECO of run 036 (`clk_core` 0.85 to 0.57 ns), and the crossing window within
+  0.5 ns (run 040: 0.470 ns at ss). At ff everything passes.
 - Local density reaches 71.4% in the densest 50 um bin after every repair (60% is our bar), in
-  channel B; global routing leaves 131 overflow (met4 91), which the detailed router and the clock
-  session resolve (0 violations).
-- The skew ECO cost hold margin behind the `clk_h` gate `_85352_`: the block's worst hold is now
-  +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`, sign-off's 50 ps of hold
-  uncertainty included), and the `clk_core` to `clk_h` crossing +0.021 ns at ff, down from +0.057.
+  channel B (runs 036 to 040).
+- In release 1.1 (run 036) the skew ECO cost hold margin behind the `clk_h` gate `_85352_`: worst
+  hold +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`, sign-off's 50 ps of hold
+  uncertainty included), and the `clk_core` to `clk_h` crossing +0.021 ns at ff. Run 040's hold
+  sessions after the ECO give +0.066 ns at ff; its crossing-hold report (`make handoff-timings`)
+  has not been run.
 - `tone_clk` leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
   1,490.75 um, bus pins 1,459.47 to 1,523.39 um, from the abstract's pin map).
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
@@ -187,7 +208,8 @@ layout's delays at ss and ff (`make handoff-shift`, about 25 minutes a corner; i
 `make handoff-shift-bad`); the integration notes are `doc/integration.rst` and the release records
 `doc/release-1.0.rst` and `doc/release-1.1.rst`.
 
-The layout of run 036 has the settings of the flow of commit e791e02. Runs 032 to 036 were built
+The layout of run 040 has the settings of the flow of commit 13ce3cb, and that of release 1.1 (run
+036) those of commit e791e02. Runs 032 to 040 were built
 with 8 threads through global routing and 12 from detailed routing on, the counts that the makefiles
 pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same configuration but not
 the same wires. Its picture comes from `make picture-gds` (`flow/gds_picture.py` on the final GDS).
