@@ -88,7 +88,8 @@ Run 037 (`runs/037-clean-checkout-rebuild.rst`) ran `make signoff` from a clean 
 e791e02 and rebuilt run 036's database byte for byte (GDS equal but for its header dates); its
 sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
 workspace). At commit e784af5, on run 036's layout files, `signoff run --record`
-gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`) and `signoff run
+gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`, since rewritten by run
+040's run of record) and `signoff run
 --release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**:
 commit ffd64ab, which adds `doc/release-1.1.rst`. Release 1.0 (commit 655174c) is superseded.
 
