@@ -462,7 +462,11 @@ were traced to six causes. Each is answered below with the run that shows where 
        ns at ss and 0.197 ns at ff (own checks, run 036), SIGNOFF PASS with
        hold down to +0.017 ns at ff behind ``_85352_``. Skew and the crossing
        window are closed; insertion (4.17 to 4.74 ns for ``clk_core``, 4.93
-       ns for ``clk_h``) stays open (pending row ``clock-trees``).
+       ns for ``clk_h``) stays open (pending row ``clock-trees``). Run 040,
+       with hold sessions after the skew ECO: skew 0.57 ns in ``clk_core``
+       and 0.49 ns in ``clk_h``, crossing window 0.470 ns at ss and 0.201 ns
+       at ff, insertion 4.18 to 4.75 ns for ``clk_core`` and up to 4.96 ns
+       for ``clk_h``, worst hold +0.066 ns at ff (SIGNOFF PASS).
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
        the east strip stood empty (91.7% in the densest 50 um bin after the

@@ -11,13 +11,12 @@ The facts here come from the specification, the interface, the constraints and
 the flow's floorplan and grid settings. Every figure that depends on the layout
 is taken from the files that ``make handoff`` and the project's own checks write
 on the final database, or from the sign-off run, and names its run. The figures
-below are of run 036, the layout of *RXFE release 1.1*: run 035's database
-(*RXFE release 1.0*) through the clock skew and crossing-window ECO of the flow,
-which changed 18 clock cells and connections and nothing else. Figures that the
-ECO cannot change (pin map, grid, scan description) were read on run 034's
-database, which run 035 rebuilt byte for byte, and name that run; they were
-read again on run 036's files where the text says so. The views in
-``handoff/`` are built from run 036's database.
+below are of run 040, the layout of *RXFE release 1.2*: the flow of release
+1.1 (*RXFE release 1.1*) with global routing run to no overflow, hold sessions
+after the clock skew ECO, and a last slew session on the routed database. The
+views in ``handoff/`` are built from run 040's database. Figures that no flow
+change since run 034 touches (pin map, grid) were read on run 034's database
+and name that run.
 
 Views
 -----
@@ -51,7 +50,7 @@ scan                      ``rxfe_scan.txt``,               chains, segments with
 The small views are committed in ``handoff/``, and ``make handoff`` fails if the
 ones that it builds differ from them by a byte (``make handoff-match``). Sizes
 and checksums of the GDS, the netlists and the SPEF files (``make
-handoff-record``) are in *RXFE release 1.0*.
+handoff-record``) are in the release record, *RXFE release 1.2*.
 
 Outline and pins
 ----------------
@@ -114,6 +113,9 @@ south  met2   ``htrans[1:0]`` 813.44 to 895.32; ``haddr[12:0]`` 841.04 to 1,081.
               1,369.12; ``hclk`` 1,120.72; ``irq`` 1,129.00
 =====  =====  ===========================================================================
 
+The pin map that the same target writes from run 040's abstract equals run
+036's line for line, and run 040's abstract equals run 036's byte for byte.
+
 Each forwarded clock leaves the edge among the pins of its bus: ``afe_clk`` at
 1,199.71 um inside the AFE bus's 1,165.71 to 1,202.43 um, and ``tone_clk`` at
 1,490.75 um inside the tone bus's 1,459.47 to 1,523.39 um, so the chip's wires
@@ -153,7 +155,7 @@ at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 Clock trees
 ~~~~~~~~~~~
 
-The trees of run 036, counted in its final database:
+The trees of run 040, counted in its final database by cell name and type:
 
 - ``clk_core``: the pin on the north edge (1,108.76 um) drives four cells
   beside it: the divider branch's buffer (``clk_core_divider``), the two
@@ -162,11 +164,12 @@ The trees of run 036, counted in its final database:
   ``_0``, about 1.2 ns at ss) that holds the ``clk_core`` tree back by what the
   dividers and bypass muxes add to the divided trees. Six root buffers at the
   north edge drive four levels of ``clkbuf_16`` into the channels (17, 17, 56
-  and 175 at levels 4 to 1) and 429 leaf buffers; 1,050 small buffers and
-  delay cells pad the early branches. The 558 clock gates (``sdlclkp_4``,
-  cloned next to their registers) hang on the lower levels; 291 ``clkbuf_16``
-  behind gates drive their registers, and 19 delay cells ahead of gates keep
-  the gated registers of the crossings in the window. The eight gates of the
+  and 175 at levels 4 to 1) and 411 leaf buffers; 1,046 small buffers and
+  delay cells pad the early branches, and 17 more sit ahead of leaf buffers. The 558 clock gates (``sdlclkp_4``,
+  cloned next to their registers) hang on the lower levels; 290 ``clkbuf_16``
+  behind gates drive their registers, and 19 delay cells ahead of gates and one
+  ahead of a gate's ``clkbuf_16`` keep the gated registers of the crossings in
+  the window. The eight gates of the
   FFT's odd buffer (``u_fft.u_post``) hang on a level-2 repeater's net, since
   the skew ECO took out the level-1 buffer that fed only them.
 - Divider branch: ``clk_core_divider`` (``clkbuf_8``) clocks the two divider
@@ -185,16 +188,16 @@ The trees of run 036, counted in its final database:
   ``scan_mode`` its mux (``u_mux_ahb``) takes a level-2 ``clk_core`` buffer.
 
 Insertion and skew at ss and ff (own clock-tree check, ``make clock-report``,
-run 036, extracted parasitics):
+run 040, extracted parasitics):
 
 =====================  ======================  ======================  =====================
 clock                  ss insertion (ns)       ff insertion (ns)       skew ss / ff (ns)
 =====================  ======================  ======================  =====================
-``clk_core``           4.17 to 4.74            1.59 to 1.85            0.57 / 0.26
-``clk_h``              4.48 to 4.93            1.65 to 1.82            0.45 / 0.17
-``clk_q``              4.38 to 4.47            1.60 to 1.66            0.10 / 0.06
-``hclk``               1.36 to 1.61            0.50 to 0.59            0.25 / 0.10
-``afe_clk`` pin        4.17                    1.53
+``clk_core``           4.18 to 4.75            1.59 to 1.86            0.57 / 0.27
+``clk_h``              4.47 to 4.96            1.64 to 1.84            0.49 / 0.19
+``clk_q``              4.38 to 4.50            1.60 to 1.67            0.12 / 0.07
+``hclk``               1.39 to 1.62            0.51 to 0.60            0.23 / 0.09
+``afe_clk`` pin        4.18                    1.54
 ``tone_clk`` pin       4.22                    1.55
 =====================  ======================  ======================  =====================
 
@@ -202,25 +205,27 @@ The specification allows 3.5 ns to the ``clk_core`` registers and 4.0 ns to
 the divided ones and the forwarded clock pins at ss, and 0.6 ns of skew in each
 domain. The insertion limits are missed by 0.2 to 1.2 ns at ss (see Open
 items); skew is within its limit in every domain. At ss the earliest
-``clk_core`` sinks are a lockup latch and the SRAMs' read clocks (4.17 to 4.27
-ns), whose clocks the flow steps forward where their reads lack slack, and the
-latest are leaf registers of the tone block at 4.74 ns. In run 034, before the
-skew ECO, the 71 registers of the FFT's odd buffer arrived at 5.02 ns (skew 0.85
-ns). The views carry these figures: the chip's tree for ``clk_core`` sees the
+``clk_core`` sinks arrive at 4.18 ns (in run 036 these were a lockup latch
+and the SRAMs' read clocks, whose clocks the flow steps forward where their
+reads lack slack), and the latest is the FFT register
+``u_fft.bank1_word[25]`` at 4.75 ns; the latest ``clk_h`` sinks are
+``u_symsync.symbol_phase`` at 4.96 ns, behind the gate that the skew ECO
+delays. In run 034, before the skew ECO, the 71 registers of the FFT's odd
+buffer arrived at 5.02 ns (skew 0.85 ns). The views carry these figures: the chip's tree for ``clk_core`` sees the
 block as its ``clk_core`` pin with these latencies inside the arcs.
 
 =================================================================  =====================  =================================
-figure at ss                                                       specification's limit  run 036, own clock-tree check
+figure at ss                                                       specification's limit  run 040, own clock-tree check
 =================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                          3.5 ns                 4.17 to 4.74 ns (over)
-insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.93 ns (over)
-insertion delay to the ``afe_clk`` and ``tone_clk`` pins           4.0 ns                 4.17 and 4.22 ns (over)
-forwarded clocks at the pins after ``clk_core`` at its pin, rise                          3.89 and 3.97 ns (the views' arcs)
+insertion delay to ``clk_core`` registers                          3.5 ns                 4.18 to 4.75 ns (over)
+insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.96 ns (over)
+insertion delay to the ``afe_clk`` and ``tone_clk`` pins           4.0 ns                 4.18 and 4.22 ns (over)
+forwarded clocks at the pins after ``clk_core`` at its pin, rise                          3.89 and 3.96 ns (the views' arcs)
 =================================================================  =====================  =================================
 
 The forwarded clocks' arcs in the views (``afe_clk`` and ``tone_clk`` from
-``clk_core``, rising edge) are 3.89 and 3.97 ns at ss and 1.39 and 1.41 ns at
-ff. The own check reads 4.17 and 4.22 ns at ss because it times the block with
+``clk_core``, rising edge) are 3.89 and 3.96 ns at ss and 1.39 and 1.40 ns at
+ff (run 040). The own check reads 4.18 and 4.22 ns at ss because it times the block with
 its sign-off constraints, which drive ``clk_core`` through a
 ``sky130_fd_sc_hd__buf_4``; the views are written without driving cells, since
 the chip brings its own (read on run 034's database at ss: 4.17 ns to
@@ -233,7 +238,7 @@ Registers on ``clk_core`` and on the divided clocks exchange data directly,
 since every ``clk_q`` and ``clk_h`` rising edge is also a ``clk_core`` rising
 edge. The requirements bound the difference between launch and capture
 arrivals on every such path at 0.5 ns. The own crossing report (``make
-crossing-report``, run 036) lists every ``clk_core`` to ``clk_h`` and
+crossing-report``, run 040) lists every ``clk_core`` to ``clk_h`` and
 ``clk_core`` to ``clk_q`` path in both directions at ss and ff, with each
 capture register's arrival, its launching registers' earliest and latest
 arrivals and the farthest launch:
@@ -241,45 +246,50 @@ arrivals and the farthest launch:
 ======  =====  =========================  =====================================================
 corner  paths  worst difference (ns)      over 0.5 ns
 ======  =====  =========================  =====================================================
-ss      4,169  0.450                      none (worst: the ``clk_q`` to ``clk_core`` gate
-                                          ``_85399__clone_2``; run 034: 0.542 ns, 9 paths
-                                          over, at the gates ``_85401_`` and ``_85352_``)
-ff      4,169  0.197                      none
+ss      4,169  0.470                      none (worst: the ``clk_q`` to ``clk_core`` gate
+                                          ``_85399__clone_2``; run 036: 0.450 ns; run 034:
+                                          0.542 ns, 9 paths over, at the gates ``_85401_``
+                                          and ``_85352_``)
+ff      4,169  0.201                      none
 ======  =====  =========================  =====================================================
 
 Hold on these crossings at ff is the requirements' known risk, since it sees
 the whole difference between the trees. Worst hold slack of each direction at
-ff in functional mode (``make handoff-timings``, run 036, extracted as sign-off
+ff in functional mode (``make handoff-timings``, run 040, extracted as sign-off
 extracts; scan data pins are left out, since ``scan_en`` is held low in
 ``func`` and sign-off times the chains in ``shift``):
 
 ======================  =====  ==========  ================================================================
 crossing                paths  hold (ns)   path
 ======================  =====  ==========  ================================================================
-``clk_core`` to clk_h     226  +0.021      ``u_sched.load_timing[8]`` to ``u_symsync.symbol_phase[0]``
-``clk_h`` to clk_core      58  +0.253      ``u_tone.u_bus.stage_taken`` to ``u_tone.stage_valid``
+``clk_core`` to clk_h     226  +0.077      ``u_tone.stage_first`` to ``u_tone.u_bus.tone_first``
+``clk_h`` to clk_core      58  +0.242      ``u_symsync.snap_timing[8]`` to ``u_sched.switch_wait[1]``
 ``clk_core`` to clk_q       0              no register path
-``clk_q`` to clk_core     423  +0.235      ``u_intake.capture_data[4]`` to ``u_intake.ring_wdata0[20]``
+``clk_q`` to clk_core     423  +0.291      ``u_intake.capture_data[0]`` to ``u_intake.ring_wdata0[16]``
 ======================  =====  ==========  ================================================================
 
-The ``clk_core`` to ``clk_h`` figure was +0.057 ns in run 035: the skew ECO
-put a ``clkbuf_1`` ahead of the ``clk_h`` gate ``_85352_`` to bring it into the
-crossing window, and its registers, ``u_symsync.symbol_phase``, now take their
-clock about 0.24 ns later at ss. The block's worst hold at ff in sign-off
-(+0.017 ns, with 50 ps of hold uncertainty) is the scan hop into
-``u_symsync.symbol_phase[0]``, behind the same gate.
+The ``clk_core`` to ``clk_h`` figure was +0.057 ns in run 035 and +0.021 ns
+in run 036: the skew ECO puts a ``clkbuf_1`` ahead of the ``clk_h`` gate
+``_85352_`` to bring it into the crossing window, so its registers,
+``u_symsync.symbol_phase``, take their clock about 0.24 ns later at ss, and
+from run 038 on a hold session after the ECO pads the shortest paths at ff (the
+scan hop into ``u_symsync.symbol_phase[0]``, +0.007 ns before it, among
+them). The
+block's worst hold at ff in sign-off (run 040, +0.066 ns with 50 ps of hold
+uncertainty, in both modes) is ``u_teq.shadow_tap[0][29]`` into
+``u_teq.tap[1][13]``, inside ``clk_core``.
 
 The architecture fixes two timings, which the same target reports at ss on the
 final database (functional constraints, sign-off's extraction):
 
 - The TEQ adds the lane sum into its 40-bit accumulator in one core cycle:
   the 40 register-to-register paths into ``u_teq.accumulator`` have at least
-  2.290 ns of setup slack at ss (worst from ``u_teq.sum_clear`` to bit 36;
-  data arrives 13.75 ns after the launching edge, 16.04 ns required).
+  2.286 ns of setup slack at ss in run 040 (worst from ``u_teq.sum_clear`` to
+  bit 36; data arrives 13.77 ns after the launching edge, 16.06 ns required).
 - A sample reaches the ring two core cycles after its ``clk_q`` capture edge
   (four allowed): the capture register to the ring write register (one core
   cycle, 16 endpoints) has 8.431 ns of slack at ss, and the ring write register
-  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.882 ns. The
+  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.873 ns (run 040). The
   intake latency test (``make intake-unit``, *RXFE specification*, Intake)
   checks the cycle count on the RTL: 307 samples, each written 2 core cycles
   after its capture edge, and it fails on RTL with three more register stages
@@ -318,7 +328,7 @@ For example, an AFE sample launched on a rising edge of ``afe_clk`` at the pin
 must reach ``afe_data`` no later than 22 ns after that edge, and the block takes
 it 50.322 ns after it. For the AHB ports the reference lies inside the block,
 so the budget at the pin is the one above shifted by the mean ``hclk`` latency
-to the block's registers: in run 034, 1.41 ns at ss, 0.76 ns at tt and 0.50 ns
+to the block's registers: in run 040, 1.42 ns at ss, 0.77 ns at tt and 0.50 ns
 at ff from the ``hclk`` pin (sign-off's clock figures).
 
 ``rst_n`` and ``hresetn`` assert asynchronously and carry no hold check. The
@@ -343,28 +353,28 @@ The views give, for every input, its setup and hold time against the clock at
 its pin and, for every output, its delay from that clock (``make
 handoff-check-models`` lists every figure). The ports of the AFE and tone
 buses are related to ``clk_core`` in the views; the table gives them also
-against the forwarded clock at its pin, which is the view's figure less (for
-inputs) or minus (for outputs) the forwarded clock's rising arc above. Run 034,
-worst figure of each group; in run 036's views only the ``tone_ready`` hold
-moved (by 0.08 ns at ss and 0.03 ns at ff), with the clock of
-``u_tone.u_bus.stage_taken``; ``tone_valid`` moved as much, inside the tone bus
-range, and the other figures of the table are unchanged at the precision
-given:
+against the forwarded clock at its pin: the view's setup figure plus the
+forwarded clock's rising arc above, and its hold and output figures less that
+arc (the forwarded edge at the pin comes that much after the ``clk_core`` edge
+at its pin). Run 040, worst figure of each group, from the figures that ``make
+handoff-check-models`` lists; against run 036's views the figures of the table
+moved by at most 0.06 ns at either corner, and any single figure of the views
+by at most 0.33 ns (``tone_data[12]`` at ss):
 
 ======================================  =================  =================  ==================
 figure                                  reference          ss                 ff
 ======================================  =================  =================  ==================
-AFE inputs, setup                       ``afe_clk`` pin    1.85 ns            0.57 ns
-AFE inputs, hold                        ``afe_clk`` pin    -1.15 ns           -0.39 ns
-``tone_ready``, setup                   ``tone_clk`` pin   2.15 ns            0.77 ns
-``tone_ready``, hold                    ``tone_clk`` pin   -1.09 ns           -0.36 ns
-tone bus outputs, delay                 ``tone_clk`` pin   2.27 to 2.88 ns    0.76 to 0.95 ns
-AHB inputs, setup                       ``hclk`` pin       up to 5.29 ns      up to 1.52 ns
-                                                           (``haddr[12]``)
-AHB inputs, hold                        ``hclk`` pin       up to 0.08 ns      up to 0.09 ns
+AFE inputs, setup                       ``afe_clk`` pin    1.87 ns            0.57 ns
+AFE inputs, hold                        ``afe_clk`` pin    -1.20 ns           -0.41 ns
+``tone_ready``, setup                   ``tone_clk`` pin   2.18 ns            0.78 ns
+``tone_ready``, hold                    ``tone_clk`` pin   -1.10 ns           -0.36 ns
+tone bus outputs, delay                 ``tone_clk`` pin   2.31 to 2.93 ns    0.76 to 1.01 ns
+AHB inputs, setup                       ``hclk`` pin       up to 5.23 ns      up to 1.51 ns
+                                                           (``haddr[12]``)    (``haddr[12]``)
+AHB inputs, hold                        ``hclk`` pin       up to 0.07 ns      up to 0.09 ns
                                                            (``hready``)       (``hsel``)
-AHB outputs, delay                      ``hclk`` pin       2.22 to 2.75 ns    0.76 to 0.95 ns
-``hresetn`` to the AHB registers        ``hclk`` pin       2.03 ns            0.78 ns
+AHB outputs, delay                      ``hclk`` pin       2.23 to 2.77 ns    0.76 to 0.95 ns
+``hresetn`` to the AHB registers        ``hclk`` pin       2.03 ns            0.79 ns
 ======================================  =================  =================  ==================
 
 A positive setup or hold is what the chip's path must leave at the pin; a
@@ -483,11 +493,11 @@ at the west and east edges of each instance.
 The specification allows 3% of static drop per rail for the block at ss, with
 each SRAM counted at 8 mW. Because the drops of the chip's grid and the block's
 grid add, the chip's share is what its own limit leaves after the block's
-figure. Block drop, measured by sign-off from the ring in run 036: 1.15% on VDD
+figure. Block drop, measured by sign-off from the ring in run 040: 1.15% on VDD
 and 1.07% on VSS (18.5 mV and 17.1 mV, both at ``u_ring1``), with each SRAM at
 8 mW.
 
-Power at the workload, from sign-off's power check on run 036 (ss, functional
+Power at the workload, from sign-off's power check on run 040 (ss, functional
 mode, activity of the 32-line workload run of the bench, 2.53 ms): 164.5 mW,
 of which 121.4 mW are the SRAMs (as their views give them and at 8 mW of
 standby each), 21.7 mW the clock network, 12.3 mW the registers, 9.2 mW the
@@ -561,25 +571,25 @@ shows that the hop holds without it.
 ====================================================================  =================================
 figure (``rxfe_scan.txt``)                                            value
 ====================================================================  =================================
-chains and their lengths                                              run 034: 8 chains, 932 flops each and 933 on chain 7; 7,457 scan flops of 7,457
-segments, lockup latches, and the clock port and edge of each         run 034: chain 0 runs clk_q (25), the two divider flops (clk_core), hclk (142), clk_h (363) and clk_core (400) flops with a lockup latch after each of the first four; chains 1 to 7 are all clk_core; every flop takes its scan input on the rising edge of clk_core
-tree of the first and last flop of each chain                         run 034: clk_q first on chain 0, clk_core first on the others, clk_core last on all eight
-clock gates with their test enable on ``scan_en``                     run 034: 558 of 558
+chains and their lengths                                              run 040 (as run 034): 8 chains, 932 flops each and 933 on chain 7; 7,457 scan flops of 7,457
+segments, lockup latches, and the clock port and edge of each         run 040 (as run 034): chain 0 runs clk_q (25), the two divider flops (clk_core), hclk (142), clk_h (363) and clk_core (400) flops with a lockup latch after each of the first four; chains 1 to 7 are all clk_core; every flop takes its scan input on the rising edge of clk_core
+tree of the first and last flop of each chain                         run 040 (as run 034): clk_q first on chain 0, clk_core first on the others, clk_core last on all eight
+clock gates with their test enable on ``scan_en``                     run 040 (as run 034): 558 of 558
 ====================================================================  =================================
 
 The chains were shifted in simulation with the layout's delays (``make
-handoff-shift``, run 036): OpenSTA writes the SDF of the final database with
+handoff-shift``, run 040): OpenSTA writes the SDF of the final database with
 each corner's parasitics, and Icarus Verilog annotates it on the kit's cell
 models with their timing paths. 128 bits went through each of the 8 chains at
 20 MHz at ss and at ff. Every cell's delays are annotated; of the wire delays,
 those into the clock network, the scan path, and the scan-enable and
-scan-mode nets (19,172 at ss), since the functional wires, which the scan muxes
+scan-mode nets (19,268 at ss), since the functional wires, which the scan muxes
 deselect in shift, do not reach a shifted bit and Icarus annotates wires
 slowly. The SRAMs' delays are left out, since their models have no timing
 paths and no SRAM is on a chain. The same target with one scan flop given 60
 ns from clock to output (``make handoff-shift-bad``) breaks that flop's chain
-and only that one. Sign-off times shift at every corner: worst hold +0.017 ns
-at ff.
+and only that one (run 040: chain 4, with the other seven passing). Sign-off
+times shift at every corner: worst hold +0.066 ns at ff.
 
 The cell order of every chain, from ``scan_in`` to ``scan_out``, is in
 ``rxfe_scan_chains.csv``, with the netlist's cell names. The description is
@@ -590,21 +600,24 @@ stitching writes, chain by chain, with every cell on the same clock.
 Open items
 ----------
 
-The block is signed off (run 036, SIGNOFF PASS). What the project's own checks
+The block is signed off (run 040, SIGNOFF PASS). What the project's own checks
 leave open at ss is listed here with its figure; each is a pending row in
 ``signoff/pending``.
 
 =============================================================  =================================================================================================================================================
-item                                                           figure, run 036
+item                                                           figure, run 040
 =============================================================  =================================================================================================================================================
-clock insertion against the specification's limits at ss       over: ``clk_core`` 4.17 to 4.74 ns (3.5 allowed), ``clk_h`` 4.93, ``clk_q`` 4.47, ``afe_clk`` 4.17, ``tone_clk`` 4.22 ns (4.0 allowed); met at ff
+clock insertion against the specification's limits at ss       over: ``clk_core`` 4.18 to 4.75 ns (3.5 allowed), ``clk_h`` 4.96, ``clk_q`` 4.50, ``afe_clk`` 4.18, ``tone_clk`` 4.22 ns (4.0 allowed); met at ff
 local density after every repair                               over: 71.4% in the densest 50 um bin (60% is the project's bar), in channel B
 =============================================================  =================================================================================================================================================
 
-Skew (``clk_core`` 0.57 ns at ss) and the crossing window (0.450 ns at ss) met
-their limits in run 036, after the skew ECO; in run 034 they read 0.85 and
-0.542 ns. The ECO left the block's worst hold at +0.017 ns at ff, behind the
-``clk_h`` gate that it delayed.
+Skew (``clk_core`` 0.57 ns at ss) and the crossing window (0.470 ns at ss) meet
+their limits since the skew ECO of run 036; in run 034 they read 0.85 and 0.542
+ns. The hold sessions after the ECO leave the block's worst hold at +0.066 ns at
+ff (release 1.1: +0.017 ns). They aim at 0.08 ns, but the repair estimates
+every wire from the placement once it starts: on those estimates the worst path
+(``u_teq.shadow_tap[0][29]`` into ``u_teq.tap[1][13]``) reads +0.121 ns, on the
+extracted wires +0.066 ns, so the sessions leave it as it is.
 
 The other open items do not depend on the layout.
 
