@@ -40,7 +40,7 @@ lock compared, and wrote ``runs/signoff.csv`` (excerpts of both runs in ``excerp
 
 - setup +0.148 ns at ss (``u_sym2`` read port into ``u_tone.capture[10]``), +2.618 ns at tt;
 - hold +0.066 ns at ff in both modes (``u_teq.shadow_tap[0][29]`` into ``u_teq.tap[1][13]``; run
-  036: +0.017 ns), +0.137 ns at tt, +0.225 ns at ss; shift-mode hold +0.364 ns at ss;
+  036: +0.017 ns), +0.137 ns at tt, +0.206 ns at ss; shift-mode hold +0.364 ns at ss;
 - electrical: no pin over a limit at any corner (worst signal slew at ss on SRAM address pins, 0.436
   ns);
 - clock slew 127.98 ps at tt; port skew within bounds (``shift`` ``clk_core`` 0.678 ns of 1.5);
@@ -55,4 +55,6 @@ Not done on this layout
 
 The hand-off views, the fixed-timing and crossing-hold reports and the shift simulation with the
 layout's delays (``make handoff``) were not run on this layout; the committed views in ``handoff/``
-are still run 036's (release 1.1).
+are still run 036's (release 1.1). They were run later, on this layout and on run 041's rebuild of
+it, which is release 1.2 (*041: make signoff from a clean checkout of run 040's flow*). The hold figure at ss was given here
+as +0.225 ns at first; sign-off's figure is +0.206 ns.

@@ -28,3 +28,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 038,make signoff from a clean checkout of 5c0bcf5 (30 global-route rounds; hold sessions after the skew ECO),sign-off (SIGNOFF FAIL: electrical, 6 pins on two nets at 0.503 to 0.513 ns at ss; own checks open: clock-tree insertion and local density),0.149,0,0.066,0,0,666469,,038-global-route-without-overflow.rst
 039,last slew session on run 038 (trial; commits 43b8dcf and fdff41c),sign-off stopped (electrical FAIL: clk_core trunk pin at 0.6145 ns at ss after a reroute; clk_core skew 0.711 ns),0.149,,,0,0,,,039-last-slew-session-trial.rst
 040,last slew session with diodes taken off (commit 13ce3cb; make signoff in run 038's clone after git pull),sign-off (SIGNOFF PASS; own checks open: clock-tree insertion and local density),0.148,0,0.066,0,0,666507,,040-last-slew-session-signed.rst
+041,make signoff from a clean checkout of 9a95ef8 (flow of 13ce3cb),sign-off (SIGNOFF PASS; same final database as run 040; own checks open: clock-tree insertion and local density),0.148,0,0.066,0,0,666507,,041-clean-checkout-rebuild.rst
