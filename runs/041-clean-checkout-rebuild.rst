@@ -32,6 +32,9 @@ The same layout
   difference.
 - The own checks' reports equal run 040's apart from the clone's folder name in their paths.
 
+Hold buffers in the final database, counted by cell name: 332 (330 ``dlygate4sd3_1``, one
+``buf_2``, one ``buf_8``; run 036, release 1.1: 305).
+
 So run 040's figures are this run's too, and run 040's layout is rebuilt by one command from a clean
 checkout.
 
@@ -56,7 +59,15 @@ at ff, power 164.5 mW, cell area 666,507 um2); ``lock`` and ``record`` were not 
 clone lay outside the workspace, with no locked limits beside it), and the ``runs/signoff.csv``
 that it wrote equals the committed one, which run 040's run of record wrote.
 
-In the workspace, with ``build`` linked to run 040's build folder, ``signoff run signoff/rxfe.toml
+In the workspace, with ``build`` linked to this run's build folder, at commit 2b8c057, ``signoff run
+signoff/rxfe.toml --record --out build/signoff/rec041 -j 8`` gave **SIGNOFF PASS**, 29 checks
+passing with the lock compared, and rewrote ``runs/signoff.csv`` without a change.
+At commit b1b6c1c (this record's first version), ``signoff run signoff/rxfe.toml --release --out
+build/signoff/rel041 -j 8`` on the same files gave **SIGNOFF PASS**, 30 checks passing under the
+release bars, ``lock`` and ``record`` (18 of 18 figures) included; ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` were not applicable.
+
+Before this run ended, with ``build`` linked to run 040's build folder, ``signoff run signoff/rxfe.toml
 --release --out build/signoff/rel040 -j 3`` on run 040's files (the same database) gave **SIGNOFF
 PASS**, 30 checks passing under the release bars, ``lock`` and ``record`` (18 of 18 figures)
 included; ``frozen``, ``rebuilt``, ``levels`` and ``faults`` were not applicable.
@@ -84,7 +95,9 @@ Then, after ``git pull`` to commit 2b8c057 (the updated views) in the same clone
 folder emptied, ``make -j 3 handoff`` on run 041's results passed as a whole: every view equal to
 the committed one (``make handoff-match``, 8 of 8), the same checks, fixed timings, crossing hold
 and shift results as on run 040's files, and the netlists' checksums equal to those of the build on
-run 040's files (the GDS's and the SPEF files' differ by their build dates).
+run 040's files (the GDS's and the SPEF files' differ by their build dates). ``make -k
+handoff-check-bad handoff-shift-bad`` in the same clone on run 041's results then passed: each check
+rejected its spoiled input, and the slow scan flop ``_85404_`` broke chain 4 alone.
 
 A weakness read on this layout
 ------------------------------

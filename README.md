@@ -11,7 +11,8 @@ carries two of them.
 
 ![Routed layout of rxfe, run 040: ten SRAMs in three columns, logic in the channels](runs/pictures/040-layout.png)
 
-*GDS of run 040 (RTL of commit 6921dcb, flow of commit 13ce3cb), as KLayout draws it with fill
+*GDS of run 040, the layout of release 1.2, which run 041 rebuilt from a clean checkout (RTL of
+commit 6921dcb, flow of commit 13ce3cb), as KLayout draws it with fill
 (`make picture-gds`): the ring, taps and state SRAMs in the west column, the four symbol SRAMs in
 the middle one, the two FFT banks in the east one, and the logic in channel A (590 um wide),
 channel B and the stack channels. The routing demand of the same database (`make picture-final`,
@@ -24,16 +25,14 @@ finding is `doc/design_review.rst`.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (table `runs/runs.csv`) and from the sign-off
-command. Run 040 is the latest layout (`runs/040-last-slew-session-signed.rst`): `make signoff` from a
-clean checkout of commit 5c0bcf5 (run 038, `runs/038-global-route-without-overflow.rst`: 30 rounds of
-global routing against overflow, hold sessions after the skew ECO), then, in that clone after `git
-pull` to commit 13ce3cb, `make signoff` again, which reran the last slew session that commits 43b8dcf
-to 13ce3cb add (run 039 was its first trial), fill, GDS, the own checks and the sign-off run.
-`signoff run signoff/rxfe.toml --record` on it in the workspace is in `runs/excerpts/040-signoff.txt`.
-Function figures come from that sign-off run too. The hand-off figures (views, fixed timings,
-crossing hold, shift with the layout's delays) are of run 036's layout, release 1.1; `make handoff`
-has not been run on run 040. SRAM timing rests on the kit's typical-only views with a 10% derate, so
-every slack that involves an SRAM is an estimate.
+command. The layout is run 040's (`runs/040-last-slew-session-signed.rst`), **release 1.2**
+(`doc/release-1.2.rst`): run 041 (`runs/041-clean-checkout-rebuild.rst`) ran `make signoff` from a
+clean checkout of commit 9a95ef8 and rebuilt run 040's final database byte for byte (its GDS differs
+only in its header dates), with SIGNOFF PASS. Where a row names run 040, run 041's figure is the
+same. Function figures come from the same sign-off runs, and the hand-off figures (views, fixed
+timings, crossing hold, shift with the layout's delays) from `make handoff` on run 040's and run
+041's files. SRAM timing rests on the kit's typical-only views with a 10% derate, so every slack
+that involves an SRAM is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -48,7 +47,7 @@ every slack that involves an SRAM is an estimate.
 | starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 034 |
 | setup slack at ss, `func`, placed | at least -0.63 ns at placement | +0.830 ns, TNS 0 | global placement, run 032 (shared by runs 033 and 034) |
 | setup slack, `func`, after routing | 0 | +0.148 ns at ss (run 036: +0.168) | sign-off `slack`, run 040 |
-| hold slack, `func`, after routing | 0 | +0.066 ns at ff (`u_teq.shadow_tap[0][29]` into `u_teq.tap[1][13]`), +0.137 ns at tt, +0.225 ns at ss (run 036: +0.017 ns at ff behind the `clk_h` gate that the skew ECO delays) | sign-off `slack`, run 040 |
+| hold slack, `func`, after routing | 0 | +0.066 ns at ff (`u_teq.shadow_tap[0][29]` into `u_teq.tap[1][13]`), +0.137 ns at tt, +0.206 ns at ss (run 036: +0.017 ns at ff behind the `clk_h` gate that the skew ECO delays) | sign-off `slack`, run 040 |
 | setup, hold and removal, `shift`, after routing | 0 | met at every corner; worst hold +0.066 ns at ff | sign-off `slack`, run 040 |
 | insertion delay at ss | 3.5 ns `clk_core`, 4.0 ns divided and forwarded | `clk_core` 4.75, `clk_h` 4.96, `clk_q` 4.50, `afe_clk` 4.18, `tone_clk` 4.22 ns (FAIL, pending) | own clock-tree check, run 040 |
 | skew within each domain at ss | 0.6 ns | `clk_core` 0.57, `clk_h` 0.49, `clk_q` 0.12, `hclk` 0.23 ns (run 034: `clk_core` 0.85) | own clock-tree check, run 040 |
@@ -60,43 +59,39 @@ every slack that involves an SRAM is an estimate.
 | four-state reset | no unknown control output | PASS | own check, run 040 |
 | utilization at the floorplan | 48% +- 0.5 | 47.93% | own check, run 040 |
 | local density, densest 50 um bin after every repair | 60% (own bar) | 71.4%, 36 bins over 60% (FAIL, pending) | own check, run 040 |
-| global routing overflow | 0 | 0 (runs 033 to 037: 131) | global route, run 038 (the database that run 040 continues) |
-| detailed routing violations | 0 | 0 after round 9 of the first pass, 0 after every ECO session | route and ECO logs, run 038, and sign-off `routing`, run 040 |
+| global routing overflow | 0 | 0 (runs 033 to 037: 131) | global route, runs 038 and 041 |
+| detailed routing violations | 0 | 0 after round 9 of the first pass, 0 after every ECO session | route and ECO logs, runs 038 and 041, and sign-off `routing`, run 040 |
 | LVS | clean | clean; the SRAMs are the kit's black boxes | sign-off `lvs`, run 040 |
 | DRC | clean | clean (density not checked by sign-off) | sign-off `drc`, run 040 |
 | antennas | clean | clean | sign-off `antenna`, run 040 |
 | static IR drop | 3% per rail | 1.15% VDD, 1.07% VSS (estimate: SRAMs at 8 mW each) | sign-off `ir`, run 040 |
 | power at the workload | reported, no limit | 164.5 mW at ss (estimate: SRAMs as their views and 8 mW state) | sign-off `power`, run 040 |
 | electrical (slew, capacitance) | within limits | none over at any corner in either mode (run 038: 6 pins at 0.503 to 0.513 ns at ss) | sign-off `electrical`, run 040 |
-| TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.290 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 036's layout |
-| sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.431 and +8.882 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 036's layout |
-| hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.021 ns (`clk_core` to `clk_h`, into `u_symsync.symbol_phase[0]`; run 035: +0.057), +0.235 (`clk_q` to `clk_core`), +0.253 (`clk_h` to `clk_core`) | `make handoff-timings`, run 036's layout |
-| timing views against the flat block | within 50 ps (own bar) | 684 of 684 figures at ss, tt and ff | `make handoff-check-models`, run 036's layout |
-| scan shift with the layout's delays (written SDF) | all 8 chains at ss and ff | PASS at ss and ff, 128 bits through each chain | `make handoff-shift`, run 036's layout |
+| TEQ accumulator adds the lane sum in one core cycle | one core cycle at ss | met: +2.286 ns setup slack on the 40 paths into the accumulator | `make handoff-timings`, run 041 |
+| sample from its `clk_q` capture edge to the ring | at most 4 core cycles | 2 core cycles (307 samples); hops +8.431 and +8.873 ns at ss | `make intake-unit`, commit of release 1.0; `make handoff-timings`, run 041 |
+| hold on the `clk_core` and divided-clock crossings at ff | 0 | +0.077 ns (`clk_core` to `clk_h`, into `u_tone.u_bus.tone_first`; run 036: +0.021), +0.291 (`clk_q` to `clk_core`), +0.242 (`clk_h` to `clk_core`) | `make handoff-timings`, run 041 |
+| timing views against the flat block | within 50 ps (own bar) | 684 of 684 figures at ss, tt and ff | `make handoff-check-models`, run 041 |
+| scan shift with the layout's delays (written SDF) | all 8 chains at ss and ff | PASS at ss and ff, 128 bits through each chain | `make handoff-shift`, run 040 and run 041 |
 
 ## Status
 
-The block is **signed off**. Release 1.0 (`doc/release-1.0.rst`, commit 655174c) is run 035's
-layout: `make signoff` from a clean checkout of commit e098d42 rebuilt run 034's database byte for
-byte, and at commit a900540, on that layout, `signoff run --record` gave SIGNOFF PASS (29 checks,
-lock compared) and `signoff run --release` SIGNOFF PASS (30 checks). Run 036 adds the skew ECO to
-the flow (commit e791e02) and gives **SIGNOFF PASS** (30 checks with the lock, `signoff run
-signoff/rxfe.toml --out build/signoff/run036 -j 8`, excerpts in `runs/excerpts/036-signoff.txt`):
-setup +0.168 ns at ss, hold met in both modes at every corner (+0.017 ns at ff), no slew or
-capacitance miss, clock checks, netlist simulation, routing, antennas, DRC, LVS, grid and IR drop.
-Run 037 (`runs/037-clean-checkout-rebuild.rst`) ran `make signoff` from a clean checkout of commit
-e791e02 and rebuilt run 036's database byte for byte (GDS equal but for its header dates); its
-sign-off run gave SIGNOFF PASS again (28 checks; `lock` not applicable in a clone outside the
-workspace). At commit e784af5, on run 036's layout files, `signoff run --record`
-gave SIGNOFF PASS (29 checks, lock compared; it wrote `runs/signoff.csv`, since rewritten by run
-040's run of record) and `signoff run
---release` gave SIGNOFF PASS (30 checks under the release bars). This layout is **release 1.1**:
-commit ffd64ab, which adds `doc/release-1.1.rst`. Release 1.0 (commit 655174c) is superseded.
+The block is **signed off**, and the hand-off is **release 1.2** (`doc/release-1.2.rst`), the layout
+of run 040. Run 041 (`runs/041-clean-checkout-rebuild.rst`) ran `make signoff` from a clean checkout
+of commit 9a95ef8 (the flow of commit 13ce3cb) with an empty build folder and an empty `HOME`, in
+177 minutes: 39 of the 40 databases that the flow writes, `6_final.odb` among them, equal run 040's
+byte for byte (the global-route database differs by 20 bytes with the same cells, nets and routing
+guides), and its sign-off run gave SIGNOFF PASS (28 checks; `lock` and `record` not applicable in a
+clone outside the workspace). In the workspace on run 041's files, `signoff run --record` gave SIGNOFF PASS (29 checks,
+lock compared, commit 2b8c057; `runs/signoff.csv` unchanged) and `signoff run --release` SIGNOFF
+PASS (30 checks under the release bars, commit b1b6c1c); excerpts are in
+`runs/excerpts/041-signoff.txt`. `make handoff`
+on run 041's files built views equal to the committed ones (commit 2b8c057, built from run 040's
+database), and the hand-off's checks, reports and shift simulation pass (figures in the table).
 
-Run 040 is the latest layout and is also **SIGNOFF PASS**, but it is not a release: `make handoff`
-has not been run on it, and its flow has not been rebuilt from an empty clone of its own commit
-(13ce3cb). Runs 038 to 040 (`runs/038-global-route-without-overflow.rst`,
-`runs/039-last-slew-session-trial.rst`, `runs/040-last-slew-session-signed.rst`):
+Release 1.1 (`doc/release-1.1.rst`, commit ffd64ab, run 036's layout with the skew ECO) and release
+1.0 (`doc/release-1.0.rst`, commit 655174c, run 035's layout) are superseded. Against release 1.1,
+runs 038 to 041 (`runs/038-global-route-without-overflow.rst`, `runs/039-last-slew-session-trial.rst`,
+`runs/040-last-slew-session-signed.rst`, `runs/041-clean-checkout-rebuild.rst`):
 
 - Global routing with 30 rounds of rip-up and reroute instead of 5 leaves no overflow (131 in runs
   033 to 037, most of it over SRAMs on two-pin nets whose detour the router had not reached), and the
@@ -110,6 +105,7 @@ has not been run on it, and its flow has not been rebuilt from an empty clone of
   run 038's clone after `git pull` to 13ce3cb (28 checks, lock not applicable in the clone), and
   `signoff run --record` in the workspace on the same files, SIGNOFF PASS with 29 checks and the lock
   compared (`runs/excerpts/040-signoff.txt`; it wrote `runs/signoff.csv`).
+- Run 041 rebuilt run 040's layout from a clean checkout, and `make handoff` ran on it (above).
 
 The project's own checks still fail at ss on two items, each a pending row in `signoff/pending`:
 
@@ -117,14 +113,17 @@ The project's own checks still fail at ss on two items, each a pending row in `s
   4.96 ns; pending after three attempts; the slew repairs of the trees cost about 0.4 ns, and the
   skew ECO put 0.15 ns onto `clk_h` to close the crossing window). Skew is within 0.6 ns in every
   domain since the skew ECO of run 036 (`clk_core` 0.85 to 0.57 ns), and the crossing window within
-  0.5 ns (run 040: 0.470 ns at ss). At ff everything passes.
+  0.5 ns (runs 040 and 041: 0.470 ns at ss). At ff everything passes.
 - Local density reaches 71.4% in the densest 50 um bin after every repair (60% is our bar), in
-  channel B (runs 036 to 040).
+  channel B (runs 036 to 041).
 - In release 1.1 (run 036) the skew ECO cost hold margin behind the `clk_h` gate `_85352_`: worst
   hold +0.017 ns at ff (the scan hop into `u_symsync.symbol_phase[0]`, sign-off's 50 ps of hold
-  uncertainty included), and the `clk_core` to `clk_h` crossing +0.021 ns at ff. Run 040's hold
-  sessions after the ECO give +0.066 ns at ff; its crossing-hold report (`make handoff-timings`)
-  has not been run.
+  uncertainty included), and the `clk_core` to `clk_h` crossing +0.021 ns at ff. The hold
+  sessions after the ECO give +0.066 ns at ff in release 1.2, and +0.077 ns on the crossings
+  (`make handoff-timings`). They aim at 0.08 ns but judge it on wires that the repair estimates
+  from the placement, on which the worst path (`u_teq.shadow_tap[0][29]` into `u_teq.tap[1][13]`)
+  reads +0.121 ns; the extracted wires give it +0.066 ns, so the sessions leave it (run 041's
+  record). The flow is unchanged.
 - `tone_clk` leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
   1,490.75 um, bus pins 1,459.47 to 1,523.39 um, from the abstract's pin map).
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
@@ -138,23 +137,24 @@ The project's own checks still fail at ss on two items, each a pending row in `s
 - A prefetch that ignored the write-back of the previous block (review case S5) is caught only by the
   assertion in `rxfe_sched`, not by a bench run, because the scheduler's own scan is slower than the
   write-back.
-- The hand-off views are committed in `handoff/`, built by `make handoff` on run 036's layout: LEF
-  abstract PASS, Liberty views within 50 ps of the flat block on 684 of 684 figures at ss, tt and ff,
-  scan description 8 of 8 chains, and every committed view equal to the built one. Against release
-  1.0's views only the Liberty views changed (the skew ECO moved `tone_ready`, `tone_valid`,
-  `scan_in[6]` and the `clk_core` pin's figures by up to 0.25 ns at ss). The views are of the
+- The hand-off views are committed in `handoff/`, built by `make handoff` on run 040's layout and
+  equal to those built on run 041's: LEF abstract PASS, Liberty views within 50 ps of the flat block
+  on 684 of 684 figures at ss, tt and ff, scan description 8 of 8 chains, and every committed view
+  equal to the built one. Against release 1.1's views the abstract and the constraint files are
+  unchanged; Liberty figures moved by up to 0.33 ns at ss (`tone_data[12]`), and the scan
+  description names other diodes and flop drive strengths. The views are of the
   functional mode only; no shift-mode views are written.
 - The shift simulation with the layout's delays (`make handoff-shift`, `scripts/scan_shift_sdf.sh`)
   annotates OpenSTA's SDF of the final database at ss and at ff in Icarus Verilog 13 on the kit's
   timing models and shifts 128 bits through each of the 8 chains at 20 MHz: PASS at both corners on
-  run 036's layout, about 25 minutes a corner. Every cell's delays are annotated, but of the wire
+  run 040's layout and run 041's, about 25 minutes a corner. Every cell's delays are annotated, but of the wire
   delays only those into the clock network, the scan path and the scan-enable and scan-mode nets
-  (19,172 at ss, 17,572 at ff): Icarus took about 16 ms an entry once 80,000 were loaded, and the
+  (19,268 at ss, 17,648 at ff on run 040): Icarus took about 16 ms an entry once 80,000 were loaded, and the
   functional wires, which the scan muxes deselect in shift, do not reach a shifted bit. The SRAMs'
   cells are left out (their simulation models have no timing paths, and they are on no chain). Its
-  bad input (`make handoff-shift-bad`) gives one scan flop 60 ns from clock to output: on run 036's
-  layout at ff that flop's chain (4) broke and the other seven passed. Logs are in
-  `runs/excerpts/036-shift-sdf.txt`.
+  bad input (`make handoff-shift-bad`) gives one scan flop 60 ns from clock to output: on run 040's
+  layout at ff that flop's chain (4) broke and the other seven passed (as on run 036's). Logs are in
+  `runs/excerpts/041-signoff.txt`.
 - The GDS and the SPEF files carry the date of their build (GDS header records, the SPEF's `*DATE`),
   so their checksums in the release record are of that build; run 035's GDS differs from run 034's
   only in those records.
@@ -206,11 +206,13 @@ check with its bad input in `make handoff-check-bad`), holds them to the committ
 (`make handoff-match`; `make handoff-update` copies them there), writes the reports of the fixed
 timings and of hold on the crossings (`make handoff-timings`) and shifts the chains with the
 layout's delays at ss and ff (`make handoff-shift`, about 25 minutes a corner; its bad input is
-`make handoff-shift-bad`); the integration notes are `doc/integration.rst` and the release records
-`doc/release-1.0.rst` and `doc/release-1.1.rst`.
+`make handoff-shift-bad`). `make handoff-check-bad` expects the committed views to equal the built
+ones, so after a layout change it passes only once `make handoff-update` has run. The integration
+notes are `doc/integration.rst` and the release records `doc/release-1.0.rst`,
+`doc/release-1.1.rst` and `doc/release-1.2.rst`.
 
-The layout of run 040 has the settings of the flow of commit 13ce3cb, and that of release 1.1 (run
-036) those of commit e791e02. Runs 032 to 040 were built
+The layout of release 1.2 (runs 040 and 041) has the settings of the flow of commit 13ce3cb, and
+that of release 1.1 (run 036) those of commit e791e02. Runs 032 to 041 were built
 with 8 threads through global routing and 12 from detailed routing on, the counts that the makefiles
 pin (`FLOW_CORES`, `ROUTE_CORES`); a rebuild at other counts gives the same configuration but not
 the same wires. Its picture comes from `make picture-gds` (`flow/gds_picture.py` on the final GDS).
