@@ -87,6 +87,7 @@ PASS (30 checks under the release bars, commit b1b6c1c); excerpts are in
 `runs/excerpts/041-signoff.txt`. `make handoff`
 on run 041's files built views equal to the committed ones (commit 2b8c057, built from run 040's
 database), and the hand-off's checks, reports and shift simulation pass (figures in the table).
+Release 1.2 is commit 1b28c76, which adds `doc/release-1.2.rst`.
 
 Release 1.1 (`doc/release-1.1.rst`, commit ffd64ab, run 036's layout with the skew ECO) and release
 1.0 (`doc/release-1.0.rst`, commit 655174c, run 035's layout) are superseded. Against release 1.1,
