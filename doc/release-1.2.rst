@@ -3,8 +3,10 @@ RXFE release 1.2
 
 Release 1.2 hands the ``rxfe`` block to the chip with the layout of run 040 (*040: the last slew
 session with diodes taken off, signed off*), which run 041 rebuilt from a clean checkout (*041:
-make signoff from a clean checkout of run 040's flow*): the signed-off layout, its views and its
-integration notes (*RXFE integration notes*). It replaces release 1.1 (*RXFE release 1.1*), whose
+make signoff from a clean checkout of run 040's flow*): the layout with SIGNOFF PASS from the sign-off
+command, its views and its integration notes (*RXFE integration notes*). The block is not yet signed
+off against the specification, because the project's own clock-tree check fails on insertion delay
+at ss and its local-density bar fails (see Pending rows). It replaces release 1.1 (*RXFE release 1.1*), whose
 layout is run 036's. This record says what was run on it and what stays open.
 
 Against release 1.1 the flow routes globally with 30 rounds of rip-up and reroute and ends without

@@ -75,8 +75,11 @@ that involves an SRAM is an estimate.
 
 ## Status
 
-The block is **signed off**, and the hand-off is **release 1.2** (`doc/release-1.2.rst`), the layout
-of run 040. Run 041 (`runs/041-clean-checkout-rebuild.rst`) ran `make signoff` from a clean checkout
+The sign-off command gives the layout of **release 1.2** (`doc/release-1.2.rst`), run 040's, SIGNOFF PASS,
+and release 1.2 is the hand-off. The block is **not yet signed off against the specification**: the
+project's own clock-tree check fails on insertion delay at ss, and its local-density bar fails too
+(both pending rows, below), while the specification counts the block as signed off only when the
+sign-off run and the project's own checks pass. The layout is that of run 040. Run 041 (`runs/041-clean-checkout-rebuild.rst`) ran `make signoff` from a clean checkout
 of commit 9a95ef8 (the flow of commit 13ce3cb) with an empty build folder and an empty `HOME`, in
 177 minutes: 39 of the 40 databases that the flow writes, `6_final.odb` among them, equal run 040's
 byte for byte (the global-route database differs by 20 bytes with the same cells, nets and routing
