@@ -1,8 +1,8 @@
 # RXFE functional mode
 
 # Sign-off reads this file on the flat layout, so clock pins are named as leaf pins of the flat netlist.
-set mux_h u_clkgen.u_mux_h.u_cell
-set mux_q u_clkgen.u_mux_q.u_cell
+set gate_h u_clkgen.u_gate_h.u_cell
+set gate_q u_clkgen.u_gate_q.u_cell
 
 # Functional mode: the bypass muxes pass the dividers and hclk, and every scan flop captures its D input
 set_case_analysis 0 [get_ports scan_mode]
@@ -16,16 +16,18 @@ set_disable_timing -from A1 -to X [get_cells u_clkgen.u_mux_ahb.u_cell]
 create_clock -name clk_core -period 12.5805 [get_ports clk_core]
 set_clock_uncertainty -setup 0.3774 [get_clocks clk_core]
 
-# clk_h and clk_q are defined on the bypass mux outputs, not on the divider flops, because the clock tree
-# builder crashes on a generated clock at a register output
-create_generated_clock -name clk_h -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_pins $mux_h/X]
-create_generated_clock -name clk_q -source [get_ports clk_core] -master_clock clk_core -divide_by 4 [get_pins $mux_q/X]
+# clk_h and clk_q are clk_core through the phase gates, which pass every second and every fourth core
+# rising edge. Each of their high phases is a core high phase. The clock tree copies each phase gate next
+# to its registers (u_cell_copy_1 and on), and the clock covers the copies.
+create_generated_clock -name clk_h -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} [get_pins $gate_h*/GCLK]
+create_generated_clock -name clk_q -source [get_ports clk_core] -master_clock clk_core -edges {1 2 9} [get_pins $gate_q*/GCLK]
 set_clock_uncertainty -setup 0.7548 [get_clocks clk_h]
 set_clock_uncertainty -setup 1.5097 [get_clocks clk_q]
 
-# forwarded clocks to the neighbors
-create_generated_clock -name afe_clk -source [get_pins $mux_q/X] -master_clock clk_q -divide_by 1 [get_ports afe_clk]
-create_generated_clock -name tone_clk -source [get_pins $mux_h/X] -master_clock clk_h -divide_by 1 [get_ports tone_clk]
+# forwarded clocks to the neighbors, from the divider flops through the bypass muxes; their rising edges
+# are those of clk_h and clk_q
+create_generated_clock -name afe_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 4 [get_ports afe_clk]
+create_generated_clock -name tone_clk -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_ports tone_clk]
 set_clock_uncertainty -setup 1.5097 [get_clocks afe_clk]
 set_clock_uncertainty -setup 0.7548 [get_clocks tone_clk]
 

@@ -3,8 +3,9 @@
 set mux_h u_clkgen.u_mux_h.u_cell
 set mux_q u_clkgen.u_mux_q.u_cell
 
-# Shift mode: the bypass muxes put every register on the clk_core pin, the reset synchronizers are bypassed,
-# and every scan flop takes its scan input
+# Shift mode: the phase gates and the AHB mux put every register on the clk_core pin, the bypass muxes
+# pass it to the forwarded clock outputs, the reset synchronizers are bypassed, and every scan flop takes
+# its scan input
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

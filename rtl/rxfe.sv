@@ -58,15 +58,14 @@ module rxfe #(
     .scan_mode  (scan_mode),
     .clk_h      (clk_h),
     .clk_q      (clk_q),
+    .tone_clk   (tone_clk),
+    .afe_clk    (afe_clk),
     .clk_ahb    (clk_ahb),
     .rst_core_n (rst_core_n),
     .rst_h_n    (rst_h_n),
     .rst_q_n    (rst_q_n),
     .phase      (phase)
   );
-
-  assign afe_clk = clk_q;
-  assign tone_clk = clk_h;
 
   // configuration
   logic [31:0] line_enable;

@@ -1,8 +1,9 @@
-// Clock generator: clk_core divided by 2 and 4, scan bypass muxes, reset synchronizers and the phase counter.
-// The divider flops sit on a short branch of clk_core next to its pin and feed only themselves and the muxes.
-// They stop on the synchronized reset, after their high phase, rather than being cleared at once, and
-// restart one edge after the synchronizer releases its stop.
-// Both dividers toggle on the same clk_core edges, so the rising edges of clk_h and clk_q coincide.
+// Clock generator: the forwarded clocks, the divided clocks of the block, reset synchronizers and the phase counter.
+// The divider flops sit on a short branch of clk_core next to its pin and drive only the forwarded clocks
+// tone_clk and afe_clk through their scan bypass muxes. They stop on the synchronized reset, after their
+// high phase, rather than being cleared at once, and restart one edge after the synchronizer releases its stop.
+// Inside the block clk_h and clk_q are clk_core through a clock gate each, so that their registers hang in the
+// clk_core tree at its own depth. The gates pass exactly the core edges on which the dividers rise.
 // The phase counter runs in the balanced clk_core tree and reads 0 during the core cycle that begins at a clk_q rising edge.
 module rxfe_clkgen (
   input  logic       clk_core,
@@ -11,6 +12,8 @@ module rxfe_clkgen (
   input  logic       scan_mode,
   output logic       clk_h,
   output logic       clk_q,
+  output logic       tone_clk,
+  output logic       afe_clk,
   output logic       clk_ahb,
   output logic       rst_core_n,
   output logic       rst_h_n,
@@ -23,6 +26,8 @@ module rxfe_clkgen (
   logic reset_seen;
   logic stop_hold;
   logic stop;
+  logic enable_h;
+  logic enable_q;
 
   // Divider stop. The core reset asserts at any moment, so it is synchronized to clk_core first, and each
   // divider then completes its high phase and holds low. The forwarded clocks so end on a full pulse.
@@ -63,14 +68,37 @@ module rxfe_clkgen (
     .clk0    (divide_h),
     .clk1    (clk_core),
     .select  (scan_mode),
-    .clk_out (clk_h)
+    .clk_out (tone_clk)
   );
 
   rxfe_clock_mux u_mux_q (
     .clk0    (divide_q),
     .clk1    (clk_core),
     .select  (scan_mode),
-    .clk_out (clk_q)
+    .clk_out (afe_clk)
+  );
+
+  // Phase gates. A gate passes the core edge that ends a cycle in which its enable is high, so each enable
+  // is high in the cycle before a divider rising edge: phase 1 and 3 for clk_h, phase 3 for clk_q. The
+  // divider flops switch some 2 ns ahead of the gates' clock and would race it, so the enables decode the
+  // phase counter in the balanced tree instead. The core reset holds the phase counter at once but stops
+  // the dividers a few edges later, so the enables also take the core reset, and they stay low until the
+  // dividers restart.
+  assign enable_h = phase[0] & rst_core_n & ~stop;
+  assign enable_q = (phase == 2'd3) & rst_core_n & ~stop;
+
+  rxfe_clock_gate u_gate_h (
+    .clk         (clk_core),
+    .enable      (enable_h),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_h)
+  );
+
+  rxfe_clock_gate u_gate_q (
+    .clk         (clk_core),
+    .enable      (enable_q),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_q)
   );
 
   rxfe_clock_mux u_mux_ahb (
