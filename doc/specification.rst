@@ -48,27 +48,56 @@ Clocks and resets
 clock      source                                       frequency   period (ns)
 =========  ===========================================  ==========  ===========
 clk_core   port, north edge                             79.488 MHz  12.5805
-clk_h      divide-by-2 flop, then scan bypass mux       39.744 MHz  25.161
-clk_q      divide-by-4 flop, then scan bypass mux       19.872 MHz  50.322
+clk_h      ``clk_core`` through its phase gate          39.744 MHz  25.161
+clk_q      ``clk_core`` through its phase gate          19.872 MHz  50.322
 hclk       port, south edge, asynchronous to the rest   50 MHz      20.0
-afe_clk    ``clk_q`` forwarded on an output port        19.872 MHz  50.322
-tone_clk   ``clk_h`` forwarded on an output port        39.744 MHz  25.161
+afe_clk    divide-by-4 flop, then scan bypass mux       19.872 MHz  50.322
+tone_clk   divide-by-2 flop, then scan bypass mux       39.744 MHz  25.161
 =========  ===========================================  ==========  ===========
 
 The dividers are two flops on ``clk_core``. ``divide_h`` toggles on every
 edge and ``divide_q`` toggles on the edges at which ``divide_h`` is low, so
-every ``clk_q`` rising edge is also a ``clk_h`` rising edge and a ``clk_core``
-rising edge. A two-bit phase counter on ``clk_core`` tracks the dividers: it
-reads 0 during exactly the core cycle that begins at a ``clk_q`` rising edge,
-and ``clk_h`` rises where it becomes 0 or 2. Logic that hands data between the
+every ``afe_clk`` rising edge is also a ``tone_clk`` rising edge and a
+``clk_core`` rising edge. They drive only the forwarded clocks, with a 50%
+duty cycle. A two-bit phase counter on ``clk_core`` tracks them: it reads 0
+during exactly the core cycle that begins at an ``afe_clk`` rising edge, and
+``tone_clk`` rises where it becomes 0 or 2. Logic that hands data between the
 core and a divided clock uses this phase as its enable.
 
-The divider flops hang on a short branch next to the ``clk_core`` pin (about
-0.4 ns) and are kept out of the balanced ``clk_core`` tree and its skew
-figure. Hung at the end of a balanced tree they would put the divided sinks
-near 5.8 ns and break both the 4.0 ns insertion cap and the 0.5 ns crossing
-window. The ``clk_core`` tree aims at about 3.2 ns and the divided trees, which
-start near 1.6 ns, at about 3.4 ns.
+Inside the block ``clk_h`` and ``clk_q`` are ``clk_core`` through a clock
+gate each, the phase gates. A latch-based gate passes the core edge that ends a
+cycle in which its enable is high, so the ``clk_h`` gate is enabled in phases 1
+and 3 and the ``clk_q`` gate in phase 3, and each passes exactly the core
+edges on which ``tone_clk`` or ``afe_clk`` rises. A ``clk_h`` or ``clk_q``
+high phase is one core high phase (6.29 ns). The enables also take the core
+reset and the divider stop (below), so no gated edge runs while the forwarded
+clocks are stopped. They decode the phase counter rather than the divider
+flops, because the dividers switch about 2 ns before the gates' clock arrives
+and would race it.
+
+We chose the gates over clocking the divided registers from the dividers
+because of insertion delay. Divided trees that start at a divider flop and a
+bypass mux begin about 1.2 ns later than the ``clk_core`` tree, and the
+``clk_core`` tree then had to be held back by the same amount to keep the
+crossings within 0.5 ns, which put ``clk_core`` at 4.2 to 4.8 ns against the
+3.5 ns allowed. With the gates, the ``clk_h`` and ``clk_q`` registers hang in
+the ``clk_core`` tree. Each phase gate is copied next to its registers, in the
+place of the first level of buffers above the leaves, so a ``clk_h`` register
+passes as many cells from the pin as a ``clk_core`` register.
+
+Registers of ``clk_h`` and ``clk_q`` whose enable comes from their own domain
+or a port keep a clock gate of their own behind the phase gate, so the enable
+path keeps the divided period and stays inside its domain. Merging such an
+enable into the phase gate would put it on a one-core-cycle path (``tone_ready``
+arrives 10 ns after ``tone_clk``) and turn it into a crossing captured a level
+above the registers.
+
+The divider flops hang on a short branch next to the ``clk_core`` pin and are
+kept out of the balanced tree and its skew figure. The forwarded clocks leave
+the bypass muxes on a chain of clock buffers of their own to their pins, and
+a delay cell at the head of each chain brings the pin near the mean arrival
+of the ``clk_h`` or ``clk_q`` registers, from which the AFE and tone port
+budgets count.
 
 ``rst_n`` resets the ``clk_core``, ``clk_h`` and ``clk_q`` domains and
 ``hresetn`` resets the AHB interface. Both assert asynchronously.
@@ -119,11 +148,14 @@ Modes
 -----
 
 ``func`` runs the clocks above. ``shift`` runs ``clk_core`` at 50 ns (20 MHz)
-with ``scan_mode`` and ``scan_en`` high. The bypass muxes then put the
-``clk_h``, ``clk_q`` and ``hclk`` registers on the ``clk_core`` pin. Every
-register is a scan flop on one of 8 chains of about equal length, and a chain
-that moves from one clock tree to another does so through a lockup latch. Clock
-gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
+with ``scan_mode`` and ``scan_en`` high. The phase gates, whose test enable is
+``scan_mode``, then pass every core edge, the AHB mux puts the ``hclk``
+registers on the ``clk_core`` pin, and the bypass muxes pass ``clk_core`` to
+the forwarded clock pins. Every register is a scan flop on one of 8 chains of
+about equal length, and a chain that moves from one clock tree to another (the
+divider branch, ``hclk`` and ``clk_core``) does so through a lockup latch. The
+other clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on
+``scan_en``.
 
 Number formats
 --------------

@@ -11,8 +11,10 @@ export POST_CTS_TCL = $(RXFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RXFE_SDC = $(RXFE_ROOT)/constraints/rxfe_func.sdc
 export CTS_BYPASS_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_1
-export CTS_GATE_FANOUT = 8
-export CTS_GATE_SPAN = 200
+# Clock gates are copied for groups of at most 6 flops within 80 um, so that few need a buffer behind them
+# (68 of 751 copies in a tree trial, against 323 of 420 at 8 flops within 200 um)
+export CTS_GATE_FANOUT = 6
+export CTS_GATE_SPAN = 80
 # Slew limits at ss, placement estimates, for a buffer behind a clock gate and for trunk repair
 # (flow/cts_trunk.tcl): 0.18 ns at ss keeps a leaf under about 110 ps at tt. The trunk limit is 0.30 ns
 # with four passes, since sign-off's extraction read trunk nets repaired to 0.34 ns at up to 0.54 ns
@@ -22,9 +24,13 @@ export CTS_TRUNK_SLEW = 0.30
 export CTS_TRUNK_PASSES = 4
 export CTS_LEAF_SPAN = 100
 export CTS_LEAF_FANOUT = 20
+# Trunk levels of 8 up to 8 branches at the root leave four levels above the flops, one fewer than groups of
+# 4; in tree trials on the same placement the latest register came 0.55 ns earlier (3.51 against 4.07 ns at
+# ss on placement wires). A phase gate copy drives 4 leaves, since a copy with 7 took 0.75 ns.
 export CTS_BRANCH_FANOUT = 8
-export CTS_TRUNK_FANOUT = 4
-export CTS_ROOT_FANOUT = 4
+export CTS_PHASE_GATE_FANOUT = 4
+export CTS_TRUNK_FANOUT = 8
+export CTS_ROOT_FANOUT = 8
 export CTS_BRANCH_SPAN = 600
 export CTS_REPEATER_SPAN = 700
 export HOLD_SLACK_MARGIN = 0.05

@@ -7,50 +7,42 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 10}]
 
-# The tree builder moves each bypass mux to the middle of its tree. They go back beside their divider
-# flops, which sit by their own logic, so that the divider outputs stay short.
+# The bypass muxes go beside their divider flops, so that the divider outputs stay short
 foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
   lassign [[divider_flop $name] getLocation] x y
   [$block findInst $mux] setLocation [expr {$x + 12 * $dbu}] $y
 }
 
-# The port drives buffers beside it: one root for each branch of the tree, since a single root with all
-# the long branches took 0.65 ns at ss, and the divider branch
-set roots {}
+# The copies of the phase gates exist now, so the SDC is read again for clk_h and clk_q to cover them. The
+# stage's own SDC, from the floorplan, names the original gates alone.
+read_sdc $::env(RXFE_SDC)
+
+# The port drives one buffer beside it, which drives a root buffer for each branch of the tree, the divider
+# flops and the bypass delay cells. A single buffer on all the long branches took 0.9 ns at ss in a trial,
+# and its slew repair chained repeaters; sign-off drives the port through a buf_4, which took 0.34 ns on the
+# old load of four cells and a delay chain.
+set branch_roots {}
 foreach load [net_loads $clock_port_net] {
-  set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root_[llength $roots] $clock_port_net [list $load] \
-    [expr {$pin_x + 6 * [llength $roots]}] $pin_y]
-  lappend roots [$root findITerm A]
+  set branch [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root_[expr {[llength $branch_roots] + 1}] "NULL" \
+    [list $load] [expr {$pin_x + 6 * ([llength $branch_roots] + 1)}] [expr {$pin_y - 3}]]
+  lappend branch_roots [$branch findITerm A]
 }
+set root [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_core_root_0 $clock_port_net $branch_roots $pin_x $pin_y]
+set root_net [[$root findITerm X] getNet]
 
-# Divider branch: the divider flops, taken off clk_core before the tree builder (flow/cts_pre.tcl), hang
-# on the port itself. At the leaves of the balanced tree they would start the divided trees a whole tree
-# late, and a buffer of their own cost 0.2 ns.
+# Divider branch: the divider flops, taken off clk_core before the trees were built (flow/cts_pre.tcl), hang
+# on the root buffer and drive only the forwarded clocks.
 foreach name {h q} {
-  [[divider_flop $name] findITerm CLK] connect $clock_port_net
+  [[divider_flop $name] findITerm CLK] connect $root_net
 }
 
-# Bypass of the divided clocks: the port through a delay cell that stands in for the divider flop's
-# clock-to-output delay, so that in shift mode the clk_h and clk_q sinks arrive as they do in func.
+# Bypass of the forwarded clocks: the root through a delay cell that stands in for the divider flop's
+# clock-to-output delay, so that in shift mode the forwarded clocks leave about as they do in func.
 foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
   set inst [$block findInst $mux]
   lassign [$inst getLocation] x y
-  insert_clock_cell $::env(CTS_BYPASS_DELAY_CELL) clk_bypass_$name $clock_port_net \
+  insert_clock_cell $::env(CTS_BYPASS_DELAY_CELL) clk_bypass_$name $root_net \
     [list [$inst findITerm A1]] [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu) + 3}]
-}
-
-# Each mux gets a strong buffer beside it for each long wire to a branch of its tree. A mux2_4 on that
-# wire had a 2.1 ns slew at ss.
-foreach {name mux} {h u_clkgen.u_mux_h.u_cell q u_clkgen.u_mux_q.u_cell} {
-  set inst [$block findInst $mux]
-  set net [[$inst findITerm X] getNet]
-  lassign [$inst getLocation] x y
-  set drives($name) {}
-  foreach load [net_loads $net] {
-    set drive [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 clk_${name}_drive_[llength $drives($name)] $net [list $load] \
-      [expr {$x / double($dbu) + 6 * ([llength $drives($name)] + 1)}] [expr {$y / double($dbu)}]]
-    lappend drives($name) [$drive findITerm A]
-  }
 }
 
 set_propagated_clock [all_clocks]
@@ -65,43 +57,36 @@ estimate_parasitics -placement
 repair_trunk_slew $::env(CTS_TRUNK_SLEW) $::env(CTS_TRUNK_PASSES)
 report_tree_arrivals "after the slew repairs"
 
-# Padding: early leaves of each tree are delayed towards the latest leaf of the same tree
-foreach prefix {clk_core_tree clk_h_tree clk_q_tree hclk_tree} {
-  pad_leaves $prefix 3
-}
+# Padding: early leaves of the clk_core tree, clk_h and clk_q branches included, are delayed towards the
+# latest leaf of the three, and those of hclk towards its own
+pad_leaves {clk_core_tree clk_h_tree clk_q_tree} 3
+pad_leaves hclk_tree 3
 
-# The forwarded clocks leave the block near the mean arrival of their trees' flops
+# The forwarded clocks leave the block near the mean arrival of the registers of their clock, which the
+# port budgets of the AFE and tone buses count from. Their chains start after the divider and arrive early.
 foreach {port clock prefix} {tone_clk clk_h clk_h_tree afe_clk clk_q clk_q_tree} {
-  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
-  set gap [expr {[mean_tree_arrival $clock] * 1e9 - [get_property [sta::find_pin [[$driver getInst] getName]/X] arrival_max_rise]}]
-  foreach {delay master} $::padding_cells {
-    if {$delay <= $gap - 0.1} {
-      set first [$block findInst ${prefix}_port_1]
-      lassign [$first getLocation] x y
-      insert_clock_cell $master ${prefix}_port_pad [[$first findITerm A] getNet] [list [$first findITerm A]] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]
-      estimate_parasitics -placement
+  set first [$block findInst ${prefix}_port_1]
+  lassign [$first getLocation] x y
+  for {set count 0} {$count < 6} {incr count} {
+    set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+    set gap [expr {[mean_tree_arrival $clock] * 1e9 - [get_property [sta::find_pin [[$driver getInst] getName]/X] arrival_max_rise]}]
+    set added 0
+    foreach {delay master} $::padding_cells {
+      if {$delay <= $gap - 0.1} {
+        insert_clock_cell $master ${prefix}_port_pad_$count [[$first findITerm A] getNet] [list [$first findITerm A]] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72 * ($count + 1)}]
+        set first [$block findInst ${prefix}_port_pad_$count]
+        estimate_parasitics -placement
+        set added 1
+        break
+      }
+    }
+    if {!$added} {
       break
     }
   }
 }
 report_tree_arrivals "after padding"
-
-# Balancing: delay cells at the roots bring the means of clk_core, clk_h and clk_q together. The clock
-# gates sit a buffer level above the flops, about 0.45 ns earlier, and capture enables across the
-# crossings too, so the flops of the three trees are aimed at the same arrival.
-set aim_divided [expr {max([mean_tree_arrival clk_h], [mean_tree_arrival clk_q], [mean_tree_arrival clk_core])}]
-set aim_core $aim_divided
-
-delay_tree clk_core $clock_port_net $roots $aim_core clk_core_delay $pin_x [expr {$pin_y - 6}]
-
-# The divided trees get theirs between the mux and its drive buffers
-dict for {clock name} {clk_h h clk_q q} {
-  set inst [$block findInst u_clkgen.u_mux_${name}.u_cell]
-  lassign [$inst getLocation] x y
-  delay_tree $clock [[$inst findITerm X] getNet] $drives($name) $aim_divided ${clock}_delay [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu) + 3}]
-}
 
 # AHB bypass: in shift mode the hclk registers take clk_core through the AHB mux. Its bypass input joins
 # the clk_core net near the mux whose arrival, with the mux and the AHB tree after it, lands nearest the
@@ -135,7 +120,12 @@ foreach net [$block getNets] {
 [$ahb_mux findITerm A1] connect $best
 puts [format "AHB bypass on %s, arrival %.3f ns, aim %.3f ns" [$best getName] [expr {$best_arrival * 1e9}] [expr {$ahb_aim * 1e9}]]
 estimate_parasitics -placement
-report_tree_arrivals "after balancing"
+report_tree_arrivals "after the AHB bypass"
+
+# A trial of a tree plan stops here and is judged on these arrivals (CTS_TREE_ONLY set in the environment)
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  return
+}
 
 # Constraints again with the tree built, so that port budgets count from the mean arrival. scan_en is
 # left free here, so that hold repair also covers the shift paths of the chains. scan_en itself and the

@@ -2,9 +2,9 @@
 source [file join $::env(RXFE_ROOT) flow tie_padding.tcl]
 
 
-# The bypass inputs of the three clock muxes and the divider flops come off the clk_core pin. The builder
-# otherwise takes the divided and AHB trees for branches of clk_core and delays all of clk_core to the
-# latest of them. flow/cts_post.tcl gives the divider flops their own branch and the muxes their bypass.
+# The bypass inputs of the three clock muxes and the divider flops come off the clk_core net while the
+# trees are built. flow/cts_post.tcl gives the divider flops their own branch beside the pin and the muxes
+# their bypass.
 set block [ord::get_db_block]
 set detached 0
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
@@ -41,7 +41,14 @@ proc split_sinks {sinks limit {span 0}} {
 }
 
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gates [lmap inst [$block getInsts] {expr {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# The phase gates of clk_h and clk_q are copied over groups of their own (build_gated_branch).
+set phase_gates {u_clkgen.u_gate_h.u_cell clk_h_tree u_clkgen.u_gate_q.u_cell clk_q_tree}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && ![dict exists $phase_gates [$inst getName]]} {
+    lappend gates $inst
+  }
+}
 set clones 0
 foreach gate $gates {
   $gate swapMaster $gate_master
@@ -88,8 +95,14 @@ source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
 source [file join $::env(RXFE_ROOT) flow cts_trunk.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set phase_items {}
+dict for {name prefix} $phase_gates {
+  set phase_items [concat $phase_items [build_gated_branch [$block findInst $name] $prefix]]
+}
 build_clock_tree [[$block findBTerm clk_core] getNet] clk_core_tree [expr {[$pin_box xCenter] / double($dbu)}] \
-  [expr {[$pin_box yCenter] / double($dbu)}]
+  [expr {[$pin_box yCenter] / double($dbu)}] 0 $phase_items
+
+# The bypass muxes of the dividers drive only the forwarded clock ports, and the AHB mux the hclk tree
 foreach {mux prefix} {u_clkgen.u_mux_h.u_cell clk_h_tree u_clkgen.u_mux_q.u_cell clk_q_tree u_clkgen.u_mux_ahb.u_cell hclk_tree} {
   set inst [$block findInst $mux]
   set net [[$inst findITerm X] getNet]
@@ -98,7 +111,9 @@ foreach {mux prefix} {u_clkgen.u_mux_h.u_cell clk_h_tree u_clkgen.u_mux_q.u_cell
   foreach iterm $ports {
     $iterm disconnect
   }
-  build_clock_tree $net $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $::env(CTS_BRANCH_SPAN)
+  if {[llength [net_loads $net]]} {
+    build_clock_tree $net $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $::env(CTS_BRANCH_SPAN)
+  }
   foreach iterm $ports {
     build_port_chain $net $iterm ${prefix}_port $x $y
   }

@@ -49,9 +49,9 @@ proc place_trunk {inst x y} {
   }
 }
 
-# A branch span bounds the groups of the second level. It keeps the far groups of the divided trees
-# apart, which cut 0.3 ns from clk_h's latest leaf, and is left off clk_core, whose latest leaf it delayed.
-proc build_clock_tree {net prefix root_x root_y {branch_span 0}} {
+# A branch span bounds the groups of the second level, and is left off clk_core, whose latest leaf it
+# delayed. Upper items join the tree a level above the leaves, beside the first level of buffers.
+proc build_clock_tree {net prefix root_x root_y {branch_span 0} {upper_items {}}} {
   set flops {}
   set gates {}
   foreach iterm [$net getITerms] {
@@ -72,6 +72,9 @@ proc build_clock_tree {net prefix root_x root_y {branch_span 0}} {
     set limit [expr {$level == 1 ? $::env(CTS_BRANCH_FANOUT) : $::env(CTS_TRUNK_FANOUT)}]
     set span [expr {$level == 1 ? 2 * $::env(CTS_LEAF_SPAN) : $level == 2 ? $branch_span : 0}]
     set items [buffer_groups [split_sinks $items $limit $span] sky130_fd_sc_hd__clkbuf_16 ${prefix}_level${level}]
+    if {$level == 1} {
+      set items [concat $items $upper_items]
+    }
     incr level
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -80,6 +83,59 @@ proc build_clock_tree {net prefix root_x root_y {branch_span 0}} {
     place_trunk [[lindex $item 0] getInst] [expr {$root_x * $dbu}] [expr {$root_y * $dbu}]
   }
   puts "$prefix: [llength $flops] flops, [llength $gates] clock gates, $level levels above the flops"
+}
+
+# Phase gate branch: the registers of clk_h or clk_q behind the phase gate, in leaf groups behind a buffer
+# each, with their own clock gates beside the leaf buffers, and copies of the phase gate over groups of
+# those, in place of the first level of buffers. A gated register so passes as many cells from the clk_core
+# pin as a free clk_core register, and its own clock gate stays on clk_h or clk_q, so that an enable from
+# the divided domain keeps its period. Returns the copies' clock inputs as items for the clk_core tree.
+proc build_gated_branch {gate prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$gate findITerm GCLK] getNet]
+  set flops {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [list $iterm $x $y]
+    } else {
+      lappend flops [list $iterm $x $y]
+    }
+  }
+  set items [concat [buffer_groups [split_sinks $flops $::env(CTS_LEAF_FANOUT) $::env(CTS_LEAF_SPAN)] sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf] $gates]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+  $gate swapMaster $master
+  [$gate findITerm CLK] disconnect
+  set inputs {}
+  foreach group [split_sinks $items $::env(CTS_PHASE_GATE_FANOUT) [expr {2 * $::env(CTS_LEAF_SPAN)}]] {
+    lassign [group_centre $group] x y
+    set copy $gate
+    set copy_net $net
+    if {[llength $inputs]} {
+      set name "[$gate getName]_copy_[llength $inputs]"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block ${name}_gclk]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+    }
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $copy_net
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    lappend inputs [list [$copy findITerm CLK] $x $y]
+  }
+  puts "$prefix: [llength $flops] flops, [llength $gates] clock gates, [llength $inputs] phase gates"
+  return $inputs
 }
 
 # The buffer of a forwarded clock port gets a chain of its own from the mux: clock buffers every
@@ -126,18 +182,43 @@ set ::padding_cells {
   0.15 sky130_fd_sc_hd__clkbuf_1
 }
 
-# Leaf drivers of the trees with a prefix: {instance input mean-arrival} in ns
-proc leaf_drivers {prefix} {
+# Whether an instance belongs to one of the trees with these prefixes. The phase gates and their copies
+# belong to clk_h_tree and clk_q_tree.
+proc in_trees {name prefixes} {
+  foreach prefix $prefixes {
+    set phase_gates {clk_h_tree u_clkgen.u_gate_h.u_cell clk_q_tree u_clkgen.u_gate_q.u_cell}
+    if {[string match ${prefix}_* $name] || ([dict exists $phase_gates $prefix] && [string match [dict get $phase_gates $prefix]* $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_leaf {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string match ${prefix}_leaf_* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf drivers of the trees with these prefixes: {instance input mean-arrival} in ns. The phase gates
+# themselves drive leaves, not registers, and are left out.
+proc leaf_drivers {prefixes} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[string match u_clkgen.u_gate_* $name]} {
+      continue
+    }
     if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
       lassign {CLK GCLK} input output
       set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} {
+      if {$driver eq "NULL" || ![in_trees [[$driver getInst] getName] $prefixes]} {
         continue
       }
-    } elseif {[string match ${prefix}_leaf_* $name]} {
+    } elseif {[is_leaf $name $prefixes]} {
       lassign {A X} input output
     } else {
       continue
@@ -171,12 +252,13 @@ proc leaf_drivers {prefix} {
   return $drivers
 }
 
-proc pad_leaves {prefix passes} {
+proc pad_leaves {prefixes passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set prefix [lindex $prefixes 0]
   set count 0
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set drivers [leaf_drivers $prefix]
+    set drivers [leaf_drivers $prefixes]
     set latest [tcl::mathfunc::max {*}[lmap driver $drivers {lindex $driver 2}]]
     set added 0
     foreach driver $drivers {
@@ -224,7 +306,7 @@ proc buffer_slow_gates {limit} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match u_clkgen.u_gate_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]

@@ -1,5 +1,5 @@
-# Clock tree ECO on the routed database (run with CORNERS=slow): a buffer of their own for the divider
-# flops, and the cells of any net that the first route took across an SRAM moved beside it
+# Clock tree ECO on the routed database (run with CORNERS=slow): the cells of any net that the first route
+# took across an SRAM moved beside it
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(RXFE_ROOT) flow cts_common.tcl]
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
@@ -14,14 +14,6 @@ set dbu [$block getDbUnitsPerMicron]
 set snapshot [eco_snapshot]
 eco_routing_layers
 global_route -start_incremental
-
-# Divider flops: sign-off wants a tree cell between the port and every register, and a strong buffer
-# beside them keeps the divided clocks within 0.2 ns of where they were
-set dividers [list [divider_flop h] [divider_flop q]]
-lassign [[lindex $dividers 0] getLocation] x0 y0
-lassign [[lindex $dividers 1] getLocation] x1 y1
-insert_clock_cell sky130_fd_sc_hd__clkbuf_8 clk_core_divider [[$block findBTerm clk_core] getNet] \
-  [lmap flop $dividers {$flop findITerm CLK}] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {min($y0, $y1) / double($dbu) - 2.72}]
 
 # Nets that the first route took through an SRAM's obstructions, from its violation report (run 026:
 # one repair buffer's net over u_sym0 had all 134 violations). Each is routed again from global

@@ -8,12 +8,11 @@ set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set scan_enable [$block findNet scan_en]
 
-# Each scan flop belongs to the tree of the clock at the root of its clock net: the clk_core port, one of
-# the three bypass muxes, or the short divider branch. Clock gates and buffers are traced through.
+# Each scan flop belongs to the tree of the clock at the root of its clock net: the clk_core port, the AHB
+# clock mux, or the short divider branch. Clock gates and buffers are traced through, so the registers of
+# clk_h and clk_q, behind their phase gates, belong to clk_core, whose tree they share in shift.
 # ORFS sources hooks inside a procedure, so the tables that the procedures share are global.
 set ::tree_of_mux {
-  u_clkgen.u_mux_h.u_cell clk_h
-  u_clkgen.u_mux_q.u_cell clk_q
   u_clkgen.u_mux_ahb.u_cell hclk
 }
 
@@ -74,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 
 # Each tree is ordered along vertical strips, up one strip and down the next. The small trees come
-# first and clk_core, whose flops take most of every chain, last, so that every scan_out is driven from
+# early and clk_core, whose flops take most of every chain, last, so that every scan_out is driven from
 # clk_core. An hclk flop at scan_out crosses to the clk_core budget of that port in func. The divider
 # flops sit inside the first chain, behind a lockup latch on each side, because a port register on their
 # short clock branch would break the port skew of scan_in or scan_out.
@@ -84,8 +83,25 @@ proc is_first_stage {inst} {
   return [string match {*.first_stage$*} [$inst getName]]
 }
 
-set sequence {}
-foreach tree {clk_q divider hclk clk_h clk_core} {
+# The last flop of a part of the sequence feeds a lockup latch where the chain moves on to the next tree,
+# so a synchronizer's first stage there would feed a second cell (sign-off 'crossings' failed on
+# u_clkgen.u_reset_q.first_stage ahead of scan_lockup_0_0 in run 032): it changes places with the
+# nearest flop before it that is not a first stage
+proc end_off_first_stage {part} {
+  set last [expr {[llength $part] - 1}]
+  if {[is_first_stage [lindex $part $last 0]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0 && [is_first_stage [lindex $part $index 0]]} {incr index -1} {}
+    if {$index < 0} {
+      error "every flop of a part of the scan sequence is a synchronizer's first stage"
+    }
+    set moved [lindex $part $last]
+    lset part $last [lindex $part $index]
+    lset part $index $moved
+  }
+  return $part
+}
+
+foreach tree {divider hclk clk_core} {
   if {![dict exists $flops_of_tree $tree]} {
     continue
   }
@@ -101,23 +117,20 @@ foreach tree {clk_q divider hclk clk_h clk_core} {
     }
   }
   unset strips
-  # The last flop of a tree feeds a lockup latch where the chain moves on to the next tree, so a
-  # synchronizer's first stage there would feed a second cell (sign-off 'crossings' failed on
-  # u_clkgen.u_reset_q.first_stage ahead of scan_lockup_0_0 in run 032): it changes places with the
-  # nearest flop before it that is not a first stage
-  set last [expr {[llength $tree_sequence] - 1}]
-  if {[is_first_stage [lindex $tree_sequence $last 0]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0 && [is_first_stage [lindex $tree_sequence $index 0]]} {incr index -1} {}
-    if {$index < 0} {
-      error "every $tree flop is a synchronizer's first stage"
-    }
-    set moved [lindex $tree_sequence $last]
-    lset tree_sequence $last [lindex $tree_sequence $index]
-    lset tree_sequence $index $moved
-  }
-  lappend sequence {*}$tree_sequence
+  set sequence_of_tree($tree) $tree_sequence
   dict set flop_count $tree [llength [dict get $flops_of_tree $tree]]
 }
+
+# The first 16 clk_core flops start the first chain, so that scan_in[0] loads a clk_core register, and the
+# divider and hclk flops follow them ahead of the rest of clk_core
+set head [end_off_first_stage [lrange $sequence_of_tree(clk_core) 0 15]]
+set sequence $head
+foreach tree {divider hclk} {
+  if {[info exists sequence_of_tree($tree)]} {
+    lappend sequence {*}[end_off_first_stage $sequence_of_tree($tree)]
+  }
+}
+lappend sequence {*}[end_off_first_stage [lrange $sequence_of_tree(clk_core) 16 end]]
 puts "Scan flops by clock tree: $flop_count"
 
 set total [llength $sequence]
