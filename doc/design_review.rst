@@ -522,3 +522,111 @@ were traced to six causes. Each is answered below with the run that shows where 
        038 (30 rounds): no overflow at the end of global routing, and the
        first detailed-route pass at 0 violations after 9 rounds (run 037:
        161 after 40).
+
+Review of the clock change for insertion delay
+----------------------------------------------
+
+After release 1.2 the ``clk_h`` and ``clk_q`` registers were moved from the
+divider flops onto ``clk_core`` through phase gates, so that the 1.2 ns delay
+chain at the root of ``clk_core`` could go (*RXFE specification*, Clocks and
+resets). The proposal was read against the requirements and the design as
+built by a reviewer with no part in it (C1 to C4), and the change as written,
+RTL, constraints, tree scripts and start-value test, was read again the same
+way by another reviewer with no part in it, who also simulated the clock
+generator and timed the synthesized netlist (D1 to D5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Gates on the existing divider-phase enables (intake take on phase 0,
+       tone slot on phase 0 or 2) pulse one core cycle after ``afe_clk`` and
+       ``tone_clk`` rise: the intake samples the AFE bus 12.58 ns late and the
+       first tone after an idle spell goes out twice. A decode of the divider
+       flops races the gates' clock, and either decode runs the gated domains
+       while the forwarded clocks are stopped.
+     - serious
+     - The enables decode the phase counter in the balanced tree (phases 1 and
+       3 for ``clk_h``, 3 for ``clk_q``) and take the core reset and the
+       divider stop.
+     - ``make clkgen-unit``: from all 32 start values every gated edge falls
+       on a forwarded rising edge, none while stopped, and every forwarded
+       rising edge after the restart is gated. It fails on the enables one
+       cycle late (``tests/own/gate_enable_late.patch``).
+   * - C2
+     - A gate enable that holds ``tone_ready`` merged into a ``clk_core`` gate
+       needs 12.56 ns of a 12.58 ns cycle.
+     - serious
+     - No enable is merged. Registers with an enable keep their own gate on
+       ``clk_h`` or ``clk_q`` behind the phase gate.
+     - Setup at ss in sign-off (``tone_ready`` timed at 25.16 ns on the
+       synthesized netlist); bench ``backpressure``, 16 of 16 items.
+   * - C3
+     - A merged gate turns a divided-domain enable into a crossing captured a
+       level above its registers (up to 0.94 ns apart in run 040).
+     - serious
+     - As C2.
+     - Own crossing report at ss and ff on the final layout.
+   * - C4
+     - Without the root chain ``clk_core`` still lands near 3.55 ns at ss.
+     - moderate
+     - One root buffer at the pin with a root per branch, trunk levels of 8,
+       gate copies of 6 flops within 80 um, phase gate copies of 4 leaves.
+     - Tree trials on the placed database (latest register 4.45 ns at ss with
+       the old parameters, 3.51 ns with these, placement wires); own clock
+       report on the final layout.
+   * - D1
+     - With the divided trees gone, the scan order put the divider flops first,
+       so chain 0 started on a divider flop and the stitch stopped.
+     - serious
+     - Chain 0 starts on 16 ``clk_core`` flops, and the divider and ``hclk``
+       flops follow behind lockup latches.
+     - The stitch on the new placement: 8 chains, 3 lockup latches; own scan
+       shift check on the final layout.
+   * - D2
+     - The hand-off scripts assumed divided trees behind the bypass muxes:
+       the SDC writer stopped on a clock without ``-divide_by``, and the
+       timing model had no path to the forwarded clock ports.
+     - moderate
+     - The hand-off scripts follow the new structure.
+     - ``make handoff`` with its bad inputs on the final layout.
+   * - D3
+     - A phase gate copy with 7 loads took 0.75 ns, against 0.34 ns for the
+       buffer it replaces, and set the latest register of the tree.
+     - moderate
+     - Copies drive 4 leaves each.
+     - Tree trials, as C4.
+   * - D4
+     - The clock tree stage starts from the floorplan's SDC, which names only
+       the original phase gates, so until the SDC was read again the
+       registers behind the copies counted as ``clk_core``, and the forwarded
+       clocks were padded to a partial mean.
+     - minor
+     - The tree script reads the SDC again once the copies exist.
+     - Tree report of the flow's tree stage: 363 ``clk_h`` and 25 ``clk_q``
+       registers.
+   * - D5
+     - Two second-level gates take enables launched on ``clk_core`` (the tone
+       bus's, from the tone stage, and the sync unit's, from the
+       configuration registers), so they are crossings captured at a gate, and
+       the interface notes still called the forwarded clocks ``clk_q`` and
+       ``clk_h``.
+     - minor
+     - The specification says so, and the interface table describes the
+       forwarded clocks as divided ``clk_core``.
+     - Own crossing report at ss and ff on the final layout.
+
+The second reviewer found no fault in the alignment of the gated and forwarded
+clocks over 1,728 structured and 20,000 random reset cases (a reset falling in
+every phase and at several offsets, 0.2 to 200 ns long, and a second fall up to
+7 cycles after the release), in scan shift and capture (the phase gates pass
+every core edge when ``scan_mode`` is high), in the waveforms of the generated
+clocks and the periods of the crossing paths (no multicycle path is needed), or
+in the port budgets with ideal clocks. Hold at ff on the crossings and ports
+was not measured in that review, since no routed layout existed.

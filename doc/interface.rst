@@ -12,15 +12,15 @@ port               dir  width  clock       use
 =================  ===  =====  ==========  =====================================================
 clk_core           in   1      .           core clock, 79.488 MHz (20 MHz in shift)
 rst_n              in   1      async       core reset, active low
-scan_mode          in   1      static      test mode: dividers and hclk bypassed, resets from pin
+scan_mode          in   1      static      test mode: clocks on clk_core, resets from pin
 scan_en            in   1      static      scan shift enable
 scan_in            in   8      clk_core    scan chain inputs
 scan_out           out  8      clk_core    scan chain outputs
-afe_clk            out  1      .           ``clk_q`` forwarded to the AFE interface block
+afe_clk            out  1      .           ``clk_core`` divided by 4, to the AFE interface block
 afe_frame          in   1      afe_clk     high in slot 0
 afe_valid          in   1      afe_clk     slot carries a sample
 afe_data           in   16     afe_clk     sample, two's complement
-tone_clk           out  1      .           ``clk_h`` forwarded to the FEQ neighbor
+tone_clk           out  1      .           ``clk_core`` divided by 2, to the FEQ neighbor
 tone_valid         out  1      tone_clk    a tone is offered
 tone_data          out  32     tone_clk    real part 31:16, imaginary part 15:0
 tone_index         out  6      tone_clk    tone number, 0 to 63
@@ -38,8 +38,10 @@ irq                out  1      hclk        interrupt, active high
 =================  ===  =====  ==========  =====================================================
 
 The AFE budget (22 ns input delay) and the tone budgets (12.5 ns output delay,
-10 ns on ``tone_ready``) count from the forwarded clock at its port. The AHB
-budgets (8 ns in, 9 ns out) count from ``hclk``.
+10 ns on ``tone_ready``) count from the forwarded clock at its port. Its rising
+edges are those on which the block's ``clk_q`` or ``clk_h`` registers sample
+and launch, and it has a 50% duty cycle. The AHB budgets (8 ns in, 9 ns out)
+count from ``hclk``.
 
 AFE sample bus
 --------------

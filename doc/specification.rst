@@ -85,12 +85,15 @@ the ``clk_core`` tree. Each phase gate is copied next to its registers, in the
 place of the first level of buffers above the leaves, so a ``clk_h`` register
 passes as many cells from the pin as a ``clk_core`` register.
 
-Registers of ``clk_h`` and ``clk_q`` whose enable comes from their own domain
-or a port keep a clock gate of their own behind the phase gate, so the enable
-path keeps the divided period and stays inside its domain. Merging such an
-enable into the phase gate would put it on a one-core-cycle path (``tone_ready``
-arrives 10 ns after ``tone_clk``) and turn it into a crossing captured a level
-above the registers.
+Registers of ``clk_h`` and ``clk_q`` with an enable keep a clock gate of their
+own behind the phase gate, and no enable is merged into a phase gate. An enable
+from the divided domain or a port so keeps the divided period. Merged, it would
+sit on a one-core-cycle path (``tone_ready`` arrives 10 ns after ``tone_clk``)
+and become a crossing captured a level above its registers. Two of these gates,
+the tone bus's and the sync unit's, also take enables launched on ``clk_core``
+(the tone stage and the configuration registers). Those are ``clk_core`` to
+``clk_h`` crossings captured at the gate, as before the change, and the
+crossing report covers them.
 
 The divider flops hang on a short branch next to the ``clk_core`` pin and are
 kept out of the balanced tree and its skew figure. The forwarded clocks leave
