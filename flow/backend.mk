@@ -130,7 +130,10 @@ $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb: $(FLOW_STAMPS)/eco_skew.sha
 
 # hold after the skew ECO, which moves clock pins later: functional hold at the fast corner alone, shift-mode
 # hold at both corners (the scripts of the hold sessions above), antenna repair again. Run 036, without
-# these sessions, ended at +0.017 ns of hold at ff behind the clk_h gate that the skew ECO delayed.
+# these sessions, ended at +0.017 ns of hold at ff behind the clk_h gate that the skew ECO delayed. The
+# functional hold session runs a second time on the extraction of the first one's routed result, so that
+# its margin is judged on extracted wires and not only on the placement estimates of the nets it adds
+# (run 041: +0.121 ns on the session's own view of the worst path, +0.066 ns extracted).
 $(FLOW_STAMPS)/eco_skew_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_skew_antenna.odb
 	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_skew.sha $(addprefix $(FLOW_ROOT)/flow/,eco_hold.tcl eco_shift.tcl) \
 	  $(FLOW_ROOT)/constraints/rxfe_shift.sdc
@@ -138,8 +141,10 @@ $(FLOW_STAMPS)/eco_skew_hold.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_skew_ante
 $(FLOW_RESULTS)/5_2_eco_skew_shift_antenna.odb: $(FLOW_STAMPS)/eco_skew_hold.sha
 	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold_extract ECO_RC=min
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl ECO_ODB=5_2_eco_skew_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold CORNERS=fast
-	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_extract ECO_RC="max min"
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift CORNERS="slow fast"
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold_again_extract ECO_RC=min
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl ECO_ODB=5_2_eco_skew_hold.odb RUN_LOG_NAME_STEM=5_2_eco_skew_hold_again CORNERS=fast
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_skew_hold_again.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_extract ECO_RC="max min"
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl ECO_ODB=5_2_eco_skew_hold_again.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift CORNERS="slow fast"
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_skew_shift.odb RUN_LOG_NAME_STEM=5_2_eco_skew_shift_antenna CORNERS=slow
 
 # last slew touch-up: drivers of nets that the later antenna diodes put over the limit, antenna check again

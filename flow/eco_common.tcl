@@ -120,10 +120,34 @@ proc eco_route {snapshot stem} {
     }
   }
   global_route -end_incremental -allow_congestion
+  if {![llength $changed] && ![llength $touched]} {
+    orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+    return
+  }
 
+  # The router can stop on a pin of a net that no edit touched, for want of an access point (DRT-1231, run
+  # 042's clock session on a reset pin of u_ahb.u_regs). That net's wires are taken up and the route runs
+  # again, up to three times; the pin comes from the session's log.
   set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-  detailed_route {*}$route_args
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    set log [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+      error "detailed route: $message"
+    }
+    set pin [string map {\\ {}} [lindex $pins end]]
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route: no net found on $pin"
+    }
+    puts "ECO: $pin has no access point, the wires of [[$iterm getNet] getName] are routed again"
+    if {[[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
   orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
 }
 

@@ -14,7 +14,8 @@
 #    input had.
 # 2. A delay cell that the delay-cell session put ahead of such a gate comes out, where the gap without it
 #    stays within 0.46 ns of the launches as they now are.
-# 3. A branch whose registers arrive later than the domain's earliest sink plus 0.56 ns is brought
+# 3. A branch whose registers arrive later than the domain's earliest sink plus 0.56 ns, or than the
+#    insertion bound of its clock, is brought
 #    earlier at its cause, the first of these found walking up its clock path through single-load cells:
 #    a tree buffer that drives only clock gates is taken out and the gates hang on its input net; a delay
 #    cell of the tree builder's padding or of the delay-cell session steps down to the next smaller delay
@@ -279,9 +280,15 @@ proc step_down {inst want gate} {
   }
   return ""
 }
+# A branch is late where it passes the skew bound, or the insertion bound of its clock at ss (3.5 ns for
+# clk_core and 4.0 ns for clk_h and clk_q, less 0.1 ns for this session's extraction). In run 042 the
+# latest clk_core register after the first route sat at 3.515 ns behind a padding cell that the tree had
+# put ahead of its gate while that branch was early on placement wires.
+set insertion_bounds {clk_core 3.40 clk_h 3.90 clk_q 3.90}
 set late {}
 foreach clock {clk_core clk_h clk_q} {
-  set bound [expr {$earliest($clock) + $skew_bound}]
+  set bound($clock) [expr {min($earliest($clock) + $skew_bound, [dict get $insertion_bounds $clock])}]
+  set bound [set bound($clock)]
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match u_clkgen.divide_* [get_full_name [$pin instance]]]
         || $clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
@@ -297,7 +304,7 @@ foreach clock {clk_core clk_h clk_q} {
 }
 dict for {driver entry} $late {
   lassign $entry clock latest
-  set want [expr {$latest - $earliest($clock) - $skew_bound}]
+  set want [expr {$latest - $bound($clock)}]
   set inst $driver
   set saved 0.0
   set fixed 0
