@@ -83,14 +83,39 @@ proc is_first_stage {inst} {
   return [string match {*.first_stage$*} [$inst getName]]
 }
 
+# A register of clk_h or clk_q, behind a phase gate, may not end a chain either: scan_out is timed against
+# clk_core, and the path from a divided register to it is a crossing without a capture register
+proc is_divided {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match u_clkgen.u_gate_* [$cell getName]]} {
+      return 1
+    }
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc ends_chain_badly {inst} {
+  return [expr {[is_first_stage $inst] || [is_divided $inst]}]
+}
+
 # The last flop of a part of the sequence feeds a lockup latch where the chain moves on to the next tree,
 # so a synchronizer's first stage there would feed a second cell (sign-off 'crossings' failed on
 # u_clkgen.u_reset_q.first_stage ahead of scan_lockup_0_0 in run 032): it changes places with the
 # nearest flop before it that is not a first stage
-proc end_off_first_stage {part} {
+proc end_off_first_stage {part {unfit is_first_stage}} {
   set last [expr {[llength $part] - 1}]
-  if {[is_first_stage [lindex $part $last 0]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0 && [is_first_stage [lindex $part $index 0]]} {incr index -1} {}
+  if {[$unfit [lindex $part $last 0]]} {
+    for {set index [expr {$last - 1}]} {$index >= 0 && [$unfit [lindex $part $index 0]]} {incr index -1} {}
     if {$index < 0} {
       error "every flop of a part of the scan sequence is a synchronizer's first stage"
     }
@@ -130,7 +155,7 @@ foreach tree {divider hclk} {
     lappend sequence {*}[end_off_first_stage $sequence_of_tree($tree)]
   }
 }
-lappend sequence {*}[end_off_first_stage [lrange $sequence_of_tree(clk_core) 16 end]]
+lappend sequence {*}[end_off_first_stage [lrange $sequence_of_tree(clk_core) 16 end] ends_chain_badly]
 puts "Scan flops by clock tree: $flop_count"
 
 set total [llength $sequence]
@@ -140,12 +165,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 lappend starts $total
 for {set chain 1} {$chain < $chain_count} {incr chain} {
-  while {[is_first_stage [lindex $sequence [expr {[lindex $starts $chain] - 1}] 0]]} {
+  while {[ends_chain_badly [lindex $sequence [expr {[lindex $starts $chain] - 1}] 0]]} {
     lset starts $chain [expr {[lindex $starts $chain] + 1}]
   }
 }
-if {[is_first_stage [lindex $sequence end 0]]} {
-  error "the last chain ends on a synchronizer's first stage"
+if {[ends_chain_badly [lindex $sequence end 0]]} {
+  error "the last chain ends on a synchronizer's first stage or a divided register"
 }
 foreach start $starts {
   foreach index [list [expr {$start - 1}] $start] {
