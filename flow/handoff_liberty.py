@@ -2,9 +2,8 @@
 
 python3 flow/handoff_liberty.py WORK_DIR CORNER OUTPUT.lib
 
-Ports on clk_core or hclk keep the arcs of the first model. Ports on a divided clock, and the forwarded
-clocks, take the arcs of the bypass model, moved by the difference between the divider path and the bypass
-path that the forwarded clock of the same tree shows at its port.
+Ports on clk_core or hclk, and the forwarded clocks, keep the arcs of the first model. Ports on clk_h or
+clk_q take the arcs of the second model, in which clk_core reaches their registers through the phase gates.
 """
 import re
 import sys
@@ -50,65 +49,9 @@ def attribute(text, name):
     return match.group(1) if match else None
 
 
-def shift_table(timing, table, offset):
-    """The timing group with every value of one table moved by offset ns."""
-    spans = groups(timing, rf"\b{table}\(\w+\)\s*\{{")
-    if not spans:
-        return timing
-    start, end, _ = spans[0]
-
-    def moved(match):
-        values = [float(value) + offset for value in match.group(1).split(",")]
-        return 'values("' + ",".join(f"{value:.5f}" for value in values) + '")'
-
-    return timing[:start] + re.sub(r'values\("([^"]+)"\)', moved, timing[start:end]) + timing[end:]
-
-
 def table_text(timing, table):
     spans = groups(timing, rf"\b{table}\(\w+\)\s*\{{")
     return timing[spans[0][0]:spans[0][1]] if spans else None
-
-
-def moved_pin(block, root, shift, forwarded):
-    """A bypass model pin with its arcs from root moved from the bypass path to the divider path."""
-    timings = groups(block, r"timing\(\)\s*\{")
-    falling = [block[start:end] for start, end, _ in timings
-               if attribute(block[start:end], "related_pin") == root
-               and attribute(block[start:end], "timing_type") == "falling_edge"]
-    pieces, position = [], 0
-    for start, end, _ in timings:
-        timing = block[start:end]
-        pieces.append(block[position:start])
-        position = end
-        if attribute(timing, "related_pin") != root:
-            pieces.append(timing)
-            continue
-        kind = attribute(timing, "timing_type")
-        if kind == "setup_rising":
-            for table in ("rise_constraint", "fall_constraint"):
-                timing = shift_table(timing, table, -shift["rise"])
-        elif kind == "hold_rising":
-            for table in ("rise_constraint", "fall_constraint"):
-                timing = shift_table(timing, table, shift["rise"])
-        elif kind == "rising_edge" and not forwarded:
-            for table in ("cell_rise", "cell_fall"):
-                timing = shift_table(timing, table, shift["rise"])
-        elif kind == "rising_edge":
-            # A divided clock falls on a rising edge of clk_core, where the bypassed one falls on a falling
-            # edge. The rising-edge arc takes its fall from the falling-edge arc, moved accordingly.
-            if len(falling) != 1:
-                raise ValueError("a forwarded clock without exactly one falling-edge arc")
-            timing = shift_table(timing, "cell_rise", shift["rise"])
-            for table in ("cell_fall", "fall_transition"):
-                replacement = table_text(shift_table(falling[0], "cell_fall", shift["fall"]), table)
-                timing = timing.replace(table_text(timing, table), replacement)
-        elif kind == "falling_edge" and forwarded:
-            continue
-        else:
-            raise ValueError(f"no rule for a {kind} arc on a divided clock")
-        pieces.append(timing)
-    pieces.append(block[position:])
-    return re.sub(r"\n[ ]*\n", "\n", "".join(pieces))
 
 
 def table_values(timing, table):
@@ -139,23 +82,10 @@ def fitted_capacitance(block, clock, delay, load):
 def main():
     work, corner, output = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
     ports = (work / "port_clocks.lib").read_text()
-    bypass = (work / "bypass.lib").read_text()
+    divided = (work / "divided.lib").read_text()
     flat = read_figures(work / "flat.tsv")
-    bypassed = read_figures(work / "bypass.tsv")
     roots = clock_pins(ports)
     root = "clk_core"
-
-    # The difference between the divider and the bypass path of each divided tree, at its forwarded clock
-    shifts, forwarded = {}, {}
-    for (port, kind, edge, clock), bypassed_figure in bypassed.items():
-        if kind != "latest":
-            continue
-        divided = [key for key in flat if key[:3] == (port, kind, edge) and key[3] not in roots]
-        if len(divided) != 1:
-            raise SystemExit(f"forwarded clock {port}: {len(divided)} divided clocks reach it")
-        clock = divided[0][3]
-        forwarded[port] = clock
-        shifts.setdefault(clock, {})[edge] = flat[divided[0]].value - bypassed_figure.value
 
     # each port's clocks, and whether it has a hold check at all
     clocks, held, inputs = {}, set(), set()
@@ -166,28 +96,25 @@ def main():
         if kind == "hold":
             held.add(port)
 
-    port_pins, bypass_pins = pins(ports), pins(bypass)
+    port_pins, divided_pins = pins(ports), pins(divided)
     replaced, kept_asynchronous = {}, []
     for port, (start, end) in port_pins.items():
-        divided = clocks.get(port, set()) - roots
-        if not divided:
+        if not clocks.get(port, set()) - roots:
             continue
         if port in inputs and port not in held:
             # An asynchronous input keeps the first model's recovery arcs to clk_core and hclk
             kept_asynchronous.append(port)
             continue
-        if len(divided) > 1 or root in clocks[port]:
-            raise SystemExit(f"{port} reaches {', '.join(sorted(clocks[port]))}; one arc from {root} cannot carry both latencies")
-        clock = divided.pop()
-        if clock not in shifts:
-            raise SystemExit(f"{port} is on {clock}, which forwards no clock to measure its path by")
-        begin, finish = bypass_pins[port]
-        replaced[port] = moved_pin(bypass[begin:finish], root, shifts[clock], port in forwarded)
+        if port not in divided_pins:
+            raise SystemExit(f"{port} is on {', '.join(sorted(clocks[port] - roots))} but not in the second model")
+        begin, finish = divided_pins[port]
+        replaced[port] = divided[begin:finish]
 
     # write_timing_model gives an output pin the whole capacitance of the block's net behind it, and OpenSTA
-    # adds a pin's capacitance to the load that the arc sees. Its tables count that net in full on a short
-    # net and only in part on a long one, so each output pin gets instead the capacitance at which its
-    # rising arc gives the flat block's latest arrival at the SDC's load (0 on a short net).
+    # adds a pin's capacitance to the load that the arc sees. On a long, resistive net that misses the flat
+    # block's delay, so each output pin gets instead the capacitance at which its rising arc gives the flat
+    # block's latest arrival at the SDC's load. On a trial database this moved only the nets of 170 fF and
+    # more, by up to 17 fF at ss, and left the others within 1 fF of the written capacitance.
     loads = {}
     for line in (work / "loads.tsv").read_text().splitlines():
         port, load = line.split("\t")
@@ -209,9 +136,7 @@ def main():
     text = text.replace("library (rxfe) {", f"library (rxfe_{corner}) {{", 1)
     output.write_text(HEADER + text)
 
-    for clock, edges in sorted(shifts.items()):
-        print(f"{clock}: divider path {edges['rise']:+.3f} ns (rise), {edges['fall']:+.3f} ns (fall) from the bypass path")
-    print(f"{len(replaced)} ports from the bypass model: {', '.join(sorted(replaced))}")
+    print(f"{len(replaced)} ports from the model without clk_h and clk_q: {', '.join(sorted(replaced))}")
     for port, (written, capacitance) in sorted(capacitances.items()):
         print(f"{port}: output pin capacitance {capacitance * 1000:.1f} fF, {written * 1000:.1f} fF as written")
     if kept_asynchronous:

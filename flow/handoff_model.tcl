@@ -1,7 +1,8 @@
-# Timing models of the routed block at one corner, in a session of its own, since a session with several
-# corners gives the fast view the slow clock-to-output
+# Timing models of the routed block at one corner and the flat figures that they are held to, one corner to a
+# session, since a session with several corners gives the fast view the slow clock-to-output
 
 set corner $::env(HANDOFF_CORNER)
+set part $::env(HANDOFF_PART)
 set work $::env(HANDOFF_WORK)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -18,29 +19,38 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. scripts handoff_figures.tcl]
 
-# write_timing_model keeps only the clocks that enter on a port, so every port on clk_h, clk_q or a
-# forwarded clock comes out of this first model without an arc
-write_timing_model -library_name rxfe -cell_name rxfe $work/port_clocks.lib
+# Each part has a session of its own as well. write_timing_model is exact only as the first timing of its
+# session: after an earlier update it counts the output loads of the SDC into its arcs a second time (0.5 ns
+# on a forwarded clock at ss on a trial database), and the timing that follows it gives the outputs up to
+# 0.1 ns less than a session of their own.
+switch $part {
+  flat {
+    # external load of each output, in pF
+    set out [open $work/loads.tsv w]
+    foreach port [all_outputs] {
+      puts $out "[get_full_name $port]\t[expr {[sta::port_ext_pin_cap $port max] * 1e12}]"
+    }
+    close $out
 
-# external load of each output, in pF
-set out [open $work/loads.tsv w]
-foreach port [all_outputs] {
-  puts $out "[get_full_name $port]\t[expr {[sta::port_ext_pin_cap $port max] * 1e12}]"
+    # The forwarded clocks are timed as data to their ports, from the clk_core edge that causes each of
+    # their edges
+    set_output_delay 0.0 -clock clk_core [get_ports {afe_clk tone_clk}]
+    write_figures $work/flat.tsv [all_outputs] [get_clocks *]
+    write_figures $work/flat.tsv [all_inputs -no_clocks] [get_clocks *] a
+  }
+  port_clocks {
+    # write_timing_model keeps only the clocks that enter on a port, so every port on clk_h or clk_q comes
+    # out of this first model without an arc
+    write_timing_model -library_name rxfe -cell_name rxfe $work/port_clocks.lib
+  }
+  divided {
+    # A second model without clk_h and clk_q. clk_core then reaches their registers through the phase
+    # gates and their copies, with the latency that the two clocks have, so the ports on them get arcs from
+    # clk_core.
+    delete_generated_clock [get_clocks {clk_h clk_q}]
+    write_timing_model -library_name rxfe -cell_name rxfe $work/divided.lib
+  }
+  default {
+    error "no model part $part"
+  }
 }
-close $out
-
-# The forwarded clocks are timed as data to their ports, from the clock edge that causes each of their edges
-set forwarded [get_ports {afe_clk tone_clk}]
-set_output_delay 0.0 -clock clk_core $forwarded
-write_figures $work/flat.tsv [all_outputs] [get_clocks *]
-write_figures $work/flat.tsv [all_inputs -no_clocks] [get_clocks *] a
-
-# A second model with the divided trees hung on clk_core through the scan bypass muxes, so that the ports on
-# them get arcs from clk_core. These arcs miss the difference between the divider and the bypass path, which
-# the forwarded clocks show at their ports and which is added when the views are assembled.
-delete_generated_clock [get_clocks {clk_h clk_q}]
-foreach mux {u_clkgen.u_mux_h.u_cell u_clkgen.u_mux_q.u_cell} {
-  set_case_analysis 1 [get_pins $mux/S]
-}
-write_figures $work/bypass.tsv $forwarded [get_clocks clk_core]
-write_timing_model -library_name rxfe -cell_name rxfe $work/bypass.lib

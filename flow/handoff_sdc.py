@@ -48,13 +48,24 @@ def option(line, name):
     return found.group(1) if found else None
 
 
+def period_ratio(line):
+    """Period of a generated clock in periods of its master clock, from -divide_by or from -edges."""
+    if option(line, "divide_by"):
+        return int(option(line, "divide_by"))
+    edges = re.search(r"-edges \{(\d+) (\d+) (\d+)\}", line)
+    if edges and (int(edges.group(3)) - int(edges.group(1))) % 2 == 0:
+        # edges count the master's half periods: {1 2 5} repeats every second master period
+        return (int(edges.group(3)) - int(edges.group(1))) // 2
+    raise SystemExit(f"no rule for the period of the generated clock in: {line}")
+
+
 def view_sdc(source, forwarded):
     """The functional SDC as the timing views are written from it."""
     lines = [GENERATED.format(source=source),
              "# Timing views are written from this copy of the functional constraints. It has no driving cell,",
              "# which write_timing_model would count into every arc, and no derate, which the views leave to the",
              "# chip. write_timing_model also gives a clock generated on an output port arcs to that port itself,",
-             "# so the forwarded clocks are left out and their ports timed against the clocks they forward.", ""]
+             "# so the forwarded clocks are left out and the ports on them timed against their master clock.", ""]
     for line in Path(source).read_text().splitlines():
         stripped = line.strip()
         if stripped.startswith(("set_driving_cell", "set_timing_derate")):
@@ -79,10 +90,11 @@ def forwarded_clocks(parsed):
         if name == "create_generated_clock":
             master = option(line, "master_clock")
             root, ratio = divisions[master]
-            divisions[option(line, "name")] = (root or master, ratio * int(option(line, "divide_by")))
+            ratio *= period_ratio(line)
+            divisions[option(line, "name")] = (root or master, ratio)
             if targets(line, ports):
                 clocks[option(line, "name")] = {"master": master, "inputs": [], "outputs": [],
-                                                "root": root or master, "ratio": ratio * int(option(line, "divide_by")),
+                                                "root": root or master, "ratio": ratio,
                                                 "source": re.search(r"-source \[get_pins \$(\w+)/(\w+)\]", line),
                                                 "port": targets(line, ports)[0]}
     for name, line, ports in parsed:
@@ -172,10 +184,10 @@ def chip_shift_sdc(source, parsed):
         "# no scan path. Source it once for each instance after the chip's own clocks, with rxfe_instance set",
         "# to the instance's hierarchical name and rxfe_clock to the chip's shift clock at its clk_core pin.",
         "#",
-        "# In shift every register of the block is on clk_core through the bypass muxes, so the chip's clock",
-        "# reaches them all unaided. Left to the chip from the block's constraints: the shift clock at clk_core,",
-        "# its uncertainty, the tester's budgets, drivers, loads and derates, including the doubled derate of",
-        "# the SRAMs, whose views are typical only.",
+        "# In shift every register of the block is on clk_core through the open phase gates and the AHB clock",
+        "# mux, so the chip's clock reaches them all unaided. Left to the chip from the block's constraints: the",
+        "# shift clock at clk_core, its uncertainty, the tester's budgets, drivers, loads and derates, including",
+        "# the doubled derate of the SRAMs, whose views are typical only.",
         "",
         "proc rxfe_pins {patterns} {",
         "  global rxfe_instance",
@@ -183,7 +195,7 @@ def chip_shift_sdc(source, parsed):
         "}",
         "set rxfe_prefix [string map {/ _} $rxfe_instance]",
         "",
-        "# shift mode: dividers and hclk bypassed, scan flops on their scan inputs",
+        "# shift mode: phase gates open, dividers and hclk bypassed, scan flops on their scan inputs",
     ]
     for value, ports in cases:
         lines.append(f"set_case_analysis {value} [rxfe_pins {{{' '.join(ports)}}}]")

@@ -5,9 +5,10 @@
 # Shift depends on the clock network (every net from the clock ports to the registers' and SRAMs' clock
 # pins, through the trees, clock muxes and clock gates), on the scan path (scan_in, each register's SCD
 # and each lockup latch's D back to the register before it, the scan_out ports) and on the scan-enable
-# and scan-mode nets. A clock gate's GATE input is left out: in shift its SCE input, on scan_en, holds it
-# open. The simulation annotates every cell's delays and the wire delays into these pins; the wires of the
-# functional logic, which the registers' scan muxes deselect in shift, are left at zero.
+# and scan-mode nets. A clock gate's GATE input is left out: in shift its SCE input, on scan_en or, for the
+# phase gates of clk_h and clk_q, on scan_mode, holds it open. The simulation annotates every cell's delays
+# and the wire delays into these pins; the wires of the functional logic, which the registers' scan muxes
+# deselect in shift, are left at zero.
 #
 # SHIFT_CORNER (ss or ff), SHIFT_ODB, SHIFT_SPEF, SHIFT_SDF (written), SHIFT_PINS (written)
 set corner $::env(SHIFT_CORNER)
