@@ -138,8 +138,16 @@ proc eco_route {snapshot stem} {
     if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
       error "detailed route: $message"
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
-    set iterm [[ord::get_db_block] findITerm $pin]
+    set pin [lindex $pins end]
+    set slash [string last / $pin]
+    set iterm "NULL"
+    foreach name [list [string range $pin 0 [expr {$slash - 1}]] [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        break
+      }
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "detailed route: no net found on $pin"
     }
