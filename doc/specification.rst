@@ -678,6 +678,22 @@ flip-flops                   7,456            7,456
 The floorplan has not yet been run on the amended netlist. Its extra 778 um2 of
 cells is about 0.01% of the core area.
 
+The freeze was lifted a second time at commit e0540d8 for the phase gates of
+``clk_h`` and ``clk_q`` (see Clocks and resets, and *RXFE design review*,
+Review of the clock change for insertion delay). The clock generator gains two
+clock gates, their enable logic and the forwarded clock outputs. The die and
+core stay as fixed above.
+
+===========================  ===============
+item                         commit e0540d8
+===========================  ===============
+cells after synthesis        50,604
+cell area after synthesis    376,378 um2
+SRAM area                    2,657,733 um2
+flip-flops                   7,457
+clock gates                  158
+===========================  ===============
+
 Power
 -----
 

@@ -41,7 +41,7 @@ that involves an SRAM is an estimate.
 | bench runs | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, run 040 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (90 and 106 argued equivalent) | sign-off `mutants`, run 040 |
 | line and branch coverage | 90% each | 99.15% lines, 98.5% branches | sign-off `coverage`, run 040 |
-| clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb |
+| clock generator from every start value | no short phase, restart on the fourth edge | 32 of 32 starts pass; fails at start 10010 without the stop hold | `make clkgen-unit`, commit 6921dcb (commit e0540d8: also every phase-gate edge on a forwarded rising edge and the divided resets; fails on enables one cycle late and on a stuck `clk_q` reset) |
 | netlist simulation (synthesized and final) | all runs pass | PASS, 24 of 24 items | sign-off `gatesim`, run 040 |
 | cells (planned size) | 37,000 | 50,697 by sign-off's count | sign-off `size`, run 040 |
 | starting utilization, aspect | 48%, 1.4:1 | 47.93%, 1.4000 (die 3,080.62 x 2,200.48 um) | own utilization check and sign-off `goals`, run 034 |
@@ -74,6 +74,22 @@ that involves an SRAM is an estimate.
 | scan shift with the layout's delays (written SDF) | all 8 chains at ss and ff | PASS at ss and ff, 128 bits through each chain | `make handoff-shift`, run 040 and run 041 |
 
 ## Status
+
+After release 1.2 the clock structure changed to bring insertion delay within the specification:
+`clk_h` and `clk_q` are now `clk_core` through phase gates, the dividers drive only the forwarded
+clocks, and the 1.2 ns delay chain at the `clk_core` root is gone (commits e0540d8 to 5de39c7;
+*RXFE specification*, Clocks and resets; *RXFE design review*, Review of the clock change for
+insertion delay). The RTL, constraints and flow at the head of `main` are therefore not those of
+release 1.2, which stays the hand-off and builds from its commit 1b28c76; the views in `handoff/`
+are still release 1.2's. On the new RTL the bench passes 16 of 16 items, mutants 29 of 30 and 18 of
+20 in control (mutant 23, the `clk_q` reset synchronizer stuck released, now survives the bench and
+is caught by `make clkgen-unit`), coverage 99.15% of lines and 98.5% of branches, and the
+start-value, four-state reset, intake and FFT tests pass. Run 042 (`runs/042-phase-gate-clocks.rst`)
+took it through detailed routing: on the first pass's extracted wires, before the ECO sessions,
+insertion at ss was `clk_core` 2.97 to 3.52 ns (3.5 allowed), `clk_h` up to 3.58 ns and the
+forwarded pins 3.25 and 3.52 ns (4.0 allowed), against 4.75 and 4.96 ns in release 1.2. The run has
+no final database yet, so nothing in the table below comes from it, and neither sign-off nor the own
+checks have judged a layout of the new structure.
 
 The sign-off command gives the layout of **release 1.2** (`doc/release-1.2.rst`), run 040's, SIGNOFF PASS,
 and release 1.2 is the hand-off. The block is **not yet signed off against the specification**: the
@@ -147,7 +163,13 @@ The project's own checks still fail at ss on two items, each a pending row in `s
   equal to the built one. Against release 1.1's views the abstract and the constraint files are
   unchanged; Liberty figures moved by up to 0.33 ns at ss (`tone_data[12]`), and the scan
   description names other diodes and flop drive strengths. The views are of the
-  functional mode only; no shift-mode views are written.
+  functional mode only; no shift-mode views are written. A weakness found after the release: the
+  hand-off of release 1.2 wrote a timing model and then took the flat figures that its check holds
+  the views to in the same OpenSTA session, and on a trial database of the new structure flat figures
+  taken that way read outputs up to 0.105 ns short at ss against a session of their own, and a model
+  written after an earlier timing update counted the output loads twice. The hand-off now takes each
+  in a session of its own (commit c0f1eb9). Release 1.2's views were not measured again, since no
+  routed database of the old structure is on this machine, so their 50 ps figure is not confirmed.
 - The shift simulation with the layout's delays (`make handoff-shift`, `scripts/scan_shift_sdf.sh`)
   annotates OpenSTA's SDF of the final database at ss and at ff in Icarus Verilog 13 on the kit's
   timing models and shifts 128 bits through each of the 8 chains at 20 MHz: PASS at both corners on
@@ -183,6 +205,11 @@ The freeze was lifted once, at commit 6619f1f, so that tone 0 saturates like eve
 instead of wrapping a full-scale Nyquist input to 0x8000. Its synthesis gives 50,643 cells and
 376,865 um2 of cells, with the same 7,456 flip-flops and the same SRAMs. The die and core stay as
 above, and run 026 took this netlist to GDS.
+
+It was lifted a second time at commit e0540d8 for the clock change of the design review's section
+Review of the clock change for insertion delay: two phase gates, their enables and two output
+wires in the clock generator. Synthesis gives 50,604 cells and 376,378 um2 of cells, 7,457
+flip-flops and 158 clock gates (run 042); the die and core stay as above.
 
 ## Building and testing
 
