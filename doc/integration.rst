@@ -18,6 +18,18 @@ views in ``handoff/`` are built from run 040's database. Figures that no flow
 change since run 034 touches (pin map, grid) were read on run 034's database
 and name that run.
 
+Since release 1.2 the design has a new clock structure, which no release
+carries yet: ``clk_h`` and ``clk_q`` are ``clk_core`` through phase gates,
+and the dividers drive only ``afe_clk`` and ``tone_clk`` (*RXFE
+specification*, Clocks and resets). The ports, their clocks and their budgets
+are unchanged. For the chip the views change in two ways once a release
+carries it. The arcs of the ports on ``clk_h`` and ``clk_q`` count from the
+``clk_core`` pin through the phase gates, with no divider in the path, and the
+forwarded clocks keep their own arcs through the divider and the bypass mux,
+from which the chip's divide-by-4 and divide-by-2 generated clocks take their
+latency. The crossing-arrival reports at ss and ff join the views. Everything
+below describes release 1.2.
+
 Views
 -----
 
