@@ -113,8 +113,27 @@ at global route             3.735            4.097
 ==========================  ===============  ===============
 
 The trunk slew repair did not converge in either (20 and 23 nets over 0.30 ns after four passes),
-and its repeaters set the latest branch. The run was still in its ECO sessions when this record
-was written.
+and its repeaters set the latest branch. Detailed routing ended at 0 violations, and the own checks
+at ss on its extracted wires, before the ECO sessions, read:
+
+=============  =================  ============  ======  ===========================================
+domain         insertion (ns)     limit (ns)    skew    latest sink
+=============  =================  ============  ======  ===========================================
+``clk_core``   3.208 to 3.837     3.5           0.630   ``u_sym3.u_sram`` (its clock pin)
+``clk_h``      3.247 to 3.851     4.0           0.604   ``u_symsync.peak[25]``
+``clk_q``      3.379 to 3.541     4.0           0.162   ``u_intake.slot[3]``
+``afe_clk``    3.262              4.0
+``tone_clk``   3.666              4.0
+=============  =================  ============  ======  ===========================================
+
+The crossing window read 0.583 ns at ss, 32 of 4,318 paths over 0.5 ns, all at clock gates that
+take an enable across the clocks; ``scan_out[1]`` is no longer among them. The clock session made
+no edit and skipped its route; the delay-cell session changed 37 cells and routed 71 nets again,
+with no stop in the router. The repair session read setup -0.202 ns at ss (release 1.2's flow:
++0.052 ns before its repair in run 030) and 282 slew misses, and was still in its second
+``repair_design`` call after 35 minutes when the run was stopped for the end of the working
+session. The stages after it (hold, shift, setup, slew, last edits, skew ECO with its insertion
+bound, the second hold session on extracted wires, fill, GDS) have not run on the new structure.
 
 What is open
 ------------

@@ -87,9 +87,12 @@ is caught by `make clkgen-unit`), coverage 99.15% of lines and 98.5% of branches
 start-value, four-state reset, intake and FFT tests pass. Run 042 (`runs/042-phase-gate-clocks.rst`)
 took it through detailed routing: on the first pass's extracted wires, before the ECO sessions,
 insertion at ss was `clk_core` 2.97 to 3.52 ns (3.5 allowed), `clk_h` up to 3.58 ns and the
-forwarded pins 3.25 and 3.52 ns (4.0 allowed), against 4.75 and 4.96 ns in release 1.2. The run has
-no final database yet, so nothing in the table below comes from it, and neither sign-off nor the own
-checks have judged a layout of the new structure.
+forwarded pins 3.25 and 3.52 ns (4.0 allowed), against 4.75 and 4.96 ns in release 1.2. Its second
+pass, after a change of the scan stitching, read `clk_core` 3.21 to 3.84 ns and `clk_h` up to 3.85 ns
+at the same point, with skew 0.63 and 0.60 ns: the trunk slew repair of the tree stage does not
+converge and sets the latest branches. The run was stopped in its repair session, so it has no final
+database, nothing in the table below comes from it, and neither sign-off nor the own checks have
+judged a layout of the new structure.
 
 The sign-off command gives the layout of **release 1.2** (`doc/release-1.2.rst`), run 040's, SIGNOFF PASS,
 and release 1.2 is the hand-off. The block is **not yet signed off against the specification**: the
