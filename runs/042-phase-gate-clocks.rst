@@ -135,6 +135,20 @@ with no stop in the router. The repair session read setup -0.202 ns at ss (relea
 session. The stages after it (hold, shift, setup, slew, last edits, skew ECO with its insertion
 bound, the second hold session on extracted wires, fill, GDS) have not run on the new structure.
 
+Hold sessions and parasitics
+----------------------------
+
+Run 041's record explains the hold sessions' optimism (+0.121 ns on their own view of the worst path,
++0.066 ns extracted) by the parasitics source, which it took to re-estimate every wire once set to
+placement. A session on the first pass's routed database does not bear that out: with the extracted
+wires read, worst setup was -0.0016 ns, and it stayed the same to the last digit after
+``est::set_parasitics_src placement``, after reading the extraction again, and after a hold repair
+that added buffers (worst hold 0.239 to 0.302 ns with a 0.3 ns margin, slow corner). So the source
+setting alone leaves the extracted wires of untouched nets in place, and the cause of the 0.055 ns
+difference is not known. The flow now runs the functional hold session after the skew ECO a second
+time, on the extraction of the first one's routed result (commit c5f5308), which judges the margin on
+extracted wires whatever the cause; it has not run yet.
+
 What is open
 ------------
 

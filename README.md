@@ -146,7 +146,9 @@ The project's own checks still fail at ss on two items, each a pending row in `s
   (`make handoff-timings`). They aim at 0.08 ns but judge it on wires that the repair estimates
   from the placement, on which the worst path (`u_teq.shadow_tap[0][29]` into `u_teq.tap[1][13]`)
   reads +0.121 ns; the extracted wires give it +0.066 ns, so the sessions leave it (run 041's
-  record). The flow is unchanged.
+  record). A test in run 042 found that the parasitics source setting alone keeps the extracted
+  wires of untouched nets, so the cause of the difference is not known (run 042's record); the flow
+  now runs the last hold session twice, the second on the first one's extracted result.
 - `tone_clk` leaves the east edge inside the tone bus, as one ordered pin group with it (run 034:
   1,490.75 um, bus pins 1,459.47 to 1,523.39 um, from the abstract's pin map).
 - Surviving mutants: 90 (a condition that the pick already ensures) and 106 (needs `hready` high
