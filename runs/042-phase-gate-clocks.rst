@@ -54,6 +54,7 @@ t10    A          t8 without the root buffer per branch                         
 t11    A          t8 with a trunk slew limit of 0.36 ns                                  3.466
 u2     B          t11's settings                                                         3.609
 u3     B          t8 with eight slew passes instead of four (it converges)               3.703
+u4     B          t11's settings with eight slew passes (it converges)                   3.609
 v1     B          t8 with the top buffers at the pin, no root per branch                 4.239
 =====  =========  =====================================================================  ============
 
