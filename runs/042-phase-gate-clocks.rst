@@ -131,9 +131,10 @@ The crossing window read 0.583 ns at ss, 32 of 4,318 paths over 0.5 ns, all at c
 take an enable across the clocks; ``scan_out[1]`` is no longer among them. The clock session made
 no edit and skipped its route; the delay-cell session changed 37 cells and routed 71 nets again,
 with no stop in the router. The repair session read setup -0.202 ns at ss (release 1.2's flow:
-+0.052 ns before its repair in run 030) and 282 slew misses, and was still in its second
-``repair_design`` call after 35 minutes when the run was stopped for the end of the working
-session. The stages after it (hold, shift, setup, slew, last edits, skew ECO with its insertion
++0.052 ns before its repair in run 030) and 282 slew misses, chained no repeater on the four nets it found over 0.45 ns, and then sat in its
+``repair_design`` call on the chains for 55 minutes with no output, until the run was stopped by
+its process group at the end of the working session. Whether that call would have ended was not
+found out. The stages after it (hold, shift, setup, slew, last edits, skew ECO with its insertion
 bound, the second hold session on extracted wires, fill, GDS) have not run on the new structure.
 
 Hold sessions and parasitics
