@@ -78,7 +78,6 @@ module rxfe #(
   logic [31:0] locked;
   logic        lock_event;
   logic        overrun_event;
-  logic        cut_event;
   logic        dropped_valid;
   logic [6:0]  dropped_count;
 
@@ -284,8 +283,7 @@ module rxfe #(
     .close_line          (close_line),
     .locked              (locked),
     .lock_event          (lock_event),
-    .overrun_event       (overrun_event),
-    .cut_event           (cut_event)
+    .overrun_event       (overrun_event)
   );
 
   logic        y_valid;
@@ -556,7 +554,6 @@ module rxfe #(
     .locked             (locked),
     .lock_event         (lock_event),
     .overrun_event      (overrun_event),
-    .cut_event          (cut_event),
     .dropped_valid      (dropped_valid),
     .dropped_count      (dropped_count),
     .symbols_event      (fft_done),

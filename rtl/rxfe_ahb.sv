@@ -3,6 +3,8 @@
 // clk_core over a level handshake. hresetn clears only the bus state machine and nothing that the request
 // unit reads, and the request unit follows the hclk copy of rst_n only, so a request once raised always
 // completes in the core. Both state machines see rst_n and hresetn only through ordinary hclk flops.
+// An hresetn pulse that no hclk edge sees returns the bus to Ready while an access still waits to be
+// raised, so the request unit has a second slot for the access that follows it.
 module rxfe_ahb #(
   parameter int LANES = 3
 ) (
@@ -39,7 +41,6 @@ module rxfe_ahb #(
   input  logic [31:0] locked,
   input  logic        lock_event,
   input  logic        overrun_event,
-  input  logic        cut_event,
   input  logic        dropped_valid,
   input  logic [6:0]  dropped_count,
   input  logic        symbols_event,
@@ -70,7 +71,9 @@ module rxfe_ahb #(
   logic        in_state;
   logic        is_id;
   logic        core_access;
+  logic        core_refused;
   logic        bus_write;
+  logic        bus_settled;
 
   logic        pending_valid;
   logic [1:0]  pending_age;
@@ -78,6 +81,15 @@ module rxfe_ahb #(
   logic        pending_write;
   logic [31:0] pending_wdata;
   logic        raise;
+  logic        pending_free;
+  logic        pending_drop;
+  logic        waiting_valid;
+  logic [1:0]  waiting_age;
+  logic [10:0] waiting_address;
+  logic        waiting_write;
+  logic [31:0] waiting_wdata;
+  logic        waiting_drop;
+  logic        waiting_move;
 
   logic        request_level;
   logic        request_reset;
@@ -123,7 +135,20 @@ module rxfe_ahb #(
   assign in_taps = haddr[12:11] == 2'b01;
   assign in_state = (haddr[12:11] == 2'b10) && !hwrite;
   assign is_id = haddr[12:2] == 11'd0;
-  assign core_access = transfer && size_ok && (in_registers || in_taps || in_state) && !is_id && core_ready;
+  assign core_access = transfer && size_ok && (in_registers || in_taps || in_state) && !is_id && core_ready
+                       && !waiting_valid;
+
+  // A third access while both slots are taken can follow only a second unseen hresetn pulse
+  assign core_refused = waiting_valid;
+
+  // low from an hresetn pulse until the next hclk edge
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_settled <= 1'b0;
+    end else begin
+      bus_settled <= 1'b1;
+    end
+  end
 
   // bus state machine
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -160,7 +185,7 @@ module rxfe_ahb #(
               hresp <= 1'b1;
             end else if (is_id) begin
               hrdata <= hwrite ? 32'd0 : IdValue;
-            end else if (!core_ready) begin
+            end else if (!core_ready || core_refused) begin
               bus_state <= Error;
               hreadyout <= 1'b0;
               hresp <= 1'b1;
@@ -177,22 +202,30 @@ module rxfe_ahb #(
   // Request unit. It takes a core access from the bus inputs in its address phase and hwdata at the end of
   // the first data cycle. The access is raised to the core only after bus_up shows hresetn high at the two
   // edges that follow the address phase, so a transfer that hresetn cuts off is dropped whole, and one that
-  // was raised is never touched by hresetn.
+  // was raised is never touched by hresetn. An access that arrives while the pending slot is taken goes to
+  // the waiting slot under the same rule and moves up once the pending one is raised or dropped.
   assign request_open = request_level != acknowledge_seen;
   assign raise = core_ready && pending_valid && (pending_age == 2'd3) && bus_up && !request_open;
-  assign request_done = !pending_valid && !request_open;
+  assign request_done = !pending_valid && !waiting_valid && !request_open;
 
+  assign pending_drop = pending_valid && !bus_up && (pending_age >= 2'd2);
+  assign pending_free = !pending_valid || raise || pending_drop;
+  assign waiting_drop = waiting_valid && !bus_up && (waiting_age >= 2'd2);
+  assign waiting_move = waiting_valid && !waiting_drop && pending_free;
+
+  // pending slot
   always_ff @(posedge hclk) begin
     if (!core_ready) begin
       pending_valid <= 1'b0;
       pending_age <= 2'd0;
-    end else if (core_access) begin
+    end else if (waiting_move) begin
+      pending_valid <= 1'b1;
+      pending_age <= (waiting_age == 2'd3) ? 2'd3 : waiting_age + 2'd1;
+    end else if (core_access && pending_free) begin
       pending_valid <= 1'b1;
       pending_age <= 2'd0;
     end else if (pending_valid) begin
-      if (!bus_up && (pending_age >= 2'd2)) begin
-        pending_valid <= 1'b0;
-      end else if (raise) begin
+      if (pending_drop || raise) begin
         pending_valid <= 1'b0;
       end
       if (pending_age != 2'd3) begin
@@ -202,12 +235,46 @@ module rxfe_ahb #(
   end
 
   always_ff @(posedge hclk) begin
-    if (core_access) begin
-      pending_address <= haddr[12:2];
-      pending_write <= hwrite;
+    if (waiting_move) begin
+      pending_address <= waiting_address;
+      pending_write <= waiting_write;
+      pending_wdata <= (waiting_age == 2'd0) ? hwdata : waiting_wdata;
+    end else begin
+      if (core_access && pending_free) begin
+        pending_address <= haddr[12:2];
+        pending_write <= hwrite;
+      end
+      if (pending_valid && (pending_age == 2'd0)) begin
+        pending_wdata <= hwdata;
+      end
     end
-    if (pending_valid && (pending_age == 2'd0)) begin
-      pending_wdata <= hwdata;
+  end
+
+  // waiting slot
+  always_ff @(posedge hclk) begin
+    if (!core_ready) begin
+      waiting_valid <= 1'b0;
+      waiting_age <= 2'd0;
+    end else if (core_access && !pending_free) begin
+      waiting_valid <= 1'b1;
+      waiting_age <= 2'd0;
+    end else if (waiting_valid) begin
+      if (waiting_drop || waiting_move) begin
+        waiting_valid <= 1'b0;
+      end
+      if (waiting_age != 2'd3) begin
+        waiting_age <= waiting_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (core_access && !pending_free) begin
+      waiting_address <= haddr[12:2];
+      waiting_write <= hwrite;
+    end
+    if (waiting_valid && (waiting_age == 2'd0)) begin
+      waiting_wdata <= hwdata;
     end
   end
 
@@ -260,11 +327,14 @@ module rxfe_ahb #(
   assert property (@(posedge hclk) disable iff (!core_ready)
                    !(request_open && $past(request_open)) || ({request_address, request_write, request_wdata} == $past({request_address, request_write, request_wdata})));
 
-  // The state and the bus outputs agree, and every ERROR takes exactly two cycles
+  // The state and the bus outputs agree, and every ERROR takes exactly two cycles. An hresetn pulse
+  // between two edges ends the transfer, so the second cycle is checked only where none came since the
+  // first.
   assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Busy) || (!hreadyout && !hresp));
   assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Error) || (!hreadyout && hresp));
   assert property (@(posedge hclk) disable iff (!hresetn) (bus_state != Ready) || hreadyout);
-  assert property (@(posedge hclk) disable iff (!hresetn) !$past(hresp && !hreadyout) || (hresp && hreadyout));
+  assert property (@(posedge hclk) disable iff (!hresetn)
+                   !bus_settled || !$past(hresp && !hreadyout) || (hresp && hreadyout));
   /* verilator lint_on SYNCASYNCNET */
 
   // core side
@@ -297,7 +367,6 @@ module rxfe_ahb #(
     .locked             (locked),
     .lock_event         (lock_event),
     .overrun_event      (overrun_event),
-    .cut_event          (cut_event),
     .dropped_valid      (dropped_valid),
     .dropped_count      (dropped_count),
     .symbols_event      (symbols_event),

@@ -31,7 +31,6 @@ module rxfe_ahb_regs #(
   input  logic [31:0] locked,
   input  logic        lock_event,
   input  logic        overrun_event,
-  input  logic        cut_event,
   input  logic        dropped_valid,
   input  logic [6:0]  dropped_count,
   input  logic        symbols_event,
@@ -84,6 +83,7 @@ module rxfe_ahb_regs #(
   logic        register_read;
   logic        clear_overruns;
   logic        clear_cut;
+  logic        cut_event;
   logic        clear_dropped;
 
   logic [15:0] overruns;
@@ -312,6 +312,9 @@ module rxfe_ahb_regs #(
   assign clear_overruns = register_write && (command_index == 4'd6);
   assign clear_cut = register_write && (command_index == 4'd7);
   assign clear_dropped = register_write && (command_index == 4'd8);
+
+  // A cut counts only when it drops a tone. One that comes after the last word was granted loses nothing.
+  assign cut_event = dropped_valid && (dropped_count != 7'd0);
 
   assign overruns_base = clear_overruns ? 16'd0 : overruns;
   assign symbols_cut_base = clear_cut ? 16'd0 : symbols_cut;

@@ -75,8 +75,7 @@ module rxfe_sched #(
   output logic [4:0]  close_line,
   output logic [31:0] locked,
   output logic        lock_event,
-  output logic        overrun_event,
-  output logic        cut_event
+  output logic        overrun_event
 );
 
   localparam int TAPS = 4 * LANES;
@@ -383,8 +382,11 @@ module rxfe_sched #(
   logic [1:0] finish_index;
 
   // Scan over the lines for the oldest free block, then a sweep over the ages for a held block that must
-  // be taken. A held block of age a is due once 9 * (31 - a) <= 8 * N(a), where N(a) counts the full,
-  // unstarted blocks of age a or more, which is (32 - age) * 144 <= 128 * count + 144 in whole periods.
+  // be taken. A held block of age a is due once 9 * (31 - a) <= 8 * (N(a) + 2), where N(a) counts the
+  // full, unstarted blocks of age a or more. The two extra blocks cover the block that runs while the
+  // sweep decides and the one picked with it, since a block that is not due now is next looked at only
+  // in the following pick. The sweep also takes a block whose region was freed after the line scan
+  // passed it, which the scan did not offer as free.
   typedef enum logic [2:0] {
     SCAN_IDLE,
     SCAN_LINES,
@@ -415,6 +417,9 @@ module rxfe_sched #(
   logic [1:0]  free_index;
   logic        free_tracking;
   logic [31:0] held_ready;
+  logic [31:0] scanned_held;
+  logic [31:0] freed_ready;
+  logic [31:0] sweep_ready;
   logic [31:0] due_vector;
   logic [31:0] age_vector;
   logic        sweep_valid;
@@ -454,7 +459,7 @@ module rxfe_sched #(
           scan_index <= scan_index + 6'd1;
           if (scan_index == 6'd33) begin
             scan_index <= 6'd0;
-            if (held_ready != '0) begin
+            if (sweep_ready != '0) begin
               scan_state <= SCAN_AGES;
             end else begin
               scan_state <= SCAN_DECIDE;
@@ -495,6 +500,9 @@ module rxfe_sched #(
       candidate_enabled <= line_running[scan_index[4:0]];
       candidate_held <= held[scan_index[4:0]];
       candidate_copy <= copy_pending[scan_index[4:0]];
+      if (!scan_index[5]) begin
+        scanned_held[scan_index[4:0]] <= held[scan_index[4:0]];
+      end
     end
   end
 
@@ -519,8 +527,11 @@ module rxfe_sched #(
   for (genvar line = 0; line < 32; line++) begin : gen_sweep
     assign held_ready[line] = block_valid[line] && line_running[line] && held[line] && transformed[line]
                               && !(copy_pending[line] && block_tracking[line] && block_index[line] == 2'd0);
+    assign freed_ready[line] = block_valid[line] && line_running[line] && scanned_held[line] && !held[line]
+                               && !(copy_pending[line] && block_tracking[line] && block_index[line] == 2'd0);
+    assign sweep_ready[line] = held_ready[line] || freed_ready[line];
     assign due_vector[line] = block_valid[line] && line_running[line] && block_age[line] >= sweep_age;
-    assign age_vector[line] = held_ready[line] && block_age[line] == sweep_age;
+    assign age_vector[line] = sweep_ready[line] && block_age[line] == sweep_age;
   end
 
   // count of the due blocks, as an adder tree
@@ -554,7 +565,7 @@ module rxfe_sched #(
 
   // sweep from age 31 down; the first age that is due gives the held block
   assign slack_periods = 10'd9 * {5'd0, 5'd31 - swept_age};
-  assign due_cycles = {1'b0, due_count, 3'd0};
+  assign due_cycles = {1'b0, due_count + 6'd2, 3'd0};
 
   always_ff @(posedge clk) begin
     if (scan_state == SCAN_LINES) begin
@@ -583,7 +594,7 @@ module rxfe_sched #(
   always_ff @(posedge clk) begin
     if (scan_state == SCAN_DECIDE) begin
       chosen_valid <= pick_forced || free_valid;
-      chosen_cut <= pick_forced;
+      chosen_cut <= pick_forced && held[forced_line];
       chosen_line <= pick_forced ? forced_line : free_line;
       chosen_start <= pick_forced ? block_start[forced_line] : free_start;
       chosen_index <= pick_forced ? block_index[forced_line] : free_index;
@@ -666,10 +677,8 @@ module rxfe_sched #(
       delay_load_valid <= 1'b0;
       sync_load_valid <= 1'b0;
       cut_request <= 1'b0;
-      cut_event <= 1'b0;
     end else begin
       cut_request <= commit && chosen_cut;
-      cut_event <= commit && chosen_cut;
       taps_enable1 <= 1'b0;
       state_enable1 <= 1'b0;
       if (commit) begin
