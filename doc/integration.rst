@@ -460,13 +460,14 @@ event                                            result
                                                  core registers and windows with ERROR. SRAM
                                                  contents are kept.
 ``rst_n`` rises                                  the dividers and the phase counter restart
-                                                 together on the fourth core edge after the core
-                                                 reset releases. AHB accesses to core registers
-                                                 and windows get ERROR if their address phase is
-                                                 at the first to fourth ``hclk`` edge at which
-                                                 ``rst_n`` is high, and are served from the fifth.
-                                                 No AFE slot is taken before the first
-                                                 ``afe_frame``.
+                                                 together on the sixth ``clk_core`` rising edge
+                                                 after ``rst_n`` rises. AHB accesses to core
+                                                 registers and windows get ERROR if their address
+                                                 phase is at the first to fourth ``hclk`` edge at
+                                                 which ``rst_n`` is high, and are served from the
+                                                 fifth. No AFE slot is taken before the first
+                                                 ``afe_frame``, which is seen from the third
+                                                 ``afe_clk`` rising edge after the clocks restart.
 ``hresetn`` low, ``rst_n`` high                  only the AHB bus state machine is reset.
                                                  Processing and configuration go on, and an access
                                                  already passed to the core is completed there.

@@ -52,6 +52,9 @@ sample is taken when ``afe_valid`` is high in a slot below 32 and the line is
 enabled in ``LINE_ENABLE``. Samples are numbered per line from 0, the first one
 taken after the line's enable bit went from 0 to 1. No slot is taken before the
 first ``afe_frame`` after ``rst_n`` is released, nor while ``rst_n`` is low.
+``afe_frame`` is seen from the third ``afe_clk`` rising edge after the clocks
+restart, so a frame at the first or second edge is missed and slots count from
+the next one, 36 slots later.
 The intake writes a sample into the ring two core cycles after its capture
 edge, within the four that the architecture allows.
 
@@ -64,6 +67,12 @@ low, every tone output holds. At most one tone moves per cycle. A line symbol
 appears as tones 0 to 63 in order, with ``tone_first`` on tone 0 and
 ``tone_last`` on tone 63, and symbols follow one another whole in the order
 their FFTs finished.
+
+With all 32 lines active and ``tone_ready`` high, tone 63 of a symbol moves at
+most 54 sample periods (of 144 core cycles) after the ``afe_clk`` edge that
+captured the symbol's last sample. The worst case is 32 lines on one symbol
+boundary, because their FFTs then run one after another at about 231 core
+cycles each.
 
 When ``tone_ready`` stays low long enough to endanger the ring (see *RXFE
 specification*, Scheduler and context), a held symbol is cut. Tones of it
@@ -83,9 +92,14 @@ The slave takes 32-bit transfers (``hsize`` 2) on word-aligned addresses.
 high. Any other size, or an address outside the map, gets a two-cycle ERROR
 response (``hresp`` high with ``hreadyout`` low, then both high). IDLE and BUSY
 get an OKAY response with no wait. ``ID`` answers without wait states. Every
-other register and both windows live on ``clk_core`` and take a handshake of
-about 11 ``hclk`` cycles, with ``hreadyout`` low meanwhile. Read data of a write
-transfer, and of an ERROR response, is 0.
+other register and both windows live on ``clk_core`` and take a handshake, with
+``hreadyout`` low meanwhile. At the nominal clocks a register access has 9 or
+10 wait states. A taps-window access has 9 to 26: 9 or 10 on window words 6 to
+14, 10 or 11 on a write and 11 or 12 on a read of a staged word, and up to 22
+core cycles more while a tap commit holds the taps port. A state-window read
+has 11 to 21: 11 or 12 while its port is free, and up to 15 core cycles more
+while write-back, prefix copy and pilot writes hold the port. Read data of a
+write transfer, and of an ERROR response, is 0.
 
 The slave passes a core access to ``clk_core`` at the fourth ``hclk`` edge
 after its address phase, or later if the previous access is still open.
@@ -118,7 +132,8 @@ offset   name            access  reset   contents
 
 WC registers clear on any write, and reading them has no side effect. In
 TAPS_COMMIT a bit written 0 changes nothing. Bits not listed read 0 and ignore
-writes. A write to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
+writes. A write to a read-only register gets OKAY and changes nothing. A write
+to ``LINE_ENABLE`` that sets a bit starts that line afresh: its sample
 count, ring position, blocks and sync state restart, its delay line is zero,
 and it begins in training, and its staged taps are committed before its first
 block (see Tap updates). Clearing a bit stops the line at once: its
@@ -204,10 +219,14 @@ read-before-write, FFT stage 1 and     served in that order; the others wait
 tone drain on one symbol port 1
 a symbol cut while its tones drain     tones already in the 8-entry FIFO are sent, the rest
                                        dropped and counted
-``LINE_ENABLE`` write while a sample   whether that sample is the line's sample 0 or is
-of that line is in flight              ignored is free
-AHB transfer waiting when ``rst_n``    two-cycle ERROR, which starts at the third or fourth
-asserts                                ``hclk`` edge after ``rst_n`` falls. If the core had
+``LINE_ENABLE`` write while a sample   a slot captured after the write's OKAY is taken or
+of that line is in flight              ignored by the new value, and one captured before
+                                       the end of the write's address phase by the old
+                                       value. A slot captured in between may be either, so
+                                       whether it is the line's sample 0 (or, when the bit
+                                       is cleared, its last sample) is free
+AHB transfer waiting when ``rst_n``    two-cycle ERROR. ``hresp`` rises at the third or
+asserts                                fourth ``hclk`` edge after ``rst_n`` falls. If the core had
                                        answered the access before ``rst_n`` fell, the transfer
                                        may end with OKAY instead, with its read data. A request
                                        that the core had not taken up is dropped, also after

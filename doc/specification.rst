@@ -120,7 +120,8 @@ synchronizer has read it, for as long as the core reset is low, and for one
 edge after the synchronizer lets go: the stop rises only once in a reset, and
 the dividers never run between two stops, whatever their start values. The
 phase counter is held at 3 by the same signal, and the dividers and the counter
-restart together on the fourth core edge after the core reset releases.
+restart together on the fourth core edge after the core reset releases, which
+is the sixth ``clk_core`` rising edge after ``rst_n`` rises.
 
 On ``hclk`` we keep a copy of ``rst_n`` from the same kind of synchronizer. It
 resets nothing directly. The AHB logic reads it, and ``hresetn`` too, only
@@ -359,7 +360,10 @@ state word   contents
 At 3 lanes words 6 to 9 and 14 are spare. Words 6 to 9 hold the rest of the
 delay line at 4 or 5 lanes. The
 scheduler writes words 0 to 13 back after every block, the prefix copy writes
-the delay line, and only the FFT writes word 15.
+the delay line, and only the FFT writes word 15. In tracking, words 11 and 12
+keep the values written back after the line's last training block. That is the
+block in which the line locked, or the line's next block if that one ran
+straight after it.
 
 Symbol regions
 ~~~~~~~~~~~~~~
