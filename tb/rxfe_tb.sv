@@ -45,14 +45,13 @@ module rxfe_tb;
   localparam int STOP_SAMPLE [0:STOP_TRIALS-1] = '{587, 592, 596, 623};
   localparam int STOP_WAIT [0:STOP_TRIALS-1] = '{36, 40, 44, 40};
 
-  // Take at a ring deadline in the aligned32 case. Every line starts its third tracking symbol at
-  // sample 856, so that symbol's first block is full at frame 887 and reaches age 32 at frame 919.
-  // Line 30 sends nothing and line 24 only the one block of frames 861 to 892.
+  // Held blocks near their ring deadline in the aligned32 case. Every line starts its third tracking
+  // symbol at sample 856, so that symbol's first block is full at frame 887 and reaches age 32 at
+  // frame 919. Line 30 sends nothing and line 24 only the one block of frames 861 to 892.
   localparam int DEADLINE_SILENT_LINE = 30;
   localparam int DEADLINE_BURST_LINE = 24;
   localparam int DEADLINE_BURST_FRAME = 861;
   localparam int DEADLINE_FRAME = 919;
-  localparam int DEADLINE_LINE = 31;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -295,6 +294,7 @@ module rxfe_tb;
   // AFE sample bus: driven a little after each afe_clk edge, 36 slots a frame.
   // A line's stream can lag the case by whole frames (line_delay) or be held off (line_quiet), and
   // afe_unframed sends valid slots without afe_frame until the next stimulus starts.
+  // After a case, afe_blank_frames frames of zero samples can follow on every line that is not quiet.
   localparam real AFE_SKEW = 3.0;
   bit afe_start_request = 1'b0;
   bit afe_active = 1'b0;
@@ -304,6 +304,9 @@ module rxfe_tb;
   int afe_current_frame = -1;
   int afe_extra_frames = 0;
   int afe_slot = 0;
+  int afe_blank_frames = 0;
+  int afe_blank_next = 0;
+  int afe_blank_frame = -1;
   int line_delay [0:31];
   bit line_quiet [0:31];
 
@@ -334,6 +337,8 @@ module rxfe_tb;
         end
         afe_current_frame = afe_active ? afe_next_frame : -1;
         if (afe_active) afe_next_frame++;
+        afe_blank_frame = (!afe_active && afe_blank_next < afe_blank_frames) ? afe_blank_next : -1;
+        if (afe_blank_frame >= 0) afe_blank_next++;
       end
       afe_frame = (afe_slot == 0) && !afe_unframed;
       frame = (afe_slot < 32) ? afe_current_frame - line_delay[afe_slot] : -1;
@@ -345,6 +350,9 @@ module rxfe_tb;
         entry = samples[frame * 32 + afe_slot];
         afe_valid = entry[16];
         afe_data = entry[16] ? entry[15:0] : 16'($urandom);
+      end else if (afe_slot < 32 && afe_blank_frame >= 0 && !line_quiet[afe_slot]) begin
+        afe_valid = 1'b1;
+        afe_data = 16'd0;
       end else if (afe_slot < 32) begin
         afe_valid = 1'b0;
         afe_data = 16'($urandom);
@@ -604,8 +612,39 @@ module rxfe_tb;
     end
   endtask
 
+  // Tones of blank frames are only counted, as whole symbols and as cut runs with their tones
+  bit tally_only = 1'b0;
+  int tally_whole = 0;
+  int tally_cut = 0;
+  int tally_cut_tones = 0;
+
+  task automatic tally_tone(input int line, input int index, input bit first, input bit last);
+    if (first) begin
+      if (run_open) begin
+        tally_cut++;
+        tally_cut_tones += run_count;
+      end
+      run_open = 1'b1;
+      run_line = line;
+      run_count = 0;
+    end else begin
+      if (!run_open) fail($sformatf("tone %0d of line %0d without a tone_first ahead of it", index, line));
+      if (line != run_line) fail($sformatf("tone_line changed from %0d to %0d inside a symbol", run_line, line));
+    end
+    if (index != run_count) fail($sformatf("line %0d: tone index %0d where %0d was due", line, index, run_count));
+    run_count++;
+    if (last) begin
+      tally_whole++;
+      run_open = 1'b0;
+    end
+  endtask
+
   task automatic accept_tone(input int line, input int index, input logic [31:0] data, input bit first, input bit last);
     tones_received++;
+    if (tally_only) begin
+      tally_tone(line, index, first, last);
+      return;
+    end
     if (first) begin
       if (run_open) close_run(1'b0);
       if (counts[line] == 0) fail($sformatf("tone of line %0d, which expects no symbols", line));
@@ -1222,7 +1261,8 @@ module rxfe_tb;
     check_counters();
   endtask
 
-  // 32 aligned lines with tone_ready low for two symbol periods after the first tracking symbols
+  // 32 aligned lines with tone_ready low for two symbol periods after the first tracking symbols, then
+  // two more stalls over blank frames
   task automatic test_backpressure();
     int lines;
     int missing;
@@ -1268,17 +1308,20 @@ module rxfe_tb;
     check_read(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing the cut bit");
     wait_hclk(20);
     if (irq !== 1'b0) fail("irq high after its status bit cleared");
+
+    // Two long stalls 23 periods apart over blank frames. The second ends seven periods before the
+    // first blocks of the lines' third blank symbol reach age 32, and none of them may overrun.
+    stall_plan = '{0, 158, 23, 155};
+    run_stalls("stalls of 158 and 155 periods", 12);
   endtask
 
   // As in backpressure, tone_ready goes low once the first tracking symbols are delivered. The second
   // symbols stay in their regions, so the first blocks of the third are held, and each is taken as it
-  // comes due, which cuts its line's symbol. Line 24's single block falls among these takes, and as
-  // the scheduler stands, the take of line 31's block is still being checked when that block's
-  // deadline sample arrives. The block was not picked when it reached age 32, so it must be dropped
-  // and counted, and line 31's symbol is kept. Every held block is either taken or dropped, and the
-  // blocks filled at the deadline cannot come due before age 5, so two frames on, SYMBOLS_CUT and
-  // OVERRUNS must add up to the held lines. Samples then stop, and line 31's held symbol must arrive
-  // whole once tone_ready rises.
+  // comes due, which cuts its line's symbol. Line 24's single block falls among these takes, and line
+  // 31's held block, the last of them, comes closest to its ring deadline. No pattern of tone_ready may
+  // make a held block overrun, so two frames after the deadline OVERRUNS must read 0 and SYMBOLS_CUT
+  // the number of held lines. The blocks filled at the deadline cannot come due before age 5. Samples
+  // then stop, and once tone_ready rises no held line's second tracking symbol may arrive whole.
   task automatic test_deadline_take();
     int          lines;
     logic [31:0] overruns;
@@ -1315,24 +1358,96 @@ module rxfe_tb;
     if (overruns + cuts != 32'(lines)) begin
       fail($sformatf("OVERRUNS %0d and SYMBOLS_CUT %0d after the held blocks' deadline, %0d held lines", overruns, cuts, lines));
     end
-    if (overruns != 1) begin
-      fail($sformatf("OVERRUNS reads %0d after the deadline of line %0d's held block, expected 1", overruns, DEADLINE_LINE));
+    if (overruns != 0) begin
+      fail($sformatf("OVERRUNS reads %0d after the deadline of the held blocks, expected 0", overruns));
     end
 
     foreach (line_quiet[line]) line_quiet[line] = 1'b1;
     ready_mode = READY_HIGH;
     wait_tones();
     for (int line = 0; line < line_count; line++) begin
-      if (counts[line] != 0 && symbol_whole[line][1] != (line == DEADLINE_LINE)) begin
-        fail($sformatf("line %0d: second tracking symbol %s", line, symbol_whole[line][1] ? "arrived whole although its block was taken" : "cut"));
+      if (counts[line] != 0 && symbol_whole[line][1]) begin
+        fail($sformatf("line %0d: second tracking symbol arrived whole although its held block was due", line));
       end
     end
-
-    // The one overrun, already checked, is cleared so that the common counter checks apply
-    check_read(ADDRESS_OVERRUNS, 1, "OVERRUNS after the tones drained");
-    write_register(ADDRESS_OVERRUNS, 32'h0);
-    write_register(ADDRESS_IRQ_STATUS, 32'h2);
     check_counters();
+  endtask
+
+  // Stalls of tone_ready over blank frames once a case has drained. The plan gives frames with
+  // tone_ready high and low in turn, starting high, and tone_ready then stays high for settle frames.
+  // Every transformed symbol must arrive whole or be counted as cut, no block may overrun, and the
+  // dropped tones are those missing from the cut runs on the bus.
+  int stall_plan [$];
+
+  task automatic run_stalls(input string what, input int settle);
+    logic [31:0] done_before;
+    logic [31:0] done;
+    logic [31:0] cuts;
+    logic [31:0] dropped;
+    int          frames;
+    int          edge_frame;
+    int          quiet;
+    int          seen;
+    int          transformed;
+    write_register(ADDRESS_OVERRUNS, 32'h0);
+    write_register(ADDRESS_SYMBOLS_CUT, 32'h0);
+    write_register(ADDRESS_TONES_DROPPED, 32'h0);
+    write_register(ADDRESS_IRQ_STATUS, 32'h7);
+    ahb_read(ADDRESS_SYMBOLS_DONE, done_before);
+    frames = settle;
+    foreach (stall_plan[i]) frames += stall_plan[i];
+    arm_watchdog(real'(frames + 100) * SAMPLE_CYCLES * period_ns * 1.5 + 2.0e5);
+    tally_only = 1'b1;
+    tally_whole = 0;
+    tally_cut = 0;
+    tally_cut_tones = 0;
+    run_open = 1'b0;
+
+    afe_blank_next = 0;
+    afe_blank_frames = frames;
+    while (afe_blank_frame < 0) @(posedge clk_core);
+    edge_frame = 0;
+    for (int i = 0; i < stall_plan.size(); i++) begin
+      edge_frame += stall_plan[i];
+      while (afe_blank_frame >= 0 && afe_blank_frame < edge_frame) @(posedge clk_core);
+      ready_mode = i[0] ? READY_HIGH : READY_LOW;
+    end
+    ready_mode = READY_HIGH;
+    while (afe_blank_frame >= 0) @(posedge clk_core);
+    check_read(ADDRESS_OVERRUNS, 0, {"OVERRUNS after ", what});
+
+    quiet = 0;
+    seen = tones_received;
+    while (quiet < 20) begin
+      wait_core(SAMPLE_CYCLES);
+      if (tones_received != seen) begin
+        seen = tones_received;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (run_open) begin
+      tally_cut++;
+      tally_cut_tones += run_count;
+      run_open = 1'b0;
+    end
+    tally_only = 1'b0;
+
+    ahb_read(ADDRESS_SYMBOLS_DONE, done);
+    ahb_read(ADDRESS_SYMBOLS_CUT, cuts);
+    ahb_read(ADDRESS_TONES_DROPPED, dropped);
+    transformed = int'(16'(done[15:0] - done_before[15:0]));
+    $display("%s: %0d symbols transformed, %0d whole and %0d cut runs with %0d tones on the bus, SYMBOLS_CUT %0d, TONES_DROPPED %0d",
+             what, transformed, tally_whole, tally_cut, tally_cut_tones, cuts, dropped);
+    if (int'(cuts) != transformed - tally_whole) begin
+      fail($sformatf("SYMBOLS_CUT reads %0d after %s, where %0d symbols were transformed and %0d arrived whole", cuts, what, transformed, tally_whole));
+    end
+    if (tally_cut > int'(cuts)) fail($sformatf("%0d cut runs on the bus after %s, SYMBOLS_CUT %0d", tally_cut, what, cuts));
+    if (int'(dropped) != 64 * int'(cuts) - tally_cut_tones) begin
+      fail($sformatf("TONES_DROPPED reads %0d after %s, where %0d symbols were cut and %0d of their tones shown", dropped, what, cuts, tally_cut_tones));
+    end
+    check_read(ADDRESS_IRQ_STATUS, {29'd0, cuts != 0, 2'd0}, {"IRQ_STATUS after ", what}, 32'h6);
   endtask
 
   typedef logic [31:0] state_words_t [0:31][0:5];
@@ -1576,12 +1691,74 @@ module rxfe_tb;
     check_kept_state(kept, ~case_lines);
   endtask
 
-  // hresetn alone in mid-traffic: processing and configuration carry on
+  // A write of SYNC_THRESHOLD with an hresetn pulse inside its first data-phase cycle, where no hclk
+  // edge sees it. The pulse resets the bus, so the master takes the write as ended and goes on at once
+  // with an ID read or an idle cycle, and a core read at the second or third edge after the write's
+  // address phase. hresetn was high at both edges after the write's address phase, so the write must
+  // still be carried out, and the read must return its own data.
+  task automatic unseen_reset_write(input logic [31:0] value, input real pulse_at, input real pulse_width, input bit id_read,
+                                    input bit late_read, input logic [12:0] read_address, input logic [31:0] read_expected);
+    string       what;
+    logic [31:0] data;
+    int          cycles;
+    what = $sformatf("core read after a write with hresetn low %0.1f to %0.1f ns into its data phase", pulse_at, pulse_at + pulse_width);
+    ahb_sync();
+    if (!hreadyout) fail({"bus busy ahead of the ", what});
+    ahb_present(transfer(1'b1, ADDRESS_SYNC_THRESHOLD, value));
+
+    // address phase of the write, then its data phase with the pulse
+    ahb_sync();
+    hwdata = value;
+    if (id_read) ahb_present(transfer(1'b0, ADDRESS_ID, 0));
+    else ahb_idle();
+    fork
+      begin
+        #(pulse_at - 1.0);
+        hresetn = 1'b0;
+        #(pulse_width);
+        hresetn = 1'b1;
+      end
+    join_none
+    ahb_sync();
+    hwdata = $urandom;
+    if (late_read) ahb_idle();
+    else ahb_present(transfer(1'b0, read_address, 0));
+    if (id_read) begin
+      @(negedge hclk);
+      if (!hreadyout || hresp || hrdata !== ID_VALUE) begin
+        fail($sformatf("ID read after an hresetn pulse: hreadyout %0d, hresp %0d, hrdata %h", hreadyout, hresp, hrdata));
+      end
+    end
+    if (late_read) begin
+      ahb_sync();
+      ahb_present(transfer(1'b0, read_address, 0));
+    end
+
+    // address phase of the read, then its wait states
+    ahb_sync();
+    ahb_idle();
+    cycles = 0;
+    do begin
+      @(negedge hclk);
+      cycles++;
+      if (hresp) fail({"ERROR response to the ", what});
+      if (cycles > AHB_TIMEOUT) fail({what, " never completed"});
+    end while (!hreadyout);
+    data = hrdata;
+    ahb_sync();
+    if (data !== read_expected) fail($sformatf("%s (%h) reads %h, expected %h", what, read_address, data, read_expected));
+    check_read(ADDRESS_SYNC_THRESHOLD, value, {"SYNC_THRESHOLD written ahead of the ", what});
+    register_shadow[3] = value;
+  endtask
+
+  // hresetn alone in mid-traffic: processing and configuration carry on. Then short hresetn pulses
+  // between two hclk edges, each inside the data phase of a core write.
   task automatic test_reset_ahb();
     int line;
     int spare;
     logic [12:0] spare_taps;
     logic [31:0] data;
+    logic [31:0] threshold;
     cuts_allowed = 1'b0;
     load_case("single");
     arm_watchdog(case_span_ns() * 1.5 + 4.0e5);
@@ -1623,6 +1800,15 @@ module rxfe_tb;
     if (data != 32'h0F0F_1234 && data != 32'h7777_8888) fail($sformatf("taps word reads %h after a write caught by hresetn", data));
     ahb_read(ADDRESS_LOCKED, data);
     if (!data[line]) fail("line lost its lock through hresetn");
+
+    // Short hresetn pulses that no hclk edge sees, while the line runs in tracking, where
+    // SYNC_THRESHOLD no longer matters. The read after each write is SYNC_CONFIG or LOCKED.
+    threshold = register_shadow[3];
+    for (int trial = 0; trial < 8; trial++) begin
+      unseen_reset_write(32'h3C00_0000 + 32'h0101_0101 * trial, 1.5 + 2.0 * trial, (trial % 3 == 0) ? 0.5 : (trial % 3 == 1) ? 2.0 : 3.5,
+                         trial[0], trial[1], trial[2] ? ADDRESS_LOCKED : ADDRESS_SYNC_CONFIG, trial[2] ? data : register_shadow[2]);
+    end
+    write_register(ADDRESS_SYNC_THRESHOLD, threshold);
 
     wait_stimulus();
     wait_tones();
@@ -1790,7 +1976,7 @@ module rxfe_tb;
   // the held symbols. Line 10's first symbol ends 29 periods after theirs, and its held block is
   // taken alone at age 31, in the frame in which line 15 fills its first block. Line 10's next
   // block fills as that block ends, so line 10 runs again right after line 15. Every tone
-  // delivered must be exact.
+  // delivered must be exact. Then one more stall over blank frames.
   task automatic test_held_blocks();
     int release_frame;
     int must_complete;
@@ -1845,11 +2031,17 @@ module rxfe_tb;
     end
     check_counters();
     check_sync_states();
+
+    // tone_ready rises while the last of the 30 held blocks are taken, so takes meet the drain of the
+    // regions they cut. A take after a region's last tone was queued drops nothing and is not a cut.
+    stall_plan = '{60, 113};
+    run_stalls("a stall ending as the held blocks come due", 12);
   endtask
 
   // hresetn alone while a core write is in flight, falling at many offsets from the address phase
   // and so at many hclk and clk_core phases, as a short and as a long pulse. Then rst_n while a
-  // core read waits, at several offsets from the hclk edge.
+  // core read waits, at several offsets from the hclk edge, and again with an hresetn pulse between
+  // two edges once the ERROR has begun.
   task automatic test_ahb_reset();
     logic [12:0] target;
     logic [31:0] old_value;
@@ -1859,6 +2051,7 @@ module rxfe_tb;
     int          index;
     int          caught;
     int          hold_cycles;
+    int          cycles;
     real         delay;
     bit          waiting;
     case_name = "none";
@@ -1983,6 +2176,50 @@ module rxfe_tb;
       if (ahb_rdata[0] !== 32'h0000_1004) fail($sformatf("SYNC_CONFIG reads %h after rst_n, expected 00001004", ahb_rdata[0]));
     end
     if (caught < 12) fail($sformatf("only %0d of 16 reads were still waiting when rst_n fell", caught));
+
+    // rst_n while a core read waits, and an hresetn pulse inside the cycle after the one in which the
+    // master sees the first ERROR cycle, high again before the next edge. The pulse ends the transfer
+    // for both sides, so the bus must be ready and idle after it.
+    for (int trial = 0; trial < 6; trial++) begin
+      case (trial % 3)
+        0: delay = 0.5;
+        1: delay = 7.0;
+        default: delay = 14.0;
+      endcase
+      cycles = 0;
+      ahb_sync();
+      ahb_present(transfer(1'b0, ADDRESS_SYNC_THRESHOLD, 0));
+      ahb_sync();
+      ahb_idle();
+      repeat (3) @(posedge hclk);
+      #(5.0);
+      rst_n = 1'b0;
+      do begin
+        @(negedge hclk);
+        cycles++;
+        if (hreadyout) fail($sformatf("read waiting when rst_n fell ended with %s (trial %0d)", hresp ? "a one-cycle ERROR" : "OKAY", trial));
+        if (cycles > 10) fail($sformatf("no ERROR within 10 cycles of rst_n for a waiting read (trial %0d)", trial));
+      end while (!hresp);
+      @(posedge hclk);
+      #(delay);
+      hresetn = 1'b0;
+      #(trial < 3 ? 0.5 : 5.0);
+      hresetn = 1'b1;
+      @(negedge hclk);
+      if (!hreadyout || hresp) fail($sformatf("hreadyout %0d, hresp %0d after an hresetn pulse that ended an ERROR (trial %0d)", hreadyout, hresp, trial));
+      ahb_sync();
+
+      wait_hclk(3 + trial);
+      rst_n = 1'b1;
+      index = 0;
+      do begin
+        ahb_entry(0, transfer(1'b0, ADDRESS_SYNC_CONFIG, 0), EXPECT_ANY, "SYNC_CONFIG after rst_n and an hresetn pulse");
+        ahb_sequence(1);
+        index++;
+        if (index > 10) fail("core registers still give ERROR 10 transfers after rst_n rose");
+      end while (ahb_error[0]);
+      if (ahb_rdata[0] !== 32'h0000_1004) fail($sformatf("SYNC_CONFIG reads %h after rst_n and an hresetn pulse, expected 00001004", ahb_rdata[0]));
+    end
   endtask
 
   // Four lines in tracking take a second tap set into their staged words, one write at a time with
