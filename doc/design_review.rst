@@ -57,12 +57,19 @@ of the top-level testbench) or the flow run that covers the finding.
        deadline. Line ``k`` then starts ``124k`` cycles after its deadline, so
        30 lines overrun and their next blocks overrun too.
      - serious
-     - A held block is taken once its slack falls to 128 cycles times the
-       number of full, unstarted blocks due no later than it. This never
-       triggers with ``tone_ready`` high.
+     - A held block is taken once its slack falls to 128 cycles times two
+       more than the number of full, unstarted blocks due no later than it,
+       and the sweep also takes a block whose region was freed after the line
+       scan passed it. No pattern of ``tone_ready`` then causes an overrun,
+       and the rule never triggers with ``tone_ready`` high.
      - ``backpressure`` (``tone_ready`` low for several symbol periods with 32
        aligned lines: no overrun, drops counted, delivered tones match,
-       traffic recovers)
+       traffic recovers, then stalls of 158 and 155 periods with no overrun
+       and the counters equal to the whole and cut symbols on the bus),
+       ``deadline_take`` (every held block of the aligned lines taken before
+       its deadline and its symbol cut) and ``held_blocks`` (``tone_ready``
+       rises while the last held blocks are taken, and a take after a
+       region's last tone is not counted as a cut)
    * - R5
      - Line A's block X is taken at its deadline just as A's next block Y is
        full, and Y is picked next. Y's prefetch reads ``u_state`` before X is
@@ -155,10 +162,14 @@ reading of the scheduler RTL, and there the design was at fault.
        the bus inputs and raises it only after ``hresetn`` has been seen high,
        through two plain flops, at the two edges after the address phase. A
        raised request always completes, and a new access waits until every
-       earlier one has been answered.
+       earlier one has been answered. An access that arrives while an earlier
+       one still waits to be raised, after an ``hresetn`` pulse that no edge
+       sees, goes to a second slot under the same rule.
      - assertions in ``rxfe_ahb`` (a raised request stays stable until
        answered) and ``rxfe_ahb_regs`` (the core takes only a request that has
-       not changed for two core cycles), ``reset_ahb``
+       not changed for two core cycles), ``reset_ahb`` (also a short
+       ``hresetn`` pulse inside a write's first data cycle, followed by a core
+       read, in eight placements)
    * - S3
      - A core read waits when ``rst_n`` falls just before an ``hclk`` edge. The
        bus state machine used the ``hclk`` copy of ``rst_n``, which changes at
@@ -342,46 +353,29 @@ equivalent for every input that the interface allows.
    * - 29
      - ``rxfe_sched``, ``event_line == chosen_line`` stuck at 0 in
        ``chosen_hit``
-     - caught
-     - ``deadline_take`` holds the ``aligned32`` lines as ``backpressure``
-       does, with line 30 silent and line 24 sending only the block of frames
-       861 to 892. The held first blocks are then taken one after another,
-       and line 24's free block between them uses up the last of line 31's
-       slack. The take of line 31's block is still being checked when its
-       deadline sample arrives in frame 919, so the block must be dropped.
-       Two frames later ``OVERRUNS`` must read 1 and ``SYMBOLS_CUT`` 29, and
-       line 31's held symbol must arrive whole once ``tone_ready`` rises. The
-       mutant commits a take whose line takes an ordinary sample during the
-       check, which first happens for line 25 in this run, one scan sooner.
-       Its takes then run ahead, line 31's block is taken 46 cycles before
-       its deadline, and ``OVERRUNS`` reads 0. The step depends on the
-       scheduler's timing, like the stops of ``reset_core``. On both
-       netlists it failed the same way with seeds 1 and 2 and with all-ones
-       start values (runs 026 and 027). The cause was the bench: the dividers
-       have no reset, so whether ``afe_clk`` gives one pulse early in the
-       first reset depends on their start values, of which the specification
-       says nothing (section Clocks and resets). The bench's AFE model counted that
-       pulse as a slot, and every run's stimulus then started four core
-       cycles later or earlier. The bench now restarts the slot count when
-       ``rst_n`` is released, and ``deadline_take`` passes on RTL and on both
-       netlists from every start value. The expected ``OVERRUNS`` of 1 still
-       rests on a cycle of the scheduler that the specification does not
-       fix, so a change of the scheduler's or the FFT's timing can move it.
-       Only this check catches mutant 29, because the mutant's run still
-       gives overruns and cuts that add up to the held lines.
+     - survives
+     - The mutant commits a take whose line takes an ordinary sample while
+       the take is checked. Such a sample neither completes nor drops a block,
+       so the take is still the line's block, and the only effect is a pick
+       made one scan sooner. With the held-block rule of finding R4 no bench
+       run shows that as a different output. ``deadline_take`` caught it
+       while it expected one overrun at a single scheduler cycle, which the
+       specification does not fix.
 
-Two weaknesses came up while that step was written, in scratch variants of
-the ``backpressure`` stimulus that are not part of the bench. Neither is
-explained yet, and both stay open.
+The current draw, on the RTL with the held-block rule of finding R4 and the
+second AHB request slot, numbers these survivors 23, 30, 90, 98, 100 and 107,
+and the bench catches 28 of 30 in all and 16 of 20 in control:
 
-- With only lines 5 and 11 silent, or with line 12 silent but for one block
-  in frames 861 to 863, line 31's held block overruns in the RTL with no race
-  involved. When about 30 held blocks come due together the held-block rule
-  of the backpressure case (finding R4) has too little margin for the last
-  line.
-- Holding ``tone_ready`` low 224 to 232 cycles later than ``backpressure``
-  does made ``SYMBOLS_CUT`` read 50 where the bench expected 49. It is not
-  known whether the RTL or the bench's count is wrong.
+- 23 is the ``clk_q`` reset synchronizer stuck released. ``make clkgen-unit``
+  catches it (the ``-DSTUCK_RESET_Q`` input), and no bench run does.
+- 30 is mutant 29 above, and 90 and 107 are mutants 90 and 106 above.
+- 98 stops ``scanned_held`` from following ``held``, which turns off the
+  sweep's offer of a region freed after the line scan passed it. That race
+  needs the drain to free a region in the few cycles between the scan and
+  the sweep while the block is near its deadline, and no bench stall plan
+  hits it. The freed block is then offered as a free block one pick later.
+- 100 inverts ``finish_valid`` in ``rxfe_sched``. Its effect on the bench's
+  runs has not been analysed.
 
 Forwarded clocks in the first reset
 -----------------------------------

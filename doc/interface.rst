@@ -80,7 +80,10 @@ already queued are still sent, and the rest are dropped. The bus then shows a
 run of that line's tones from index 0 that ends before 63, without
 ``tone_last``, and the next tone shown is a ``tone_first``. A symbol cut before
 any of its tones were queued does not appear. ``SYMBOLS_CUT`` and
-``TONES_DROPPED`` count both cases.
+``TONES_DROPPED`` count both cases. A take that comes once all 64 tones of the
+symbol have been queued drops none, and the symbol arrives whole and is not
+counted as cut, so ``SYMBOLS_DONE`` always equals the whole symbols plus
+``SYMBOLS_CUT``. No pattern of ``tone_ready`` causes an overrun.
 
 While ``rst_n`` is low, ``tone_valid`` is low and ``tone_clk`` is stopped.
 
@@ -239,8 +242,11 @@ asserts                                first two ``hclk`` edges after its addres
                                        either way
 access in the first ``hclk`` cycle     served. ID answers with OKAY at once. A core access
 after ``hresetn`` rises                keeps ``hreadyout`` low until the core has answered
-                                       every access passed on before ``hresetn``, then takes
+                                       every earlier access that is passed on, then takes
                                        the normal handshake
+core access whose address phase        two-cycle ERROR. Only a second ``hresetn`` pulse that
+finds two earlier core accesses        no ``hclk`` edge sees can bring this about
+still waiting to be passed on
 access to a core register or window    ERROR if its address phase is at the first to fourth
 after ``rst_n`` rises                  ``hclk`` edge at which ``rst_n`` is high, served from the
                                        fifth

@@ -461,14 +461,19 @@ takes under 40 cycles once started.
 
 A held block (its region is still draining) is taken anyway once its slack to
 the ring deadline falls to 128 cycles times the number of full, unstarted blocks
-whose deadline is no later than its own (finding R4). Slack is counted in whole
-sample periods, and every held block is tested against the count for its own
-age::
+whose deadline is no later than its own, plus two blocks (finding R4). Slack is
+counted in whole sample periods, and every held block is tested against the
+count for its own age::
 
-    (32 - age) * 144 <= 128 * count + 144
+    (32 - age) * 144 <= 128 * (count + 2) + 144
 
 Here ``count`` is the number of full, unstarted blocks of that age or older,
-held or not. Only a region whose symbol the FFT has finished, with its tones and
+held or not. The two extra blocks are there because the test runs once a pick.
+A block found not due in one sweep is tested again only in the next pick's
+sweep, and a block chosen there starts after the block that runs now and the one
+picked in this sweep, up to 256 cycles after the first sweep. A lone held block
+is therefore taken at age 29 or 30 at the latest, with at least 50 cycles to
+spare for a pick that a sample of its line makes the scheduler check again. Only a region whose symbol the FFT has finished, with its tones and
 pilot written (``fft_done``), can be taken this way. A region that is queued for
 the FFT or being transformed is never taken, because the TEQ would overwrite
 samples that stage 1 has not read yet, and the post-pass would then write tones
@@ -478,12 +483,21 @@ first age with a due, transformed held block the lowest such line is taken. That
 block goes ahead of the oldest free block unless the free block is older, or of
 the same age on a lower line.
 
-The held symbol's remaining tones are then dropped and counted. With
-``tone_ready`` high the rule never triggers.
+The line scan reads each line's held flag as it passes. A region that the tone
+drain frees after that is not among the free blocks of this pick, so the sweep
+tests such a block with the held ones and takes it, if due, as an ordinary
+block without a cut.
+
+The held symbol's remaining tones are then dropped and counted, and the symbol
+is counted in ``SYMBOLS_CUT``. A take that comes after the drain has read the
+region's last tone drops nothing, so the symbol arrives whole and is not
+counted as cut. With ``tone_ready`` high the rule never triggers. No pattern of
+``tone_ready`` causes an overrun: a stall of any length and timing ends in cut
+symbols only.
 
 For example, let all 32 lines share a boundary with ``tone_ready`` low. Their
 next first blocks are full within 124 cycles of each other and all held. About
-three periods later every block is due with a count of 32, but the last lines
+one period later every block is due with a count of 32, but the last lines
 are still queued for the FFT (line 31 is transformed about 2,000 cycles later).
 The scheduler takes line 0 first and then the others one at a time, each after
 its transform is done.
