@@ -103,7 +103,7 @@ module reset_4state_tb;
       known(24, "cut_request", dut.cut_request);
       known(25, "lock_event", dut.lock_event);
       known(26, "overrun_event", dut.overrun_event);
-      known(27, "cut_event", dut.cut_event);
+      known(27, "cut_event", dut.u_ahb.u_regs.cut_event);
       known(28, "dropped_valid", dut.dropped_valid);
       known(29, "ring enables", {dut.ring0_enable0, dut.ring1_enable0, dut.ring0_enable1, dut.ring1_enable1});
       known(30, "taps and state enables", {dut.taps_enable0, dut.taps_write0, dut.taps_enable1, dut.state_enable0,
