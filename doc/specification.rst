@@ -712,6 +712,21 @@ flip-flops                   7,457
 clock gates                  158
 ===========================  ===============
 
+The freeze was lifted a third time at commit b8f0135 for the held-block rule
+(see Scheduler and context), the cut count and the second AHB request slot. The
+scheduler gains a 32-bit copy of the held flags that the line scan reads, and
+the request unit a waiting slot. The die and core stay as fixed above.
+
+===========================  ===============
+item                         commit b8f0135
+===========================  ===============
+cells after synthesis        50,511
+cell area after synthesis    378,811 um2
+SRAM area                    2,657,733 um2
+flip-flops                   7,536
+clock gates                  160
+===========================  ===============
+
 Power
 -----
 

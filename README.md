@@ -216,6 +216,10 @@ Review of the clock change for insertion delay: two phase gates, their enables a
 wires in the clock generator. Synthesis gives 50,604 cells and 376,378 um2 of cells, 7,457
 flip-flops and 158 clock gates (run 042); the die and core stay as above.
 
+It was lifted a third time at commit b8f0135 for the held-block rule of the scheduler, the cut
+count and the second AHB request slot. Synthesis gives 50,511 cells and 378,811 um2 of cells,
+7,536 flip-flops and 160 clock gates (run 043); the die and core stay as above.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
