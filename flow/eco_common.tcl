@@ -330,43 +330,72 @@ proc report_eco_timing {title} {
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# A chain of repeaters for a long net: while some loads lie further than reach (um) from the driver,
-# a repeater goes reach um towards their centre and takes them over, and the chain goes on from it
+# Repeaters for a long net: while some loads lie further than reach (um) from a driver, a repeater goes
+# reach um towards their centre and takes them over, and the same is done from it. The far loads are
+# split by quadrant around the driver first, since scan_mode reaches phase-gate copies all over the
+# core, and the centre of loads on all sides lies beside the driver or over an SRAM. A repeater that
+# gets no nearer to its loads (free_point moved it back to an SRAM's edge) ends its branch.
 proc repeat_towards_far_loads {net master reach prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
-  while {[$net getFirstOutput] ne "NULL"} {
+  set nets [list $net]
+  while {[llength $nets] && $count < 400} {
+    set nets [lassign $nets net]
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
     lassign [[[$net getFirstOutput] getInst] getLocation] xd yd
-    set far {}
-    set xs 0
-    set ys 0
+    set groups [dict create]
+    set diodes [dict create]
     foreach iterm [net_loads $net] {
       lassign [[$iterm getInst] getLocation] xl yl
-      if {![is_diode [$iterm getInst]] && abs($xl - $xd) + abs($yl - $yd) > $reach * $dbu} {
-        lappend far $iterm
+      if {abs($xl - $xd) + abs($yl - $yd) > $reach * $dbu} {
+        dict lappend [expr {[is_diode [$iterm getInst]] ? "diodes" : "groups"}] q[expr {$xl >= $xd}][expr {$yl >= $yd}] $iterm
+      }
+    }
+    if {![dict size $groups]} {
+      continue
+    }
+
+    # Far diodes go with the loads of their quadrant, or else with the largest group, so that the
+    # old wire to them does not stay on the driver's net. Antenna repair later places what the new
+    # wires need.
+    set largest [lindex [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} \
+      [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]] 0 0]
+    set carried [dict create]
+    dict for {key iterms} $diodes {
+      dict lappend carried [expr {[dict exists $groups $key] ? $key : $largest}] {*}$iterms
+    }
+
+    dict for {key far} $groups {
+      set xs 0
+      set ys 0
+      foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] xl yl
         incr xs $xl
         incr ys $yl
       }
+      set xc [expr {$xs / [llength $far]}]
+      set yc [expr {$ys / [llength $far]}]
+      set distance [expr {abs($xc - $xd) + abs($yc - $yd)}]
+      set step [expr {min(1.0, $reach * $dbu / double(max($distance, 1)))}]
+      set name ${prefix}_[incr count]
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out [odb::dbNet_create $block ${name}_out]
+      foreach iterm [concat $far [expr {[dict exists $carried $key] ? [dict get $carried $key] : {}}]] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $out
+      lassign [free_point [expr {$xd + ($xc - $xd) * $step}] [expr {$yd + ($yc - $yd) * $step}]] xr yr
+      $repeater setLocation $xr $yr
+      $repeater setPlacementStatus PLACED
+      if {abs($xc - $xr) + abs($yc - $yr) <= $distance - $reach * $dbu / 4} {
+        lappend nets $out
+      }
     }
-    if {![llength $far]} {
-      break
-    }
-    set xc [expr {$xs / [llength $far]}]
-    set yc [expr {$ys / [llength $far]}]
-    set step [expr {min(1.0, $reach * $dbu / double(abs($xc - $xd) + abs($yc - $yd)))}]
-    set name ${prefix}_[incr count]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $out
-    $repeater setLocation {*}[free_point [expr {$xd + ($xc - $xd) * $step}] [expr {$yd + ($yc - $yd) * $step}]]
-    $repeater setPlacementStatus PLACED
-    set net $out
   }
   return $count
 }
