@@ -30,3 +30,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 040,last slew session with diodes taken off (commit 13ce3cb; make signoff in run 038's clone after git pull),sign-off (SIGNOFF PASS; own checks open: clock-tree insertion and local density),0.148,0,0.066,0,0,666507,,040-last-slew-session-signed.rst
 041,make signoff from a clean checkout of 9a95ef8 (flow of 13ce3cb),sign-off (SIGNOFF PASS; same final database as run 040; own checks open: clock-tree insertion and local density),0.148,0,0.066,0,0,666507,,041-clean-checkout-rebuild.rst
 042,phase gates for clk_h and clk_q without the root delay chain (commits e0540d8 to 5de39c7; workspace),global route and detailed route of the first pass (own clock check at ss on extracted wires: clk_core 2.97 to 3.52 ns; no final database),0.011,0,,0,0,,,042-phase-gate-clocks.rst
+043,"layout of the repaired scheduler, cut count and AHB request unit (RTL of b8f0135; make gds in a clean clone)","repair session of the ECOs (own clock arrivals at ss on extracted wires: clk_core 3.058 to 3.584 ns, clk_h up to 3.541 ns; no final database)",-0.084,,,0,0,,,043-defect-repairs.rst
