@@ -97,10 +97,27 @@ branch where a repeater gets no nearer to its loads. What it leaves over 0.5 ns 
 sizing, which has not run on it. In the first version of the quadrant split, the diodes of the two
 western quadrants stayed on the root net because Tcl read their keys (``00``, ``01``) as numbers.
 
+With the new chain builder, the clock, delay-cell and repair sessions ran again in the run's clone
+(``make`` of ``5_2_eco_repair.odb`` after ``git pull`` to commit 9185f72; the stages before them did
+not rerun). The clock and delay-cell sessions gave the same edits as before. The repair session:
+
+======================================  ===========================================================
+step                                    result at ss
+======================================  ===========================================================
+before                                  setup -0.084 ns, 254 slew and 1 capacitance misses
+``repair_design`` (two rounds)          107 slew misses; 103 SRAM inputs buffered in all
+repeater chains                         19 repeaters on ``scan_mode``, 1 or 2 on each of ten other
+                                        nets
+``repair_design`` on the chains         21 slew and 1 capacitance misses
+SRAM clock pad                          ``u_ring0``'s read slack from 0.022 to 0.230 ns
+``repair_timing``                       setup +0.097 ns, hold +0.231 ns
+edits                                   285 cells changed, 576 nets routed again
+======================================  ===========================================================
+
 Not run
 -------
 
-Everything after the repair session: the hold, shift, setup, slew and last-edit sessions, the skew
+Everything after the repair session's route: the hold, shift, setup, slew and last-edit sessions, the skew
 ECO with its insertion bound, the hold sessions after it, fill, GDS, the own checks, the sign-off run
 and ``make handoff``. The crossing-arrival reports of the hand-off are therefore not written for
 this layout either.
