@@ -112,7 +112,13 @@ repeater chains                         19 repeaters on ``scan_mode``, 1 or 2 on
 SRAM clock pad                          ``u_ring0``'s read slack from 0.022 to 0.230 ns
 ``repair_timing``                       setup +0.097 ns, hold +0.231 ns
 edits                                   285 cells changed, 576 nets routed again
+detailed route of the edits             836, 240, 74, then 72 violations in rounds 4 to 6, and still
+                                        72 in round 7 when the run was stopped at the end of the
+                                        working session (16 minutes into the route)
 ======================================  ===========================================================
+
+So the repair session has no routed database yet. Why 72 violations stay in the route of this
+session's edits was not looked at, and the router's violation report of this route was not read.
 
 Not run
 -------

@@ -90,9 +90,10 @@ detailed routing with no violations (clock arrivals at ss on its extracted wires
 session never ended: the repeater chain on `scan_mode`, whose loads are now the test enables of
 phase-gate copies all over the core, put each new repeater back at the same SRAM edge (the same
 happened in run 042). The chain builder now splits the far loads by quadrant, carries the far antenna
-diodes with them and ends a branch that gets no nearer. With it the repair session of run 043 ran to
-its end: setup +0.097 ns at ss, 21 slew and 1 capacitance misses left for the later sessions, 285
-cells changed. So no layout of the current RTL
+diodes with them and ends a branch that gets no nearer. With it the repair session of run 043 got through
+its edits (setup +0.097 ns at ss, 21 slew and 1 capacitance misses left for the later sessions, 285
+cells changed), and its detailed route stood at 72 violations after seven rounds when the run was
+stopped. So no layout of the current RTL
 has a final database, a sign-off run or a hand-off, the table below is still release 1.2's, and the
 crossing-arrival reports are not in `handoff/` (pending row `handoff-crossing-arrivals`).
 
