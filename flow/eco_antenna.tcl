@@ -6,12 +6,9 @@ load_design $::env(ECO_ODB) 5_1_grt.sdc
 source [file join $::env(RXFE_ROOT) flow eco_common.tcl]
 puts "ECO: [renumber_diodes] diodes numbered again"
 eco_routing_layers
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 # Up to three rounds: one round left two nets into buf_2 inputs over the ratio (run 028)
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$route_args
+  eco_route_clean $::env(RUN_LOG_NAME_STEM)
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 if {![design_is_routed]} {

@@ -92,6 +92,14 @@ proc eco_route {snapshot stem} {
   }
   # The diodes of antenna repair stand without the flow's padding, which the placement check would fail
   set_placement_padding -global -left 0 -right 0
+  # A changed cell keeps one site free on each side. Abutted to a cell that the full route had reached from
+  # another side, a resized or moved cell left pins that the router could not reach: run 043's repair
+  # session stood at 72 shorts and spacing violations, 24 of them between the two inputs of a nand2_1 to
+  # which an upsized a21oi_2 had moved, through seven rounds.
+  set padded [lmap inst $changed {expr {[[$inst getMaster] isBlock] || [is_diode $inst] ? [continue] : $inst}}]
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
   # Repair buffers that the resizer put over an SRAM go beside it, where the legalizer would otherwise
   # have taken them up to 135 um away and left their wires long (trial of run 028)
   foreach inst $changed {
@@ -103,6 +111,9 @@ proc eco_route {snapshot stem} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
   }
   set moves [lsort -real -decreasing -index 1 [lmap inst $changed location $wanted {
     list [$inst getName] [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) +
@@ -125,11 +136,46 @@ proc eco_route {snapshot stem} {
     return
   }
 
-  # The router can stop on a pin of a net that no edit touched, for want of an access point (DRT-1231, run
-  # 042's clock session on a reset pin of u_ahb.u_regs). That net's wires are taken up and the route runs
-  # again, up to three times; the pin comes from the session's log.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  eco_route_clean $stem
+  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+}
+
+# The detailed route of an ECO session, with its rounds capped. In run 043 the delay-cell session's route
+# stood at 10 violations from its 3rd round to its 40th, and the repair session's at 72 from its 5th, at up
+# to four minutes a round; no round after the 5th lowered a count. Violations left after the cap have the
+# wires of their nets, and of every net with a pin on a cell within 2 um, taken up, and the route runs
+# again, up to twice; the session stops on any violation left.
+set ::eco_route_rounds 10
+proc eco_route_clean {stem} {
+  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  set route_args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+    -droute_end_iter [expr {min($::env(DETAILED_ROUTE_END_ITERATION), $::eco_route_rounds)}] \
+    -verbose 1 -drc_report_iter_step 5]
+  for {set retry 0} {1} {incr retry} {
+    file delete $report
+    eco_detailed_route $route_args
+    set violations [drc_report_violations $report]
+    puts "ECO: detailed route [expr {$retry + 1}] ends with [llength $violations] violations"
+    if {![llength $violations]} {
+      return
+    }
+    if {$retry == 2} {
+      error "detailed route: [llength $violations] violations left after [expr {$retry + 1}] routes, see $report"
+    }
+    set nets [drc_violation_nets $violations]
+    puts "ECO: the wires of [llength $nets] nets at the violations are routed again"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# The detailed route of an ECO. The router can stop on a pin of a net that no edit touched, for want of an
+# access point (DRT-1231, run 042's clock session on a reset pin of u_ahb.u_regs). That net's wires are
+# taken up and the route runs again, up to three times; the pin comes from the session's log.
+proc eco_detailed_route {route_args} {
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
     set log [open $log_file]
@@ -156,7 +202,66 @@ proc eco_route {snapshot stem} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
     }
   }
-  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+}
+
+# The violations of the router's report, each as {sources x0 y0 x1 y1} in database units. A report that is
+# missing, or a violation without its sources or box, stops the session.
+proc drc_report_violations {report} {
+  if {![file exists $report]} {
+    error "detailed route: no report $report"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set violations {}
+  set count [regexp -all {violation type:} $text]
+  foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
+      {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend violations [list [string trim $sources] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  }
+  if {[llength $violations] != $count} {
+    error "detailed route: $count violations in $report, [llength $violations] read"
+  }
+  return $violations
+}
+
+# Signal nets named at the violations, and those with a pin on a cell within 2 um of one
+proc drc_violation_nets {violations} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  set boxes {}
+  foreach violation $violations {
+    lassign $violation sources x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        foreach candidate [list $name [string map {\\ {}} $name]] {
+          set net [$block findNet $candidate]
+          if {$net ne "NULL"} {
+            lappend nets $net
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        break
+      }
+    }
+  }
+  return [lmap net [lsort -unique $nets] {expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]}}]
 }
 
 # Global routing as in flow/route_pre.tcl, for the incremental route of the touched nets
