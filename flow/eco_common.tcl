@@ -211,7 +211,7 @@ proc cells_near_violations {cells violations} {
 # while every other placed cell is locked
 proc move_cells_up {cells} {
   set block [ord::get_db_block]
-  set rise [expr {2 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+  set rise [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
