@@ -48,7 +48,7 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ROUTE_ORFS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-ECO_COMMON = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl cts_common.tcl eco_extract.tcl eco_antenna.tcl)
+ECO_COMMON = $(addprefix $(FLOW_ROOT)/flow/,eco_common.tcl cts_common.tcl eco_extract.tcl eco_antenna.tcl eco_reroute.tcl)
 ECO_EXTRACT = $(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl CORNERS=slow ECO_RC=max
 
 # clock tree: the divider flops' buffer, split gates, nets across SRAMs moved aside

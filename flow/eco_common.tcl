@@ -136,104 +136,38 @@ proc eco_route {snapshot stem} {
     return
   }
 
-  eco_route_clean $stem $changed
+  eco_route_clean $stem
   orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
 }
 
 # The detailed route of an ECO session, with its rounds capped. In run 043 the delay-cell session's route
 # stood at 10 violations from its 3rd round to its 40th, and the repair session's at 72 from its 5th, at up
-# to four minutes a round; no round after the 5th lowered a count. Violations left after the cap have the
-# wires of their nets, and of every net with a pin on a cell within 2 um, taken up, and the route runs
-# again, up to twice; the session stops on any violation left. Taking the wires up alone left the same 10
-# violations in the delay-cell session, each a short at the input pin of a new clkbuf_1 with a wire that
-# crossed it, so changed cells within 3 um of a violation also move two rows up before the route runs again.
+# to four minutes a round; no round after the 5th lowered a count. Further routes in the same session left
+# the same 10 violations at the same points, even with the wires of their nets taken up and the new cells
+# beside them moved two rows away, while the next session's route, on the written database, had cleared
+# them. So a route that leaves violations writes the session's database, and the route goes on in a
+# session of its own on it (flow/eco_reroute.tcl); this session then ends.
 set ::eco_route_rounds 10
-proc eco_route_clean {stem {changed {}}} {
-  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
-  set route_args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+proc eco_route_args {stem} {
+  return [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
     -droute_end_iter [expr {min($::env(DETAILED_ROUTE_END_ITERATION), $::eco_route_rounds)}] \
     -verbose 1 -drc_report_iter_step 5]
-  for {set retry 0} {1} {incr retry} {
-    file delete $report
-    eco_detailed_route $route_args
-    set violations [drc_report_violations $report]
-    puts "ECO: detailed route [expr {$retry + 1}] ends with [llength $violations] violations"
-    if {![llength $violations]} {
-      return
-    }
-    if {$retry == 2} {
-      error "detailed route: [llength $violations] violations left after [expr {$retry + 1}] routes, see $report"
-    }
-    set nets [drc_violation_nets $violations]
-    set moved [cells_near_violations $changed $violations]
-    if {[llength $moved]} {
-      global_route -start_incremental
-      move_cells_up $moved
-      foreach inst $moved {
-        lappend nets {*}[lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
-      }
-    }
-    set nets [lsort -unique $nets]
-    puts "ECO: [llength $moved] changed cells moved, the wires of [llength $nets] nets at the violations are routed again"
-    foreach net $nets {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    if {[llength $moved]} {
-      global_route -end_incremental -allow_congestion
-    }
-  }
 }
-
-# Changed standard cells within 3 um of a violation
-proc cells_near_violations {cells violations} {
-  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set near {}
-  foreach inst $cells {
-    if {[[$inst getMaster] isBlock] || [is_diode $inst]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach violation $violations {
-      lassign $violation - x0 y0 x1 y1
-      if {[$box xMax] + $margin >= $x0 && [$box xMin] - $margin <= $x1 && [$box yMax] + $margin >= $y0
-          && [$box yMin] - $margin <= $y1} {
-        lappend near $inst
-        break
-      }
-    }
+proc eco_route_clean {stem} {
+  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete $report
+  eco_detailed_route [eco_route_args $stem]
+  set violations [drc_report_violations $report]
+  puts "ECO: detailed route ends with [llength $violations] violations"
+  if {![llength $violations]} {
+    return
   }
-  return $near
-}
-
-# Cells moved two rows up (beside an SRAM where that is over one), legalized with two free sites on each side
-# while every other placed cell is locked
-proc move_cells_up {cells} {
-  set block [ord::get_db_block]
-  set rise [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    $inst setLocation {*}[free_point $x [expr {$y + $rise}]]
-    dpl::set_padding_inst $inst 2 2
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $cells {
-    dpl::set_padding_inst $inst 0 0
-    puts "ECO: [$inst getName] moved to [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]"
-  }
-  check_placement -verbose
-  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+  puts "ECO: $stem.odb written with [llength $violations] violations; the route goes on in a session of its own"
+  set ::env(ECO_REROUTE_STEM) $stem
+  exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) [file join $::env(RXFE_ROOT) flow eco_reroute.tcl] \
+    >@ stdout 2>@ stderr
+  exit 0
 }
 
 # The detailed route of an ECO. The router can stop on a pin of a net that no edit touched, for want of an
