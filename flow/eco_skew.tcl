@@ -288,7 +288,6 @@ set insertion_bounds {clk_core 3.40 clk_h 3.90 clk_q 3.90}
 set late {}
 foreach clock {clk_core clk_h clk_q} {
   set bound($clock) [expr {min($earliest($clock) + $skew_bound, [dict get $insertion_bounds $clock])}]
-  set bound [set bound($clock)]
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match u_clkgen.divide_* [get_full_name [$pin instance]]]
         || $clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
@@ -296,7 +295,7 @@ foreach clock {clk_core clk_h clk_q} {
     }
     set arrival [get_property $pin arrival_max_rise]
     set driver [clock_driver [sta::sta_to_db_pin $pin]]
-    if {$arrival > $bound && $driver ne "NULL"} {
+    if {$arrival > $bound($clock) && $driver ne "NULL"} {
       set before [expr {[dict exists $late $driver] ? [lindex [dict get $late $driver] 1] : 0}]
       dict set late $driver [list $clock [expr {max($arrival, $before)}]]
     }
