@@ -316,7 +316,9 @@ dict for {driver entry} $late {
       }
     }
     set input [input_term $inst]
-    if {$input eq "NULL" || [set up [clock_driver $input]] eq "NULL"} {
+    # The walk ends at a cell without a buffer's pins (the clock muxes and the clock generator's cells)
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [set up [clock_driver $input]] eq "NULL"
+        || [output_term $up] eq "NULL" || [input_term $up] eq "NULL" || [[input_term $up] getNet] eq "NULL"} {
       break
     }
     set up_loads [net_loads [[output_term $up] getNet]]
