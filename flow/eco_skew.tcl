@@ -147,6 +147,10 @@ proc cell_delay {inst} {
 # The gate that a chain of single-load clock cells ends on, if any
 proc gate_below {inst} {
   while {![is_gate $inst]} {
+    # a register or an SRAM below: no gate
+    if {[output_term $inst] eq "NULL"} {
+      return ""
+    }
     set loads [net_loads [[output_term $inst] getNet]]
     if {[llength $loads] != 1} {
       return ""
