@@ -4,10 +4,10 @@
 # no scan path. Source it once for each instance after the chip's own clocks, with rxfe_instance set
 # to the instance's hierarchical name and rxfe_clock to the chip's shift clock at its clk_core pin.
 #
-# In shift every register of the block is on clk_core through the bypass muxes, so the chip's clock
-# reaches them all unaided. Left to the chip from the block's constraints: the shift clock at clk_core,
-# its uncertainty, the tester's budgets, drivers, loads and derates, including the doubled derate of
-# the SRAMs, whose views are typical only.
+# In shift every register of the block is on clk_core through the open phase gates and the AHB clock
+# mux, so the chip's clock reaches them all unaided. Left to the chip from the block's constraints: the
+# shift clock at clk_core, its uncertainty, the tester's budgets, drivers, loads and derates, including
+# the doubled derate of the SRAMs, whose views are typical only.
 
 proc rxfe_pins {patterns} {
   global rxfe_instance
@@ -15,7 +15,7 @@ proc rxfe_pins {patterns} {
 }
 set rxfe_prefix [string map {/ _} $rxfe_instance]
 
-# shift mode: dividers and hclk bypassed, scan flops on their scan inputs
+# shift mode: phase gates open, dividers and hclk bypassed, scan flops on their scan inputs
 set_case_analysis 1 [rxfe_pins {scan_mode}]
 set_case_analysis 1 [rxfe_pins {scan_en}]
 
