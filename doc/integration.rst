@@ -10,25 +10,27 @@ are in *RXFE specification*.
 The facts here come from the specification, the interface, the constraints and
 the flow's floorplan and grid settings. Every figure that depends on the layout
 is taken from the files that ``make handoff`` and the project's own checks write
-on the final database, or from the sign-off run, and names its run. The figures
-below are of run 040, the layout of *RXFE release 1.2*: the flow of release
-1.1 (*RXFE release 1.1*) with global routing run to no overflow, hold sessions
-after the clock skew ECO, and a last slew session on the routed database. The
-views in ``handoff/`` are built from run 040's database. Figures that no flow
-change since run 034 touches (pin map, grid) were read on run 034's database
-and name that run.
+on the final database, or from the sign-off run, and names its run. The views
+in ``handoff/`` are those of *RXFE release 1.3*, built from run 044's database.
 
-Since release 1.2 the design has a new clock structure, which no release
-carries yet: ``clk_h`` and ``clk_q`` are ``clk_core`` through phase gates,
-and the dividers drive only ``afe_clk`` and ``tone_clk`` (*RXFE
-specification*, Clocks and resets). The ports, their clocks and their budgets
-are unchanged. For the chip the views change in two ways once a release
-carries it. The arcs of the ports on ``clk_h`` and ``clk_q`` count from the
-``clk_core`` pin through the phase gates, with no divider in the path, and the
-forwarded clocks keep their own arcs through the divider and the bypass mux,
+Release 1.3 carries the clock structure that replaced release 1.2's: ``clk_h``
+and ``clk_q`` are ``clk_core`` through phase gates, and the dividers drive only
+``afe_clk`` and ``tone_clk`` (*RXFE specification*, Clocks and resets). The
+ports, their clocks and their budgets are unchanged. For the chip the views
+change in two ways. The arcs of the ports on ``clk_h`` and ``clk_q`` count from
+the ``clk_core`` pin through the phase gates, with no divider in the path, and
+the forwarded clocks keep their own arcs through the divider and the bypass mux,
 from which the chip's divide-by-4 and divide-by-2 generated clocks take their
-latency. The crossing-arrival reports at ss and ff join the views. Everything
-below describes release 1.2.
+latency. The crossing-arrival reports at ss and ff
+(``rxfe_crossing_arrivals_ss_100C_1v60.txt``,
+``rxfe_crossing_arrivals_ff_n40C_1v95.txt``) join the views.
+
+The sections Views, Clocks (its table of insertion and skew), Crossings and
+fixed timings, and Open items give run 044's figures. The other figures that
+depend on the layout (the pin map and pin positions, the counts of the clock
+trees' cells, the grid, the static drop and the power) were read on release
+1.2's layout (run 040, or run 034 where no flow change since touches them) and
+name that run; they have not been read again on run 044's layout.
 
 Views
 -----
@@ -62,7 +64,7 @@ scan                      ``rxfe_scan.txt``,               chains, segments with
 The small views are committed in ``handoff/``, and ``make handoff`` fails if the
 ones that it builds differ from them by a byte (``make handoff-match``). Sizes
 and checksums of the GDS, the netlists and the SPEF files (``make
-handoff-record``) are in the release record, *RXFE release 1.2*.
+handoff-record``) are in the release record, *RXFE release 1.3*.
 
 Outline and pins
 ----------------
@@ -167,7 +169,11 @@ at its ``clk_core`` pin, and ``rxfe_func.sdc`` does this for it.
 Clock trees
 ~~~~~~~~~~~
 
-The trees of run 040, counted in its final database by cell name and type:
+The trees of release 1.2 (run 040), counted in its final database by cell name
+and type, are described below. Release 1.3's trees differ: there is no delay
+chain at the ``clk_core`` root, ``clk_h`` and ``clk_q`` are ``clk_core`` through
+phase gates, and the dividers drive only the forwarded clocks. Their cells have
+not been counted on run 044's database.
 
 - ``clk_core``: the pin on the north edge (1,108.76 um) drives four cells
   beside it: the divider branch's buffer (``clk_core_divider``), the two
@@ -200,48 +206,48 @@ The trees of run 040, counted in its final database by cell name and type:
   ``scan_mode`` its mux (``u_mux_ahb``) takes a level-2 ``clk_core`` buffer.
 
 Insertion and skew at ss and ff (own clock-tree check, ``make clock-report``,
-run 040, extracted parasitics):
+run 044, the flow's final extraction):
 
 =====================  ======================  ======================  =====================
 clock                  ss insertion (ns)       ff insertion (ns)       skew ss / ff (ns)
 =====================  ======================  ======================  =====================
-``clk_core``           4.18 to 4.75            1.59 to 1.86            0.57 / 0.27
-``clk_h``              4.47 to 4.96            1.64 to 1.84            0.49 / 0.19
-``clk_q``              4.38 to 4.50            1.60 to 1.67            0.12 / 0.07
-``hclk``               1.39 to 1.62            0.51 to 0.60            0.23 / 0.09
-``afe_clk`` pin        4.18                    1.54
-``tone_clk`` pin       4.22                    1.55
+``clk_core``           2.977 to 3.342          1.147 to 1.351          0.365 / 0.204
+``clk_h``              3.073 to 3.434          1.184 to 1.307          0.361 / 0.123
+``clk_q``              3.092 to 3.234          1.185 to 1.301          0.142 / 0.115
+``hclk``               1.317 to 1.522          0.506 to 0.565          0.205 / 0.060
+``afe_clk`` pin        2.920                   1.068
+``tone_clk`` pin       4.469                   1.926
 =====================  ======================  ======================  =====================
 
 The specification allows 3.5 ns to the ``clk_core`` registers and 4.0 ns to
 the divided ones and the forwarded clock pins at ss, and 0.6 ns of skew in each
-domain. The insertion limits are missed by 0.2 to 1.2 ns at ss (see Open
-items); skew is within its limit in every domain. At ss the earliest
-``clk_core`` sinks arrive at 4.18 ns (in run 036 these were a lockup latch
-and the SRAMs' read clocks, whose clocks the flow steps forward where their
-reads lack slack), and the latest is the FFT register
-``u_fft.bank1_word[25]`` at 4.75 ns; the latest ``clk_h`` sinks are
-``u_symsync.symbol_phase`` at 4.96 ns, behind the gate that the skew ECO
-delays. In run 034, before the skew ECO, the 71 registers of the FFT's odd
-buffer arrived at 5.02 ns (skew 0.85 ns). The views carry these figures: the chip's tree for ``clk_core`` sees the
-block as its ``clk_core`` pin with these latencies inside the arcs.
+domain. Every register domain and ``afe_clk`` are within their limits; the
+``tone_clk`` pin is 0.469 ns over at ss (see Open items), and its cause has not
+been looked at. The latest ``clk_core`` sink at ss is
+``u_tone.u_queue.entry_line[27][1]``, the latest ``clk_h`` sink
+``u_symsync.symbol_phase[0]`` and the latest ``clk_q`` sink
+``u_intake.capture_data[1]``. The skew ECO of run 044 made 66 padding cells on
+late ``clk_core`` branches smaller or took them out, to bring those branches
+within 3.40 ns on its own extraction. In release 1.2 (run 040) the same check
+read ``clk_core`` 4.18 to 4.75 ns and ``clk_h`` up to 4.96 ns. The views carry
+these figures: the chip's tree for ``clk_core`` sees the block as its
+``clk_core`` pin with these latencies inside the arcs.
 
 =================================================================  =====================  =================================
-figure at ss                                                       specification's limit  run 040, own clock-tree check
+figure at ss                                                       specification's limit  run 044, own clock-tree check
 =================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                          3.5 ns                 4.18 to 4.75 ns (over)
-insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 4.38 to 4.96 ns (over)
-insertion delay to the ``afe_clk`` and ``tone_clk`` pins           4.0 ns                 4.18 and 4.22 ns (over)
-forwarded clocks at the pins after ``clk_core`` at its pin, rise                          3.89 and 3.96 ns (the views' arcs)
+insertion delay to ``clk_core`` registers                          3.5 ns                 2.977 to 3.342 ns
+insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 3.073 to 3.434 ns
+insertion delay to the ``afe_clk`` pin                             4.0 ns                 2.920 ns
+insertion delay to the ``tone_clk`` pin                            4.0 ns                 4.469 ns (over)
 =================================================================  =====================  =================================
 
 The forwarded clocks' arcs in the views (``afe_clk`` and ``tone_clk`` from
-``clk_core``, rising edge) are 3.89 and 3.96 ns at ss and 1.39 and 1.40 ns at
-ff (run 040). The own check reads 4.18 and 4.22 ns at ss because it times the block with
-its sign-off constraints, which drive ``clk_core`` through a
-``sky130_fd_sc_hd__buf_4``; the views are written without driving cells, since
-the chip brings its own (read on run 034's database at ss: 4.17 ns to
-``afe_clk`` with the driving cell, 3.83 ns without).
+``clk_core``, rising edge) are written without driving cells, since the chip
+brings its own; the own check times the block with its sign-off constraints,
+which drive ``clk_core`` through a ``sky130_fd_sc_hd__buf_4`` (on run 034's
+database at ss: 4.17 ns to ``afe_clk`` with the driving cell, 3.83 ns without).
+The arcs of run 044's views were not read out for these notes.
 
 Crossings and fixed timings
 ---------------------------
@@ -250,7 +256,7 @@ Registers on ``clk_core`` and on the divided clocks exchange data directly,
 since every ``clk_q`` and ``clk_h`` rising edge is also a ``clk_core`` rising
 edge. The requirements bound the difference between launch and capture
 arrivals on every such path at 0.5 ns. The own crossing report (``make
-crossing-report``, run 040) lists every ``clk_core`` to ``clk_h`` and
+crossing-report``, run 044) lists every ``clk_core`` to ``clk_h`` and
 ``clk_core`` to ``clk_q`` path in both directions at ss and ff, with each
 capture register's arrival, its launching registers' earliest and latest
 arrivals and the farthest launch:
@@ -258,50 +264,47 @@ arrivals and the farthest launch:
 ======  =====  =========================  =====================================================
 corner  paths  worst difference (ns)      over 0.5 ns
 ======  =====  =========================  =====================================================
-ss      4,169  0.470                      none (worst: the ``clk_q`` to ``clk_core`` gate
-                                          ``_85399__clone_2``; run 036: 0.450 ns; run 034:
-                                          0.542 ns, 9 paths over, at the gates ``_85401_``
-                                          and ``_85352_``)
-ff      4,169  0.201                      none
+ss      4,232  0.447                      none (worst: the ``clk_core`` gate ``_84848__clone_3``
+                                          launched from ``u_tone.u_bus.stage_taken`` on
+                                          ``clk_h``; release 1.2, run 040: 0.470 ns)
+ff      4,232  0.189                      none
 ======  =====  =========================  =====================================================
+
+The crossing-arrival reports in ``handoff/`` are the same check run in the
+hand-off, on its own extraction of each corner: 0.449 ns at ss and 0.182 ns at
+ff, none over 0.5 ns.
 
 Hold on these crossings at ff is the requirements' known risk, since it sees
 the whole difference between the trees. Worst hold slack of each direction at
-ff in functional mode (``make handoff-timings``, run 040, extracted as sign-off
+ff in functional mode (``make handoff-timings``, run 044, extracted as sign-off
 extracts; scan data pins are left out, since ``scan_en`` is held low in
 ``func`` and sign-off times the chains in ``shift``):
 
 ======================  =====  ==========  ================================================================
 crossing                paths  hold (ns)   path
 ======================  =====  ==========  ================================================================
-``clk_core`` to clk_h     226  +0.077      ``u_tone.stage_first`` to ``u_tone.u_bus.tone_first``
-``clk_h`` to clk_core      58  +0.242      ``u_symsync.snap_timing[8]`` to ``u_sched.switch_wait[1]``
+``clk_core`` to clk_h     229  +0.095      ``u_sched.load_pilot_imag[11]`` to ``u_symsync.pilot_imag[11]``
+``clk_h`` to clk_core      62  +0.116      ``u_symsync.snap_timing[4]`` to ``u_sched.writeback_data[4]``
 ``clk_core`` to clk_q       0              no register path
-``clk_q`` to clk_core     423  +0.291      ``u_intake.capture_data[0]`` to ``u_intake.ring_wdata0[16]``
+``clk_q`` to clk_core     426  +0.121      ``u_intake.capture_data[14]`` to ``u_intake.ring_wdata0[30]``
 ======================  =====  ==========  ================================================================
 
-The ``clk_core`` to ``clk_h`` figure was +0.057 ns in run 035 and +0.021 ns
-in run 036: the skew ECO puts a ``clkbuf_1`` ahead of the ``clk_h`` gate
-``_85352_`` to bring it into the crossing window, so its registers,
-``u_symsync.symbol_phase``, take their clock about 0.24 ns later at ss, and
-from run 038 on a hold session after the ECO pads the shortest paths at ff (the
-scan hop into ``u_symsync.symbol_phase[0]``, +0.007 ns before it, among
-them). The
-block's worst hold at ff in sign-off (run 040, +0.066 ns with 50 ps of hold
-uncertainty, in both modes) is ``u_teq.shadow_tap[0][29]`` into
-``u_teq.tap[1][13]``, inside ``clk_core``.
+In release 1.2 (run 040) these read +0.077, +0.242 and +0.291 ns. The hold
+sessions after the skew ECO of run 044 aim at 0.08 ns at ff on the repair's
+estimate of the wires. The block's worst hold in sign-off is given in the
+release record, *RXFE release 1.3*, Sign-off.
 
 The architecture fixes two timings, which the same target reports at ss on the
 final database (functional constraints, sign-off's extraction):
 
 - The TEQ adds the lane sum into its 40-bit accumulator in one core cycle:
   the 40 register-to-register paths into ``u_teq.accumulator`` have at least
-  2.286 ns of setup slack at ss in run 040 (worst from ``u_teq.sum_clear`` to
-  bit 36; data arrives 13.77 ns after the launching edge, 16.06 ns required).
+  2.382 ns of setup slack at ss in run 044 (worst from ``u_teq.sum_clear`` to
+  bit 38; data arrives 12.250 ns after the launching edge, 14.632 ns required).
 - A sample reaches the ring two core cycles after its ``clk_q`` capture edge
   (four allowed): the capture register to the ring write register (one core
-  cycle, 16 endpoints) has 8.431 ns of slack at ss, and the ring write register
-  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.873 ns (run 040). The
+  cycle, 16 endpoints) has 9.788 ns of slack at ss, and the ring write register
+  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.542 ns (run 044). The
   intake latency test (``make intake-unit``, *RXFE specification*, Intake)
   checks the cycle count on the RTL: 307 samples, each written 2 core cycles
   after its capture edge, and it fails on RTL with three more register stages

@@ -127,3 +127,7 @@ Everything after the repair session's route: the hold, shift, setup, slew and la
 ECO with its insertion bound, the hold sessions after it, fill, GDS, the own checks, the sign-off run
 and ``make handoff``. The crossing-arrival reports of the hand-off are therefore not written for
 this layout either.
+
+Run 044 (*044: run 043's ECO sessions again, with their routes finished in sessions of their own*)
+takes this run's databases on from the detailed route: it found why the routes of the ECO sessions
+stood at their violations, and reached the GDS and the sign-off run.
