@@ -156,9 +156,19 @@ $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb: $(FLOW_STAMPS)/eco_slew_last.sha
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_slew_last.tcl ECO_ODB=5_2_eco_skew_shift_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_slew_last CORNERS=slow
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_slew_last.odb RUN_LOG_NAME_STEM=5_2_eco_slew_last_antenna CORNERS=slow
 
+# output ports' drivers beside their pins, forwarded clock muxes fed ahead of repair buffers, and SRAM
+# outputs near their load limit buffered (flow/eco_ports.tcl), then antenna repair
+$(FLOW_STAMPS)/eco_ports.sha: flow-force | $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb
+	@$(FLOW_STAMP) $@ $(FLOW_STAMPS)/eco_slew_last.sha $(FLOW_ROOT)/flow/eco_ports.tcl
+
+$(FLOW_RESULTS)/5_2_eco_ports_antenna.odb: $(FLOW_STAMPS)/eco_ports.sha
+	$(ECO_EXTRACT) ECO_ODB=5_2_eco_slew_last_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_ports_extract
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_ports.tcl ECO_ODB=5_2_eco_slew_last_antenna.odb RUN_LOG_NAME_STEM=5_2_eco_ports CORNERS=slow
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_antenna.tcl ECO_ODB=5_2_eco_ports.odb RUN_LOG_NAME_STEM=5_2_eco_ports_antenna CORNERS=slow
+
 # filler cells on the last database
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb
-	cp $(FLOW_RESULTS)/5_2_eco_slew_last_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_eco_ports_antenna.odb
+	cp $(FLOW_RESULTS)/5_2_eco_ports_antenna.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(FLOW_RESULTS)/5_route.odb
