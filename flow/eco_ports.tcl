@@ -12,8 +12,11 @@
 #    its pin, and that wire gave 1.605 ns of slew at ss (0.5 allowed, sign-off 'electrical') and 4.469 ns
 #    of insertion (4.0 allowed). A driver further than ::port_reach from its pin moves beside it, or, if
 #    it is not a buffer with the port as its only load, a new buffer goes there. Repeaters on the line from
-#    the driver before it then keep each span within the tree's repeater span (clkbuf_16, clocks) or the
-#    repair session's 500 um (buf_8, signals).
+#    the driver before it then keep each span on the line within the tree's repeater span for a clock and
+#    the repair session's 500 um for a signal, all of the largest size (clkbuf_16, buf_16): an SRAM on the
+#    line pushes a repeater to its edge and lengthens its spans, and a first pass of run 045 with buf_8
+#    left scan_out_7__port_3/A at 0.551 ns at ss (0.5 allowed, sign-off 'electrical') after a span of
+#    708 um round the north SRAM of the middle column.
 # 3. An SRAM output whose net loads it beyond 90% of its Liberty limit gets a buffer beside the pin that
 #    takes all its loads: run 044's u_ring1.u_sram/dout1[13] drove 29.13 fF at ss (27.56 allowed, sign-off
 #    'electrical'), mostly the 100 um wire from the pin over the SRAM's edge to its first buffer.
@@ -176,7 +179,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set clock [expr {[get_clocks -quiet $port] ne ""}]
-  lassign [expr {$clock ? {sky130_fd_sc_hd__clkbuf_16 clock} : {sky130_fd_sc_hd__buf_8 signal}}] repeater kind
+  lassign [expr {$clock ? {sky130_fd_sc_hd__clkbuf_16 clock} : {sky130_fd_sc_hd__buf_16 signal}}] repeater kind
   set span [expr {$clock ? $::env(CTS_REPEATER_SPAN) : $::signal_span}]
   set prefix [string map {\\ "" [ _ ] _ . _} $port]_port
   if {[is_buffer $inst] && [llength [net_loads $net]] == 0 && [[$inst findITerm A] getNet] ne "NULL"
@@ -209,8 +212,19 @@ foreach bterm [$block getBTerms] {
   $load disconnect
   set count [repeat_to_load $input $load $repeater $span $prefix $clock]
   incr repeaters $count
-  puts [format "ECO: %s %s: driver %s %.0f um from the pin, %s, %d %s repeaters from %s" $port $kind [$inst getName] \
-    $before $action $count $repeater [[[$input getFirstOutput] getInst] getName]]
+  # the longest span of the chain as placed, from the driver before it to the port's driver
+  set source [[$input getFirstOutput] getInst]
+  set longest 0
+  set stage [$load getInst]
+  while {[set up [[[$stage findITerm A] getNet] getFirstOutput]] ne "NULL"} {
+    set longest [expr {max($longest, [um [distance [[$up getInst] getLocation] [$stage getLocation]]])}]
+    if {[$up getInst] eq $source} {
+      break
+    }
+    set stage [$up getInst]
+  }
+  puts [format "ECO: %s %s: driver %s %.0f um from the pin, %s, %d %s repeaters from %s, longest span %.0f um" $port $kind \
+    [$inst getName] $before $action $count $repeater [[[$input getFirstOutput] getInst] getName] $longest]
 }
 puts "ECO: $moved port drivers moved to their pins, $added port buffers added, $repeaters repeaters"
 
