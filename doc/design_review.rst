@@ -460,7 +460,14 @@ were traced to six causes. Each is answered below with the run that shows where 
        with hold sessions after the skew ECO: skew 0.57 ns in ``clk_core``
        and 0.49 ns in ``clk_h``, crossing window 0.470 ns at ss and 0.201 ns
        at ff, insertion 4.18 to 4.75 ns for ``clk_core`` and up to 4.96 ns
-       for ``clk_h``, worst hold +0.066 ns at ff (SIGNOFF PASS).
+       for ``clk_h``, worst hold +0.066 ns at ff (SIGNOFF PASS). Release 1.3
+       (run 045), with the clock change reviewed below and the port session
+       (``flow/eco_ports.tcl``) that puts each output port's driver beside its
+       pin: insertion at ss 2.976 to 3.355 ns for ``clk_core``, up to 3.441 ns
+       for ``clk_h``, 2.926 ns at ``afe_clk`` and 3.404 ns at ``tone_clk``
+       (4.469 ns in run 044, whose port buffer stood 1,881 um from the pin),
+       skew 0.379 ns in ``clk_core``, crossing window 0.447 ns at ss; the
+       pending row ``clock-trees`` is closed.
    * - L2
      - Channel A was packed to the SRAM edges at ``PLACE_DENSITY`` 0.50 while
        the east strip stood empty (91.7% in the densest 50 um bin after the

@@ -11,7 +11,7 @@ The facts here come from the specification, the interface, the constraints and
 the flow's floorplan and grid settings. Every figure that depends on the layout
 is taken from the files that ``make handoff`` and the project's own checks write
 on the final database, or from the sign-off run, and names its run. The views
-in ``handoff/`` are those of *RXFE release 1.3*, built from run 044's database.
+in ``handoff/`` are those of *RXFE release 1.3*, built from run 045's database.
 
 Release 1.3 carries the clock structure that replaced release 1.2's: ``clk_h``
 and ``clk_q`` are ``clk_core`` through phase gates, and the dividers drive only
@@ -26,11 +26,12 @@ latency. The crossing-arrival reports at ss and ff
 ``rxfe_crossing_arrivals_ff_n40C_1v95.txt``) join the views.
 
 The sections Views, Clocks (its table of insertion and skew), Crossings and
-fixed timings, and Open items give run 044's figures. The other figures that
+fixed timings, and Open items give run 045's figures. The other figures that
 depend on the layout (the pin map and pin positions, the counts of the clock
-trees' cells, the grid, the static drop and the power) were read on release
-1.2's layout (run 040, or run 034 where no flow change since touches them) and
-name that run; they have not been read again on run 044's layout.
+trees' cells, the forwarded clocks' port timing, the grid, the static drop and
+the power) were read on release 1.2's layout (run 040, or run 034 where no flow
+change since touches them) and name that run; they have not been read again on
+run 045's layout.
 
 Views
 -----
@@ -173,7 +174,7 @@ The trees of release 1.2 (run 040), counted in its final database by cell name
 and type, are described below. Release 1.3's trees differ: there is no delay
 chain at the ``clk_core`` root, ``clk_h`` and ``clk_q`` are ``clk_core`` through
 phase gates, and the dividers drive only the forwarded clocks. Their cells have
-not been counted on run 044's database.
+not been counted on run 045's database.
 
 - ``clk_core``: the pin on the north edge (1,108.76 um) drives four cells
   beside it: the divider branch's buffer (``clk_core_divider``), the two
@@ -201,32 +202,37 @@ not been counted on run 044's database.
   and the gate ``_85352_`` a ``clkbuf_1`` ahead of its clock pin.
 - ``clk_q``: 26 cells, along the north edge to the west strip (intake).
 - ``afe_clk`` and ``tone_clk`` each leave through a ``clkbuf_8`` beside their
-  pin, on the west and east edges, fed from the ``clk_q`` and ``clk_h`` trees.
+  pin, on the west and east edges. In release 1.3 each is fed from its bypass
+  mux by a chain of its own: ``afe_clk`` by a ``clkbuf_1`` and two
+  ``clkbuf_16`` (at the mux and at x 567 um), ``tone_clk`` by four ``clkbuf_16``
+  (at the mux, then at x 1,608, 2,097 and 2,573 um) across the north of the die
+  to its pin, and the mux takes the divider flop's output directly (run 045).
 - ``hclk``: 15 cells from the south pin into the AHB logic under channel A. In
   ``scan_mode`` its mux (``u_mux_ahb``) takes a level-2 ``clk_core`` buffer.
 
 Insertion and skew at ss and ff (own clock-tree check, ``make clock-report``,
-run 044, the flow's final extraction):
+run 045, the flow's final extraction):
 
 =====================  ======================  ======================  =====================
 clock                  ss insertion (ns)       ff insertion (ns)       skew ss / ff (ns)
 =====================  ======================  ======================  =====================
-``clk_core``           2.977 to 3.342          1.147 to 1.351          0.365 / 0.204
-``clk_h``              3.073 to 3.434          1.184 to 1.307          0.361 / 0.123
-``clk_q``              3.092 to 3.234          1.185 to 1.301          0.142 / 0.115
+``clk_core``           2.976 to 3.355          1.147 to 1.356          0.379 / 0.209
+``clk_h``              3.081 to 3.441          1.188 to 1.311          0.361 / 0.123
+``clk_q``              3.092 to 3.239          1.185 to 1.300          0.147 / 0.115
 ``hclk``               1.317 to 1.522          0.506 to 0.565          0.205 / 0.060
-``afe_clk`` pin        2.920                   1.068
-``tone_clk`` pin       4.469                   1.926
+``afe_clk`` pin        2.926                   1.071
+``tone_clk`` pin       3.404                   1.265
 =====================  ======================  ======================  =====================
 
 The specification allows 3.5 ns to the ``clk_core`` registers and 4.0 ns to
 the divided ones and the forwarded clock pins at ss, and 0.6 ns of skew in each
-domain. Every register domain and ``afe_clk`` are within their limits; the
-``tone_clk`` pin is 0.469 ns over at ss (see Open items), and its cause has not
-been looked at. The latest ``clk_core`` sink at ss is
-``u_tone.u_queue.entry_line[27][1]``, the latest ``clk_h`` sink
-``u_symsync.symbol_phase[0]`` and the latest ``clk_q`` sink
-``u_intake.capture_data[1]``. The skew ECO of run 044 made 66 padding cells on
+domain. Every domain and both forwarded clock pins are within their limits.
+The ``tone_clk`` pin read 4.469 ns at ss in run 044, where its port buffer
+stood 1,881 um from the pin and the mux took the divider's output through four
+repair buffers; the port session of run 045 mended both (*RXFE release 1.3*).
+The latest ``clk_core`` sink at ss is ``u_tone.u_queue.entry_line[27][1]``, the
+latest ``clk_h`` sink ``u_symsync.symbol_phase[0]`` and the latest ``clk_q``
+sink ``u_intake.slot[5]``. The skew ECO of run 044 made 66 padding cells on
 late ``clk_core`` branches smaller or took them out, to bring those branches
 within 3.40 ns on its own extraction. In release 1.2 (run 040) the same check
 read ``clk_core`` 4.18 to 4.75 ns and ``clk_h`` up to 4.96 ns. The views carry
@@ -234,12 +240,12 @@ these figures: the chip's tree for ``clk_core`` sees the block as its
 ``clk_core`` pin with these latencies inside the arcs.
 
 =================================================================  =====================  =================================
-figure at ss                                                       specification's limit  run 044, own clock-tree check
+figure at ss                                                       specification's limit  run 045, own clock-tree check
 =================================================================  =====================  =================================
-insertion delay to ``clk_core`` registers                          3.5 ns                 2.977 to 3.342 ns
-insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 3.073 to 3.434 ns
-insertion delay to the ``afe_clk`` pin                             4.0 ns                 2.920 ns
-insertion delay to the ``tone_clk`` pin                            4.0 ns                 4.469 ns (over)
+insertion delay to ``clk_core`` registers                          3.5 ns                 2.976 to 3.355 ns
+insertion delay to ``clk_h`` and ``clk_q`` registers               4.0 ns                 3.081 to 3.441 ns
+insertion delay to the ``afe_clk`` pin                             4.0 ns                 2.926 ns
+insertion delay to the ``tone_clk`` pin                            4.0 ns                 3.404 ns
 =================================================================  =====================  =================================
 
 The forwarded clocks' arcs in the views (``afe_clk`` and ``tone_clk`` from
@@ -247,7 +253,14 @@ The forwarded clocks' arcs in the views (``afe_clk`` and ``tone_clk`` from
 brings its own; the own check times the block with its sign-off constraints,
 which drive ``clk_core`` through a ``sky130_fd_sc_hd__buf_4`` (on run 034's
 database at ss: 4.17 ns to ``afe_clk`` with the driving cell, 3.83 ns without).
-The arcs of run 044's views were not read out for these notes.
+In run 045's ss view the ``tone_clk`` pin has 4.2 fF of capacitance and its
+rising arc is 3.22 ns with the constraints' 50 fF load; run 044's view gave the
+pin 0.424 pF, the wire from its port buffer, and about 4.33 ns with that load.
+The ``tone_clk`` figures of the table of port timing below were read on run
+040's layout, whose own check read the ``tone_clk`` pin at 4.22 ns at ss
+against 3.404 ns now, so on this layout they move by about 0.8 ns; the views
+are the figures to use. The other arcs of run 045's views were not read out
+for these notes.
 
 Crossings and fixed timings
 ---------------------------
@@ -256,7 +269,7 @@ Registers on ``clk_core`` and on the divided clocks exchange data directly,
 since every ``clk_q`` and ``clk_h`` rising edge is also a ``clk_core`` rising
 edge. The requirements bound the difference between launch and capture
 arrivals on every such path at 0.5 ns. The own crossing report (``make
-crossing-report``, run 044) lists every ``clk_core`` to ``clk_h`` and
+crossing-report``, run 045) lists every ``clk_core`` to ``clk_h`` and
 ``clk_core`` to ``clk_q`` path in both directions at ss and ff, with each
 capture register's arrival, its launching registers' earliest and latest
 arrivals and the farthest launch:
@@ -271,12 +284,12 @@ ff      4,232  0.189                      none
 ======  =====  =========================  =====================================================
 
 The crossing-arrival reports in ``handoff/`` are the same check run in the
-hand-off, on its own extraction of each corner: 0.449 ns at ss and 0.182 ns at
+hand-off, on its own extraction of each corner: 0.460 ns at ss and 0.182 ns at
 ff, none over 0.5 ns.
 
 Hold on these crossings at ff is the requirements' known risk, since it sees
 the whole difference between the trees. Worst hold slack of each direction at
-ff in functional mode (``make handoff-timings``, run 044, extracted as sign-off
+ff in functional mode (``make handoff-timings``, run 045, extracted as sign-off
 extracts; scan data pins are left out, since ``scan_en`` is held low in
 ``func`` and sign-off times the chains in ``shift``):
 
@@ -284,7 +297,7 @@ extracts; scan data pins are left out, since ``scan_en`` is held low in
 crossing                paths  hold (ns)   path
 ======================  =====  ==========  ================================================================
 ``clk_core`` to clk_h     229  +0.095      ``u_sched.load_pilot_imag[11]`` to ``u_symsync.pilot_imag[11]``
-``clk_h`` to clk_core      62  +0.116      ``u_symsync.snap_timing[4]`` to ``u_sched.writeback_data[4]``
+``clk_h`` to clk_core      62  +0.120      ``u_symsync.snap_timing[4]`` to ``u_sched.writeback_data[4]``
 ``clk_core`` to clk_q       0              no register path
 ``clk_q`` to clk_core     426  +0.121      ``u_intake.capture_data[14]`` to ``u_intake.ring_wdata0[30]``
 ======================  =====  ==========  ================================================================
@@ -299,12 +312,12 @@ final database (functional constraints, sign-off's extraction):
 
 - The TEQ adds the lane sum into its 40-bit accumulator in one core cycle:
   the 40 register-to-register paths into ``u_teq.accumulator`` have at least
-  2.382 ns of setup slack at ss in run 044 (worst from ``u_teq.sum_clear`` to
-  bit 38; data arrives 12.250 ns after the launching edge, 14.632 ns required).
+  2.386 ns of setup slack at ss in run 045 (worst from ``u_teq.sum_clear`` to
+  bit 38; data arrives 12.248 ns after the launching edge, 14.634 ns required).
 - A sample reaches the ring two core cycles after its ``clk_q`` capture edge
   (four allowed): the capture register to the ring write register (one core
-  cycle, 16 endpoints) has 9.788 ns of slack at ss, and the ring write register
-  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.542 ns (run 044). The
+  cycle, 16 endpoints) has 9.785 ns of slack at ss, and the ring write register
+  to the ring SRAMs' port 0 (the next core edge, 84 pins) 8.531 ns (run 045). The
   intake latency test (``make intake-unit``, *RXFE specification*, Intake)
   checks the cycle count on the RTL: 307 samples, each written 2 core cycles
   after its capture edge, and it fails on RTL with three more register stages
@@ -616,24 +629,22 @@ stitching writes, chain by chain, with every cell on the same clock.
 Open items
 ----------
 
-The block is signed off (run 040, SIGNOFF PASS). What the project's own checks
-leave open at ss is listed here with its figure; each is a pending row in
-``signoff/pending``.
+The block is signed off by the sign-off command (run 045, SIGNOFF PASS). What
+the project's own checks leave open at ss is listed here with its figure; it is
+a pending row in ``signoff/pending``.
 
 =============================================================  =================================================================================================================================================
-item                                                           figure, run 040
+item                                                           figure, run 045
 =============================================================  =================================================================================================================================================
-clock insertion against the specification's limits at ss       over: ``clk_core`` 4.18 to 4.75 ns (3.5 allowed), ``clk_h`` 4.96, ``clk_q`` 4.50, ``afe_clk`` 4.18, ``tone_clk`` 4.22 ns (4.0 allowed); met at ff
-local density after every repair                               over: 71.4% in the densest 50 um bin (60% is the project's bar), in channel B
+local density after every repair                               over: 76.7% in the densest 50 um bin (60% is the project's bar), in channel B
 =============================================================  =================================================================================================================================================
 
-Skew (``clk_core`` 0.57 ns at ss) and the crossing window (0.470 ns at ss) meet
-their limits since the skew ECO of run 036; in run 034 they read 0.85 and 0.542
-ns. The hold sessions after the ECO leave the block's worst hold at +0.066 ns at
-ff (release 1.1: +0.017 ns). They aim at 0.08 ns, but the repair estimates
-every wire from the placement once it starts: on those estimates the worst path
-(``u_teq.shadow_tap[0][29]`` into ``u_teq.tap[1][13]``) reads +0.121 ns, on the
-extracted wires +0.066 ns, so the sessions leave it as it is.
+Insertion delay, skew and the crossing window meet their limits in release 1.3
+(see Clock trees and Crossings and fixed timings); in release 1.2 (run 040)
+insertion missed in every domain (``clk_core`` 4.18 to 4.75 ns, ``clk_h``
+4.96, ``clk_q`` 4.50, ``afe_clk`` 4.18, ``tone_clk`` 4.22 ns at ss). The hold
+sessions after the skew ECO leave the block's worst hold at +0.074 ns at ff in
+sign-off (release 1.2: +0.066 ns).
 
 The other open items do not depend on the layout.
 

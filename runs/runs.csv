@@ -32,3 +32,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 042,phase gates for clk_h and clk_q without the root delay chain (commits e0540d8 to 5de39c7; workspace),global route and detailed route of the first pass (own clock check at ss on extracted wires: clk_core 2.97 to 3.52 ns; no final database),0.011,0,,0,0,,,042-phase-gate-clocks.rst
 043,"layout of the repaired scheduler, cut count and AHB request unit (RTL of b8f0135; make gds in a clean clone)","repair session of the ECOs (own clock arrivals at ss on extracted wires: clk_core 3.058 to 3.584 ns, clk_h up to 3.541 ns; no final database)",-0.084,,,0,0,,,043-defect-repairs.rst
 044,"run 043's ECO sessions again with ECO routes finished in a session of their own and the skew ECO's insertion step mended (flow of 2489f10; run 043's clone)",sign-off (SIGNOFF FAIL on electrical; own checks open: tone_clk insertion and local density),0.140,0,0.081,0,0,678460,47.97,044-eco-routes-finished-apart.rst
+045,"output port drivers at their pins, forwarded clock mux fed ahead of repair buffers, SRAM outputs near their load limit buffered: a port ECO session on run 044's last ECO database (flow of 353cec0; run 043's clone)",sign-off (SIGNOFF PASS; own checks open: local density),0.156,0,0.074,0,0,679189,47.97,045-port-drivers-at-pins.rst
