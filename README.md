@@ -87,7 +87,7 @@ block is **not yet signed off against the specification**, which counts it as si
 the sign-off run and the project's own checks pass: the local-density bar fails (76.7%, 60% is our
 bar), a pending row in `signoff/pending`. Every other own check passes. The clock-tree check now
 passes at ss and ff: insertion is within the specification's bars in every domain and at both
-forwarded clock pins (`tone_clk` 3.361 ns, 4.0 allowed), for the first time in the project.
+forwarded clock pins (`tone_clk` 3.404 ns, 4.0 allowed), which no earlier release reached.
 
 The RTL of release 1.3 mends four defects found at the block's ports (commits b8f0135 to 59a827c): a
 held block could overrun after a long `tone_ready` stall, `SYMBOLS_CUT` and `IRQ_STATUS` bit 2
