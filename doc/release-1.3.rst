@@ -41,9 +41,10 @@ layout                      353cec0: the flow of run 045's port session, fill an
                             session ran at 2489f10 (run 044) and the stages up to the detailed
                             route at b8f0135 (run 043), in the same clone, and their inputs have
                             the same content at 353cec0
-views and runs of record    the commit that adds this record: ``make handoff`` and ``signoff run
-                            --record`` in the workspace on run 045's files, with this record and
-                            the README being written in the working tree
+views and runs of record    732154a, the commit that adds this record: ``make handoff`` and
+                            ``signoff run --record`` in the workspace on run 045's files, with this
+                            record and the README being written in the working tree; ``signoff
+                            run --release`` on the same files at ded6094
 ==========================  =====================================================================
 
 Run 045 is not a rebuild from an empty clone of one commit: see the commits above. A rebuild of
@@ -62,6 +63,10 @@ run                                               verdict
 the workspace on run 045's files (this record's   ``lock`` included; ``frozen``, ``rebuilt``,
 commit being written in the working tree)         ``levels``, ``faults`` and ``record`` not
                                                   applicable; it wrote ``runs/signoff.csv``
+``signoff run signoff/rxfe.toml --release`` in    **SIGNOFF PASS**: 30 checks passing, ``record``
+the workspace on run 045's files, at commit       18 of 18 against the committed
+ded6094                                           ``runs/signoff.csv``; ``frozen``, ``rebuilt``,
+                                                  ``levels`` and ``faults`` not applicable
 ================================================  =============================================
 
 Figures of the layout (``runs/signoff.csv`` and the sign-off reports): setup slack +0.156 ns at

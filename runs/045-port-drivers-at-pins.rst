@@ -106,7 +106,10 @@ fillers, fill, final report and GDS 10:39 to 10:43.
 ``signoff run signoff/rxfe.toml --record --out build/signoff/full -j 8`` in the workspace, with
 ``build`` linked to the clone's build folder (10:43 to 11:55): **SIGNOFF PASS**, 29 checks passing
 with ``lock``; ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. It
-rewrote ``runs/signoff.csv``. Excerpts are in ``excerpts/045-signoff.txt``.
+rewrote ``runs/signoff.csv``. ``signoff run signoff/rxfe.toml --release --out
+build/signoff/release -j 10`` on the same files at commit ded6094, with that ``runs/signoff.csv``
+committed (11:57 to 12:54): **SIGNOFF PASS**, 30 checks passing, ``record`` 18 of 18. Excerpts of
+both are in ``excerpts/045-signoff.txt``.
 
 ==============================  ==================================================================
 figure                          run 045 (run 044)

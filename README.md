@@ -81,7 +81,8 @@ derate, so every slack that involves an SRAM is an estimate.
 The sign-off command passes the layout of **release 1.3** (`doc/release-1.3.rst`), run 045's:
 **SIGNOFF PASS** (`signoff run signoff/rxfe.toml --record` in the workspace on run 045's files,
 29 checks passing with `lock`; it wrote `runs/signoff.csv`; excerpts in
-`runs/excerpts/045-signoff.txt`). Its views, with the crossing-arrival reports at ss and ff, are in
+`runs/excerpts/045-signoff.txt`), and `signoff run signoff/rxfe.toml --release` on the same files at
+commit ded6094 gives SIGNOFF PASS with 30 checks, `record` among them. Its views, with the crossing-arrival reports at ss and ff, are in
 `handoff/`, and it replaces release 1.2 (commit 1b28c76, RTL without the four mends below). The
 block is **not yet signed off against the specification**, which counts it as signed off only when
 the sign-off run and the project's own checks pass: the local-density bar fails (76.7%, 60% is our
